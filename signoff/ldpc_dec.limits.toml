@@ -1,0 +1,26 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.299
+uncertainty_ns = [0.05, 0.219]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "bench_decode_interval_cycles"
+max = 3400
