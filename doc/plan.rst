@@ -1,0 +1,231 @@
+Bukoba-RX plan
+==============
+
+Bukoba-RX is the coded data receiver of an 802.15.4ab UWB positioning anchor,
+between the analog front end and the MAC. It despreads each burst at both
+burst positions, derotates the sums by a tracked carrier phase, forms two 6-bit
+LLRs a symbol, deinterleaves each 576-bit codeword and deals codewords round
+robin to four identical layered min-sum LDPC decoders. Decoded codewords leave
+in arrival order on a 32-bit stream to the MAC. The design is built in IHP
+SG13G2 with the kit's standard cells and SRAMs. Ports and registers are given
+in the interface document, Bukoba-RX interface.
+
+There are two levels. The partition ``ldpc_dec`` is hardened once and placed
+four times in the top level ``bukoba_rx`` as ``u_dec0`` to ``u_dec3``.
+
+Function
+--------
+
+All arithmetic below is two's complement and bit exact. The reference model in
+model/ follows it and produces the testbench's expected results. ``>>>`` is an
+arithmetic right shift (a floor division by a power of two), ``sat(x, m)``
+limits x to the range -m to m, and LLRs are positive for a bit of 0.
+
+Despreader
+~~~~~~~~~~
+
+A symbol is BURST_BEATS beats at burst position 0, BURST_BEATS beats at burst
+position 1 and GUARD_BEATS beats that are ignored. Chip n of a position
+(n = 4 x beat + k, with k the chip within the beat) is weighted by -1 where bit
+n of SPREAD is set and by +1 otherwise. Each position p gives the complex sum
+
+    S_p = sum over n of w_n (I_n + j Q_n)
+
+of at most 32 chips, held in 14 bits for each part.
+
+Derotator and LLR mapper
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracked phase is a 16-bit register ``phase``. Its top 8 bits index a table
+of C(t) = round(127 cos(2 pi t / 256)) and S(t) = round(127 sin(2 pi t / 256)),
+rounded half away from zero. For each position
+
+    Yr_p = (Re S_p x C + Im S_p x S) >>> 7
+    Yi_p = (Im S_p x C - Re S_p x S) >>> 7
+
+The stronger position is 0 if |Yr_0| >= |Yr_1|, else 1. The two LLRs of the
+symbol are
+
+    position LLR = sat((|Yr_0| - |Yr_1|) >>> LLR_SHIFT, 31)
+    polarity LLR = sat(Yr_strong >>> LLR_SHIFT, 31)
+
+so a pulse at position 0 and a positive real part are both bits of 0.
+
+Phase tracker
+~~~~~~~~~~~~~
+
+After the LLRs of a symbol are formed, the phase moves by the decision-directed
+error of the stronger position:
+
+    err = Yi_strong if Yr_strong >= 0, else -Yi_strong
+    phase = (phase + (err >>> GAIN_SHIFT)) mod 65536
+
+The next symbol uses the new phase. On every ``fe_start`` beat the phase is
+loaded with PHASE_INIT x 256, and that beat is the first beat of position 0 of
+a new symbol. The front end must present the payload within 45 degrees of the
+phase given by PHASE_INIT; the sign of a real part is then right, and the
+tracker pulls the error in.
+
+Arrival order and deinterleaver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a codeword, symbol m (0 to 287) gives arrival LLRs i = 2m (position)
+and i = 2m + 1 (polarity). The deinterleaver undoes the 24 x 24 block
+transpose: arrival index i goes to code position k = 24 (i mod 24) +
+floor(i / 24). A transmitter therefore sends code bit k at the arrival index i
+that this maps to k.
+
+Code
+~~~~
+
+The code is rate 1/2 with 576 bits, 288 of them information bits, from a 12 x
+24 base matrix with lifting Z = 24. The base matrix is the rate-1/2 matrix of
+IEEE Std 802.16e-2005, section 8.4.9.2.5, with each shift p scaled to Z = 24 by
+that section's rule, floor(p x 24 / 96). It has 76 nonzero blocks, with row
+weights 6 and 7 and a dual-diagonal parity part, and no block-level four-cycle
+after scaling (model/ldpc_code.py counts them). Block column c holds code bits
+24c to 24c + 23, and the information bits are block columns 0 to 11. Check row
+r (0 to 23) of layer L is joined to bit 24c + ((r + s) mod 24) for each block
+(c, s) of base row L.
+
+Decoder
+~~~~~~~
+
+The decoder runs layered min-sum over the layers 0 to 11 in order. Posteriors
+P are 8 bits, saturated at 127, and start as the channel LLRs. Each check row
+keeps a compressed state: scaled first minimum m1 and second minimum m2 (5
+bits each), the index of the first minimum (3 bits) and the sign of each of its
+up to seven messages. All states are zero before the first iteration, so R_old
+is zero there. The message of edge e of a row is
+
+    magnitude = m2 if e is the index, else m1
+    sign      = (xor of the row's signs) xor sign_e
+    R_e       = -magnitude if sign, else magnitude
+
+For each row of a layer, for each edge e in schedule order, with v the bit on
+that edge:
+
+    Q_e = sat(P_v - R_old_e, 127)
+    a_e = min(|Q_e|, 31)
+
+The new first minimum is the smallest a_e, its index the first edge that has
+it, and the new second minimum the smallest a_e of the other edges. Both are
+scaled by f(m) = (3 m) >>> 2, the normalized min-sum factor of 3/4. The new
+signs are sign_e = (Q_e < 0). Each posterior is then written back as
+
+    P_v = sat(Q_e + R_new_e, 127)
+
+The order of the edges inside a row does not change any result, because equal
+minima give equal messages.
+
+Stop rule
+~~~~~~~~~
+
+The hard decision of a posterior is 1 where it is negative. During an
+iteration the decoder notes whether any write changed a hard decision and
+whether any check row's parity, taken over the hard decisions of the
+posteriors read for it, was 1. After iteration k the decoder stops with
+converged = 1 if neither happened, else with converged = 0 if k has reached the
+limit latched from ``cfg_max_iter`` when the codeword started. The result is
+the hard decisions of bits 0 to 287 and the status (converged, k). Because no
+decision changed in a converged iteration, the decisions read are the ones
+returned, so the returned bits have a zero syndrome whenever converged is 1.
+
+Codeword order and drops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword starts at its first LLR pair. It takes a free deinterleaver bank if
+there is one; otherwise it is dropped whole. Every start takes the next 8-bit
+sequence number. The n-th codeword accepted after a core reset goes to decoder
+n mod 4; the dealer waits for that decoder and never skips it. The collector
+takes results in the same order, so codewords reach the MAC in sequence
+order. A codeword cut short by ``fe_start``, by clearing RX_EN or by a reset is
+discarded.
+
+Decoder schedule and loop
+-------------------------
+
+The decoder has 8 lanes (``LANES`` = 8). A block of 24 posteriors is three
+memory words of 8, read in the order a, a + 1, a + 2 (mod 3) with a the shift
+divided by 8. Lane l in sub-block g handles check row 8g + l of the layer, so
+each lane keeps the running minima of three row groups. The schedule ROM
+(rtl/sched_rom.sv, generated from model/ldpc_code.py) gives the block order of
+every layer. Every layer ends on a block whose shift is a multiple of 8, and a
+column that the previous layer also uses is read after that layer has written
+it, so the column scoreboard never stalls with this order.
+
+.. list-table:: Decoder loop, edges counted from the read of the layer's last word
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registered result
+   * - 0
+     - posterior read
+     - address of the layer's last word sampled
+   * - 1
+     - read capture
+     - DOUT in registers beside the SRAM pins, no logic before them
+   * - 2
+     - forward shift
+     - last sub-block in lane order
+   * - 3
+     - subtract
+     - Q saturated and written to the Q buffer
+   * - 4
+     - running minimum
+     - minima, index and sign product final for the last row group
+   * - 5
+     - message
+     - R_new from ``cn_scale``, P_new for the first output sub-block
+   * - 6
+     - window
+     - second sub-block of P_new, which the inverse window needs
+   * - 7
+     - inverse shift
+     - eight posteriors in memory order
+   * - 8
+     - write drive
+     - data, mask and address in registers beside the SRAM pins
+   * - 9
+     - posterior write
+     - first updated word of the layer written
+
+The first write of a layer lands 9 edges after its last read, one inside the
+bound of 10, and the next layer's first read is sampled at edge 10 at the
+earliest, because a two-port SRAM gives no defined read of a word written in
+the same cycle. An assertion in the RTL checks the bound on every layer. The
+running-minimum update of a lane takes one cycle (edge 3 to edge 4).
+
+A layer of weight d takes 3d + 10 cycles, an iteration 76 x 3 + 12 x 10 = 348
+cycles and eight iterations 2,784 cycles. The stop decision, the last layer's
+writes and the nine result beats add about 45 cycles, so a codeword takes
+about 2,830 cycles against the bound of 3,400, and four decoders sustain one
+codeword per 708 cycles against the bound of 850.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content and packing
+   * - ``u_deint.u_bank0``, ``u_bank1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - one codeword each; code position k in word k / 4, byte k mod 4, as a sign-extended 8-bit LLR; 144 words
+   * - ``u_post0``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - posteriors 24c + 8w to 24c + 8w + 3 of slot s at word 72s + 3c + w, byte j in bits 8j+7:8j
+   * - ``u_post1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - posteriors 24c + 8w + 4 to 24c + 8w + 7, same addresses
+   * - ``u_check``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - row states of one codeword: layer L, row group g in words 15L + 5g to 15L + 5g + 4; row 8g + l in bits 20l+19:20l of the 160-bit word group, with m1 in 4:0, m2 in 9:5, index in 12:10, signs in 19:13
+
+Each SRAM is behind a wrapper (``sram_1p_256x32``, ``sram_2p_256x32``) that
+ties the BIST pins off and DLY to 1 and holds the macro idle in test mode. On
+the two-port macros port A reads and port B writes; the decoder has the write
+port first and the loader writes in the other cycles.
