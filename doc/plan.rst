@@ -229,3 +229,210 @@ Each SRAM is behind a wrapper (``sram_1p_256x32``, ``sram_2p_256x32``) that
 ties the BIST pins off and DLY to 1 and holds the macro idle in test mode. On
 the two-port macros port A reads and port B writes; the decoder has the write
 port first and the loader writes in the other cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+     - Estimate (cells)
+   * - ``fe_rx``
+     - top
+     - clk_fe
+     - input register, symbol framer, despreader at both burst positions, derotator, phase tracker, LLR mapper
+     - 5,000
+   * - ``llr_fifo``
+     - top
+     - clk_fe, clk_core
+     - asynchronous FIFO of LLR pairs and frame flags, Gray pointers
+     - 600
+   * - ``deint``
+     - top
+     - clk_core
+     - ping-pong banks, permuted writes, code-order reads packed into 48-bit beats
+     - 1,800
+   * - ``cw_deal``
+     - top
+     - clk_core
+     - round-robin dealer to the four LLR links, sequence queue
+     - 800
+   * - ``cw_collect``
+     - top
+     - clk_core
+     - in-order result collector and MAC output stage
+     - 900
+   * - ``apb_regs``
+     - top
+     - clk_apb
+     - register file, counters' copies, interrupt
+     - 2,500
+   * - ``cfg_sync``, ``stat_sync``
+     - top
+     - all three
+     - handshake transfer of configuration and status between domains
+     - 1,200
+   * - ``ldpc_dec``
+     - partition
+     - clk_core
+     - layered min-sum decoder
+     - 15,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decoder unit
+     - Function
+   * - ``dec_load``
+     - LLR link input, writes channel LLRs as initial posteriors into the free slot
+   * - ``layer_ctrl``
+     - schedule ROM, iteration and layer counters, read and write addresses, column scoreboard
+   * - ``shift_fwd``
+     - three-word window rotator (word offset from the read order, fine shift by an 8-of-16 select)
+   * - ``cn_lane`` (8)
+     - Q = P - R_old, running minimum for three row groups, R_new, P_new = Q + R_new, Q buffer of 24 entries
+   * - ``cn_scale``
+     - check-message magnitude function, one instance for each minimum in each lane
+   * - ``shift_inv``
+     - inverse window rotator on the write side
+   * - ``stop_check``
+     - hard decisions and check parities, stop rule, iteration count
+   * - ``dec_unload``
+     - result buffer and the 288 decoded bits in 9 beats, status on the last beat
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - clk_core
+     - 7.299 ns (137 MHz)
+     - 0.219 ns
+     - FIFO read side, deinterleaver, dealer, collector, MAC stream, all partitions
+   * - clk_fe
+     - 8.012 ns (124.8 MHz)
+     - 0.2404 ns
+     - ``fe_rx``, FIFO write side
+   * - clk_apb
+     - 20 ns (50 MHz)
+     - 0.6 ns
+     - ``apb_regs``
+
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps for
+every clock. The three clocks are asynchronous. Data crosses between them only
+in four places: the LLR FIFO (Gray pointers through two-flop synchronizers),
+the configuration from clk_apb to clk_fe and clk_core (held data qualified by
+a synchronized toggle), the status and counters back to clk_apb (the same
+scheme), and the three reset inputs. Each crossing path has a
+``set_max_delay -ignore_clock_latency`` of at most 7.299 ns with
+``set_false_path -hold``. Every synchronizer, clock gate and SRAM is behind a
+wrapper (``sync_2ff``, ``rst_sync``, ``clk_gate``, ``sram_1p_256x32``,
+``sram_2p_256x32``).
+
+Resets
+~~~~~~
+
+Each domain has its own reset input, asserted and released through the
+domain's two-flop reset synchronizer, and every register uses the synchronized
+reset synchronously. Because the assertion is synchronized too, every output of
+a domain changes on one clock edge when reset is asserted, so no receiver can
+take a beat whose fields are partly cleared. A crossing is cleared in sequence
+(interface document, section Resets): the side in reset raises a flag, the
+other side synchronizes it, stops reading and acknowledges, and only then are
+the pointers or toggles of both sides cleared.
+
+The minimum lengths follow from that round trip. For an fe reset: two clk_fe
+cycles to enter reset, two clk_core cycles to synchronize the flag and one to
+act, two clk_fe cycles to synchronize the acknowledgement and one to clear,
+about 5 clk_fe and 3 clk_core cycles (64 ns). The configuration handshake then
+resends from the APB side after release and needs no reset time. 32 clk_fe
+cycles (256 ns) leave a margin of four. The core reset has the same round trip
+with clk_fe and clk_apb on the far side, about 3 clk_core and 3 clk_apb cycles
+(82 ns), so 32 clk_core cycles (234 ns) leave a margin of almost three. The
+APB reset reaches clk_fe and clk_core through the handshakes, about 3 clk_apb
+and 3 clk_core cycles (82 ns); 16 clk_apb cycles (320 ns) leave a margin of
+four. The partition's reset is the top's synchronized core reset, registered
+once at the partition pin.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - every clock 40 ns (25 MHz)
+
+Scan uses mux-D scan flops, stitched by location after global placement, one
+clock domain a chain, at most 360 flops a chain against the limit of 400. The
+partition has ten chains and the top's own logic eight, so the top has 48 scan
+inputs and outputs, ten for each partition and eight of its own. Clock gates
+are sg13g2_slgcp_1 cells with the test enable on ``scan_en``. Unit gates stop
+the lanes and shifters of an idle decoder, the loader and unloader, ``fe_rx``
+while the receiver is disabled and the idle deinterleaver, and synthesis infers
+gates on register banks. ``test_mode`` bypasses the reset synchronizers and
+holds the SRAMs idle.
+
+Budgets
+-------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner a two-port SRAM's clock-to-DOUT is 5.26 to 5.57 ns and the
+single-port's up to 5.44 ns. With the 5% derate that is 5.85 ns, and with the
+0.219 ns uncertainty and a capture setup of about 0.15 ns, 1.08 ns of the
+7.299 ns period remains for wire and skew. DOUT therefore feeds a register
+with no logic before it, placed at the pins, and an SRAM clock must not arrive
+later than its capture registers. Write setup is at most 0.85 ns, so write
+data, mask, address and enables come from registers beside the pins.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's ports are budgeted by the specification: the front-end bus 4.0 ns,
+the MAC stream 2.9 ns in and out, APB 8 ns in and out, minimum delays 0, all
+from the mean clock arrival. Every partition port is budgeted at half the core
+period, 3.65 ns, on each side of the boundary, so the two sides add up to one
+period. Because every partition port is registered at its pin, and the top
+drives and takes every link from registers, each side has one register, a
+buffer chain and the wire to the pin in its 3.65 ns. The budgets are kept in
+the partition's budget file, which both of the partition's sign-off
+configurations include, and flat timing across both levels checks that the
+sides add up.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% of 1.2 V (36 mV) is shared as 1.5% (18 mV) in the
+partition and 1.5% in the top, because the drops of the two levels add. The
+top is fed at stated points of its TopMetal2 grid.
+
+Throughput
+~~~~~~~~~~
+
+At the fastest format a codeword arrives every 576 clk_fe cycles (4.61 us),
+that is every 632 clk_core cycles. Four decoders at about 2,830 cycles a
+codeword at 8 iterations take one codeword per 708 cycles, so the
+deinterleaver drops a codeword that starts while both banks are full. The
+sustained workload measures the mean MAC interval, against the bound of 850
+cycles.

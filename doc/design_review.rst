@@ -1,0 +1,84 @@
+Bukoba-RX design review
+=======================
+
+The plan was reviewed before design work against the requirements alone, for
+faults in normal operation, at limits, on errors and mode changes, and against
+its budgets. A second review of the plan added three cases. Each row gives the
+failing case, its severity, the fix (or the reason for none) and the test or
+run that covers it. Bench runs are named as ``bench:test=NAME`` of the
+partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A layer that ends on a block whose shift is not a multiple of 8 (row 0, column 12, shift 1): its last word completes two sub-blocks, so the last row group closes at edge 5, the first write lands at edge 10 and the next read at 11.
+     - major
+     - Three-word read window; every layer ends on a block whose shift is a multiple of 8; the write side writes first the word whose row groups close first.
+     - The schedule script checks the rule and reports zero stalls (plan, Decoder schedule and loop); the RTL assertion on the 10-edge bound in every bench run; the decoder-loop protocol model.
+   * - 2
+     - With 6 lanes a block is four row groups, the Q buffer needs 28 entries, a word needs three sub-blocks and 8 iterations take about 3,437 cycles, over the bound.
+     - major
+     - 8 lanes only (7 does not divide 24); the cell count at first synthesis is recorded against the plan.
+     - First synthesis count in runs/; ``ldpc_dec_tb`` test=max_iter prints decode_interval_cycles.
+   * - 3
+     - With a registered ready the unloader sends a beat of the next result after the collector drops ready, so a result reaches the MAC with 8 beats.
+     - major
+     - Valid and data from registers, ready from a register, and the sender's ready input drives only the load enable of an output stage with a skid entry.
+     - ``ldpc_dec_tb`` test=converge and test=backpressure (random res_ready); ``bukoba_rx_tb`` test=basic and test=mac_stall (random mac_ready); every beat checked.
+   * - 4
+     - A reset of one domain loses the configuration: MAX_ITER = 4 becomes 8 after a core reset, the receiver enable is lost after an fe reset, and a write in the first APB cycle after release is dropped.
+     - major
+     - On release of either half of a handshake the APB side sends the whole configuration again; the receiver stays disabled and the dealer stopped until it lands.
+     - ``bukoba_rx_tb`` test=reset_core, test=reset_fe and test=reset_apb.
+   * - 5
+     - Registers behind a unit clock gate miss the synchronous reset, so the unloader can send garbage from a random start.
+     - major
+     - Every unit gate's enable includes the domain's reset; control and port registers use the ungated clock.
+     - ``bukoba_rx_tb`` test=reset_all from a random start; gate-level runs from random starts and the four-state run after reset (first full pass).
+   * - 6
+     - The iteration limit changes from 8 to 4 at iteration 6, and an equality compare runs to iteration 20; a limit of 0 runs 16 iterations.
+     - minor
+     - Limit latched at codeword start and compared with at least; APB refuses values outside 1 to 8.
+     - ``bukoba_rx_tb`` test=iter_change; ``ldpc_dec_tb`` test=iter_change and test=limit1.
+   * - 7
+     - A core reset in mid-frame misaligns every later codeword of the frame.
+     - minor
+     - After a core reset the deinterleaver discards pairs until the next frame start; the rest of the frame is lost.
+     - ``bukoba_rx_tb`` test=reset_core.
+   * - 8
+     - An fe reset clears the FIFO's read side while the deinterleaver runs, and a bank flag can settle busy for good.
+     - minor
+     - Sequenced reset: a synchronized qualifier empties the read side first, then the pointers clear.
+     - ``bukoba_rx_tb`` test=reset_fe, with a sweep of reset offsets across a transfer; the crossing list in the top's sign-off configuration.
+   * - 9
+     - The partition's port budgets are not locked, so a partition constrained with 0.5 ns port delays passes alone while the top assumes 3.65 ns.
+     - major
+     - The budgets stand in one project file that the partition's base and ECO configurations both include; flat timing checks that both sides add up.
+     - The budget file included by the partition's sign-off configuration; flat timing across both levels (first full pass).
+   * - 10
+     - The locked cell counts are twice the estimates, so a partition of 45,000 cells would pass the size check without fitting at 56%.
+     - major
+     - No change to the limit; the count at first synthesis is recorded against 15,000 and 14,000, the outline follows from 56%, and the die area becomes a goal at RTL freeze.
+     - First synthesis counts in runs/ and the README; the die area goal after freeze.
+   * - 11
+     - The carrier phase at frame start is undefined, so a frame whose payload arrives 180 degrees from the tracked phase decodes with every polarity bit inverted.
+     - major
+     - The tracker loads PHASE_INIT at every ``fe_start``; the front end must align the payload within 45 degrees of it.
+     - ``bukoba_rx_tb`` test=phase45, frames at plus and minus 45 degrees.
+   * - 12
+     - An asynchronous reset assertion clears the MAC output registers at different times, so the MAC can take a beat with valid, last and converged high and data partly cleared; the FIFO's read side can sample a write pointer that an fe reset clears at once.
+     - major
+     - Reset assertion is synchronized as well as release; a crossing's pointers clear only after the other side has stopped reading and acknowledged.
+     - ``bukoba_rx_tb`` test=reset_core and test=reset_fe.
+   * - 13
+     - Clearing RX_EN in mid-frame while a FIFO write request is high freezes the request behind the closed gate, so the FIFO writes the same pair every cycle; a framer that keeps its position resumes misaligned.
+     - major
+     - On disable the receiver stops taking beats, clears the framer and drains; the gate closes only with no write pending; after enable it waits for ``fe_start``.
+     - ``bukoba_rx_tb`` test=truncate.
