@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of ldpc_dec and bukoba_rx from the model."""
+
+import argparse
+import pathlib
+import random
+import sys
+
+import bukoba_model
+import channel
+import front_end
+import ldpc_decoder
+import ldpc_encoder
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LLR_BEATS = 72
+RESULT_BEATS = 9
+
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def llr_beats(llrs):
+    beats = []
+    for b in range(LLR_BEATS):
+        word = 0
+        for j in range(8):
+            word |= (llrs[8 * b + j] & 0x3F) << (6 * j)
+        beats.append(word)
+    return beats
+
+
+def random_codeword(rng):
+    return ldpc_encoder.encode([rng.getrandbits(1) for _ in range(ldpc_encoder.INFO_BITS)])
+
+
+def channel_llrs(codewords, config, link):
+    """Code-order LLRs of whole codewords sent in one frame."""
+    beats = channel.frame(codewords, config, link)
+    received = front_end.receive(beats, config)
+    return [front_end.deinterleave(c.llrs) for c in received]
+
+
+# partition cases
+
+def partition_case(name, max_iter, llr_sets, summary):
+    decoder = ldpc_decoder.Decoder()
+    counters = ldpc_decoder.Counters()
+    llr_lines = []
+    result_lines = []
+    status_lines = []
+    for llrs in llr_sets:
+        result = decoder.decode(llrs, max_iter, counters=counters)
+        llr_lines += llr_beats(llrs)
+        result_lines += ldpc_decoder.result_words(result.bits)
+        status_lines.append(result.status)
+
+    folder = CASES / "ldpc_dec" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "count.hex", [len(llr_sets)], 2)
+    write_lines(folder / "max_iter.hex", [max_iter], 1)
+    write_lines(folder / "llr.hex", llr_lines, 12)
+    write_lines(folder / "result.hex", result_lines, 8)
+    write_lines(folder / "status.hex", status_lines, 2)
+    summary.append((name, max_iter, status_lines, counters))
+
+
+def noisy_llrs(count, noise, seed):
+    rng = random.Random(seed)
+    codewords = [random_codeword(rng) for _ in range(count)]
+    config = front_end.Config(llr_shift=2)
+    return channel_llrs(codewords, config, channel.Channel(12, noise, phase=4.0, seed=seed))
+
+
+def saturating_llrs(seed):
+    rng = random.Random(seed)
+    sets = []
+
+    # clean codewords at full confidence
+    sets.append([31] * 576)
+    clean = random_codeword(rng)
+    sets.append([-31 if bit else 31 for bit in clean])
+
+    # confident errors drive Q and P into both limits
+    for flips in (12, 40):
+        bits = random_codeword(rng)
+        llrs = [-31 if bit else 31 for bit in bits]
+        for v in rng.sample(range(576), flips):
+            llrs[v] = -llrs[v]
+        sets.append(llrs)
+
+    # no codeword, every posterior driven to -127
+    sets.append([-31] * 576)
+
+    # zero input, weak and strong mixed
+    sets.append([0] * 576)
+    bits = random_codeword(rng)
+    sets.append([(-1 if bit else 1) * rng.choice((1, 2, 31)) for bit in bits])
+    return sets
+
+
+def partition_cases():
+    summary = []
+    partition_case("converge", 8, noisy_llrs(8, 10.0, 11), summary)
+    partition_case("max_iter", 8, noisy_llrs(12, 16.0, 12), summary)
+    partition_case("limit4", 4, noisy_llrs(8, 9.5, 13), summary)
+    partition_case("saturate", 8, saturating_llrs(14), summary)
+
+    limit1 = noisy_llrs(3, 3.0, 15) + noisy_llrs(3, 10.0, 16)
+    partition_case("limit1", 1, limit1, summary)
+    return summary
+
+
+def main(argv):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", nargs="*", default=["ldpc_dec", "bukoba_rx"])
+    args = parser.parse_args(argv)
+    if "ldpc_dec" in args.level:
+        for name, max_iter, statuses, counters in partition_cases():
+            print(name, "max_iter", max_iter, "status", " ".join(f"{s:02x}" for s in statuses),
+                  "q_sat", counters.q_saturated, "q_clamp", counters.q_clamped,
+                  "p_sat", counters.p_saturated)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
