@@ -113,6 +113,95 @@ def partition_cases():
     return summary
 
 
+# top-level cases
+
+class Frame:
+    def __init__(self, count, link, symbols=None, extra_beats=0):
+        self.count = count
+        self.link = link
+        self.symbols = symbols
+        self.extra_beats = extra_beats
+
+
+def top_case(name, config, frames, seed, summary, max_iter=None):
+    rng = random.Random(seed)
+    beats = []
+    sent = []
+    for frame in frames:
+        codewords = [random_codeword(rng) for _ in range(frame.count)]
+        beats += channel.frame(codewords, config, frame.link, frame.symbols, frame.extra_beats)
+        sent += codewords
+
+    writes = bukoba_model.config_writes(config, max_iter)
+    registers = bukoba_model.Registers()
+    for address, data in writes:
+        registers.write(address, data)
+    fe_counters = []
+    dec_counters = ldpc_decoder.Counters()
+    deliveries = bukoba_model.receive(beats, registers, fe_counters=fe_counters,
+                                      dec_counters=dec_counters)
+
+    expect_lines = []
+    llr_lines = []
+    for delivery in deliveries:
+        if delivery.truncated:
+            expect_lines += [0] * RESULT_BEATS
+            llr_lines += [0] * LLR_BEATS
+        else:
+            expect_lines += ldpc_decoder.result_words(delivery.result.bits)
+            llr_lines += llr_beats(delivery.llrs)
+        expect_lines.append(delivery.status())
+    correct = sum(d.result.bits == bits[:ldpc_encoder.INFO_BITS]
+                  for d, bits in zip(deliveries, sent) if not d.truncated)
+
+    folder = CASES / "bukoba_rx" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "regs.hex", [(a << 32) | d for a, d in writes], 11)
+    write_lines(folder / "count.hex", [len(deliveries)], 2)
+    write_lines(folder / "fe.hex", [channel.pack_beat(*beat) for beat in beats], 17)
+    (folder / "expect.hex").write_text("".join(
+        f"{value:04x}\n" if (n % 10) == 9 else f"{value:08x}\n"
+        for n, value in enumerate(expect_lines)))
+    write_lines(folder / "kind.hex", [int(d.truncated) for d in deliveries], 1)
+    write_lines(folder / "llr.hex", llr_lines, 12)
+    summary.append((name, len(beats), deliveries, correct, fe_counters[0], dec_counters))
+
+
+def top_cases():
+    summary = []
+    fastest = front_end.Config(gain_shift=1, llr_shift=3)
+
+    top_case("basic", fastest, [Frame(6, channel.Channel(24, 16.0, phase=3.0, seed=21))],
+             21, summary)
+    top_case("workload", fastest, [Frame(40, channel.Channel(24, 32.0, phase=3.0, seed=22))],
+             22, summary)
+
+    spread = front_end.Config(burst_beats=3, guard_beats=2, spread=0x9E3779B9,
+                              phase_init=0x10, gain_shift=0, llr_shift=3)
+    top_case("format", spread,
+             [Frame(3, channel.Channel(12, 14.0, phase=25.0, frequency=0.02, seed=23))],
+             23, summary)
+
+    tilted = front_end.Config(phase_init=0x30, gain_shift=0, llr_shift=4)
+    top_case("phase45", tilted,
+             [Frame(1, channel.Channel(48, 28.0, phase=67.5 + 45.0, seed=24)),
+              Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, seed=25)),
+              Frame(1, channel.Channel(48, 28.0, phase=67.5 + 45.0, frequency=-0.005, seed=26)),
+              Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, frequency=0.005, seed=27))],
+             24, summary)
+
+    top_case("truncate", fastest,
+             [Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=28), symbols=388, extra_beats=1),
+              Frame(2, channel.Channel(24, 16.0, phase=-3.0, seed=29), symbols=338),
+              Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=30))],
+             25, summary)
+
+    strong = front_end.Config(burst_beats=8, spread=0xA5A5F00F, gain_shift=4, llr_shift=0)
+    top_case("saturate", strong, [Frame(2, channel.Channel(127, 30.0, phase=-2.0, seed=31))],
+             26, summary)
+    return summary
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("level", nargs="*", default=["ldpc_dec", "bukoba_rx"])
@@ -122,6 +211,14 @@ def main(argv):
             print(name, "max_iter", max_iter, "status", " ".join(f"{s:02x}" for s in statuses),
                   "q_sat", counters.q_saturated, "q_clamp", counters.q_clamped,
                   "p_sat", counters.p_saturated)
+    if "bukoba_rx" in args.level:
+        for name, beats, deliveries, correct, fe, dec in top_cases():
+            statuses = " ".join("--" if d.truncated else f"{d.result.status:02x}"
+                                for d in deliveries)
+            print(name, "beats", beats, "status", statuses, "correct", correct,
+                  "position_sat", fe.position_saturated, "polarity_sat", fe.polarity_saturated,
+                  "phase_wrap", fe.phase_wrapped, "q_sat", dec.q_saturated,
+                  "p_sat", dec.p_saturated)
     return 0
 
 
