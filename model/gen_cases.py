@@ -45,7 +45,7 @@ def channel_llrs(codewords, config, link):
 
 # partition cases
 
-def partition_case(name, max_iter, llr_sets, summary):
+def partition_case(cases, name, max_iter, llr_sets, summary):
     decoder = ldpc_decoder.Decoder()
     counters = ldpc_decoder.Counters()
     llr_lines = []
@@ -57,7 +57,7 @@ def partition_case(name, max_iter, llr_sets, summary):
         result_lines += ldpc_decoder.result_words(result.bits)
         status_lines.append(result.status)
 
-    folder = CASES / "ldpc_dec" / name
+    folder = cases / "ldpc_dec" / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "count.hex", [len(llr_sets)], 2)
     write_lines(folder / "max_iter.hex", [max_iter], 1)
@@ -101,15 +101,15 @@ def saturating_llrs(seed):
     return sets
 
 
-def partition_cases():
+def partition_cases(cases=CASES):
     summary = []
-    partition_case("converge", 8, noisy_llrs(8, 10.0, 11), summary)
-    partition_case("max_iter", 8, noisy_llrs(12, 16.0, 12), summary)
-    partition_case("limit4", 4, noisy_llrs(8, 9.5, 13), summary)
-    partition_case("saturate", 8, saturating_llrs(14), summary)
+    partition_case(cases, "converge", 8, noisy_llrs(8, 10.0, 11), summary)
+    partition_case(cases, "max_iter", 8, noisy_llrs(12, 16.0, 12), summary)
+    partition_case(cases, "limit4", 4, noisy_llrs(8, 9.5, 13), summary)
+    partition_case(cases, "saturate", 8, saturating_llrs(14), summary)
 
     limit1 = noisy_llrs(3, 3.0, 15) + noisy_llrs(3, 10.0, 16)
-    partition_case("limit1", 1, limit1, summary)
+    partition_case(cases, "limit1", 1, limit1, summary)
     return summary
 
 
@@ -123,7 +123,7 @@ class Frame:
         self.extra_beats = extra_beats
 
 
-def top_case(name, config, frames, seed, summary, max_iter=None):
+def top_case(cases, name, config, frames, seed, summary, max_iter=None):
     rng = random.Random(seed)
     beats = []
     sent = []
@@ -154,7 +154,7 @@ def top_case(name, config, frames, seed, summary, max_iter=None):
     correct = sum(d.result.bits == bits[:ldpc_encoder.INFO_BITS]
                   for d, bits in zip(deliveries, sent) if not d.truncated)
 
-    folder = CASES / "bukoba_rx" / name
+    folder = cases / "bukoba_rx" / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "regs.hex", [(a << 32) | d for a, d in writes], 11)
     write_lines(folder / "count.hex", [len(deliveries)], 2)
@@ -167,37 +167,37 @@ def top_case(name, config, frames, seed, summary, max_iter=None):
     summary.append((name, len(beats), deliveries, correct, fe_counters[0], dec_counters))
 
 
-def top_cases():
+def top_cases(cases=CASES):
     summary = []
     fastest = front_end.Config(gain_shift=1, llr_shift=3)
 
-    top_case("basic", fastest, [Frame(6, channel.Channel(24, 16.0, phase=3.0, seed=21))],
+    top_case(cases, "basic", fastest, [Frame(6, channel.Channel(24, 16.0, phase=3.0, seed=21))],
              21, summary)
-    top_case("workload", fastest, [Frame(40, channel.Channel(24, 32.0, phase=3.0, seed=22))],
+    top_case(cases, "workload", fastest, [Frame(40, channel.Channel(24, 32.0, phase=3.0, seed=22))],
              22, summary)
 
     spread = front_end.Config(burst_beats=3, guard_beats=2, spread=0x9E3779B9,
                               phase_init=0x10, gain_shift=0, llr_shift=3)
-    top_case("format", spread,
+    top_case(cases, "format", spread,
              [Frame(3, channel.Channel(12, 14.0, phase=25.0, frequency=0.02, seed=23))],
              23, summary)
 
     tilted = front_end.Config(phase_init=0x30, gain_shift=0, llr_shift=4)
-    top_case("phase45", tilted,
+    top_case(cases, "phase45", tilted,
              [Frame(1, channel.Channel(48, 28.0, phase=67.5 + 45.0, seed=24)),
               Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, seed=25)),
               Frame(1, channel.Channel(48, 28.0, phase=67.5 + 45.0, frequency=-0.005, seed=26)),
               Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, frequency=0.005, seed=27))],
              24, summary)
 
-    top_case("truncate", fastest,
+    top_case(cases, "truncate", fastest,
              [Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=28), symbols=388, extra_beats=1),
               Frame(2, channel.Channel(24, 16.0, phase=-3.0, seed=29), symbols=338),
               Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=30))],
              25, summary)
 
     strong = front_end.Config(burst_beats=8, spread=0xA5A5F00F, gain_shift=4, llr_shift=0)
-    top_case("saturate", strong, [Frame(2, channel.Channel(127, 30.0, phase=-2.0, seed=31))],
+    top_case(cases, "saturate", strong, [Frame(2, channel.Channel(127, 30.0, phase=-2.0, seed=31))],
              26, summary)
     return summary
 
@@ -205,14 +205,15 @@ def top_cases():
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("level", nargs="*", default=["ldpc_dec", "bukoba_rx"])
+    parser.add_argument("--output", type=pathlib.Path, default=CASES)
     args = parser.parse_args(argv)
     if "ldpc_dec" in args.level:
-        for name, max_iter, statuses, counters in partition_cases():
+        for name, max_iter, statuses, counters in partition_cases(args.output):
             print(name, "max_iter", max_iter, "status", " ".join(f"{s:02x}" for s in statuses),
                   "q_sat", counters.q_saturated, "q_clamp", counters.q_clamped,
                   "p_sat", counters.p_saturated)
     if "bukoba_rx" in args.level:
-        for name, beats, deliveries, correct, fe, dec in top_cases():
+        for name, beats, deliveries, correct, fe, dec in top_cases(args.output):
             statuses = " ".join("--" if d.truncated else f"{d.result.status:02x}"
                                 for d in deliveries)
             print(name, "beats", beats, "status", statuses, "correct", correct,
