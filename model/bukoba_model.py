@@ -18,8 +18,7 @@ ADDRESS_TRACK = 0x014
 
 TRACK_RESET = 0x00002600
 
-# finishing a codeword after its last read: the last layer's writes, the
-# stop decision and the nine result beats, as the plan estimates it
+# last layer's writes, stop decision and nine result beats (estimate)
 FINISH_CYCLES = 45
 DECODERS = 4
 LOOP_EDGES_TO_FIRST_WRITE = 9
@@ -81,6 +80,7 @@ class Delivery:
         self.sequence = sequence
         self.codeword = codeword
         self.truncated = not codeword.complete
+        self.dropped = False
         self.llrs = None
         self.result = None
 
@@ -90,9 +90,11 @@ class Delivery:
         return (self.sequence << 8) | self.result.status
 
 
-def receive(beats, registers, decoder=None, fe_counters=None, dec_counters=None):
+def receive(beats, registers, decoder=None, fe_counters=None, dec_counters=None,
+            dropped=()):
     """Every codeword started by the beats, in start order.  Drops for want
-    of a free bank depend on timing and are left to the testbench."""
+    of a free bank depend on timing, so the start indices of the dropped
+    codewords are given by the caller."""
     decoder = decoder or ldpc_decoder.Decoder()
     if not registers.rx_enable:
         return []
@@ -105,12 +107,26 @@ def receive(beats, registers, decoder=None, fe_counters=None, dec_counters=None)
     deliveries = []
     for n, codeword in enumerate(codewords):
         delivery = Delivery(n % 256, codeword)
-        if not delivery.truncated:
+        delivery.dropped = n in dropped and not delivery.truncated
+        if not delivery.truncated and not delivery.dropped:
             delivery.llrs = front_end.deinterleave(codeword.llrs)
             delivery.result = decoder.decode(delivery.llrs, registers.max_iter,
                                              counters=dec_counters)
         deliveries.append(delivery)
     return deliveries
+
+
+def mac_stream(deliveries):
+    """Expected MAC beats as (data, last, status) in delivery order."""
+    beats = []
+    for delivery in deliveries:
+        if delivery.result is None:
+            continue
+        words = ldpc_decoder.result_words(delivery.result.bits)
+        for n, word in enumerate(words):
+            last = n == len(words) - 1
+            beats.append((word, last, delivery.status() if last else 0))
+    return beats
 
 
 def schedule_report(orders=None):

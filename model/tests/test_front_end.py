@@ -116,6 +116,11 @@ def test_truncation_and_sequence_numbers():
         if not delivery.truncated:
             assert delivery.result.bits == bits[:288]
 
+    deliveries = bukoba_model.receive(beats, registers, dropped={2})
+    stream = bukoba_model.mac_stream(deliveries)
+    assert len(stream) == 18
+    assert [status >> 8 for _, last, status in stream if last] == [0, 3]
+
 
 def test_register_refusals():
     registers = bukoba_model.Registers()
