@@ -91,7 +91,7 @@ def saturating_llrs(seed):
             llrs[v] = -llrs[v]
         sets.append(llrs)
 
-    # no codeword, every posterior driven to -127
+    # every bit at -31, which is no codeword
     sets.append([-31] * 576)
 
     # zero input, weak and strong mixed
