@@ -1,0 +1,28 @@
+# half of the 7.299 ns core period on each side of the boundary
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "cfg_max_iter*"
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "llr_*"
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 3.65]
