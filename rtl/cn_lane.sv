@@ -1,0 +1,256 @@
+module cn_lane #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [31:0] check_word,
+  input  logic [14:0] check_load,
+  input  logic        old_load,
+  input  logic        old_clear,
+
+  input  logic [1:0]  read_word,
+  input  logic [2:0]  read_shift,
+  input  logic [2:0]  read_position,
+  input  logic [7:0]  posterior,
+
+  input  logic        update_valid,
+  input  logic [1:0]  update_word,
+  input  logic [2:0]  update_shift,
+  input  logic [2:0]  update_position,
+  input  logic [4:0]  queue_write_index,
+
+  input  logic        snap_valid,
+  input  logic [1:0]  snap_group,
+  output logic        snap_parity,
+
+  input  logic [1:0]  write_word,
+  input  logic [2:0]  write_shift,
+  input  logic [2:0]  write_position,
+  input  logic [4:0]  queue_read_index,
+  output logic [7:0]  posterior_new,
+  output logic        decision_flip,
+
+  output logic [59:0] row_state
+);
+
+  localparam int QUEUE_DEPTH = 24;
+  localparam logic [4:0] LIMIT = 5'd31;
+
+  // row state: first minimum 4:0, second minimum 9:5, index 12:10, signs 19:13
+
+  // the lane serves row 8g + LANE of group g; a word with shift remainder r
+  // hands it posterior (LANE + r) mod 8, which belongs to the word's own group
+  // when LANE + r < 8 and to the group before it otherwise
+  function automatic logic [1:0] row_group(input logic [1:0] word, input logic [2:0] shift);
+    if ({1'b0, shift} <= 4'(7 - LANE)) begin
+      row_group = word;
+    end else if (word == 2'd0) begin
+      row_group = 2'd2;
+    end else begin
+      row_group = word - 2'd1;
+    end
+  endfunction
+
+  function automatic logic signed [5:0] message(input logic [19:0] state, input logic [2:0] position);
+    logic [4:0] magnitude;
+    logic [7:0] signs;
+    logic       sign;
+    magnitude = (state[12:10] == position) ? state[9:5] : state[4:0];
+    signs = {1'b0, state[19:13]};
+    sign = (^signs) ^ signs[position];
+    message = sign ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+  endfunction
+
+  function automatic logic [7:0] saturate(input logic signed [8:0] value);
+    if (value > 9'sd127) begin
+      saturate = 8'h7f;
+    end else if (value < -9'sd127) begin
+      saturate = 8'h81;
+    end else begin
+      saturate = value[7:0];
+    end
+  endfunction
+
+  logic [19:0]       running [3];
+  logic [2:0]        parity;
+  logic [19:0]       snapshot [3];
+  logic [19:0]       old_state [3];
+  logic [19:0]       prefetch [3];
+  logic [8:0]        queue [QUEUE_DEPTH];
+  logic signed [5:0] old_message;
+  logic [7:0]        q_value;
+  logic              q_decision;
+  logic signed [5:0] new_message;
+  logic [8:0]        queue_out;
+
+  // prefetch of the next layer's row states
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 3; g++) begin
+        prefetch[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < 3; g++) begin
+        for (int i = 0; i < 20; i++) begin
+          if (check_load[5 * g + (20 * LANE + i) / 32]) begin
+            prefetch[g][i] <= check_word[(20 * LANE + i) % 32];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 3; g++) begin
+        old_state[g] <= '0;
+      end
+    end else if (old_clear) begin
+      for (int g = 0; g < 3; g++) begin
+        old_state[g] <= '0;
+      end
+    end else if (old_load) begin
+      for (int g = 0; g < 3; g++) begin
+        old_state[g] <= prefetch[g];
+      end
+    end
+  end
+
+  // old message
+  logic [1:0] read_group;
+
+  assign read_group = row_group(read_word, read_shift);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      old_message <= '0;
+    end else begin
+      old_message <= message(old_state[read_group], read_position);
+    end
+  end
+
+  // subtract
+  logic signed [8:0] difference;
+
+  assign difference = $signed({posterior[7], posterior}) - $signed({{3{old_message[5]}}, old_message});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_value <= '0;
+      q_decision <= 1'b0;
+    end else begin
+      q_value <= saturate(difference);
+      q_decision <= posterior[7];
+    end
+  end
+
+  // running minimum
+  logic [1:0]  update_group;
+  logic [19:0] current;
+  logic        current_parity;
+  logic [7:0]  absolute;
+  logic [4:0]  magnitude;
+  logic [19:0] updated;
+
+  assign update_group = row_group(update_word, update_shift);
+  assign current = (update_position == 3'd0) ? {10'd0, LIMIT, LIMIT} : running[update_group];
+  assign current_parity = (update_position != 3'd0) & parity[update_group];
+  assign absolute = q_value[7] ? -q_value : q_value;
+  assign magnitude = (absolute > 8'd31) ? LIMIT : absolute[4:0];
+
+  always_comb begin
+    updated = current;
+    updated[19:13] = current[19:13] | (7'(q_value[7]) << update_position);
+    if (magnitude < current[4:0]) begin
+      updated[4:0] = magnitude;
+      updated[9:5] = current[4:0];
+      updated[12:10] = update_position;
+    end else if (magnitude < current[9:5]) begin
+      updated[9:5] = magnitude;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 3; g++) begin
+        running[g] <= '0;
+      end
+      parity <= '0;
+    end else if (update_valid) begin
+      running[update_group] <= updated;
+      parity[update_group] <= current_parity ^ q_decision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else if (update_valid) begin
+      queue[queue_write_index] <= {q_decision, q_value};
+    end
+  end
+
+  // scaled snapshot of a closed row group
+  logic [19:0] closing;
+  logic [4:0]  first_scaled;
+  logic [4:0]  second_scaled;
+
+  assign closing = running[snap_group];
+  assign snap_parity = parity[snap_group];
+
+  cn_scale u_scale_first (
+    .magnitude (closing[4:0]),
+    .scaled    (first_scaled)
+  );
+
+  cn_scale u_scale_second (
+    .magnitude (closing[9:5]),
+    .scaled    (second_scaled)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 3; g++) begin
+        snapshot[g] <= '0;
+      end
+    end else if (snap_valid) begin
+      snapshot[snap_group] <= {closing[19:10], second_scaled, first_scaled};
+    end
+  end
+
+  assign row_state = {snapshot[2], snapshot[1], snapshot[0]};
+
+  // new message and queued Q
+  logic [1:0] write_group;
+
+  assign write_group = row_group(write_word, write_shift);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_message <= '0;
+      queue_out <= '0;
+    end else begin
+      new_message <= message(snapshot[write_group], write_position);
+      queue_out <= queue[queue_read_index];
+    end
+  end
+
+  // updated posterior
+  logic signed [8:0] sum;
+
+  assign sum = $signed({queue_out[7], queue_out[7:0]}) + $signed({{3{new_message[5]}}, new_message});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      posterior_new <= '0;
+      decision_flip <= 1'b0;
+    end else begin
+      posterior_new <= saturate(sum);
+      decision_flip <= sum[8] ^ queue_out[8];
+    end
+  end
+
+endmodule
