@@ -82,11 +82,14 @@ module check_ctrl #(
   end
 
   always_comb begin
-    check_load = '0;
-    check_load[fetch_word_capture] = fetch_valid_capture;
+    for (int n = 0; n < 15; n++) begin
+      check_load[n] = fetch_valid_capture & (fetch_word_capture == 4'(n));
+    end
   end
 
   // write back of a closed layer
+  logic [31:0] store_data;
+
   logic       storing;
   logic [3:0] store_word;
   logic [7:0] store_base;
@@ -108,6 +111,15 @@ module check_ctrl #(
     end
   end
 
+  always_comb begin
+    store_data = '0;
+    for (int n = 0; n < 15; n++) begin
+      if (store_word == 4'(n)) begin
+        store_data = state_words[n];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | flush | start) begin
       write_enable <= 1'b0;
@@ -116,7 +128,7 @@ module check_ctrl #(
     end else begin
       write_enable <= storing;
       write_address <= store_base + {4'd0, store_word};
-      write_data <= state_words[store_word];
+      write_data <= store_data;
     end
   end
 

@@ -62,6 +62,14 @@ module cn_lane #(
     message = sign ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   endfunction
 
+  function automatic logic [19:0] group_state(input logic [59:0] states, input logic [1:0] group);
+    case (group)
+      2'd1: group_state = states[39:20];
+      2'd2: group_state = states[59:40];
+      default: group_state = states[19:0];
+    endcase
+  endfunction
+
   function automatic logic [7:0] saturate(input logic signed [8:0] value);
     if (value > 9'sd127) begin
       saturate = 8'h7f;
@@ -72,11 +80,11 @@ module cn_lane #(
     end
   endfunction
 
-  logic [19:0]       running [3];
+  logic [59:0]       running;
   logic [2:0]        parity;
-  logic [19:0]       snapshot [3];
-  logic [19:0]       old_state [3];
-  logic [19:0]       prefetch [3];
+  logic [59:0]       snapshot;
+  logic [59:0]       old_state;
+  logic [59:0]       prefetch;
   logic [8:0]        queue [QUEUE_DEPTH];
   logic signed [5:0] old_message;
   logic [7:0]        q_value;
@@ -87,14 +95,12 @@ module cn_lane #(
   // prefetch of the next layer's row states
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int g = 0; g < 3; g++) begin
-        prefetch[g] <= '0;
-      end
+      prefetch <= '0;
     end else begin
       for (int g = 0; g < 3; g++) begin
         for (int i = 0; i < 20; i++) begin
           if (check_load[5 * g + (20 * LANE + i) / 32]) begin
-            prefetch[g][i] <= check_word[(20 * LANE + i) % 32];
+            prefetch[20 * g + i] <= check_word[(20 * LANE + i) % 32];
           end
         end
       end
@@ -102,18 +108,10 @@ module cn_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int g = 0; g < 3; g++) begin
-        old_state[g] <= '0;
-      end
-    end else if (old_clear) begin
-      for (int g = 0; g < 3; g++) begin
-        old_state[g] <= '0;
-      end
+    if (rst | old_clear) begin
+      old_state <= '0;
     end else if (old_load) begin
-      for (int g = 0; g < 3; g++) begin
-        old_state[g] <= prefetch[g];
-      end
+      old_state <= prefetch;
     end
   end
 
@@ -126,7 +124,7 @@ module cn_lane #(
     if (rst) begin
       old_message <= '0;
     end else begin
-      old_message <= message(old_state[read_group], read_position);
+      old_message <= message(group_state(old_state, read_group), read_position);
     end
   end
 
@@ -154,8 +152,8 @@ module cn_lane #(
   logic [19:0] updated;
 
   assign update_group = row_group(update_word, update_shift);
-  assign current = (update_position == 3'd0) ? {10'd0, LIMIT, LIMIT} : running[update_group];
-  assign current_parity = (update_position != 3'd0) & parity[update_group];
+  assign current = (update_position == 3'd0) ? {10'd0, LIMIT, LIMIT} : group_state(running, update_group);
+  assign current_parity = (update_position != 3'd0) & (|(parity & (3'b001 << update_group)));
   assign absolute = q_value[7] ? -q_value : q_value;
   assign magnitude = (absolute > 8'd31) ? LIMIT : absolute[4:0];
 
@@ -173,13 +171,15 @@ module cn_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int g = 0; g < 3; g++) begin
-        running[g] <= '0;
-      end
+      running <= '0;
       parity <= '0;
     end else if (update_valid) begin
-      running[update_group] <= updated;
-      parity[update_group] <= current_parity ^ q_decision;
+      for (int g = 0; g < 3; g++) begin
+        if (update_group == 2'(g)) begin
+          running[20 * g +: 20] <= updated;
+          parity[g] <= current_parity ^ q_decision;
+        end
+      end
     end
   end
 
@@ -198,8 +198,8 @@ module cn_lane #(
   logic [4:0]  first_scaled;
   logic [4:0]  second_scaled;
 
-  assign closing = running[snap_group];
-  assign snap_parity = parity[snap_group];
+  assign closing = group_state(running, snap_group);
+  assign snap_parity = |(parity & (3'b001 << snap_group));
 
   cn_scale u_scale_first (
     .magnitude (closing[4:0]),
@@ -213,28 +213,40 @@ module cn_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int g = 0; g < 3; g++) begin
-        snapshot[g] <= '0;
-      end
+      snapshot <= '0;
     end else if (snap_valid) begin
-      snapshot[snap_group] <= {closing[19:10], second_scaled, first_scaled};
+      for (int g = 0; g < 3; g++) begin
+        if (snap_group == 2'(g)) begin
+          snapshot[20 * g +: 20] <= {closing[19:10], second_scaled, first_scaled};
+        end
+      end
     end
   end
 
-  assign row_state = {snapshot[2], snapshot[1], snapshot[0]};
+  assign row_state = snapshot;
 
   // new message and queued Q
   logic [1:0] write_group;
+  logic [8:0] queue_entry;
 
   assign write_group = row_group(write_word, write_shift);
+
+  always_comb begin
+    queue_entry = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_read_index == 5'(i)) begin
+        queue_entry = queue[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       new_message <= '0;
       queue_out <= '0;
     end else begin
-      new_message <= message(snapshot[write_group], write_position);
-      queue_out <= queue[queue_read_index];
+      new_message <= message(group_state(snapshot, write_group), write_position);
+      queue_out <= queue_entry;
     end
   end
 

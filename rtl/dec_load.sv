@@ -55,7 +55,14 @@ module dec_load (
   assign push = valid_pin & ready_pin;
   assign pop = write_grant;
   assign next_count = count + {1'b0, push} - {1'b0, pop};
-  assign head_entry = entries[head];
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == 2'(i)) begin
+        head_entry = entries[i];
+      end
+    end
+  end
 
   clk_gate u_gate (
     .clk     (clk),
@@ -70,7 +77,11 @@ module dec_load (
         entries[i] <= '0;
       end
     end else begin
-      entries[tail] <= {last_pin, data_pin};
+      for (int i = 0; i < DEPTH; i++) begin
+        if (tail == 2'(i)) begin
+          entries[i] <= {last_pin, data_pin};
+        end
+      end
     end
   end
 

@@ -73,7 +73,7 @@ module layer_ctrl (
 
   assign layer_first = (position == 3'd0) & (word == 2'd0);
   assign issue = running & ~flush
-               & ~((word == 2'd0) & pending[column])
+               & ~((word == 2'd0) & (|(pending & (24'd1 << column))))
                & ~(layer_first & (since_last_read < READ_GAP));
   assign advance = issue & (word == 2'd2);
   assign rom_base = (slot ? 8'd72 : 8'd0) + {1'b0, rom_column, 2'b00} - {3'd0, rom_column};
