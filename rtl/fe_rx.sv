@@ -143,7 +143,6 @@ module fe_rx (
   logic signed [13:0] position0_real;
   logic signed [13:0] position0_imag;
 
-  logic [7:0]  symbol_phase_init;
   logic [3:0]  symbol_gain_shift;
   logic [3:0]  symbol_llr_shift;
 
@@ -160,17 +159,16 @@ module fe_rx (
   logic        track_valid;
   logic        track_first;
   logic [15:0] phase;
-  logic [15:0] phase_base;
-  logic [13:0] magnitude0;
-  logic [13:0] magnitude1;
-  logic signed [14:0] difference;
+  logic [1:0]  negative;
+  logic signed [14:0] combined;
+  logic        stronger;
   logic signed [13:0] yr_strong;
-  logic signed [13:0] yi_strong;
-  logic signed [15:0] error;
-  logic signed [15:0] step;
+  logic [15:0] next_phase [2];
 
   logic        map_valid;
   logic        map_first;
+  logic signed [14:0] map_combined;
+  logic        map_negate;
   logic signed [14:0] map_difference;
   logic signed [14:0] map_polarity;
   logic [3:0]  map_shift;
@@ -301,7 +299,6 @@ module fe_rx (
   // because the last symbols of the previous frame may still be in flight.
   always_ff @(posedge gclk) begin
     if (symbol_done && frame_first) begin
-      symbol_phase_init <= frame_phase_init;
       symbol_gain_shift <= frame_gain_shift;
       symbol_llr_shift <= frame_llr_shift;
     end
@@ -318,7 +315,7 @@ module fe_rx (
   end
 
   // derotator
-  assign angle = multiply_first ? symbol_phase_init : phase[15:8];
+  assign angle = phase[15:8];
   assign sine = angle[6] ? quarter_sine(7'd64 - {1'b0, angle[5:0]}) : quarter_sine({1'b0, angle[5:0]});
   assign cosine = angle[6] ? quarter_sine({1'b0, angle[5:0]}) : quarter_sine(7'd64 - {1'b0, angle[5:0]});
   assign sine_negative = angle[7];
@@ -359,24 +356,38 @@ module fe_rx (
     end
   end
 
-  // stronger position and phase tracker
-  assign magnitude0 = yr[0] < 0 ? 14'(-yr[0]) : 14'(yr[0]);
-  assign magnitude1 = yr[1] < 0 ? 14'(-yr[1]) : 14'(yr[1]);
-  assign difference = $signed({1'b0, magnitude0}) - $signed({1'b0, magnitude1});
-  assign yr_strong = difference < 0 ? yr[1] : yr[0];
-  assign yi_strong = difference < 0 ? yi[1] : yi[0];
-  assign error = yr_strong < 0 ? -16'(yi_strong) : 16'(yi_strong);
-  assign step = error >>> symbol_gain_shift;
-  assign phase_base = track_first ? {symbol_phase_init, 8'h00} : phase;
+  // stronger position; |yr0| - |yr1| is the sum or the difference of the
+  // two, negated where yr0 is negative, which saves the two absolute values
+  assign negative[0] = yr[0] < 0;
+  assign negative[1] = yr[1] < 0;
+  assign combined = (negative[0] == negative[1]) ? 15'(yr[0]) - 15'(yr[1]) : 15'(yr[0]) + 15'(yr[1]);
+  assign stronger = negative[0] ? (combined > 0) : (combined < 0);
+  assign yr_strong = stronger ? yr[1] : yr[0];
 
+  // phase tracker, a step for each position while the stronger is decided
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic signed [15:0] error;
+      logic signed [15:0] step;
+      error = negative[p] ? -16'(yi[p]) : 16'(yi[p]);
+      step = error >>> symbol_gain_shift;
+      next_phase[p] = phase + step;
+    end
+  end
+
+  // The load for a frame's first symbol lands on the same edge as the last
+  // step of the previous frame at the earliest, and wins.
   always_ff @(posedge gclk) begin
-    if (track_valid) begin
-      phase <= phase_base + step;
+    if (symbol_done && frame_first) begin
+      phase <= {frame_phase_init, 8'h00};
+    end else if (track_valid) begin
+      phase <= next_phase[stronger];
     end
   end
 
   always_ff @(posedge gclk) begin
-    map_difference <= difference;
+    map_combined <= combined;
+    map_negate <= negative[0];
     map_polarity <= 15'(yr_strong);
     map_shift <= symbol_llr_shift;
   end
@@ -392,6 +403,8 @@ module fe_rx (
   end
 
   // LLR mapper
+  assign map_difference = map_negate ? -map_combined : map_combined;
+
   always_ff @(posedge clk_fe) begin
     if (rst) begin
       pair_valid <= 1'b0;
