@@ -34,7 +34,7 @@ module cn_lane #(
   output logic [59:0] row_state
 );
 
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 21;
   localparam logic [4:0] LIMIT = 5'd31;
 
   // row state: first minimum 4:0, second minimum 9:5, index 12:10, signs 19:13

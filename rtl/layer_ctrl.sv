@@ -35,7 +35,7 @@ module layer_ctrl (
   localparam logic [6:0] LAST_ENTRY = 7'd75;
   localparam logic [3:0] LAST_LAYER = 4'd11;
   localparam logic [3:0] READ_GAP = 4'd9;
-  localparam logic [4:0] QUEUE_LAST = 5'd23;
+  localparam logic [4:0] QUEUE_LAST = 5'd20;
 
   logic [4:0] rom_column;
   logic [4:0] rom_shift;

@@ -23,7 +23,7 @@ module write_ctrl (
 );
 
   localparam logic [6:0] LAST_ENTRY = 7'd75;
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 21;
 
   logic [4:0] rom_column;
   logic [4:0] rom_shift;
