@@ -171,9 +171,12 @@ Partition ports
      - in, out
      - scan chains
 
-A partition holds at most two codewords: one being decoded or unloaded and one
-being loaded. ``llr_ready`` is high while a codeword slot is free or being
-loaded. Results leave in the order in which codewords were loaded. Every input
+A partition has two codeword slots, one being decoded and one being loaded,
+and a result buffer, so it holds at most three codewords: one whose result is
+being unloaded, one being decoded and one being loaded. ``llr_ready`` is low
+while no slot is free. It can also fall for a few cycles while a codeword is
+being loaded, because the decoder has the write port first, and it stays low
+from a codeword's last beat until that beat is written. Results leave in the order in which codewords were loaded. Every input
 other than the links' ready is registered at its pin.
 
 Registers

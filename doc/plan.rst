@@ -142,13 +142,60 @@ takes results in the same order, so codewords reach the MAC in sequence
 order. A codeword cut short by ``fe_start``, by clearing RX_EN or by a reset is
 discarded.
 
+Reference model
+---------------
+
+The reference model in model/ is plain Python and follows section Function bit
+for bit. front_end.py holds the symbol framer, despreader, derotator with its
+cosine and sine table, phase tracker, LLR mapper and the deinterleaver map.
+ldpc_decoder.py holds the layered decoder, which takes the check-node
+magnitude function as a parameter, so the planned change to offset min-sum is
+a change of argument. ldpc_encoder.py is a systematic encoder whose parity bits
+are solved from the parity-check matrix. bukoba_model.py works at the level of
+codewords. It numbers codewords in start order, marks one cut short by a frame
+start as truncated, and gives the expected MAC stream. Drops depend on timing,
+so the caller names them. Clearing RX_EN in mid-frame and all cycle timing are
+not modelled.
+
+The channel (channel.py) sends arrival bit 2m of symbol m as the burst
+position and bit 2m + 1 as the polarity. Each chip at the pulse position is
+the amplitude times the polarity times its spreading weight, turned by a
+carrier phase that ramps with a frequency offset. Gaussian noise is added to I
+and Q at both positions, and the result is rounded half away from zero and
+clipped to 8 bits. model/gen_cases.py writes the testbench cases in
+tests/cases/ from random codewords sent through this channel, and the suite in
+model/tests/ checks the model against hand-worked rows and symbols, decoding at
+moderate noise, zero syndromes on convergence, every format at high SNR, the
+tracker and the committed cases.
+
+.. list-table:: Decoder schedule (``python3 model/bukoba_model.py report``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Scoreboard stalls per iteration
+     - 0
+   * - Last read to first write of a layer
+     - 9 edges
+   * - Cycles per iteration
+     - 336
+   * - Cycles per codeword at 8 iterations
+     - 2,733 (8 x 336 + 45)
+   * - Codeword interval over four decoders
+     - 683
+
 Decoder schedule and loop
 -------------------------
 
 The decoder has 8 lanes (``LANES`` = 8). A block of 24 posteriors is three
 memory words of 8, read in the order a, a + 1, a + 2 (mod 3) with a the shift
-divided by 8. Lane l in sub-block g handles check row 8g + l of the layer, so
-each lane keeps the running minima of three row groups. The schedule ROM
+divided by 8. Lane l handles check row 8g + l of every row group g, so each
+lane keeps the running minima of three row groups. Each word is rotated by the
+shift remainder r alone, so lane l takes posterior (l + r) mod 8 of every word.
+That posterior belongs to the lane's row in the word's own row group where
+l + r < 8, and in the row group before it otherwise. A word is therefore
+consumed in the cycle after it is captured, with no window of words, and the
+forward and inverse shifters are single 8-of-16 selects. The schedule ROM
 (rtl/sched_rom.sv, generated from model/ldpc_code.py) gives the block order of
 every layer. Every layer ends on a block whose shift is a multiple of 8, and a
 column that the previous layer also uses is read after that layer has written
@@ -167,8 +214,8 @@ it, so the column scoreboard never stalls with this order.
      - read capture
      - DOUT in registers beside the SRAM pins, no logic before them
    * - 2
-     - forward shift
-     - last sub-block in lane order
+     - forward rotate
+     - last word in lane order
    * - 3
      - subtract
      - Q saturated and written to the Q buffer
@@ -177,12 +224,12 @@ it, so the column scoreboard never stalls with this order.
      - minima, index and sign product final for the last row group
    * - 5
      - message
-     - R_new from ``cn_scale``, P_new for the first output sub-block
+     - scaled minima from ``cn_scale`` and R_new for the layer's first word
    * - 6
-     - window
-     - second sub-block of P_new, which the inverse window needs
+     - update
+     - P_new = Q + R_new for the first word
    * - 7
-     - inverse shift
+     - inverse rotate
      - eight posteriors in memory order
    * - 8
      - write drive
@@ -197,11 +244,17 @@ earliest, because a two-port SRAM gives no defined read of a word written in
 the same cycle. An assertion in the RTL checks the bound on every layer. The
 running-minimum update of a lane takes one cycle (edge 3 to edge 4).
 
-A layer of weight d takes 3d + 10 cycles, an iteration 76 x 3 + 12 x 10 = 348
-cycles and eight iterations 2,784 cycles. The stop decision, the last layer's
-writes and the nine result beats add about 45 cycles, so a codeword takes
-about 2,830 cycles against the bound of 3,400, and four decoders sustain one
-codeword per 708 cycles against the bound of 850.
+The write side writes the first block of a layer in the word order 1, 0, 2
+relative to its read order, so the first word written needs only row groups 0
+and 1, which close first. ``cn_scale`` scales a row group's minima as soon as
+the group closes.
+
+A layer of weight d takes 3d + 9 cycles from its first read to the next
+layer's first read, an iteration 76 x 3 + 12 x 9 = 336 cycles and eight
+iterations 2,688 cycles. The stop decision, the last layer's writes and the
+nine result beats add about 60 cycles, so a codeword takes about 2,750 cycles
+against the bound of 3,400, and four decoders sustain one codeword per about
+690 cycles against the bound of 850.
 
 Memories
 --------
@@ -289,16 +342,22 @@ Units
      - Function
    * - ``dec_load``
      - LLR link input, writes channel LLRs as initial posteriors into the free slot
+   * - ``dec_ctrl``
+     - the two codeword slots and the codeword state machine
    * - ``layer_ctrl``
-     - schedule ROM, iteration and layer counters, read and write addresses, column scoreboard
+     - schedule ROM, iteration and layer counters, read addresses, column scoreboard
+   * - ``write_ctrl``
+     - write side: write order, addresses and the write drive registers
+   * - ``check_ctrl``
+     - prefetch of the next layer's row states from ``u_check`` and their write-back
    * - ``shift_fwd``
-     - three-word window rotator (word offset from the read order, fine shift by an 8-of-16 select)
+     - rotator of each word by the shift remainder (an 8-of-16 select)
    * - ``cn_lane`` (8)
-     - Q = P - R_old, running minimum for three row groups, R_new, P_new = Q + R_new, Q buffer of 24 entries
+     - Q = P - R_old, running minimum for three row groups, R_new, P_new = Q + R_new, Q buffer of 21 entries (the most a layer of weight 7 holds)
    * - ``cn_scale``
      - check-message magnitude function, one instance for each minimum in each lane
    * - ``shift_inv``
-     - inverse window rotator on the write side
+     - inverse rotator on the write side
    * - ``stop_check``
      - hard decisions and check parities, stop rule, iteration count
    * - ``dec_unload``
@@ -431,8 +490,8 @@ Throughput
 ~~~~~~~~~~
 
 At the fastest format a codeword arrives every 576 clk_fe cycles (4.61 us),
-that is every 632 clk_core cycles. Four decoders at about 2,830 cycles a
-codeword at 8 iterations take one codeword per 708 cycles, so the
+that is every 632 clk_core cycles. Four decoders at about 2,750 cycles a
+codeword at 8 iterations take one codeword per about 690 cycles, so the
 deinterleaver drops a codeword that starts while both banks are full. The
 sustained workload measures the mean MAC interval, against the bound of 850
 cycles.

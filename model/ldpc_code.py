@@ -122,10 +122,12 @@ def total_stalls(orders):
 
 
 def iteration_cycles(orders):
-    """Read-to-read cycles of one iteration with stalls."""
+    """Read-to-read cycles of one iteration with stalls: a layer of weight d
+    reads for 3d cycles, and the next layer's first read is sampled 10 edges
+    after its last read."""
     cycles = 0
-    for i, order in enumerate(orders):
-        cycles += WORDS_PER_BLOCK * len(order) + 10
+    for order in orders:
+        cycles += WORDS_PER_BLOCK * len(order) + 9
     return cycles + total_stalls(orders)
 
 

@@ -107,6 +107,6 @@ def test_eight_iterations_well_under_a_second():
 def test_schedule_report():
     figures = dict(bukoba_model.schedule_report())
     assert figures["stalls_per_iteration"] == 0
-    assert figures["iteration_cycles"] == 348
+    assert figures["iteration_cycles"] == 336
     assert figures["codeword_cycles_8_iterations"] <= 3400
     assert figures["interval_cycles_4_decoders"] <= 850
