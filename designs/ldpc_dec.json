@@ -9,6 +9,9 @@
     "rtl/shift_fwd.sv",
     "rtl/shift_inv.sv",
     "rtl/layer_ctrl.sv",
+    "rtl/write_ctrl.sv",
+    "rtl/check_ctrl.sv",
+    "rtl/dec_ctrl.sv",
     "rtl/dec_load.sv",
     "rtl/stop_check.sv",
     "rtl/dec_unload.sv",
