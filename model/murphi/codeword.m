@@ -5,7 +5,7 @@ const
   CODEWORDS: 8;
   FRAMES: 2;
   RESETS: 1;
-  QUEUE_DEPTH: 7;
+  QUEUE_DEPTH: 8;
 
 type
   decoder_t: 0..DECODERS-1;
@@ -82,7 +82,6 @@ var
   deal_decoder: decoder_t;
   deal_busy: boolean;
   deal_beat: pair_t;
-  deal_seq: seq_t;
   link: array [decoder_t] of llr_beat_t;
 
   -- decoders
@@ -135,7 +134,6 @@ begin
   deal_decoder := 0;
   deal_busy := false;
   undefine deal_beat;
-  undefine deal_seq;
   for d: decoder_t do
     clear_llr_beat(link[d]);
     clear_result_beat(result_link[d]);
@@ -263,7 +261,9 @@ rule "dealer opens a bank"
   !deal_busy & bank_full[read_pointer]
 ==>
 begin
-  deal_seq := bank_seq[read_pointer];
+  assert queue_count < QUEUE_DEPTH "sequence queue overflow";
+  queue[queue_count] := bank_seq[read_pointer];
+  queue_count := queue_count + 1;
   deal_beat := 0;
   deal_busy := true;
 end;
@@ -288,8 +288,7 @@ begin
     deal_decoder := (deal_decoder + 1) % DECODERS;
     deal_busy := false;
     undefine deal_beat;
-    undefine deal_seq;
-  else
+    else
     deal_beat := deal_beat + 1;
   end;
 end;
@@ -313,12 +312,6 @@ ruleset d: decoder_t do
         end;
         slot.state := LOADING;
         slot.id := beat.tag.id;
-
-        -- the dealer queues the sequence number on the first beat's handshake
-        assert deal_busy "first beat accepted after the dealer moved on";
-        assert queue_count < QUEUE_DEPTH "sequence queue overflow";
-        queue[queue_count] := deal_seq;
-        queue_count := queue_count + 1;
       elsif beat.first then
         error "codeword start inside a codeword";
       end;
