@@ -101,7 +101,10 @@ high it stays high, with data, last and status unchanged, until the beat moves.
 Ready may change at any time and never depends on valid in the same cycle.
 Valid and data leave registers, and ready is registered by the receiver. Every
 codeword on the MAC stream has exactly 9 beats, with ``mac_last`` on the ninth.
-Beats are never lost or repeated, whatever the pattern of ``mac_ready``.
+Beats are never lost or repeated, whatever the pattern of ``mac_ready``. The
+one exception is a core reset, which can end a codeword before its
+``mac_last``; the MAC must discard beats that no ``mac_last`` follows before
+``mac_valid`` falls for the reset.
 
 Codewords leave in the order in which they started in the deinterleaver.
 Sequence numbers are 8 bits, start at 0 after a core reset, and count every

@@ -142,6 +142,16 @@ takes results in the same order, so codewords reach the MAC in sequence
 order. A codeword cut short by ``fe_start``, by clearing RX_EN or by a reset is
 discarded.
 
+The deinterleaver's write pointer moves to the other bank when a codeword
+completes, not when it starts, so a codeword cut short leaves the pointer on
+its bank and the next codeword reuses it. The dealer reads the banks in strict
+alternation. It pushes a codeword's sequence number into the in-order queue
+when it opens the bank, and the collector pops the number when it takes the
+last result beat and puts it on ``mac_last``. With a result, a decoded and a
+loaded codeword in each of D decoders and two banks, the queue holds at most
+3D + 2 = 14 entries, so the 16 entries are never full, and the dealer still
+waits for a free entry.
+
 Reference model
 ---------------
 
@@ -239,10 +249,20 @@ it, so the column scoreboard never stalls with this order.
      - first updated word of the layer written
 
 The first write of a layer lands 9 edges after its last read, one inside the
-bound of 10, and the next layer's first read is sampled at edge 10 at the
-earliest, because a two-port SRAM gives no defined read of a word written in
-the same cycle. An assertion in the RTL checks the bound on every layer. The
-running-minimum update of a lane takes one cycle (edge 3 to edge 4).
+bound of 10. The next layer waits on that write, as the requirements state, so
+its first read is sampled at edge 10 at the earliest. A read of a column that
+still has a write pending is held by the column scoreboard, one bit per
+column and shared by both slots, so no read meets a write of the same word in
+one cycle (a two-port SRAM gives no defined read then). An assertion in the RTL
+checks the 10-edge bound on every layer. The running-minimum update of a lane
+takes one cycle (edge 3 to edge 4).
+
+The stop decision is taken when the iteration's last write lands. Reads that
+were already issued for the next iteration are dropped together with their
+scoreboard entries, and no write has to be cancelled, because the next
+iteration's first write would land 10 edges later. A slot goes back to the
+loader only after the decoder's last write to it has landed, and decoding
+starts only after the loader's last write has landed.
 
 The write side writes the first block of a layer in the word order 1, 0, 2
 relative to its read order, so the first word written needs only row groups 0
@@ -495,3 +515,11 @@ codeword at 8 iterations take one codeword per about 690 cycles, so the
 deinterleaver drops a codeword that starts while both banks are full. The
 sustained workload measures the mean MAC interval, against the bound of 850
 cycles.
+
+Protocol models
+---------------
+
+The codeword protocol and the decoder loop are model-checked in Murphi by
+``make model``, outside CI. What the models check, what they leave out and
+the counterexamples that became tests are given in the document Bukoba-RX
+protocol models.
