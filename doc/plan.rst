@@ -521,5 +521,5 @@ Protocol models
 
 The codeword protocol and the decoder loop are model-checked in Murphi by
 ``make model``, outside CI. What the models check, what they leave out and
-the counterexamples that became tests are given in the document Bukoba-RX
-protocol models.
+the counterexamples that became tests are given in the document Protocol
+models.

@@ -28,7 +28,9 @@ module bukoba_rx (
 
   input  logic        scan_en,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [47:0] scan_out
 );
 
