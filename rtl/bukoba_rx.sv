@@ -99,7 +99,6 @@ module bukoba_rx (
   logic [DECODERS-1:0]        res_ready;
 
   // sequence queue
-  logic        seq_valid;
   logic [7:0]  seq_data;
   logic        seq_pop;
 
@@ -205,7 +204,6 @@ module bukoba_rx (
     .llr_data  (llr_data),
     .llr_last  (llr_last),
     .llr_ready (llr_ready),
-    .seq_valid (seq_valid),
     .seq_data  (seq_data),
     .seq_pop   (seq_pop)
   );
@@ -296,7 +294,6 @@ module bukoba_rx (
     .res_last   (res_last),
     .res_status (res_status),
     .res_ready  (res_ready),
-    .seq_valid  (seq_valid),
     .seq_data   (seq_data),
     .seq_pop    (seq_pop),
     .mac_valid  (mac_valid),

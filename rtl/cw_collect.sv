@@ -8,7 +8,6 @@ module cw_collect (
   input  logic [3:0][4:0]  res_status,
   output logic [3:0]       res_ready,
 
-  input  logic             seq_valid,
   input  logic [7:0]       seq_data,
   output logic             seq_pop,
 
@@ -53,12 +52,6 @@ module cw_collect (
       turn <= '0;
     end else begin
       turn <= turn_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && seq_pop) begin
-      assert (seq_valid);
     end
   end
 

@@ -14,7 +14,6 @@ module cw_deal (
   output logic        llr_last,
   input  logic [3:0]  llr_ready,
 
-  output logic        seq_valid,
   output logic [7:0]  seq_data,
   input  logic        seq_pop
 );
@@ -95,8 +94,13 @@ module cw_deal (
     end
   end
 
-  assign seq_valid = queue_count != '0;
   assign seq_data = queue[pop_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst && seq_pop) begin
+      assert (queue_count != '0);
+    end
+  end
 
   // link output register with a skid entry
   assign moved = |(llr_valid & llr_ready);
