@@ -1,0 +1,33 @@
+include = "signoff/bukoba_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/bukoba_rx/results/1_synth.v"
+def = "build/flow/bukoba_rx/results/6_final.def"
+gds = "build/flow/bukoba_rx/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bukoba_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bukoba_rx.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ldpc_dec"
+lef = "build/flow/ldpc_dec/views/ldpc_dec.lef"
+gds = "build/flow/ldpc_dec/views/ldpc_dec.gds"
+lib = { slow = "build/flow/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/flow/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/flow/ldpc_dec/views/ldpc_dec_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
