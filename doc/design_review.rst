@@ -3,7 +3,10 @@ Bukoba-RX design review
 
 The plan was reviewed before design work against the requirements alone, for
 faults in normal operation, at limits, on errors and mode changes, and against
-its budgets. A second review of the plan added three cases. Each row gives the
+its budgets. A second review of the plan added three cases. The decoder loop
+was then changed (lanes take a rotated posterior of every word, with no window
+of words) and reviewed again in the same way; rows 14 to 18 are that review's
+findings. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -82,3 +85,28 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - major
      - On disable the receiver stops taking beats, clears the framer and drains; the gate closes only with no write pending; after enable it waits for ``fe_start``.
      - ``bukoba_rx_tb`` test=truncate.
+   * - 14
+     - Iterations overlap, so a flip written by layer 11 after the next iteration has started could be credited to the next iteration, and an iteration could report convergence over decisions that changed.
+     - minor
+     - Change and parity flags kept for each iteration by layer; the decision taken after the last write of layer 11; a stop suppresses the next iteration's writes.
+     - ``ldpc_dec_tb`` test=converge, test=limit4 and test=limit1 (status bit-exact with the model on every codeword); decoder-loop protocol model.
+   * - 15
+     - ``u_check`` holds the previous codeword's row states, so the first iteration of the second codeword would not start from R_old = 0.
+     - minor
+     - Row states read in the first iteration are forced to zero.
+     - ``ldpc_dec_tb`` runs with several codewords a case, bit-exact with the model.
+   * - 16
+     - The plan claimed a spare cycle in the 10-cycle bound, but counted with the SRAM write the first write completes exactly 10 cycles after the last read.
+     - minor
+     - The plan states the bound as met with no cycle to spare and says what the RTL assertion compares.
+     - RTL assertion in every bench run.
+   * - 17
+     - The finishing cycles after the last iteration were quoted as 45, 60 and implied 56 in different places.
+     - minor
+     - One derivation (16-cycle drain and about 40 for the stop and hand-over), and the measured interval from the bench.
+     - ``ldpc_dec_tb`` test=max_iter prints decode_interval_cycles.
+   * - 18
+     - The interface said ``llr_ready`` falls for a few cycles while the decoder writes, but a layer of weight 7 writes 21 words back to back.
+     - minor
+     - The interface states up to 21 cycles.
+     - ``ldpc_dec_tb`` test=converge with random gaps on the LLR link.

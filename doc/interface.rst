@@ -177,8 +177,9 @@ Partition ports
 A partition has two codeword slots, one being decoded and one being loaded,
 and a result buffer, so it holds at most three codewords: one whose result is
 being unloaded, one being decoded and one being loaded. ``llr_ready`` is low
-while no slot is free. It can also fall for a few cycles while a codeword is
-being loaded, because the decoder has the write port first, and it stays low
+while no slot is free. It can also fall for up to 21 cycles while a codeword
+is being loaded, because the decoder has the write port first (a layer of
+weight 7 writes 21 words back to back), and it stays low
 from a codeword's last beat until that beat is written. Results leave in the order in which codewords were loaded. Every input
 other than the links' ready is registered at its pin.
 

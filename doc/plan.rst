@@ -190,9 +190,9 @@ tracker and the committed cases.
    * - Cycles per iteration
      - 336
    * - Cycles per codeword at 8 iterations
-     - 2,733 (8 x 336 + 45)
+     - 2,744 (8 x 336 + 56, an estimate)
    * - Codeword interval over four decoders
-     - 683
+     - 686
 
 Decoder schedule and loop
 -------------------------
@@ -248,19 +248,32 @@ it, so the column scoreboard never stalls with this order.
      - posterior write
      - first updated word of the layer written
 
-The first write of a layer lands 9 edges after its last read, one inside the
-bound of 10. The next layer waits on that write, as the requirements state, so
-its first read is sampled at edge 10 at the earliest. A read of a column that
+The first write of a layer is sampled at edge 9, and the word is in the array
+at edge 10. Counted with the SRAM read and write, as the requirements count
+it, the bound of 10 cycles is therefore met with no cycle to spare, so no
+stage can be added to the loop. The RTL assertion counts from the cycle in
+which the layer's last read is issued to the cycle in which its first write is
+issued, and fails above 10. The next layer waits on that write, as the
+requirements state, so its first read is sampled at edge 10 at the earliest. A read of a column that
 still has a write pending is held by the column scoreboard, one bit per
 column and shared by both slots, so no read meets a write of the same word in
 one cycle (a two-port SRAM gives no defined read then). An assertion in the RTL
 checks the 10-edge bound on every layer. The running-minimum update of a lane
 takes one cycle (edge 3 to edge 4).
 
-The stop decision is taken when the iteration's last write lands. Reads that
-were already issued for the next iteration are dropped together with their
-scoreboard entries, and no write has to be cancelled, because the next
-iteration's first write would land 10 edges later. A slot goes back to the
+Iterations overlap, because layer 0 of the next iteration starts reading
+while the last layer of the current one is still writing. The change and
+parity flags are therefore kept for each iteration by layer: the writes of
+layer 11 count towards the iteration that read them. The stop decision is
+taken when the iteration's last write lands. Reads that were already issued
+for the next iteration are dropped together with their scoreboard entries,
+and a stop suppresses every write of the next iteration to the posteriors and
+the row states; none has been issued by then, because the next iteration's
+first write would land 10 edges later. Row states read in the first iteration
+are forced to zero, because ``u_check`` still holds the previous codeword's
+states (or nothing defined after power-up). Each lane keeps a second set of
+row states, because the next layer's running minima start while the current
+layer's messages are still being formed. A slot goes back to the
 loader only after the decoder's last write to it has landed, and decoding
 starts only after the loader's last write has landed.
 
@@ -271,10 +284,12 @@ the group closes.
 
 A layer of weight d takes 3d + 9 cycles from its first read to the next
 layer's first read, an iteration 76 x 3 + 12 x 9 = 336 cycles and eight
-iterations 2,688 cycles. The stop decision, the last layer's writes and the
-nine result beats add about 60 cycles, so a codeword takes about 2,750 cycles
-against the bound of 3,400, and four decoders sustain one codeword per about
-690 cycles against the bound of 850.
+iterations 2,688 cycles. The last layer's writes drain 16 cycles past the
+last iteration's 336, and the stop decision and the hand-over to the result
+buffer add about 40 more, so a codeword takes about 2,750 cycles against the
+bound of 3,400, and four decoders sustain one codeword per about 690 cycles
+against the bound of 850. Unloading the nine result beats overlaps the next
+decode. The partition bench measures the interval (run test=max_iter).
 
 Memories
 --------

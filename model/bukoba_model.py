@@ -18,8 +18,9 @@ ADDRESS_TRACK = 0x014
 
 TRACK_RESET = 0x00002600
 
-# last layer's writes, stop decision and nine result beats (estimate)
-FINISH_CYCLES = 45
+# drain of the last layer's writes (16) and the stop decision and hand-over
+# to the result buffer (about 40), an estimate
+FINISH_CYCLES = 56
 DECODERS = 4
 LOOP_EDGES_TO_FIRST_WRITE = 9
 
