@@ -1,0 +1,109 @@
+# Synthesis, layout and simulation with the team's tools. The top-level
+# Makefile includes this file.
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+PYTHON ?= python3
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+PNR_EXE ?= $(shell command -v $(PNR_TOOL))
+EQUIV_TOOL ?= eqcheck
+SIM_TOOL ?= poppy
+VIEWER ?= openroad
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# simulation, one command line for benches and gate netlists
+SIM = $(SIM_TOOL) sim
+SIM_VERILATE = $(SIM_TOOL) verilate
+
+# ldpc_dec partition
+LDPC_DEC_DIR = $(BUILD_DIR)/flow/ldpc_dec
+LDPC_DEC_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/ldpc_dec.json))
+LDPC_DEC_NETLIST = $(LDPC_DEC_DIR)/synth/ldpc_dec.v
+LDPC_DEC_RESULTS = $(LDPC_DEC_DIR)/results/ihp-sg13g2/ldpc_dec/base
+LDPC_DEC_PLACED_DEF = $(LDPC_DEC_DIR)/placed/ldpc_dec.def
+LDPC_DEC_PLACED_NETLIST = $(LDPC_DEC_DIR)/placed/ldpc_dec.v
+LDPC_DEC_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+LDPC_DEC_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef
+
+LDPC_DEC_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk \
+	WORK_HOME=$(LDPC_DEC_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	-o $(LDPC_DEC_RESULTS)/1_2_yosys.v -o $(LDPC_DEC_RESULTS)/1_2_yosys.sdc
+
+$(LDPC_DEC_NETLIST): $(LDPC_DEC_RTL) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	DESIGN_NAME=ldpc_dec SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
+	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(LDPC_DEC_SRAM_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(LDPC_DEC_SRAM_LEFS)" \
+	RTL_FILES="$(LDPC_DEC_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc \
+	$(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	|| (tail -20 $(@D)/synth.log; exit 1)
+	grep -E 'FLOW-040|^cells|^area|^worst|^total' $(@D)/synth.log
+
+$(LDPC_DEC_DIR)/floorplan/floorplan.mk: $(LDPC_DEC_NETLIST) $(PROJECT_ROOT)/flow/ldpc_dec/floorplan.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/ldpc_dec/floorplan.py --netlist $(LDPC_DEC_NETLIST) \
+	  --lib $(STDCELL_SLOW_LIB) --lef $(LDPC_DEC_SRAM_LEFS) --out $(@D)
+
+# A new netlist, constraint or outline starts the layout again from its first
+# stage; later edits of a stage's own script are taken up by cleaning that
+# stage (make ldpc_dec-layout LAYOUT_TARGET="clean_place place").
+$(LDPC_DEC_RESULTS)/1_2_yosys.v: $(LDPC_DEC_NETLIST) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(LDPC_DEC_DIR)/floorplan/floorplan.mk
+	rm -rf $(LDPC_DEC_DIR)/results $(LDPC_DEC_DIR)/logs $(LDPC_DEC_DIR)/reports $(LDPC_DEC_DIR)/objects
+	mkdir -p $(@D)
+	cp $(LDPC_DEC_NETLIST) $@
+	cp $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(@D)/1_2_yosys.sdc
+
+LAYOUT_TARGET ?= place
+
+.PHONY: ldpc_dec-synth ldpc_dec-layout ldpc_dec-place ldpc_dec-check ldpc_dec-eqcheck
+ldpc_dec-synth: $(LDPC_DEC_NETLIST)
+
+ldpc_dec-layout: $(LDPC_DEC_RESULTS)/1_2_yosys.v
+	$(LDPC_DEC_LAYOUT) $(LAYOUT_TARGET)
+
+# placed views for sign-off, the equivalence check and the picture
+ldpc_dec-place: $(LDPC_DEC_RESULTS)/1_2_yosys.v
+	$(LDPC_DEC_LAYOUT) place
+	mkdir -p $(LDPC_DEC_DIR)/placed
+	PLACED_ODB=$(LDPC_DEC_RESULTS)/3_place.odb PLACED_DEF=$(LDPC_DEC_PLACED_DEF) \
+	PLACED_NETLIST=$(LDPC_DEC_PLACED_NETLIST) \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_placed.tcl > $(LDPC_DEC_DIR)/placed/write.log 2>&1 \
+	|| (tail -20 $(LDPC_DEC_DIR)/placed/write.log; exit 1)
+
+# The placed design with its committed constraints: legal placement, a
+# connected grid, no gap in the constraints and no constraint that matches
+# nothing. The timer only warns of the last, so its warnings fail the check.
+LDPC_DEC_CHECK_LOG = $(LDPC_DEC_DIR)/logs/ihp-sg13g2/ldpc_dec/base/check_placed.log
+
+ldpc_dec-check:
+	$(LDPC_DEC_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed > /dev/null 2>&1 \
+	  || (tail -30 $(LDPC_DEC_CHECK_LOG); exit 1)
+	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(LDPC_DEC_CHECK_LOG)
+	grep -E '^(worst slack|tns) ' $(LDPC_DEC_CHECK_LOG)
+
+# The placed netlist against the RTL, scan_en held low and the scan outputs
+# off both sides. The checker refuses paths through links, so it runs in the
+# real folder.
+LDPC_DEC_EQUIV_DIR = $(realpath $(BUILD_DIR))/flow/ldpc_dec/eqcheck
+LDPC_DEC_EQUIV_LIBS = $(STDCELL_SLOW_LIB) $(LDPC_DEC_SRAM_LIBS)
+
+ldpc_dec-eqcheck:
+	rm -rf $(LDPC_DEC_EQUIV_DIR) && mkdir -p $(LDPC_DEC_EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(LDPC_DEC_EQUIV_DIR)/in/ref.v --findings $(LDPC_DEC_EQUIV_DIR)/in/findings.txt $(LDPC_DEC_RTL) \
+	  > $(LDPC_DEC_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(LDPC_DEC_EQUIV_DIR)/ref.log; exit 1)
+	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --netlist $(LDPC_DEC_PLACED_NETLIST) --top ldpc_dec \
+	  --work $(LDPC_DEC_EQUIV_DIR) $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) \
+	  --hints $(realpath $(LDPC_DEC_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(THREADS)
+	cd $(LDPC_DEC_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep Verdict eqcheck.log; exit $$status
