@@ -1,0 +1,3 @@
+read_db $::env(PLACED_ODB)
+write_def $::env(PLACED_DEF)
+write_verilog $::env(PLACED_NETLIST)
