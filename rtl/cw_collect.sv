@@ -38,6 +38,8 @@ module cw_collect (
 
   logic        delivered;
   logic        delivered_failed;
+  logic [32:0] cw_count_next;
+  logic [32:0] fail_count_next;
 
   // results from the decoders in dealing order
   assign accept = |(res_valid & res_ready);
@@ -122,19 +124,23 @@ module cw_collect (
     end
   end
 
+  // counters stop at full scale, so two reads never go backwards
+  assign cw_count_next = {1'b0, cw_count} + 33'd1;
+  assign fail_count_next = {1'b0, fail_count} + 33'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cw_count <= '0;
-    end else if (delivered && cw_count != '1) begin
-      cw_count <= cw_count + 32'd1;
+    end else if (delivered && !cw_count_next[32]) begin
+      cw_count <= cw_count_next[31:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fail_count <= '0;
-    end else if (delivered_failed && fail_count != '1) begin
-      fail_count <= fail_count + 32'd1;
+    end else if (delivered_failed && !fail_count_next[32]) begin
+      fail_count <= fail_count_next[31:0];
     end
   end
 

@@ -28,8 +28,6 @@ module cw_deal (
   logic [7:0]  queue [DEPTH];
   logic [3:0]  push_ptr;
   logic [3:0]  pop_ptr;
-  logic [4:0]  queue_count;
-  logic        queue_room;
 
   logic        moved;
   logic        load;
@@ -38,9 +36,8 @@ module cw_deal (
   logic        skid_last;
   logic [1:0]  skid_target;
 
-  // A codeword opens only with configuration landed and a queue entry free.
-  assign queue_room = !queue_count[4];
-  assign cw_ready = !skid_valid && (in_codeword || (cfg_valid && queue_room));
+  // a codeword opens only once the configuration has landed
+  assign cw_ready = !skid_valid && (in_codeword || cfg_valid);
   assign accept = cw_valid && cw_ready;
   assign opening = accept && !in_codeword;
 
@@ -61,7 +58,9 @@ module cw_deal (
     end
   end
 
-  // sequence queue to the collector
+  // Sequence queue to the collector. At most nine codewords lie between
+  // opening here and their last result beat (two in each partition, one in
+  // the output stage), so the queue needs no full flag.
   always_ff @(posedge clk) begin
     if (opening) begin
       queue[push_ptr] <= cw_seq;
@@ -84,21 +83,14 @@ module cw_deal (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= '0;
-    end else if (opening && !seq_pop) begin
-      queue_count <= queue_count + 5'd1;
-    end else if (seq_pop && !opening) begin
-      queue_count <= queue_count - 5'd1;
-    end
-  end
-
   assign seq_data = queue[pop_ptr];
 
   always_ff @(posedge clk) begin
+    if (!rst && opening) begin
+      assert (push_ptr + 4'd1 != pop_ptr);
+    end
     if (!rst && seq_pop) begin
-      assert (queue_count != '0);
+      assert (pop_ptr != push_ptr);
     end
   end
 

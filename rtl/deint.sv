@@ -63,6 +63,8 @@ module deint (
   logic [31:0] bank_wr_data;
   logic [31:0] bank_wr_mask;
   logic [31:0] bank_rd_data [2];
+  logic [16:0] drop_next;
+  logic [16:0] trunc_next;
   logic [23:0] capture [2];
 
   // read side
@@ -191,19 +193,23 @@ module deint (
     end
   end
 
+  // counters stop at full scale
+  assign drop_next = {1'b0, drop_count} + 17'd1;
+  assign trunc_next = {1'b0, trunc_count} + 17'd1;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       drop_count <= '0;
-    end else if (drop && drop_count != '1) begin
-      drop_count <= drop_count + 16'd1;
+    end else if (drop && !drop_next[16]) begin
+      drop_count <= drop_next[15:0];
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       trunc_count <= '0;
-    end else if (truncate && trunc_count != '1) begin
-      trunc_count <= trunc_count + 16'd1;
+    end else if (truncate && !trunc_next[16]) begin
+      trunc_count <= trunc_next[15:0];
     end
   end
 
