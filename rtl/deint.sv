@@ -319,9 +319,9 @@ module deint (
     .rd_data   (bank_rd_data[1])
   );
 
-  // The read data has most of the period used up by the macro, so it goes
-  // straight into these registers every cycle with no enable or reset. A
-  // word stays in place because the macro holds DOUT between reads.
+  // The macro's clock-to-DOUT takes most of the period, so DOUT goes straight
+  // into these registers every cycle, with no enable or reset. A word stays
+  // in place between reads because the macro holds DOUT.
   always_ff @(posedge gclk) begin
     for (int b = 0; b < 2; b++) begin
       for (int j = 0; j < 4; j++) begin
@@ -373,9 +373,9 @@ module deint (
     end
   end
 
-  // Two beats may be in flight or buffered, which the two buffer entries
-  // hold whatever cw_ready does. The read latency makes that one beat every
-  // three cycles, 216 cycles a codeword.
+  // At most two beats are read ahead of the dealer, as many as the head
+  // register and the spare entry hold whatever cw_ready does. With the read
+  // latency that is one beat every three cycles, 216 cycles a codeword.
   always_ff @(posedge gclk) begin
     if (rst) begin
       credits <= '0;
