@@ -188,7 +188,8 @@ module ldpc_dec_tb;
   int   gap_percent = 0;
   int   jobs_done = 0;
   int   beats_accepted = 0;
-  bit   check_capacity = 1'b0;
+  int   ready_low_run = 0;
+  bit   check_ready = 1'b0;
 
   int          ready_mode = READY_ALWAYS;
   int          stall_left = 0;
@@ -212,7 +213,17 @@ module ldpc_dec_tb;
         job_active = 1'b0;
         beat_pending = 1'b0;
         beats_accepted = 0;
+        ready_low_run = 0;
       end else begin
+        // inside a codeword llr_ready falls for at most 21 cycles
+        if (check_ready && job_active && beat > 0 && llr_ready !== 1'b1) begin
+          ready_low_run++;
+          assert (ready_low_run <= 21)
+            else fail($sformatf("llr_ready low for over 21 cycles at beat %0d", beat));
+        end else begin
+          ready_low_run = 0;
+        end
+
         if (!beat_pending) begin
           if (!job_active && jobs.size() > 0) begin
             current_job = jobs.pop_front();
@@ -234,9 +245,8 @@ module ldpc_dec_tb;
           beat_pending = 1'b0;
           beat++;
           beats_accepted++;
-          if (check_capacity)
-            assert (beats_accepted <= LLR_BEATS * (results_since_reset + 2))
-              else fail("llr_ready high with two codewords held");
+          assert (beats_accepted <= LLR_BEATS * (results_since_reset + 3))
+            else fail("llr_ready high with three codewords held");
           if (beat == current_job.beats) begin
             job_active = 1'b0;
             jobs_done++;
@@ -497,6 +507,23 @@ module ldpc_dec_tb;
     wait_results(results_done + 2);
   endtask
 
+  // Two codewords that converge after one iteration, back to back, then a
+  // noisy one. The second result must not wait on writes of the first.
+  task automatic test_stop_drops_reads();
+    int first;
+    cfg_max_iter <= 4'd8;
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    first = results_done;
+    send(LIMIT1, 0);
+    send(LIMIT1, 1);
+    send(CONVERGE, 0);
+    wait_results(first + 3);
+    assert (result_cycles[first + 1] - result_cycles[first] <= 1000)
+      else fail($sformatf("second result %0d cycles after the first",
+                          result_cycles[first + 1] - result_cycles[first]));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -513,6 +540,10 @@ module ldpc_dec_tb;
         load_case(MAX_ITER);
         load_case(LIMIT4);
         load_case(LIMIT1);
+      end
+      "stop_drops_reads": begin
+        load_case(LIMIT1);
+        load_case(CONVERGE);
       end
       default: fail("unknown test");
     endcase
@@ -534,7 +565,7 @@ module ldpc_dec_tb;
       "limit1": run_case(LIMIT1, 30, READY_RANDOM);
       "saturate": run_case(SATURATE, 30, READY_RANDOM);
       "backpressure": begin
-        check_capacity = 1'b1;
+        check_ready = 1'b1;
         run_case(CONVERGE, 0, READY_STALLS);
       end
       "reset": begin
@@ -542,6 +573,7 @@ module ldpc_dec_tb;
         test_reset();
       end
       "iter_change": test_iter_change();
+      "stop_drops_reads": test_stop_drops_reads();
       default: ;
     endcase
     quiet_end();
