@@ -21,9 +21,12 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# simulation, one command line for benches and gate netlists
+# simulation, one command line for benches and gate netlists:
+# $(call simulate,TOP,FILES,SEED,LOG) runs the bench in four states and fails
+# on $error or a failed assertion
 SIM = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
+simulate = $(SIM) $(2) --top $(1) --seed $(3) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
 # ldpc_dec partition
 LDPC_DEC_DIR = $(BUILD_DIR)/flow/ldpc_dec
