@@ -79,7 +79,7 @@ def read_netlist(path, top):
             else:
                 bits = [name]
             ports[name] = (direction, bits)
-    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M)
+    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", body, re.M)
     instances = [(master, name.lstrip("\\")) for master, name in instances if master not in ("input", "output", "wire", "module", "assign")]
     return ports, instances
 
