@@ -8,6 +8,17 @@ estimate_parasitics -placement
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+set open_supplies {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies] > 0} {
+  error "[llength $open_supplies] supply pins are open, such as [lindex $open_supplies 0]"
+}
 
 # every endpoint timed
 set report $::env(REPORTS_DIR)/check_setup.rpt
