@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early floorplan-check signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture signoff
 
 # reference model and its committed cases
 model-tests:
@@ -34,4 +34,29 @@ coverage:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --only coverage --out $(SIGNOFF_OUT)/ldpc_dec.coverage
 	$(SIGNOFF) run signoff/bukoba_rx.toml --only coverage --out $(SIGNOFF_OUT)/bukoba_rx.coverage
 
-ci: model-tests lock bench
+# partition through global placement, with its checks and the equivalence
+# of the placed netlist
+LDPC_DEC_LEFS = $(STDCELL_LEF) $(LDPC_DEC_SRAM_LEFS)
+LDPC_DEC_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --level ldpc_dec --config flow/ldpc_dec/config.mk $(addprefix --lef ,$(LDPC_DEC_LEFS))
+
+partition-flow:
+	$(MAKE) ldpc_dec-place
+	$(MAKE) ldpc_dec-check
+	$(MAKE) ldpc_dec-eqcheck
+
+floorplan-check:
+	$(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_PLACED_DEF)
+
+# the same check must refuse a partition with a flipped SRAM
+floorplan-case:
+	sed -f tests/cases/floorplan/flipped_macro.sed $(LDPC_DEC_PLACED_DEF) > $(LDPC_DEC_DIR)/placed/flipped_macro.def
+	! $(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/flipped_macro.def > $(LDPC_DEC_DIR)/placed/flipped_macro.log
+	grep -q '^FAIL orientation u_post0.u_mem' $(LDPC_DEC_DIR)/placed/flipped_macro.log
+
+early:
+	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early
+
+ldpc_dec-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec_placed.png openroad -no_splash -exit flow/picture.tcl
+
+ci: model-tests lock bench partition-flow floorplan-check floorplan-case early

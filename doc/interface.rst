@@ -87,10 +87,10 @@ Top-level ports
      - in
      - 
      - 0 in functional mode, 1 in scan shift
-   * - ``scan_in[47:0]``, ``scan_out[47:0]``
+   * - ``scan_in[71:0]``, ``scan_out[71:0]``
      - in, out
      - 
-     - scan chains; chains 0 to 39 are the four partitions' (ten each, partition ``u_decN`` on chains 10N to 10N+9), chains 40 to 47 the top's own
+     - scan chains; chains 0 to 63 are the four partitions' (sixteen each, partition ``u_decN`` on chains 16N to 16N+15), chains 64 to 71 the top's own
 
 Streams
 -------
@@ -170,7 +170,7 @@ Partition ports
    * - ``scan_en``, ``test_mode``
      - in
      - 0 in functional mode, 1 in scan shift
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - scan chains
 

@@ -478,8 +478,10 @@ Modes
 
 Scan uses mux-D scan flops, stitched by location after global placement, one
 clock domain a chain, at most 360 flops a chain against the limit of 400. The
-partition has ten chains and the top's own logic eight, so the top has 48 scan
-inputs and outputs, ten for each partition and eight of its own. Clock gates
+first synthesis of the partition gave 5,029 flops, which need at least 14
+chains, so the partition has 16 chains of about 315 flops. The top's own logic
+has about 1,900 flops in three domains and eight chains, so the top has 72
+scan inputs and outputs, sixteen for each partition and eight of its own. Clock gates
 are sg13g2_slgcp_1 cells with the test enable on ``scan_en``. Unit gates stop
 the lanes and shifters of an idle decoder, the loader and unloader, ``fe_rx``
 while the receiver is disabled and the idle deinterleaver, and synthesis infers

@@ -19,8 +19,8 @@ module ldpc_dec #(
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [9:0]  scan_in,
-  output logic [9:0]  scan_out
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
 );
 
   // scan chains are stitched in layout

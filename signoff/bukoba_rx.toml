@@ -6,6 +6,35 @@ synth = "build/flow/bukoba_rx/results/1_synth.v"
 def = "build/flow/bukoba_rx/results/6_final.def"
 gds = "build/flow/bukoba_rx/results/6_final.gds"
 
+# the locked budgets hold in functional mode; shift mode keeps them, and the
+# scan ports take the MAC stream's budget
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bukoba_rx.func.sdc"]

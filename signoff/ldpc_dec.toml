@@ -2,9 +2,9 @@ include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.budgets.toml"]
 design = "designs/ldpc_dec.json"
 
 [files]
-synth = "build/flow/ldpc_dec/results/1_synth.v"
-def = "build/flow/ldpc_dec/results/6_final.def"
-gds = "build/flow/ldpc_dec/results/6_final.gds"
+synth = "build/flow/ldpc_dec/synth/ldpc_dec.v"
+def = "build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def"
+gds = "build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.gds"
 
 [[mode]]
 name = "func"
