@@ -22,7 +22,7 @@ TARGETS = {
         "pitch": (0.48, 0.42),
         "routing_layers": ("Metal2", "Metal5"),
         "lowest_layer": "Metal1",
-        "scan_chains": 10,
+        "scan_chains": 16,
         "scan_max_length": 360,
     },
 }
