@@ -110,3 +110,37 @@ ldpc_dec-eqcheck:
 	  --hints $(realpath $(LDPC_DEC_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(THREADS)
 	cd $(LDPC_DEC_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep Verdict eqcheck.log; exit $$status
+
+# Partition views for the top: the abstract and one timing model a corner,
+# each corner in a session of its own so that no corner's delays leak into
+# another's model. The models come from the committed constraints less the
+# port drivers, which the top supplies, and less the case analysis, so that
+# one model serves both modes.
+LDPC_DEC_VIEWS = $(LDPC_DEC_DIR)/views
+LDPC_DEC_VIEW_STAGE ?= 3_place
+LDPC_DEC_VIEW_ODB = $(LDPC_DEC_RESULTS)/$(LDPC_DEC_VIEW_STAGE).odb
+STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+view_libs_slow = $(STDCELL_SLOW_LIB) $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+view_libs_typ = $(STDCELL_TYP_LIB) $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
+view_libs_fast = $(STDCELL_FAST_LIB) $(SRAM_DIR)/lib/$(1)_fast_1p32V_m55C.lib
+
+$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
+
+$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_VIEW_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_LEF=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
+	|| (tail -20 $(@D)/lef.log; exit 1)
+
+$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_VIEW_ODB) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_SDC=$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc \
+	VIEW_LIBS="$(call view_libs_$*,$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIBRARY=ldpc_dec_$* VIEW_LIB=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$*.log 2>&1 \
+	|| (tail -20 $(@D)/lib_$*.log; exit 1)
+
+.PHONY: ldpc_dec-views
+ldpc_dec-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
