@@ -17,8 +17,14 @@ set_thread_count $::env(SYNTH_THREADS)
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 unset_dont_use sg13g2_slgcp_1
 
-# design
-read_rtl -top $top {*}$::env(RTL_FILES)
+# design, hardened partitions as black boxes timed by their models
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach module $::env(BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 set_keep_hierarchy -all -across
 
 # registers pair by name with the RTL for the equivalence and sign-off checks

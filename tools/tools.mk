@@ -144,3 +144,25 @@ $(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_VIEW_ODB) $(LDPC_DEC_VIEWS)/ldpc_de
 
 .PHONY: ldpc_dec-views
 ldpc_dec-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+
+# bukoba_rx top, the four partitions as hardened blocks
+BUKOBA_RX_DIR = $(BUILD_DIR)/flow/bukoba_rx
+BUKOBA_RX_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+BUKOBA_RX_NETLIST = $(BUKOBA_RX_DIR)/synth/bukoba_rx.v
+SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
+BUKOBA_RX_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+BUKOBA_RX_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
+LDPC_DEC_VIEW_FILES = $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+
+$(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(LDPC_DEC_VIEW_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	DESIGN_NAME=bukoba_rx SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) BLACKBOXES=ldpc_dec \
+	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(BUKOBA_RX_SRAM_LIBS) $(LDPC_DEC_VIEWS)/ldpc_dec_slow.lib" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(BUKOBA_RX_SRAM_LEFS) $(LDPC_DEC_VIEWS)/ldpc_dec.lef" \
+	RTL_FILES="$(BUKOBA_RX_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc \
+	$(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	|| (tail -20 $(@D)/synth.log; exit 1)
+	grep -E 'FLOW-040|^cells|^area|^worst|^total' $(@D)/synth.log
+
+.PHONY: bukoba_rx-synth
+bukoba_rx-synth: $(BUKOBA_RX_NETLIST)
