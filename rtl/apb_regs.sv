@@ -50,6 +50,9 @@ module apb_regs (
 
   logic [9:0]  word;
   logic        access;
+  logic        complete;
+  logic        response;
+  logic        response_error;
   logic        listed;
   logic        writable;
   logic        refused;
@@ -65,8 +68,9 @@ module apb_regs (
 
   assign word = apb_paddr[11:2];
 
-  // the access completes one cycle after its first access-phase cycle
+  // one wait state: the response is registered in the first access cycle
   assign access = apb_psel && apb_penable && !apb_pready;
+  assign complete = apb_psel && apb_penable && apb_pready;
 
   always_comb begin
     listed = 1'b1;
@@ -80,7 +84,7 @@ module apb_regs (
 
   assign refused = (word == MAX_ITER) && ((apb_pwdata[3:0] == 4'd0) || (apb_pwdata[3:0] > 4'd8));
   assign error = !listed || (apb_pwrite && (!writable || refused));
-  assign write = access && apb_pwrite && !error;
+  assign write = complete && apb_pwrite && !error;
 
   // read mux
   always_comb begin
@@ -102,20 +106,26 @@ module apb_regs (
     endcase
   end
 
-  // bus response
+  // The response registers keep running through reset, which only masks
+  // apb_pready, so that an access set up in the first cycle after
+  // rst_apb_n rises still takes one wait state. The write itself lands on
+  // the completing edge, when the reset is over.
   always_ff @(posedge clk_apb) begin
-    if (rst_apb) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+    response <= access;
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (access) begin
+      response_error <= error;
+      apb_prdata <= apb_pwrite ? 32'd0 : read_data;
+    end else if (rst_apb) begin
+      response_error <= 1'b0;
       apb_prdata <= '0;
-    end else begin
-      apb_pready <= access;
-      apb_pslverr <= access && error;
-      if (access) begin
-        apb_prdata <= apb_pwrite ? 32'd0 : read_data;
-      end
     end
   end
+
+  assign apb_pready = response && !rst_apb;
+  assign apb_pslverr = apb_pready && response_error;
 
   // configuration
   always_ff @(posedge clk_apb) begin

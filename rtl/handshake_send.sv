@@ -69,6 +69,6 @@ module handshake_send #(
     end
   end
 
-  assign busy = pending || in_flight;
+  assign busy = update || pending || in_flight;
 
 endmodule
