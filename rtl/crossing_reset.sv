@@ -42,8 +42,8 @@ module crossing_reset (
   // peer is in its own sequence
   assign clear = (request && acknowledged) || echo;
 
-  // up is one cycle late on purpose: a pointer cleared on the edge that drops
-  // the peer's request may reach this side one cycle after that request
+  // up lags by one cycle on purpose, because a pointer cleared on the edge
+  // that drops the peer's request can reach this side a cycle after it
   always_ff @(posedge clk) begin
     if (rst) begin
       up <= 1'b0;

@@ -175,8 +175,9 @@ module fe_rx (
 
   assign enabled = cfg_valid && cfg_rx_en;
 
-  // The gate stays open until the last formed symbol has left the tracker,
-  // and during reset so that gated registers see it.
+  // The gate stays open until the last formed symbol has left the tracker.
+  // It also opens during reset, as every unit gate does, although nothing
+  // behind it is reset.
   assign gate_enable = rst || enabled || multiply_valid || track_valid;
 
   clk_gate u_gate (
@@ -356,8 +357,9 @@ module fe_rx (
     end
   end
 
-  // stronger position; |yr0| - |yr1| is the sum or the difference of the
-  // two, negated where yr0 is negative, which saves the two absolute values
+  // The stronger position comes from the sum or difference of the two real
+  // parts, which saves two absolute values. |yr0| - |yr1| is that value,
+  // negated where yr0 is negative.
   assign negative[0] = yr[0] < 0;
   assign negative[1] = yr[1] < 0;
   assign combined = (negative[0] == negative[1]) ? 15'(yr[0]) - 15'(yr[1]) : 15'(yr[0]) + 15'(yr[1]);
