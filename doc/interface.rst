@@ -264,8 +264,12 @@ changes nothing. Reads of unlisted addresses return zero.
 ``apb_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 Unused fields read as zero and ignore writes.
 
-The counters count in clk_core and are copied to the APB side as a whole by
-the status handshake, at least once every 64 clk_apb cycles. A read returns
+The counters count in clk_core, stop at full scale instead of wrapping, and
+are cleared only by a core reset. Every codeword that starts is counted once,
+as delivered, dropped or truncated; a dropped codeword that ``fe_start`` cuts
+short counts as dropped only, and a codeword that starts in the cycle in which
+a bank is freed is dropped. The counters are copied to the APB side as a whole
+by the status handshake, at least once every 64 clk_apb cycles. A read returns
 the last copy, never a mix of two. IRQ_STATUS bits are set on the APB side
 when a new copy shows that the matching counter moved.
 

@@ -29,9 +29,9 @@ module bukoba_rx (
   input  logic        scan_en,
   input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0] scan_in,
+  input  logic [71:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [47:0] scan_out
+  output logic [71:0] scan_out
 );
 
   localparam int DECODERS = 4;
@@ -224,8 +224,8 @@ module bukoba_rx (
     .cfg_max_iter (core_max_iter),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[9:0]),
-    .scan_out     (scan_out[9:0])
+    .scan_in      (scan_in[15:0]),
+    .scan_out     (scan_out[15:0])
   );
 
   ldpc_dec u_dec1 (
@@ -243,8 +243,8 @@ module bukoba_rx (
     .cfg_max_iter (core_max_iter),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[19:10]),
-    .scan_out     (scan_out[19:10])
+    .scan_in      (scan_in[31:16]),
+    .scan_out     (scan_out[31:16])
   );
 
   ldpc_dec u_dec2 (
@@ -262,8 +262,8 @@ module bukoba_rx (
     .cfg_max_iter (core_max_iter),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[29:20]),
-    .scan_out     (scan_out[29:20])
+    .scan_in      (scan_in[47:32]),
+    .scan_out     (scan_out[47:32])
   );
 
   ldpc_dec u_dec3 (
@@ -281,8 +281,8 @@ module bukoba_rx (
     .cfg_max_iter (core_max_iter),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[39:30]),
-    .scan_out     (scan_out[39:30])
+    .scan_in      (scan_in[63:48]),
+    .scan_out     (scan_out[63:48])
   );
 
   // results in codeword order
@@ -387,6 +387,6 @@ module bukoba_rx (
 
   // The top's own chains are stitched after placement, so their outputs are
   // tied low here and their inputs are read only by the stitched netlist.
-  assign scan_out[47:40] = '0;
+  assign scan_out[71:64] = '0;
 
 endmodule
