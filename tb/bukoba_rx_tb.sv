@@ -45,6 +45,7 @@ module bukoba_rx_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_NEVER = 3;
 
   // fe_start handling of a front-end job
   localparam int STARTS_AS_FILE = 0;
@@ -83,8 +84,6 @@ module bukoba_rx_tb;
   logic        apb_irq;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  logic [47:0] scan_out;
 
   bukoba_rx dut (
     .clk_core    (clk_core),
@@ -112,8 +111,8 @@ module bukoba_rx_tb;
     .apb_irq     (apb_irq),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .scan_in     ('0),
+    .scan_out    ()
   );
 
   // failure and pass
@@ -405,6 +404,7 @@ module bukoba_rx_tb;
   longint delivery_cycles [$];
   real    delivery_times [$];
   logic [95:0] last_counters = '0;
+  logic [2:0]  irq_expected = '0;
 
   task automatic plan_codeword(input int id, input int index, input int policy, input int limit = 8);
     plan_t entry;
@@ -451,6 +451,8 @@ module bukoba_rx_tb;
         return 1'b1;
       READY_RANDOM:
         return $urandom_range(99) < 60;
+      READY_NEVER:
+        return 1'b0;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -523,13 +525,16 @@ module bukoba_rx_tb;
   initial begin
     forever begin
       @(negedge clk_core);
-      if (!rst_core_n && core_reset_edges >= 4) begin
-        assert (mac_valid === 1'b0)
-          else fail("mac_valid high in core reset");
+      if (!rst_core_n) begin
+        // a codeword that no mac_last ended is discarded
+        if (core_reset_edges >= 4)
+          assert (mac_valid === 1'b0)
+            else fail("mac_valid high in core reset");
+        mac_ready = next_ready();
         mac_held = 1'b0;
         mac_beat = 0;
       end else begin
-        if (mac_held && rst_core_n)
+        if (mac_held)
           assert (mac_valid === 1'b1 && mac_data === held_data && mac_last === held_last &&
                   mac_status === held_status)
             else fail("MAC beat changed or withdrawn before it was accepted");
@@ -717,6 +722,7 @@ module bukoba_rx_tb;
     real start;
     #(offset_ns);
     rst_apb_n = 1'b0;
+    irq_expected = '0;
     start = $realtime;
     while ($realtime - start < APB_RESET_CYCLES * apb_period_ns)
       @(negedge clk_apb);
@@ -780,11 +786,13 @@ module bukoba_rx_tb;
     repeat (3000) @(posedge clk_core);
     apb_expect(CW_COUNT, delivered);
 
+    // IRQ_STATUS keeps events from before a core reset
+    irq_expected |= {fails != 0, drops[31:16] != 0, drops[15:0] != 0};
     if (check_irq) begin
       apb_read(IRQ_ENABLE, irq_enable);
-      apb_expect(IRQ_STATUS, {29'd0, failed_deliveries > 0, drops[31:16] != 0, drops[15:0] != 0});
+      apb_expect(IRQ_STATUS, {29'd0, irq_expected});
       repeat (2) @(posedge clk_apb);
-      assert (apb_irq === |({failed_deliveries > 0, drops[31:16] != 0, drops[15:0] != 0} & irq_enable[2:0]))
+      assert (apb_irq === |(irq_expected & irq_enable[2:0]))
         else fail("apb_irq differs from IRQ_STATUS and IRQ_ENABLE");
     end
   endtask
@@ -866,6 +874,27 @@ module bukoba_rx_tb;
     plan_codeword(BASIC, 0, MUST);
     send_fe(BASIC, 0, beats_per_codeword[BASIC]);
     drain();
+    truncate_bank_full();
+  endtask
+
+  // With the MAC stalled, 13 codewords fill the decoders and one bank. A
+  // codeword cut in the other bank must leave it free for the next one.
+  task automatic truncate_bank_full();
+    int drops_before;
+    load_case(WORKLOAD);
+    fe_gap_percent = 0;
+    ready_mode = READY_NEVER;
+    drops_before = drops_seen;
+    for (int index = 0; index < 13; index++)
+      plan_codeword(WORKLOAD, index, MUST);
+    plan_codeword(WORKLOAD, 13, NEVER);
+    plan_codeword(BASIC, 0, MUST);
+    send_fe(WORKLOAD, 0, 13 * beats_per_codeword[WORKLOAD] + 200);
+    send_fe(BASIC, 0, beats_per_codeword[BASIC]);
+    wait_fe_done();
+    repeat (5000) @(posedge clk_core);
+    ready_mode = READY_ALWAYS;
+    drain();
   endtask
 
   task automatic test_reset_core();
@@ -899,6 +928,42 @@ module bukoba_rx_tb;
     plan_codeword(WORKLOAD, 0, MUST, 4);
     plan_codeword(WORKLOAD, 1, MUST, 4);
     send_fe(WORKLOAD, 0, 2 * beats_per_codeword[WORKLOAD]);
+    drain();
+
+    // Reset just after the first pairs of a codeword have arrived. The rest
+    // of the frame must not be taken as new codewords.
+    apb_write(MAX_ITER, 32'd8);
+    wait_configuration();
+    ready_mode = READY_ALWAYS;
+    fe_gap_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 4; index++)
+        plan_codeword(BASIC, index, MUST);
+      send_fe(BASIC, 0, 4 * beats_per_codeword[BASIC]);
+      wait_fe_position(beats_per_codeword[BASIC] + 8 + 6 * round);
+      reset_core($urandom_range(7000) / 1000.0);
+      clear_plan();
+      wait_fe_done();
+      wait_configuration();
+      plan_codeword(BASIC, 0, MUST);
+      plan_codeword(BASIC, 1, MUST);
+      send_fe(BASIC, 0, 2 * beats_per_codeword[BASIC]);
+      drain();
+    end
+
+    // reset while the MAC is halfway through a codeword
+    ready_mode = READY_RANDOM;
+    for (int index = 0; index < 4; index++)
+      plan_codeword(BASIC, index, MUST);
+    send_fe(BASIC, 0, 4 * beats_per_codeword[BASIC]);
+    while (mac_beat != 4)
+      @(posedge clk_core);
+    reset_core(0.0);
+    clear_plan();
+    wait_fe_done();
+    wait_configuration();
+    plan_codeword(BASIC, 0, MUST);
+    send_fe(BASIC, 0, beats_per_codeword[BASIC]);
     drain();
   endtask
 
@@ -1081,11 +1146,34 @@ module bukoba_rx_tb;
     drain();
   endtask
 
+  // The MAC takes nothing until 24 codewords have started. Two banks and a
+  // result, a decoded and a loaded codeword in each decoder hold 14.
+  task automatic queue_occupancy();
+    fe_gap_percent = 0;
+    ready_mode = READY_NEVER;
+    for (int index = 0; index < 24; index++)
+      plan_codeword(WORKLOAD, index, index < 14 ? MUST : MAY_DROP);
+    send_fe(WORKLOAD, 0, 24 * beats_per_codeword[WORKLOAD]);
+    wait_fe_done();
+    repeat (5000) @(posedge clk_core);
+    ready_mode = READY_ALWAYS;
+    drain();
+    assert (delivered == 14)
+      else fail($sformatf("%0d codewords held while the MAC stalled, expected 14", delivered));
+  endtask
+
   task automatic test_mac_stall();
-    ready_mode = READY_STALLS;
+    int first;
     start_up();
+    load_case(WORKLOAD);
+    configure(WORKLOAD);
+    queue_occupancy();
+
+    // long stalls with short windows of random ready
+    first = drops_seen;
+    ready_mode = READY_STALLS;
     run_case(WORKLOAD, 0, 1'b1);
-    if (drops_seen == 0)
+    if (drops_seen == first)
       fail("no codeword was dropped while the MAC stalled");
   endtask
 
@@ -1204,6 +1292,7 @@ module bukoba_rx_tb;
     longint window_start;
     int settled;
     bit configured_in_traffic;
+    int moves;
 
     load_case(WORKLOAD);
     load_case(BASIC);
@@ -1219,6 +1308,7 @@ module bukoba_rx_tb;
     send_fe(WORKLOAD, 0, fe_lines[WORKLOAD]);
     configured_in_traffic = 1'b0;
     previous_cw = 0;
+    moves = 0;
     read_counters(cw, old_drops, old_fails);
     window_start = apb_cycle;
 
@@ -1237,9 +1327,11 @@ module bukoba_rx_tb;
         apb_write(IRQ_STATUS, 32'h7);
       read_counters(cw, drops, fails);
       repeat (3) @(posedge clk_apb);
-      if (drops != old_drops || fails != old_fails)
+      if (drops != old_drops || fails != old_fails) begin
         assert (irq_high_cycle >= window_start)
           else fail("a counter moved with no cycle of apb_irq");
+        moves++;
+      end
       window_start = apb_cycle - 8;
       old_drops = drops;
       old_fails = fails;
@@ -1256,6 +1348,9 @@ module bukoba_rx_tb;
       previous_cw = cw;
     end
     drain(1'b0);
+    $display("%0d counter copies raced interrupt clears", moves);
+    if (moves == 0)
+      fail("no counter moved during the interrupt clears");
 
     // all clear, and apb_irq follows
     apb_write(IRQ_STATUS, 32'h7);
@@ -1283,10 +1378,13 @@ module bukoba_rx_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fe_period_ns=%f", fe_period_ns));
     void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    seed = 1;
+    foreach (test[i])
+      seed = seed * 31 + test[i];
+    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
     case (test)

@@ -40,8 +40,6 @@ module ldpc_dec_tb;
   logic [3:0]  cfg_max_iter = 4'd8;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [9:0]  scan_in = '0;
-  logic [9:0]  scan_out;
 
   ldpc_dec dut (
     .clk_core     (clk_core),
@@ -58,8 +56,8 @@ module ldpc_dec_tb;
     .cfg_max_iter (cfg_max_iter),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_in      ('0),
+    .scan_out     ()
   );
 
   // failure and pass
@@ -526,8 +524,11 @@ module ldpc_dec_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    foreach (test[i])
+      seed = seed * 31 + test[i];
+    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
     case (test)
