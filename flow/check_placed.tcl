@@ -20,15 +20,46 @@ if {[llength $open_supplies] > 0} {
   error "[llength $open_supplies] supply pins are open, such as [lindex $open_supplies 0]"
 }
 
-# every endpoint timed
+# Every endpoint timed. An asynchronous input bounded by set_max_delay alone
+# is reported as unconstrained here, so a port or endpoint that such a bound
+# times is let through.
+proc bounded {kind name} {
+  if {$kind eq "ports"} {
+    set paths [find_timing_paths -path_delay max -from [get_ports $name]]
+  } else {
+    set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+  }
+  foreach path $paths {
+    if {[string is double -strict [get_property $path slack]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set report $::env(REPORTS_DIR)/check_setup.rpt
 check_setup -verbose > $report
 set handle [open $report]
-set findings [string trim [read $handle]]
+set lines [split [string trim [read $handle]] "\n"]
 close $handle
-if {$findings ne ""} {
-  puts $findings
-  error "check_setup: the constraints leave gaps"
+set gaps {}
+set kind ""
+foreach line $lines {
+  if {[regexp {input ports missing set_input_delay} $line]} {
+    set kind ports
+  } elseif {[regexp {unconstrained endpoints} $line]} {
+    set kind pins
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $kind ne ""} {
+    if {![bounded $kind $name]} {
+      lappend gaps $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    set kind ""
+    lappend gaps $line
+  }
+}
+if {[llength $gaps] > 0} {
+  puts [join $lines "\n"]
+  error "check_setup: the constraints leave gaps, such as [lindex $gaps 0]"
 }
 
 # placed setup slack, derates and uncertainty in; the slow corner sets it

@@ -39,7 +39,38 @@ proc port_bits {block base} {
       lappend bits [list $index $bterm]
     }
   }
-  return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+  return [lsort -integer -index 0 $bits]
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Cells left driving nothing once a scan output leaves its constant: the tie
+# cell and any buffers behind it.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+      return
+    }
+    set input [$driver findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+  }
 }
 
 # scan flops by clock domain
@@ -52,41 +83,116 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains $clock $inst
 }
-set inputs [port_bits $block scan_in]
-set outputs [port_bits $block scan_out]
-if {[llength $inputs] != [llength $outputs]} {
-  error "scan stitch: [llength $inputs] scan inputs against [llength $outputs] scan outputs"
+
+# Free scan ports: inputs that reach no cell yet. Ports that a hardened
+# partition's own chains already use are left alone.
+set ports {}
+set outputs [dict create {*}[concat {*}[port_bits $block scan_out]]]
+foreach bit [port_bits $block scan_in] {
+  lassign $bit index input
+  set net [$input getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} continue
+  if {![dict exists $outputs $index]} {
+    error "scan stitch: scan_in\[$index\] has no scan output"
+  }
+  lappend ports [list {*}[centre $input] $index $input [dict get $outputs $index]]
 }
-if {[dict size $domains] != 1} {
-  error "scan stitch: [dict size $domains] clock domains, and this script shares the ports among one"
+set ports [lsort -integer -index 0 $ports]
+
+# chains for each domain, at least enough for the length limit, and the
+# rest to the domain whose chains are longest
+set counts {}
+dict for {clock flops} $domains {
+  dict set counts $clock [expr {int(ceil(double([llength $flops]) / $max_length))}]
 }
-set flops [lindex $domains 1]
-set chains [llength $inputs]
-set length [expr {int(ceil(double([llength $flops]) / $chains))}]
-if {$length > $max_length} {
-  error "scan stitch: [llength $flops] flops in $chains chains give $length a chain, over $max_length"
+set spare [expr {[llength $ports] - [tcl::mathop::+ {*}[dict values $counts]]}]
+if {$spare < 0} {
+  error "scan stitch: [dict size $domains] domains need [expr {[llength $ports] - $spare}] chains, against [llength $ports] free scan ports"
+}
+for {} {$spare > 0} {incr spare -1} {
+  set longest ""
+  dict for {clock flops} $domains {
+    set length [expr {double([llength $flops]) / [dict get $counts $clock]}]
+    if {$longest eq "" || $length > $best} {
+      set longest $clock
+      set best $length
+    }
+  }
+  dict incr counts $longest
 }
 
-# Each chain takes one vertical strip of flops, up its west half and back
-# down its east half, so that both ends lie near the south edge.
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# A synchronizer's first stage goes into the chain right before its second
+# stage, so that its output feeds that stage alone and no chain ends on it.
+proc scan_units {flops} {
+  set second_stages {}
+  foreach inst $flops {
+    if {[regexp {^(.*\.)stage2(\[\d+\])?\$} [$inst getName] -> prefix bit]} {
+      dict set second_stages "$prefix$bit" $inst
+    }
+  }
+  set followers {}
+  foreach inst $flops {
+    if {[regexp {^(.*\.)stage1(\[\d+\])?\$} [$inst getName] -> prefix bit]
+        && [dict exists $second_stages "$prefix$bit"]} {
+      dict set followers [$inst getName] [dict get $second_stages "$prefix$bit"]
+    }
+  }
+  set seconds [lmap inst [dict values $followers] { $inst getName }]
+  set units {}
+  foreach inst $flops {
+    if {[$inst getName] in $seconds} continue
+    set members [list $inst]
+    if {[dict exists $followers [$inst getName]]} {
+      lappend members [dict get $followers [$inst getName]]
+    }
+    lappend units [list {*}[centre $inst] $members]
+  }
+  return $units
 }
-set placed [lmap inst $flops { list {*}[centre $inst] $inst }]
-set placed [lsort -integer -index 0 $placed]
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $placed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+# Each chain takes one vertical strip of its domain's flops, up its west half
+# and back down its east half.
+set chains {}
+dict for {clock flops} $domains {
+  set count [dict get $counts $clock]
+  set length [expr {int(ceil(double([llength $flops]) / $count))}]
+  if {$length > $max_length} {
+    error "scan stitch: [llength $flops] flops of $clock in $count chains give $length a chain, over $max_length"
+  }
+  set units [lsort -integer -index 0 [scan_units $flops]]
+  set strip {}
+  set size 0
+  foreach unit $units {
+    lappend strip $unit
+    incr size [llength [lindex $unit 2]]
+    if {$size >= $length || $unit eq [lindex $units end]} {
+      set half [expr {[llength $strip] / 2}]
+      set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+      set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+      set order [concat {*}[lmap unit [concat $up $down] { lindex $unit 2 }]]
+      set middle [expr {[tcl::mathop::+ {*}[lmap unit $strip { lindex $unit 0 }]] / [llength $strip]}]
+      lappend chains [list $middle $clock $order]
+      set strip {}
+      set size 0
+    }
+  }
+}
+if {[llength $chains] > [llength $ports]} {
+  error "scan stitch: [llength $chains] chains against [llength $ports] free scan ports"
+}
 
-  set previous [[lindex $inputs $chain] getNet]
+# chains and ports both from west to east
+foreach chain [lsort -integer -index 0 $chains] port $ports {
+  if {$chain eq ""} {
+    error "scan stitch: scan_in\[[lindex $port 2]\] is left without a chain"
+  }
+  lassign $chain middle clock order
+  lassign $port x y index input output
+
+  set previous [$input getNet]
   if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block [[lindex $inputs $chain] getName]]
-    [lindex $inputs $chain] connect $previous
+    set previous [odb::dbNet_create $block [$input getName]]
+    $input connect $previous
   }
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
@@ -98,21 +204,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # the scan output leaves its tie cell for the chain's last flop
-  set port [lindex $outputs $chain]
-  set tied [$port getNet]
+  # the scan output leaves its constant for the chain's last flop
+  set tied [$output getNet]
   if {$tied ne "NULL"} {
-    $port disconnect
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    $output disconnect
+    remove_dead_drivers $tied
   }
-  $port connect $previous
-  puts "scan stitch: chain $chain, [llength $order] flops"
+  $output connect $previous
+  puts "scan stitch: chain $index, $clock, [llength $order] flops"
 }

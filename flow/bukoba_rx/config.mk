@@ -1,0 +1,40 @@
+export DESIGN_NAME = bukoba_rx
+export DESIGN_NICKNAME = bukoba_rx
+export PLATFORM = ihp-sg13g2
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+PARTITION_VIEWS ?= $(abspath $(WORK_HOME)/../ldpc_dec/views)
+
+# design
+export VERILOG_FILES = $(WORK_HOME)/synth/bukoba_rx.v
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/bukoba_rx.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
+
+# memories, partitions and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/ldpc_dec.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/ldpc_dec_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/ldpc_dec_typ.lib
+export CORNERS = slow fast
+
+# floorplan, from flow/bukoba_rx/floorplan.py
+export FLOORPLAN_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export MAKE_TRACKS = $(LEVEL_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.5
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_MAX_LENGTH = 360
