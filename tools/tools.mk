@@ -166,3 +166,43 @@ $(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.fun
 
 .PHONY: bukoba_rx-synth
 bukoba_rx-synth: $(BUKOBA_RX_NETLIST)
+
+BUKOBA_RX_RESULTS = $(BUKOBA_RX_DIR)/results/ihp-sg13g2/bukoba_rx/base
+BUKOBA_RX_PLACED_DEF = $(BUKOBA_RX_DIR)/placed/bukoba_rx.def
+BUKOBA_RX_PLACED_NETLIST = $(BUKOBA_RX_DIR)/placed/bukoba_rx.v
+BUKOBA_RX_MACRO_LEFS = $(BUKOBA_RX_SRAM_LEFS) $(LDPC_DEC_VIEWS)/ldpc_dec.lef
+
+BUKOBA_RX_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bukoba_rx/config.mk PARTITION_VIEWS=$(LDPC_DEC_VIEWS) \
+	WORK_HOME=$(BUKOBA_RX_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	-o $(BUKOBA_RX_RESULTS)/1_2_yosys.v -o $(BUKOBA_RX_RESULTS)/1_2_yosys.sdc
+
+$(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py $(LDPC_DEC_VIEWS)/ldpc_dec.lef
+	$(PYTHON) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py --netlist $(BUKOBA_RX_NETLIST) \
+	  $(addprefix --lef ,$(BUKOBA_RX_MACRO_LEFS)) --out $(@D)
+
+$(BUKOBA_RX_RESULTS)/1_2_yosys.v: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(BUKOBA_RX_DIR)/floorplan/floorplan.mk
+	rm -rf $(BUKOBA_RX_DIR)/results $(BUKOBA_RX_DIR)/logs $(BUKOBA_RX_DIR)/reports $(BUKOBA_RX_DIR)/objects
+	mkdir -p $(@D)
+	cp $(BUKOBA_RX_NETLIST) $@
+	cp $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(@D)/1_2_yosys.sdc
+
+.PHONY: bukoba_rx-layout bukoba_rx-place bukoba_rx-check
+bukoba_rx-layout: $(BUKOBA_RX_RESULTS)/1_2_yosys.v
+	$(BUKOBA_RX_LAYOUT) $(LAYOUT_TARGET)
+
+bukoba_rx-place: $(BUKOBA_RX_RESULTS)/1_2_yosys.v
+	$(BUKOBA_RX_LAYOUT) place
+	mkdir -p $(BUKOBA_RX_DIR)/placed
+	PLACED_ODB=$(BUKOBA_RX_RESULTS)/3_place.odb PLACED_DEF=$(BUKOBA_RX_PLACED_DEF) \
+	PLACED_NETLIST=$(BUKOBA_RX_PLACED_NETLIST) \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_placed.tcl > $(BUKOBA_RX_DIR)/placed/write.log 2>&1 \
+	|| (tail -20 $(BUKOBA_RX_DIR)/placed/write.log; exit 1)
+
+BUKOBA_RX_CHECK_LOG = $(BUKOBA_RX_DIR)/logs/ihp-sg13g2/bukoba_rx/base/check_placed.log
+
+bukoba_rx-check:
+	$(BUKOBA_RX_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed > /dev/null 2>&1 \
+	  || (tail -30 $(BUKOBA_RX_CHECK_LOG); exit 1)
+	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(BUKOBA_RX_CHECK_LOG) | grep -v 'STA-3793'
+	grep -E '^(worst slack|tns) ' $(BUKOBA_RX_CHECK_LOG)
