@@ -271,7 +271,9 @@ short counts as dropped only, and a codeword that starts in the cycle in which
 a bank is freed is dropped. The counters are copied to the APB side as a whole
 by the status handshake, at least once every 64 clk_apb cycles. A read returns
 the last copy, never a mix of two. IRQ_STATUS bits are set on the APB side
-when a new copy shows that the matching counter moved.
+when a new copy shows that the matching counter moved. The first copy after a
+core or APB reset sets no bit, so counters that restart from zero raise no
+interrupt.
 
 Configuration reaches the other domains through the configuration handshake.
 A transfer carries every configuration field at once and lands within 16
