@@ -1,0 +1,5 @@
+run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+ldpc_dec_place_10_chains,2026-12-23,ldpc_dec,place,8a819a5,1.219,0.000,,1,,758811,
+ldpc_dec_place_16_chains,2026-12-23,ldpc_dec,place,a82335e,1.120,0.000,,1,,759542,20431
+bukoba_rx_synth,2026-12-23,bukoba_rx,synth,b244789,,,,,,3315563,10681
+bukoba_rx_place,2026-12-23,bukoba_rx,place,ddf0396,0.271,0.000,,1,,5684782,12224
