@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture signoff
 
 # reference model and its committed cases
 model-tests:
@@ -55,8 +55,18 @@ floorplan-case:
 
 early:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early
+	$(SIGNOFF) run signoff/bukoba_rx.toml --early $(BUKOBA_RX_PLACED_DEF) --out $(SIGNOFF_OUT)/bukoba_rx.early
+
+# top through global placement on the placed partition's views
+top-flow:
+	$(MAKE) ldpc_dec-views
+	$(MAKE) bukoba_rx-place
+	$(MAKE) bukoba_rx-check
+
+bukoba_rx-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_PLACED_DEF) PICTURE_PNG=doc/images/bukoba_rx_placed.png openroad -no_splash -exit flow/picture.tcl
 
 ldpc_dec-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec_placed.png openroad -no_splash -exit flow/picture.tcl
 
-ci: model-tests lock bench partition-flow floorplan-check floorplan-case early
+ci: model-tests lock bench partition-flow top-flow floorplan-check floorplan-case early

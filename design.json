@@ -101,7 +101,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
+    "config": "flow/bukoba_rx/config.mk",
     "sdc": [
       "constraints/bukoba_rx.func.sdc"
     ]

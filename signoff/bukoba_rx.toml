@@ -2,9 +2,9 @@ include = "signoff/bukoba_rx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/bukoba_rx/results/1_synth.v"
-def = "build/flow/bukoba_rx/results/6_final.def"
-gds = "build/flow/bukoba_rx/results/6_final.gds"
+synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
+def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
+gds = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.gds"
 
 # the locked budgets hold in functional mode; shift mode keeps them, and the
 # scan ports take the MAC stream's budget
