@@ -379,7 +379,7 @@ module bukoba_rx_tb;
       @(posedge clk_fe);
   endtask
 
-  // Returns once the running job has sent this many beats.
+  // returns once the running job has sent this many beats.
   task automatic wait_fe_position(input int beats);
     while (!(fe_active && fe_position >= beats))
       @(posedge clk_fe);
@@ -496,7 +496,7 @@ module bukoba_rx_tb;
     if (entry.policy == NEVER || entry.policy == CUT)
       fail($sformatf("truncated codeword %0d delivered", position));
 
-    // A codeword that converged within the limit is as in the case, one that
+    // a codeword that converged within the limit is as in the case, one that
     // did not stops at the limit with bits that the case does not give.
     case_status = expected_beat(entry.id, entry.index, 9);
     expected_status = {8'(position), case_status[7:0]};
@@ -565,7 +565,7 @@ module bukoba_rx_tb;
   end
 
   // APB master
-  // Every access has exactly one wait state. Signals change on the falling
+  // every access has exactly one wait state. Signals change on the falling
   // edge, so pready sampled there is the value of the next rising edge.
 
   real    apb_free_time = -1.0;
@@ -660,7 +660,7 @@ module bukoba_rx_tb;
     wait_configuration();
   endtask
 
-  // Lets the configuration that follows a reset land before traffic.
+  // lets the configuration that follows a reset land before traffic.
   task automatic settle_after_reset();
     repeat (32) @(posedge clk_apb);
     wait_configuration();
@@ -668,7 +668,7 @@ module bukoba_rx_tb;
 
   // resets
 
-  // With first_cycle set, the first APB access starts in the first cycle
+  // with first_cycle set, the first APB access starts in the first cycle
   // after the release.
   task automatic start_up(input bit write_enable = 1'b1, input bit first_cycle = 1'b0);
     logic [31:0] data;
@@ -702,7 +702,7 @@ module bukoba_rx_tb;
       apb_write(IRQ_ENABLE, 32'h7);
   endtask
 
-  // The domain is held in reset for its minimum length from an arbitrary time.
+  // the domain is held in reset for its minimum length from an arbitrary time.
   task automatic reset_core(input real offset_ns = 0.0);
     #(offset_ns);
     rst_core_n = 1'b0;
@@ -738,7 +738,7 @@ module bukoba_rx_tb;
     apb_read(FAIL_COUNT, fails);
   endtask
 
-  // Waits until every started codeword is delivered or counted, then
+  // waits until every started codeword is delivered or counted, then
   // compares the counters and, unless the run cleared them, the interrupt.
   task automatic drain(input bit check_irq = 1'b1);
     logic [31:0] cw;
@@ -877,7 +877,7 @@ module bukoba_rx_tb;
     truncate_bank_full();
   endtask
 
-  // With the MAC stalled, 13 codewords fill the decoders and one bank. A
+  // with the MAC stalled, 13 codewords fill the decoders and one bank. A
   // codeword cut in the other bank must leave it free for the next one.
   task automatic truncate_bank_full();
     int drops_before;
@@ -930,7 +930,7 @@ module bukoba_rx_tb;
     send_fe(WORKLOAD, 0, 2 * beats_per_codeword[WORKLOAD]);
     drain();
 
-    // Reset just after the first pairs of a codeword have arrived. The rest
+    // reset just after the first pairs of a codeword have arrived. The rest
     // of the frame must not be taken as new codewords.
     apb_write(MAX_ITER, 32'd8);
     wait_configuration();
@@ -974,9 +974,9 @@ module bukoba_rx_tb;
     configure(BASIC);
     fe_gap_percent = 0;
 
-    // The second codeword stops two symbols short, so a stale or repeated pair
+    // the second codeword stops one symbol short, so a stale or repeated pair
     // would complete it.
-    almost = 2 * beats_per_codeword[BASIC] - 2 * (beats_per_codeword[BASIC] / 288);
+    almost = 2 * beats_per_codeword[BASIC] - beats_per_codeword[BASIC] / 288;
     for (int point = 0; point < 10; point++) begin
       plan_codeword(BASIC, 0, MUST);
       plan_codeword(BASIC, 1, CUT);
@@ -1146,7 +1146,7 @@ module bukoba_rx_tb;
     drain();
   endtask
 
-  // The MAC takes nothing until 24 codewords have started. Two banks and a
+  // the MAC takes nothing until 24 codewords have started. Two banks and a
   // result, a decoded and a loaded codeword in each decoder hold 14.
   task automatic queue_occupancy();
     fe_gap_percent = 0;
@@ -1321,7 +1321,7 @@ module bukoba_rx_tb;
         configured_in_traffic = 1'b1;
       end
 
-      // Clears race the counter copies. Every copy that moves a counter must
+      // clears race the counter copies. Every copy that moves a counter must
       // raise apb_irq for at least a cycle, even one that lands with a clear.
       for (int clear = 0; clear < 3; clear++)
         apb_write(IRQ_STATUS, 32'h7);

@@ -167,7 +167,7 @@ module ldpc_dec_tb;
   endtask
 
   // llr sender
-  // Inputs change on the falling edge, so the ready sampled there is the one
+  // inputs change on the falling edge, so the ready sampled there is the one
   // that the next rising edge sees.
 
   typedef struct {
@@ -381,7 +381,7 @@ module ldpc_dec_tb;
     after_reset.push_back(job);
   endtask
 
-  // Jobs queued for after the reset start in the first cycle after it.
+  // jobs queued for after the reset start in the first cycle after it.
   task automatic apply_reset();
     @(posedge clk_core);
     rst_core_n <= 1'b0;
@@ -505,7 +505,7 @@ module ldpc_dec_tb;
     wait_results(results_done + 2);
   endtask
 
-  // Two codewords that converge after one iteration, back to back, then a
+  // two codewords that converge after one iteration, back to back, then a
   // noisy one. The second result must not wait on writes of the first.
   task automatic test_stop_drops_reads();
     int first;
@@ -551,7 +551,7 @@ module ldpc_dec_tb;
     if (test == "reset")
       load_case(MAX_ITER);
 
-    // The first codeword of every run starts in the first cycle after reset.
+    // the first codeword of every run starts in the first cycle after reset.
     wait_cycles(RESET_CYCLES);
     if (test == "reset") begin
       ready_mode = READY_RANDOM;
