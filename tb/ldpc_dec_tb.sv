@@ -188,6 +188,7 @@ module ldpc_dec_tb;
   int   beats_accepted = 0;
   int   ready_low_run = 0;
   bit   check_ready = 1'b0;
+  string stall_fault = "";
 
   int          ready_mode = READY_ALWAYS;
   int          stall_left = 0;
@@ -213,11 +214,12 @@ module ldpc_dec_tb;
         beats_accepted = 0;
         ready_low_run = 0;
       end else begin
-        // inside a codeword llr_ready falls for at most 21 cycles
+        // inside a codeword llr_ready falls for at most 21 cycles; the run
+        // goes on, so that its results are still checked
         if (check_ready && job_active && beat > 0 && llr_ready !== 1'b1) begin
           ready_low_run++;
-          assert (ready_low_run <= 21)
-            else fail($sformatf("llr_ready low for over 21 cycles at beat %0d", beat));
+          if (ready_low_run == 22 && stall_fault == "")
+            stall_fault = $sformatf("llr_ready low for over 21 cycles at beat %0d (%0.3f ns)", beat, $realtime);
         end else begin
           ready_low_run = 0;
         end
@@ -243,8 +245,6 @@ module ldpc_dec_tb;
           beat_pending = 1'b0;
           beat++;
           beats_accepted++;
-          assert (beats_accepted <= LLR_BEATS * (results_since_reset + 3))
-            else fail("llr_ready high with three codewords held");
           if (beat == current_job.beats) begin
             job_active = 1'b0;
             jobs_done++;
@@ -257,6 +257,12 @@ module ldpc_dec_tb;
       end
     end
   end
+
+  // a codeword is held from its first beat to its last result beat
+  always @(posedge clk_core)
+    if (rst_core_n)
+      assert (beats_accepted <= LLR_BEATS * (results_since_reset + 3))
+        else fail("llr_ready high with three codewords held");
 
   // result monitor
 
@@ -396,6 +402,8 @@ module ldpc_dec_tb;
     wait_cycles(400);
     if (sent.size() != 0 || jobs.size() != 0 || job_active)
       fail("codewords left over at the end");
+    if (stall_fault != "")
+      fail(stall_fault);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
