@@ -775,10 +775,9 @@ module bukoba_rx_tb;
           fails == failed_deliveries)
         break;
       if ($realtime > limit)
-        fail($sformatf({"codewords neither delivered nor counted: CW_COUNT %0d DROP_COUNT %08x ",
-                        "FAIL_COUNT %0d, delivered %0d of %0d, expected drops %0d truncations %0d ",
-                        "to %0d fails %0d"}, cw, drops, fails, delivered, plan.size(),
-                       drops_seen + tail_drops, truncations_seen + tail_truncations,
+        fail($sformatf("codewords neither delivered nor counted: CW_COUNT %0d DROP_COUNT %08x FAIL_COUNT %0d, delivered %0d of %0d, expected drops %0d truncations %0d to %0d fails %0d",
+                       cw, drops, fails, delivered, plan.size(), drops_seen + tail_drops,
+                       truncations_seen + tail_truncations,
                        truncations_seen + tail_truncations + cuts_seen + tail_cuts, failed_deliveries));
     end
 
