@@ -405,6 +405,7 @@ module bukoba_rx_tb;
   real    delivery_times [$];
   logic [95:0] last_counters = '0;
   logic [2:0]  irq_expected = '0;
+  logic [95:0] irq_base = '0;
 
   task automatic plan_codeword(input int id, input int index, input int policy, input int limit = 8);
     plan_t entry;
@@ -424,6 +425,7 @@ module bukoba_rx_tb;
   endtask
 
   function automatic void clear_plan();
+    irq_base = '0;
     plan.delete();
     next_plan = 0;
     delivered = 0;
@@ -723,6 +725,7 @@ module bukoba_rx_tb;
     #(offset_ns);
     rst_apb_n = 1'b0;
     irq_expected = '0;
+    irq_base = last_counters;
     start = $realtime;
     while ($realtime - start < APB_RESET_CYCLES * apb_period_ns)
       @(negedge clk_apb);
@@ -770,14 +773,12 @@ module bukoba_rx_tb;
         endcase
       last_counters = {cw, drops, fails};
       if (!open && mac_beat == 0 && cw == delivered && drops[15:0] == drops_seen + tail_drops &&
-          drops[31:16] >= truncations_seen + tail_truncations &&
-          drops[31:16] <= truncations_seen + tail_truncations + cuts_seen + tail_cuts &&
+          drops[31:16] == truncations_seen + tail_truncations + cuts_seen + tail_cuts &&
           fails == failed_deliveries)
         break;
       if ($realtime > limit)
-        fail($sformatf("codewords neither delivered nor counted: CW_COUNT %0d DROP_COUNT %08x FAIL_COUNT %0d, delivered %0d of %0d, expected drops %0d truncations %0d to %0d fails %0d",
+        fail($sformatf("codewords neither delivered nor counted: CW_COUNT %0d DROP_COUNT %08x FAIL_COUNT %0d, delivered %0d of %0d, expected drops %0d truncations %0d fails %0d",
                        cw, drops, fails, delivered, plan.size(), drops_seen + tail_drops,
-                       truncations_seen + tail_truncations,
                        truncations_seen + tail_truncations + cuts_seen + tail_cuts, failed_deliveries));
     end
 
@@ -785,8 +786,9 @@ module bukoba_rx_tb;
     repeat (3000) @(posedge clk_core);
     apb_expect(CW_COUNT, delivered);
 
-    // IRQ_STATUS keeps events from before a core reset
-    irq_expected |= {fails != 0, drops[31:16] != 0, drops[15:0] != 0};
+    // IRQ_STATUS keeps events from before a core reset, and the first copy
+    // after a reset sets nothing
+    irq_expected |= {fails != irq_base[31:0], drops[31:16] != irq_base[63:48], drops[15:0] != irq_base[47:32]};
     if (check_irq) begin
       apb_read(IRQ_ENABLE, irq_enable);
       apb_expect(IRQ_STATUS, {29'd0, irq_expected});
@@ -1003,17 +1005,28 @@ module bukoba_rx_tb;
     logic [31:0] count_after;
     bit error;
     load_case(BASIC);
+    load_case(WORKLOAD);
     start_up(1'b1, 1'b1);
     configure(BASIC);
-    apb_write(MAX_ITER, 32'd6);
     apb_write(IRQ_ENABLE, 32'h5);
-    wait_configuration();
+
+    // a failed and a truncated codeword move two counters before the reset
+    plan_codeword(WORKLOAD, 0, MUST);
+    plan_codeword(WORKLOAD, 1, NEVER);
+    send_fe(WORKLOAD, 0, beats_per_codeword[WORKLOAD] + 200);
     plan_case(BASIC, 1'b0);
     send_fe(BASIC, 0, fe_lines[BASIC]);
+    while (delivered == 0)
+      @(posedge clk_apb);
+    apb_write(MAX_ITER, 32'd5);
     wait_fe_done();
 
     // APB reset while the codewords decode; an access tried in reset is not taken
+    repeat (100) @(posedge clk_apb);
     apb_read(CW_COUNT, count_before);
+    apb_expect(DROP_COUNT, 32'h00010000);
+    apb_expect(FAIL_COUNT, 32'h1);
+    last_counters = {count_before, 32'h00010000, 32'h1};
     fork
       reset_apb($urandom_range(19000) / 1000.0);
       begin
@@ -1050,12 +1063,18 @@ module bukoba_rx_tb;
     assert (count_after >= count_before && count_after <= delivered)
       else fail($sformatf("CW_COUNT %0d after the APB reset, core count %0d to %0d", count_after, count_before, delivered));
     apb_expect(STATUS, 32'h0);
+    apb_expect(IRQ_STATUS, 32'h0);
+    apb_expect(DROP_COUNT, 32'h00010000);
+    apb_expect(FAIL_COUNT, 32'h1);
 
-    // the receiver was disabled by the reset and works once configured again
+    // the receiver was disabled by the reset and works once configured
+    // again; only the failure moves a counter after the reset
     configure(BASIC);
     plan_codeword(BASIC, 0, MUST);
     plan_codeword(BASIC, 1, MUST);
     send_fe(BASIC, 0, 2 * beats_per_codeword[BASIC]);
+    plan_codeword(WORKLOAD, 0, MUST);
+    send_fe(WORKLOAD, 0, beats_per_codeword[WORKLOAD]);
     drain();
   endtask
 
