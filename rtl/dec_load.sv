@@ -101,10 +101,28 @@ module dec_load (
     end
   end
 
+  // beats of the current codeword seen at the pin registers
+  logic [6:0] taken;
+  logic       last_possible;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+    end else if (push) begin
+      taken <= last_pin ? 7'd0 : taken + 7'd1;
+    end
+  end
+
+  // the beat on the port in this cycle is the codeword's last once 71 are in
+  assign last_possible = ({1'b0, taken} + {7'd0, push & ~last_pin}) == 8'd71;
+
   // a beat may still arrive in the cycle after ready falls, so ready stays
-  // high only while the buffer has room for that beat too; it also stays low
-  // from a codeword's last beat until that beat is written, because the next
-  // codeword goes to the other slot, which may still be in use
+  // high only while the buffer has room for that beat too. Ready also falls
+  // in the cycle after one that could take the last beat, since the port's
+  // handshake is seen only a cycle later and the next codeword must not start
+  // before its slot is free; the last beat is then taken at most every other
+  // cycle. From a codeword's last beat ready stays low until that beat is
+  // written, because the next codeword goes to the other slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       closing <= 1'b0;
@@ -112,6 +130,7 @@ module dec_load (
     end else begin
       closing <= (closing & ~load_done) | (push & last_pin);
       llr_ready <= load_free & ~closing & ~(push & last_pin)
+                 & ~(last_possible & llr_ready)
                  & ({1'b0, next_count} + {2'd0, llr_ready} < 3'(DEPTH));
     end
   end
