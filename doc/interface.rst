@@ -177,11 +177,12 @@ Partition ports
 A partition has two codeword slots, one being decoded and one being loaded,
 and a result buffer, so it holds at most three codewords: one whose result is
 being unloaded, one being decoded and one being loaded. ``llr_ready`` is low
-while no slot is free. It can also fall for up to 21 cycles while a codeword
-is being loaded, because the decoder has the write port first (a layer of
-weight 7 writes 21 words back to back), it is high at most every other cycle
-while the next beat can be a codeword's last, and it stays low
-from a codeword's last beat until that beat is written. Results leave in the order in which codewords were loaded. Every input
+while no slot is free. While a codeword is being loaded it can fall for up to
+21 cycles, because the decoder has the write port first (a layer of weight 7
+writes 21 words back to back). It is high at most every other cycle while the
+next beat can be a codeword's last, and it stays low from a codeword's last
+beat until that beat is written. Results leave in the order in which
+codewords were loaded. Every input
 other than the links' ready is registered at its pin.
 
 Registers

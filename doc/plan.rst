@@ -368,7 +368,7 @@ Units
      - partition
      - clk_core
      - layered min-sum decoder
-     - 15,000
+     - 15,000 planned, 17,221 at first synthesis
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
 run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+ldpc_dec_synth,2026-12-23,ldpc_dec,synth,d06d9c8,0.100,,,,,666418,17221
 ldpc_dec_place_10_chains,2026-12-23,ldpc_dec,place,8a819a5,1.219,0.000,,1,,758811,
 ldpc_dec_place_16_chains,2026-12-23,ldpc_dec,place,a82335e,1.120,0.000,,1,,759542,20431
 bukoba_rx_synth,2026-12-23,bukoba_rx,synth,b244789,,,,,,3315563,10681
