@@ -187,7 +187,6 @@ module ldpc_dec_tb;
   int   jobs_done = 0;
   int   beats_accepted = 0;
   int   ready_low_run = 0;
-  bit   check_ready = 1'b0;
   string stall_fault = "";
 
   int          ready_mode = READY_ALWAYS;
@@ -216,7 +215,7 @@ module ldpc_dec_tb;
       end else begin
         // inside a codeword llr_ready falls for at most 21 cycles; the run
         // goes on, so that its results are still checked
-        if (check_ready && job_active && beat > 0 && llr_ready !== 1'b1) begin
+        if (job_active && beat > 0 && llr_ready !== 1'b1) begin
           ready_low_run++;
           if (ready_low_run == 22 && stall_fault == "")
             stall_fault = $sformatf("llr_ready low for over 21 cycles at beat %0d (%0.3f ns)", beat, $realtime);
@@ -573,10 +572,7 @@ module ldpc_dec_tb;
       "limit4": run_case(LIMIT4, 30, READY_RANDOM);
       "limit1": run_case(LIMIT1, 30, READY_RANDOM);
       "saturate": run_case(SATURATE, 30, READY_RANDOM);
-      "backpressure": begin
-        check_ready = 1'b1;
-        run_case(CONVERGE, 0, READY_STALLS);
-      end
+      "backpressure": run_case(CONVERGE, 0, READY_STALLS);
       "reset": begin
         wait_results(1);
         test_reset();
