@@ -78,19 +78,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic +seed=1",
-      "+test=workload +seed=2",
-      "+test=format +seed=3",
-      "+test=phase45 +seed=4",
-      "+test=truncate +seed=5",
-      "+test=apb +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_fe +seed=8",
-      "+test=reset_apb +seed=9",
-      "+test=reset_all +seed=10",
-      "+test=mac_stall +seed=11",
-      "+test=iter_change +seed=12"
-    ]
+      "+test=basic",
+      "+test=workload",
+      "+test=format",
+      "+test=phase45",
+      "+test=truncate",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_apb",
+      "+test=reset_all",
+      "+test=mac_stall",
+      "+test=iter_change"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bukoba_model.py",

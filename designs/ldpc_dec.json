@@ -41,15 +41,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=converge +seed=1",
-      "+test=max_iter +seed=2",
-      "+test=limit4 +seed=3",
-      "+test=limit1 +seed=4",
-      "+test=saturate +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=reset +seed=7",
-      "+test=iter_change +seed=8"
-    ]
+      "+test=converge",
+      "+test=max_iter",
+      "+test=limit4",
+      "+test=limit1",
+      "+test=saturate",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=iter_change",
+      "+test=stop_drops_reads"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bukoba_model.py",
