@@ -27,8 +27,8 @@ bench:
 	$(SIGNOFF) run signoff/bukoba_rx.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bukoba_rx.bench
 
 mutants:
-	$(SIGNOFF) run signoff/ldpc_dec.toml --only mutants --out $(SIGNOFF_OUT)/ldpc_dec.mutants
-	$(SIGNOFF) run signoff/bukoba_rx.toml --only mutants --out $(SIGNOFF_OUT)/bukoba_rx.mutants
+	$(SIGNOFF) run signoff/ldpc_dec.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/ldpc_dec.mutants
+	$(SIGNOFF) run signoff/bukoba_rx.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/bukoba_rx.mutants
 
 coverage:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --only coverage --out $(SIGNOFF_OUT)/ldpc_dec.coverage
