@@ -111,39 +111,70 @@ ldpc_dec-eqcheck:
 	cd $(LDPC_DEC_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep Verdict eqcheck.log; exit $$status
 
+# The partition's layout after placement: clock tree, global and detailed
+# routing, fill cells, the final report and the GDS, each stage saved to its
+# own database in the results folder.
+.PHONY: ldpc_dec-route
+ldpc_dec-route: $(LDPC_DEC_RESULTS)/1_2_yosys.v
+	$(LDPC_DEC_LAYOUT) finish
+
+$(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.spef $(LDPC_DEC_RESULTS)/6_final.gds &: $(LDPC_DEC_RESULTS)/1_2_yosys.v
+	$(LDPC_DEC_LAYOUT) finish
+
 # Partition views for the top: the abstract and one timing model a corner,
 # each corner in a session of its own so that no corner's delays leak into
 # another's model. The models come from the committed constraints less the
 # port drivers, which the top supplies, and less the case analysis, so that
-# one model serves both modes.
+# one model serves both modes. The placed views, by estimated wires, let the
+# top go ahead in CI; the routed ones, by the final extraction, are the
+# hand-off.
+LDPC_DEC_PLACED_VIEWS = $(LDPC_DEC_DIR)/placed/views
 LDPC_DEC_VIEWS = $(LDPC_DEC_DIR)/views
-LDPC_DEC_VIEW_STAGE ?= 3_place
-LDPC_DEC_VIEW_ODB = $(LDPC_DEC_RESULTS)/$(LDPC_DEC_VIEW_STAGE).odb
+LDPC_DEC_PLACED_ODB = $(LDPC_DEC_RESULTS)/3_place.odb
+LDPC_DEC_FINAL_ODB = $(LDPC_DEC_RESULTS)/6_final.odb
+LDPC_DEC_FINAL_SPEF = $(LDPC_DEC_RESULTS)/6_final.spef
+LDPC_DEC_FINAL_GDS = $(LDPC_DEC_RESULTS)/6_final.gds
 STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 view_libs_slow = $(STDCELL_SLOW_LIB) $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 view_libs_typ = $(STDCELL_TYP_LIB) $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
 view_libs_fast = $(STDCELL_FAST_LIB) $(SRAM_DIR)/lib/$(1)_fast_1p32V_m55C.lib
 
-$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+# $(call write_abstract,ODB) and $(call write_timing_model,ODB,SPEF,CORNER)
+# write the target; an empty SPEF times the design by placement estimates
+write_abstract = mkdir -p $(@D) && VIEW_ODB=$(1) VIEW_LEF=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
+	|| (tail -20 $(@D)/lef.log; exit 1)
+write_timing_model = VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(@D)/ldpc_dec.views.sdc \
+	VIEW_LIBS="$(call view_libs_$(3),$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIBRARY=ldpc_dec_$(3) VIEW_LIB=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$(3).log 2>&1 \
+	|| (tail -20 $(@D)/lib_$(3).log; exit 1)
+
+$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.views.sdc $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
-$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_VIEW_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
+$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_PLACED_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
+	$(call write_abstract,$(LDPC_DEC_PLACED_ODB))
+
+$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_PLACED_ODB) $(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+	$(call write_timing_model,$(LDPC_DEC_PLACED_ODB),,$*)
+
+$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_FINAL_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
+	$(call write_abstract,$(LDPC_DEC_FINAL_ODB))
+
+$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_FINAL_ODB) $(LDPC_DEC_FINAL_SPEF) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+	$(call write_timing_model,$(LDPC_DEC_FINAL_ODB),$(LDPC_DEC_FINAL_SPEF),$*)
+
+$(LDPC_DEC_VIEWS)/ldpc_dec.gds: $(LDPC_DEC_FINAL_GDS)
 	mkdir -p $(@D)
-	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_LEF=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
-	|| (tail -20 $(@D)/lef.log; exit 1)
+	cp $< $@
 
-$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_VIEW_ODB) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
-	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_SDC=$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc \
-	VIEW_LIBS="$(call view_libs_$*,$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	VIEW_LIBRARY=ldpc_dec_$* VIEW_LIB=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$*.log 2>&1 \
-	|| (tail -20 $(@D)/lib_$*.log; exit 1)
+.PHONY: ldpc_dec-views ldpc_dec-routed-views
+ldpc_dec-views: $(addprefix $(LDPC_DEC_PLACED_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
 
-.PHONY: ldpc_dec-views
-ldpc_dec-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+ldpc_dec-routed-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib ldpc_dec.gds)
 
 # bukoba_rx top, the four partitions as hardened blocks
 BUKOBA_RX_DIR = $(BUILD_DIR)/flow/bukoba_rx
@@ -152,13 +183,14 @@ BUKOBA_RX_NETLIST = $(BUKOBA_RX_DIR)/synth/bukoba_rx.v
 SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
 BUKOBA_RX_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 BUKOBA_RX_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
-LDPC_DEC_VIEW_FILES = $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_PLACED_VIEWS)
+LDPC_DEC_VIEW_FILES = $(addprefix $(BUKOBA_RX_PARTITION_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
 
 $(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(LDPC_DEC_VIEW_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN_NAME=bukoba_rx SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) BLACKBOXES=ldpc_dec \
-	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(BUKOBA_RX_SRAM_LIBS) $(LDPC_DEC_VIEWS)/ldpc_dec_slow.lib" \
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(BUKOBA_RX_SRAM_LEFS) $(LDPC_DEC_VIEWS)/ldpc_dec.lef" \
+	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(BUKOBA_RX_SRAM_LIBS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_slow.lib" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(BUKOBA_RX_SRAM_LEFS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.lef" \
 	RTL_FILES="$(BUKOBA_RX_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc \
 	$(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	|| (tail -20 $(@D)/synth.log; exit 1)
@@ -170,14 +202,14 @@ bukoba_rx-synth: $(BUKOBA_RX_NETLIST)
 BUKOBA_RX_RESULTS = $(BUKOBA_RX_DIR)/results/ihp-sg13g2/bukoba_rx/base
 BUKOBA_RX_PLACED_DEF = $(BUKOBA_RX_DIR)/placed/bukoba_rx.def
 BUKOBA_RX_PLACED_NETLIST = $(BUKOBA_RX_DIR)/placed/bukoba_rx.v
-BUKOBA_RX_MACRO_LEFS = $(BUKOBA_RX_SRAM_LEFS) $(LDPC_DEC_VIEWS)/ldpc_dec.lef
+BUKOBA_RX_MACRO_LEFS = $(BUKOBA_RX_SRAM_LEFS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.lef
 
 BUKOBA_RX_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bukoba_rx/config.mk PARTITION_VIEWS=$(LDPC_DEC_VIEWS) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bukoba_rx/config.mk PARTITION_VIEWS=$(BUKOBA_RX_PARTITION_VIEWS) \
 	WORK_HOME=$(BUKOBA_RX_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	-o $(BUKOBA_RX_RESULTS)/1_2_yosys.v -o $(BUKOBA_RX_RESULTS)/1_2_yosys.sdc
 
-$(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py $(LDPC_DEC_VIEWS)/ldpc_dec.lef
+$(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.lef
 	$(PYTHON) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py --netlist $(BUKOBA_RX_NETLIST) \
 	  $(addprefix --lef ,$(BUKOBA_RX_MACRO_LEFS)) --out $(@D)
 
@@ -206,3 +238,87 @@ bukoba_rx-check:
 	  || (tail -30 $(BUKOBA_RX_CHECK_LOG); exit 1)
 	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(BUKOBA_RX_CHECK_LOG) | grep -v 'STA-3793'
 	grep -E '^(worst slack|tns) ' $(BUKOBA_RX_CHECK_LOG)
+
+# Checks beside sign-off on the simulator: a shift through every scan chain
+# and a four-state run after reset. The kit's cell and SRAM models run
+# without their specify blocks. Each run keeps to CHECK_THREADS threads,
+# since the machine is shared with layout and mutant runs.
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR = $(SRAM_DIR)/verilog
+CELL_MODELS = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+LDPC_DEC_SRAM_MODELS = $(SRAM_MODEL_DIR)/$(SRAM_2P).v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BUKOBA_RX_SRAM_MODELS = $(LDPC_DEC_SRAM_MODELS) $(SRAM_MODEL_DIR)/$(SRAM_1P).v $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+check_sim = $(SIM) -nospecify --threads $(CHECK_THREADS) $(CELL_MODELS)
+
+# scan shift on the placed netlists until routed ones are named here
+LDPC_DEC_SCAN_NETLIST ?= $(LDPC_DEC_PLACED_NETLIST)
+BUKOBA_RX_SCAN_NETLIST ?= $(BUKOBA_RX_PLACED_NETLIST)
+
+# $(call scan_shift,LEVEL,NETLIST,PARTITION NETLIST,SRAM MODELS,DIR) traces
+# the chains, then shifts a pattern through all of them
+scan_shift = rm -rf $(5) && mkdir -p $(5) && \
+	$(PYTHON) $(PROJECT_ROOT)/checks/scan_chains.py --level $(1) --netlist $(2) $(if $(3),--partition $(3)) \
+	  --lengths $(5)/lengths.hex > $(5)/trace.log; \
+	trace=$$?; \
+	$(check_sim) $(4) $(2) $(3) $(PROJECT_ROOT)/checks/scan_shift.sv $(PROJECT_ROOT)/checks/$(1)_scan_tb.sv \
+	  --top $(1)_scan_tb +lengths=$(5)/lengths.hex --seed 1 > $(5)/shift.log 2>&1; \
+	shift=$$?; \
+	grep -hvE '^PASS chain ' $(5)/trace.log; \
+	grep -hE '^(FAIL|scan shift)' $(5)/shift.log || tail -5 $(5)/shift.log; \
+	test $$trace -eq 0 && test $$shift -eq 0
+
+.PHONY: ldpc_dec-scan bukoba_rx-scan scan-case
+ldpc_dec-scan:
+	$(call scan_shift,ldpc_dec,$(LDPC_DEC_SCAN_NETLIST),,$(LDPC_DEC_SRAM_MODELS),$(CHECKS_DIR)/ldpc_dec/scan)
+
+# the top with the partition's own netlist in all four places
+bukoba_rx-scan:
+	$(call scan_shift,bukoba_rx,$(BUKOBA_RX_SCAN_NETLIST),$(LDPC_DEC_SCAN_NETLIST),$(BUKOBA_RX_SRAM_MODELS),$(CHECKS_DIR)/bukoba_rx/scan)
+
+# the same check must refuse a partition with two scan inputs swapped
+SCAN_CASE_NETLIST = $(CHECKS_DIR)/ldpc_dec/swap_scan_in.v
+SCAN_CASE_DIR = $(CHECKS_DIR)/ldpc_dec/scan_case
+
+scan-case:
+	mkdir -p $(CHECKS_DIR)/ldpc_dec
+	sed -f $(PROJECT_ROOT)/tests/cases/scan/swap_scan_in.sed $(LDPC_DEC_SCAN_NETLIST) > $(SCAN_CASE_NETLIST)
+	! cmp -s $(LDPC_DEC_SCAN_NETLIST) $(SCAN_CASE_NETLIST)
+	! ( $(call scan_shift,ldpc_dec,$(SCAN_CASE_NETLIST),,$(LDPC_DEC_SRAM_MODELS),$(SCAN_CASE_DIR)) )
+	grep -q '^FAIL chain 0: .* to scan_out\[1\]' $(SCAN_CASE_DIR)/trace.log
+	grep -q '^FAIL chain 0: .* never back' $(SCAN_CASE_DIR)/shift.log
+
+# four-state run of the RTL and of the synthesized netlists
+LDPC_DEC_KNOWN_NETLIST ?= $(LDPC_DEC_NETLIST)
+BUKOBA_RX_KNOWN_NETLIST ?= $(BUKOBA_RX_NETLIST)
+
+# $(call known_run,LEVEL,FILES,LOG)
+known_run = $(check_sim) $(2) $(PROJECT_ROOT)/checks/$(1)_known_tb.sv --top $(1)_known_tb --seed 1 > $(3) 2>&1; \
+	status=$$?; \
+	echo "$(notdir $(3)): $(filter-out $(CELL_MODELS),$(2))"; \
+	grep -hE '^(FAIL|ERROR|rst_|no unknown|codeword|result|ID|[0-9]+ front)' $(3) || tail -5 $(3); \
+	test $$status -eq 0
+
+.PHONY: ldpc_dec-known bukoba_rx-known known-case
+ldpc_dec-known:
+	rm -rf $(CHECKS_DIR)/ldpc_dec/known && mkdir -p $(CHECKS_DIR)/ldpc_dec/known
+	$(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(LDPC_DEC_RTL),$(CHECKS_DIR)/ldpc_dec/known/rtl.log); rtl=$$?; \
+	$(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(LDPC_DEC_KNOWN_NETLIST),$(CHECKS_DIR)/ldpc_dec/known/netlist.log); netlist=$$?; \
+	test $$rtl -eq 0 && test $$netlist -eq 0
+
+bukoba_rx-known:
+	rm -rf $(CHECKS_DIR)/bukoba_rx/known && mkdir -p $(CHECKS_DIR)/bukoba_rx/known
+	$(call known_run,bukoba_rx,$(BUKOBA_RX_SRAM_MODELS) $(BUKOBA_RX_RTL),$(CHECKS_DIR)/bukoba_rx/known/rtl.log); rtl=$$?; \
+	$(call known_run,bukoba_rx,$(BUKOBA_RX_SRAM_MODELS) $(BUKOBA_RX_KNOWN_NETLIST) $(LDPC_DEC_KNOWN_NETLIST),$(CHECKS_DIR)/bukoba_rx/known/netlist.log); netlist=$$?; \
+	test $$rtl -eq 0 && test $$netlist -eq 0
+
+# the same check must refuse a partition whose result valid has no reset
+KNOWN_CASE_DIR = $(CHECKS_DIR)/ldpc_dec/known_case
+
+known-case:
+	rm -rf $(KNOWN_CASE_DIR) && mkdir -p $(KNOWN_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/known/no_result_reset.sed $(PROJECT_ROOT)/rtl/dec_unload.sv > $(KNOWN_CASE_DIR)/dec_unload.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/dec_unload.sv $(KNOWN_CASE_DIR)/dec_unload.sv
+	! ( $(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(filter-out %/dec_unload.sv,$(LDPC_DEC_RTL)) $(KNOWN_CASE_DIR)/dec_unload.sv,$(KNOWN_CASE_DIR)/rtl.log) )
+	grep -q '^FAIL cycle .* res_valid x' $(KNOWN_CASE_DIR)/rtl.log
