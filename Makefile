@@ -69,4 +69,4 @@ bukoba_rx-picture:
 ldpc_dec-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec_placed.png openroad -no_splash -exit flow/picture.tcl
 
-ci: model-tests lock bench partition-flow top-flow floorplan-check floorplan-case early
+ci: model-tests lock bench coverage partition-flow top-flow floorplan-check floorplan-case early
