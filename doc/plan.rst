@@ -370,6 +370,13 @@ Units
      - layered min-sum decoder
      - 15,000 planned, 17,221 at first synthesis
 
+At first synthesis the partition had 17,221 cells and the top's own logic
+10,675 (runs ldpc_dec_synth and bukoba_rx_synth). The partition is larger than
+planned because each lane keeps four sets of row states and 21-entry Q
+buffers; the top is smaller mainly because the counters live in clk_core and
+the APB side holds only their copies (``apb_regs`` 668 cells against 2,500).
+The planned sizes are corrected to about 17,000 and 11,000 cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -487,6 +494,52 @@ the lanes and shifters of an idle decoder, the loader and unloader, ``fe_rx``
 while the receiver is disabled and the idle deinterleaver, and synthesis infers
 gates on register banks. ``test_mode`` bypasses the reset synchronizers and
 holds the SRAMs idle.
+
+Floorplan and power
+-------------------
+
+Partition
+~~~~~~~~~
+
+The partition is one rectangle of 1,473.12 by 910.98 um. Its width is that of
+the two posterior SRAMs side by side (2 x 702.83 um) with a 9.6 um gap between
+them and a 24 um channel at each end. Its height follows from 56% utilization
+of the first synthesis: 377,168 um2 of cells, 73,004 um2 more for the scan
+flops that replace the plain ones after the floorplan, and 288,800 um2 of
+SRAMs make 738,972 um2, which at 56% over the core width of 1,463.52 um needs
+903.42 um, rounded up to whole rows and margins. The outline and every pin
+offset are multiples of the routing pitches (0.48 um across, 0.42 um up), so
+mirrored copies stay on track.
+
+``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
+facing south) and ``u_check`` on the west half of the south edge (MX, pins
+facing north), so the datapath lies between the pin edges. The capture and
+write-drive registers line the SRAM pin edges, the lanes fill the middle, and
+the loader and unloader sit by the signal pins, which are all on the south
+edge with the LLR and result pins in its east half. The partition routes on
+Metal1 to Metal5. Its grid has Metal5 straps, which also cross the SRAMs'
+Metal4 supply pins, and its supply pins on TopMetal1.
+
+Top
+~~~
+
+The top is 3,017.28 by 2,162.16 um. A band of 80 rows (302.4 um) runs west to
+east through the middle and holds all of the top's own logic in data-flow
+order: ``fe_rx`` and the FIFO at the west edge beside the fe_* pins, the
+deinterleaver SRAMs side by side in the middle with their pins down towards
+the dealer, and the collector, APB registers and synchronizers at the east
+edge beside the mac_* and apb_* pins. ``u_dec0`` (north-west, R0) and
+``u_dec1`` (north-east, MY) lie north of the band, ``u_dec2`` (south-west, MX)
+and ``u_dec3`` (south-east, R180) south of it, so that in every orientation the
+partitions' LLR and result pins face the band. The plain channel between the
+west and east partitions is 30.72 um, under the limit of 50 um, and rows
+outside the band are removed so that the channels hold no cells. Scan and
+clock pins share the west and east edges within the band, with clk_core on the
+east edge.
+
+The top routes to TopMetal1. Its grid is on TopMetal2 across the die, joined
+to the partitions' TopMetal1 supply pins by a macro grid, with Metal5 straps
+over the deinterleaver SRAMs' supply pins.
 
 Budgets
 -------

@@ -29,7 +29,13 @@ model, and the two deinterleaver SRAMs as macros.
 
 The flops split into three clock domains: 884 on clk_core, 633 on clk_fe and
 366 on clk_apb. The estimate of 14,000 is about a third high, and the plan's
-size may be corrected to about 10,700 cells. The count stays well under the
+size is corrected to about 11,000 cells. Synthesized alone, the units came to
+``fe_rx`` 6,131 (5,000 planned), ``llr_fifo`` 1,148 (600), ``cfg_sync`` and
+``stat_sync`` 1,247 (1,200), ``apb_regs`` 668 (2,500), ``deint`` 938 (1,800),
+``cw_deal`` 575 (800) and ``cw_collect`` 687 (900). The register file is the
+largest difference: the counters count in clk_core and the APB side keeps
+only their copies. ``fe_rx`` is over because the tracker loop needs eight
+14 x 8 multipliers. The count stays well under the
 limit in the sign-off configuration.
 
 The early sign-off run on this netlist passed lock, constrained, sdc and
