@@ -322,3 +322,61 @@ known-case:
 	! cmp -s $(PROJECT_ROOT)/rtl/dec_unload.sv $(KNOWN_CASE_DIR)/dec_unload.sv
 	! ( $(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(filter-out %/dec_unload.sv,$(LDPC_DEC_RTL)) $(KNOWN_CASE_DIR)/dec_unload.sv,$(KNOWN_CASE_DIR)/rtl.log) )
 	grep -q '^FAIL cycle .* res_valid x' $(KNOWN_CASE_DIR)/rtl.log
+
+# Flat timing of the top with the partition's netlist in all four places,
+# one layout-tool session for each mode and corner. Until each level has its
+# extracted SPEF, placement estimates of the placed DEF stand in and the
+# clocks stay ideal; FLAT_PARASITICS names what was read in every report.
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_BUDGET = $(shell sed -n 's/^set budget //p' $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc)
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_PARASITICS ?= placement estimates
+FLAT_PROPAGATED ?= 0
+LDPC_DEC_FLAT_NETLIST ?= $(LDPC_DEC_PLACED_NETLIST)
+BUKOBA_RX_FLAT_NETLIST ?= $(BUKOBA_RX_PLACED_NETLIST)
+LDPC_DEC_FLAT_SPEF ?= $(FLAT_DIR)/ldpc_dec.placed.spef
+BUKOBA_RX_FLAT_SPEF ?= $(FLAT_DIR)/bukoba_rx.placed.spef
+
+$(FLAT_DIR)/ldpc_dec.placed.spef: $(LDPC_DEC_PLACED_DEF) $(PROJECT_ROOT)/checks/estimate_spef.tcl
+	mkdir -p $(@D)
+	SPEF_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(LDPC_DEC_SRAM_LEFS)" SPEF_LIBS="$(STDCELL_SLOW_LIB) $(LDPC_DEC_SRAM_LIBS)" \
+	SPEF_DEF=$< SPEF_RC=$(PLATFORM_DIR)/setRC.tcl SPEF_OUT=$@ \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/estimate_spef.tcl > $(@D)/ldpc_dec.spef.log 2>&1 \
+	|| (tail -20 $(@D)/ldpc_dec.spef.log; exit 1)
+
+$(FLAT_DIR)/bukoba_rx.placed.spef: $(BUKOBA_RX_PLACED_DEF) $(PROJECT_ROOT)/checks/estimate_spef.tcl
+	mkdir -p $(@D)
+	SPEF_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" \
+	SPEF_LIBS="$(STDCELL_SLOW_LIB) $(BUKOBA_RX_SRAM_LIBS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_slow.lib" \
+	SPEF_DEF=$< SPEF_RC=$(PLATFORM_DIR)/setRC.tcl SPEF_OUT=$@ \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/estimate_spef.tcl > $(@D)/bukoba_rx.spef.log 2>&1 \
+	|| (tail -20 $(@D)/bukoba_rx.spef.log; exit 1)
+
+# $(call flat_run,MODE,CORNER,SDC,DIR) passes only when the session ends
+# with its own PASS line
+flat_libs = $(call view_libs_$(1),$(SRAM_2P)) $(lastword $(call view_libs_$(1),$(SRAM_1P)))
+flat_run = ( mkdir -p $(4) && \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_BUDGET=$(FLAT_BUDGET) FLAT_LIBS="$(call flat_libs,$(2))" \
+	FLAT_TOP_NETLIST=$(BUKOBA_RX_FLAT_NETLIST) FLAT_PARTITION_NETLIST=$(LDPC_DEC_FLAT_NETLIST) \
+	FLAT_TOP_SPEF=$(BUKOBA_RX_FLAT_SPEF) FLAT_PARTITION_SPEF=$(LDPC_DEC_FLAT_SPEF) \
+	FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_PROPAGATED=$(FLAT_PROPAGATED) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1; \
+	status=$$?; \
+	grep -hE '^(read |flat timing|parasitics|clocks|PASS|FAIL)' $(4)/$(1)_$(2).log; \
+	grep -q '^flat timing $(1) $(2): ' $(4)/$(1)_$(2).log || tail -5 $(4)/$(1)_$(2).log; \
+	test $$status -eq 0 && grep -q '^flat timing $(1) $(2): PASS' $(4)/$(1)_$(2).log )
+
+.PHONY: flat-timing flat-case
+flat-timing: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
+	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner),$(PROJECT_ROOT)/constraints/bukoba_rx.$(mode).sdc,$(FLAT_DIR)) || failed=1;)) test $$failed -eq 0
+
+# the same run must fail with the core clock tightened to 5 ns
+FLAT_CASE_DIR = $(FLAT_DIR)/tight_period
+
+flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
+	rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
+	! cmp -s $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
+	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
+	grep -q '^FAIL setup: worst slack -[1-9]' $(FLAT_CASE_DIR)/func_slow.log
