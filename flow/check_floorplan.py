@@ -25,6 +25,29 @@ TARGETS = {
         "scan_chains": 16,
         "scan_max_length": 360,
     },
+    "bukoba_rx": {
+        "partition": "ldpc_dec",
+        "partitions": {
+            "u_dec0": {"orientation": "N", "quadrant": ("north", "west")},
+            "u_dec1": {"orientation": "FN", "quadrant": ("north", "east")},
+            "u_dec2": {"orientation": "FS", "quadrant": ("south", "west")},
+            "u_dec3": {"orientation": "S", "quadrant": ("south", "east")},
+        },
+        "channel": 50.0,
+        "band_height": (250.0, 350.0),
+        "flow_order": [("u_fe_rx", "u_llr_fifo"), ("u_deint", "u_deal"), ("u_collect", "u_apb", "u_cfg_sync", "u_stat_sync")],
+        "centre_macros": ("u_deint.u_bank0.u_mem", "u_deint.u_bank1.u_mem"),
+        "centre_tolerance": 0.1,
+        "halo": (4.8, 3.78),
+        "pin_sides": {"fe_": "west", "mac_": "east", "apb_": "east", "clk_core": "east"},
+        "supply_layer": "TopMetal2",
+        "pitch": (0.48, 0.42),
+        "routing_layers": ("Metal2", "TopMetal1"),
+        "lowest_layer": "Metal1",
+        "scan_chains": 72,
+        "own_chains": 8,
+        "scan_max_length": 360,
+    },
 }
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -117,7 +140,7 @@ def on_grid(value, pitch):
     return abs(value / pitch - round(value / pitch)) < 1e-6
 
 
-def trace_chains(components, pins, nets):
+def trace_chains(components, pins, nets, partition=None):
     drivers = {}
     loads = {}
     for net, terminals in nets.items():
@@ -126,6 +149,28 @@ def trace_chains(components, pins, nets):
                 continue
             loads.setdefault(net, []).append((owner, pin))
             drivers.setdefault((owner, pin), net)
+    # the scan flops, partition inputs or scan outputs that a net reaches
+    # through buffers
+    def next_hops(net):
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            found.extend(("port", pin) for owner, pin in nets.get(current, []) if owner == "PIN" and pin.startswith("scan_out["))
+            for owner, pin in loads.get(current, []):
+                master = components[owner]["master"]
+                if pin == "SCD":
+                    found.append(("flop", owner))
+                elif master == partition and pin.startswith("scan_in["):
+                    found.append(("partition", owner, pin))
+                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    stack.append(drivers.get((owner, "X")))
+        return found
+
     chains = []
     inputs = sorted((p for p in pins if p.startswith("scan_in[")), key=lambda p: int(p[8:-1]))
     pin_net = {pin: net for net, terminals in nets.items() for owner, pin in terminals if owner == "PIN"}
@@ -133,44 +178,29 @@ def trace_chains(components, pins, nets):
         net = pin_net.get(port)
         length = 0
         end = None
+        through = []
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            if any(owner == "PIN" and pin.startswith("scan_out[") for owner, pin in nets[net]):
-                end = next(pin for owner, pin in nets[net] if owner == "PIN" and pin.startswith("scan_out["))
+            hops = next_hops(net)
+            if len(hops) != 1:
                 break
-            following = None
-            for owner, pin in loads.get(net, []):
-                master = components[owner]["master"]
-                if pin == "SCD":
-                    length += 1
-                    following = drivers.get((owner, "Q"))
-                    break
-                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    following = drivers.get((owner, "X"))
-            net = following
-        chains.append((port, end, length))
+            hop = hops[0]
+            if hop[0] == "port":
+                end = hop[1]
+                break
+            if hop[0] == "flop":
+                length += 1
+                net = drivers.get((hop[1], "Q"))
+            else:
+                through.append(hop[1])
+                net = drivers.get((hop[1], hop[2].replace("scan_in", "scan_out")))
+        chains.append((port, end, length, through))
     return chains
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
-    parser.add_argument("--lef", action="append", required=True)
-    args = parser.parse_args()
-
-    target = TARGETS[args.level]
-    die, rows, components, pins, nets = read_def(args.def_file)
-    sizes = lef_sizes(args.lef)
-    settings = read_settings(args.config)
-    checks = Checks()
-
-    # outline on the track pitches
-    width, height = die[2] - die[0], die[3] - die[1]
-    checks.check("outline", on_grid(width, target["pitch"][0]) and on_grid(height, target["pitch"][1]),
-                 f"{width:.3f} x {height:.3f} um on {target['pitch'][0]} x {target['pitch'][1]}")
+def check_partition(target, die, rows, components, pins, nets, sizes, settings, checks):
+    width = die[2] - die[0]
 
     # utilization of the core, macros included
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
@@ -246,6 +276,161 @@ def main():
     longest = max((c[2] for c in chains), default=0)
     checks.check("scan length", longest <= limit, f"longest {longest} flops against {limit}")
     checks.check("scan coverage", sum(c[2] for c in chains) == flops, f"{sum(c[2] for c in chains)} of {flops} scan flops on a chain")
+
+
+def check_top(target, die, rows, components, pins, nets, sizes, settings, checks):
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    # partitions: quadrant and orientation
+    boxes = {}
+    for name, rule in target["partitions"].items():
+        block = components.get(name)
+        if block is None or block["location"] is None or block["master"] not in sizes:
+            checks.check(f"partition {name}", False, "not placed")
+            continue
+        bw, bh = sizes[block["master"]]
+        x, y = block["location"]
+        boxes[name] = (x, y, x + bw, y + bh)
+        side = "north" if y + bh / 2 > height / 2 else "south"
+        column = "east" if x + bw / 2 > width / 2 else "west"
+        checks.check(f"orientation {name}", block["orientation"] == rule["orientation"],
+                     f"{block['orientation']} against {rule['orientation']}")
+        checks.check(f"quadrant {name}", (side, column) == rule["quadrant"],
+                     f"{side}-{column} against {'-'.join(rule['quadrant'])}")
+    if len(boxes) != len(target["partitions"]):
+        return
+
+    # the band between the north and south partitions
+    north = [box for name, box in boxes.items() if target["partitions"][name]["quadrant"][0] == "north"]
+    south = [box for name, box in boxes.items() if target["partitions"][name]["quadrant"][0] == "south"]
+    band = (max(box[3] for box in south), min(box[1] for box in north))
+    low, high = target["band_height"]
+    checks.check("band", low <= band[1] - band[0] <= high,
+                 f"{band[1] - band[0]:.2f} um high from {band[0]:.2f} to {band[1]:.2f}, against {low:.0f} to {high:.0f}")
+
+    # every top cell in the band, none in a channel
+    cells = {n: c for n, c in components.items()
+             if c["location"] is not None and c["master"] in sizes and c["master"] != target["partition"]}
+    outside = []
+    for name, cell in cells.items():
+        cw, ch = sizes[cell["master"]]
+        if cell["location"][1] < band[0] - 1e-6 or cell["location"][1] + ch > band[1] + 1e-6:
+            outside.append(name)
+    checks.check("band cells", not outside, f"{len(cells) - len(outside)} of {len(cells)} top cells and macros in the band"
+                 + (f", not {outside[0]}" if outside else ""))
+    for row, names in (("north", ("u_dec0", "u_dec1")), ("south", ("u_dec2", "u_dec3"))):
+        west, east = boxes[names[0]], boxes[names[1]]
+        gap = east[0] - west[2]
+        channel = (west[2], max(west[1], east[1]), east[0], min(west[3], east[3]))
+        inside = [n for n, c in cells.items()
+                  if channel[0] - 1e-6 < c["location"][0] < channel[2] and channel[1] - 1e-6 < c["location"][1] < channel[3]]
+        checks.check(f"channel {row}", 0 <= gap <= target["channel"] and not inside,
+                     f"{gap:.2f} um wide against {target['channel']}, {len(inside)} cells in it")
+
+    # data flow from west to east along the band
+    centres = {}
+    for group in target["flow_order"]:
+        for unit in group:
+            xs = [c["location"][0] + sizes[c["master"]][0] / 2 for n, c in cells.items() if n.startswith(unit + ".")]
+            centres[unit] = sum(xs) / len(xs) if xs else None
+    missing = [unit for unit, x in centres.items() if x is None]
+    ordered = not missing and all(
+        max(centres[u] for u in before) < min(centres[u] for u in after)
+        for before, after in zip(target["flow_order"], target["flow_order"][1:]))
+    checks.check("data flow", ordered, ", ".join(f"{u} {x:.0f}" if x is not None else f"{u} none"
+                                                 for u, x in sorted(centres.items(), key=lambda item: item[1] or 0)))
+    banks = [components.get(name) for name in target["centre_macros"]]
+    if all(bank and bank["location"] for bank in banks):
+        middle = sum(bank["location"][0] + sizes[bank["master"]][0] / 2 for bank in banks) / len(banks)
+        checks.check("centre", abs(middle - width / 2) <= target["centre_tolerance"] * width,
+                     f"deinterleaver banks centred at {middle:.1f} um, die centre {width / 2:.1f} um")
+    else:
+        checks.check("centre", False, "deinterleaver banks not placed")
+
+    # halo of the top's own SRAMs
+    halo_x, halo_y = target["halo"]
+    for name in target["centre_macros"]:
+        halo = components.get(name, {}).get("halo")
+        checks.check(f"halo {name}", halo is not None and min(halo[0], halo[2]) >= halo_x - 1e-6 and min(halo[1], halo[3]) >= halo_y - 1e-6,
+                     f"{halo} against {target['halo']}")
+
+    # pins: edges, band and track
+    signal = {n: p for n, p in pins.items() if p["use"] not in ("POWER", "GROUND")}
+    supply = {n: p for n, p in pins.items() if p["use"] in ("POWER", "GROUND")}
+    edge = {}
+    for name, pin in signal.items():
+        if pin["location"] is None:
+            edge[name] = None
+        elif pin["location"][0] < 1.0:
+            edge[name] = "west"
+        elif pin["location"][0] > width - 1.0:
+            edge[name] = "east"
+        else:
+            edge[name] = "other"
+    for prefix, side in target["pin_sides"].items():
+        group = [n for n in signal if n == prefix or (prefix.endswith("_") and n.startswith(prefix))]
+        wrong = [n for n in group if edge[n] != side]
+        checks.check(f"pin side {prefix}*" if prefix.endswith("_") else f"pin side {prefix}", group and not wrong,
+                     f"{len(group) - len(wrong)} of {len(group)} on the {side} edge" + (f", not {wrong[0]}" if wrong else ""))
+    off_band = [n for n, p in signal.items() if edge[n] not in ("west", "east") or not band[0] <= p["location"][1] <= band[1]]
+    checks.check("pin band", not off_band, f"{len(signal) - len(off_band)} of {len(signal)} on the west or east edge within the band"
+                 + (f", not {off_band[0]}" if off_band else ""))
+    off_track = [n for n, p in signal.items() if p["location"] and not on_grid(p["location"][1], target["pitch"][1])]
+    checks.check("pin track", not off_track, f"pin offsets on {target['pitch'][1]} um" + (f", not {off_track[0]}" if off_track else ""))
+    top = LAYERS.index(target["routing_layers"][1])
+    high_pins = [n for n, p in signal.items() if any(LAYERS.index(layer) > top for layer in p["layers"])]
+    checks.check("pin layers", not high_pins, f"signal pins at or below {target['routing_layers'][1]}" + (f", not {high_pins[0]}" if high_pins else ""))
+    wrong_supply = [n for n, p in supply.items() if set(p["layers"]) != {target["supply_layer"]}]
+    checks.check("supply pins", supply and not wrong_supply, f"{sorted(supply)} on {target['supply_layer']}")
+
+    # routing layers of the flow
+    low_layer, high_layer = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    layers_ok = (high_layer == target["routing_layers"][1] and low_layer in LAYERS
+                 and LAYERS.index(target["lowest_layer"]) <= LAYERS.index(low_layer) <= LAYERS.index(high_layer))
+    checks.check("routing layers", layers_ok, f"{low_layer} to {high_layer} against {target['lowest_layer']} to {target['routing_layers'][1]}")
+
+    # scan chains: the partitions' pass through, the top's own stay short
+    chains = trace_chains(components, pins, nets, target["partition"])
+    open_chains = [c[0] for c in chains if c[1] is None]
+    checks.check("scan chains", len(chains) == target["scan_chains"] and not open_chains,
+                 f"{len(chains)} chains against {target['scan_chains']}" + (f", {open_chains[0]} reaches no scan output" if open_chains else ""))
+    own = [c for c in chains if not c[3]]
+    mixed = [c[0] for c in chains if c[3] and c[2]]
+    checks.check("scan own chains", len(own) == target["own_chains"] and not mixed,
+                 f"{len(own)} chains of top flops alone against {target['own_chains']}" + (f", {mixed[0]} mixes top and partition flops" if mixed else ""))
+    limit = min(target["scan_max_length"], int(settings.get("SCAN_MAX_LENGTH", target["scan_max_length"])))
+    longest = max((c[2] for c in own), default=0)
+    checks.check("scan length", longest <= limit, f"longest own chain {longest} flops against {limit}")
+    flops = sum(1 for c in components.values() if c["master"].startswith("sg13g2_sdf"))
+    checks.check("scan coverage", sum(c[2] for c in chains) == flops, f"{sum(c[2] for c in chains)} of {flops} top scan flops on a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    target = TARGETS[args.level]
+    print(f"def {args.def_file}")
+    print(f"settings {args.config}")
+    print(f"lef {' '.join(args.lef)}")
+    die, rows, components, pins, nets = read_def(args.def_file)
+    sizes = lef_sizes(args.lef)
+    settings = read_settings(args.config)
+    checks = Checks()
+
+    # outline on the track pitches
+    width, height = die[2] - die[0], die[3] - die[1]
+    checks.check("outline", on_grid(width, target["pitch"][0]) and on_grid(height, target["pitch"][1]),
+                 f"{width:.3f} x {height:.3f} um on {target['pitch'][0]} x {target['pitch'][1]}")
+
+    if args.level == "ldpc_dec":
+        check_partition(target, die, rows, components, pins, nets, sizes, settings, checks)
+    else:
+        check_top(target, die, rows, components, pins, nets, sizes, settings, checks)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
