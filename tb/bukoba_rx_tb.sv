@@ -662,6 +662,13 @@ module bukoba_rx_tb;
     wait_configuration();
   endtask
 
+  task automatic expect_running(input bit running);
+    logic [31:0] status;
+    apb_read(STATUS, status);
+    assert (status[0] === running)
+      else fail($sformatf("STATUS %08x, receiver running should read %0d", status, running));
+  endtask
+
   // lets the configuration that follows a reset land before traffic.
   task automatic settle_after_reset();
     repeat (32) @(posedge clk_apb);
@@ -862,9 +869,12 @@ module bukoba_rx_tb;
       plan_codeword(BASIC, 1, NEVER);
       send_fe(BASIC, 0, partial);
       wait_fe_position(beats_per_codeword[BASIC] + 60 + 3 * round);
+      expect_running(1'b1);
       apb_write(CTRL, 32'h0);
-      wait_fe_done();
       wait_configuration();
+      repeat (64) @(posedge clk_apb);
+      expect_running(1'b0);
+      wait_fe_done();
       apb_write(CTRL, 32'h1);
       wait_configuration();
 
@@ -1075,6 +1085,59 @@ module bukoba_rx_tb;
     send_fe(BASIC, 0, 2 * beats_per_codeword[BASIC]);
     plan_codeword(WORKLOAD, 0, MUST);
     send_fe(WORKLOAD, 0, beats_per_codeword[WORKLOAD]);
+    drain();
+
+    // APB reset 40 beats before the end of a codeword: the receiver is
+    // disabled in the reset, so the codeword is cut and counted as truncated
+    // when the next frame starts
+    fe_gap_percent = 0;
+    plan_codeword(BASIC, 0, MUST);
+    plan_codeword(BASIC, 1, NEVER);
+    send_fe(BASIC, 0, 2 * beats_per_codeword[BASIC]);
+    wait_fe_position(2 * beats_per_codeword[BASIC] - 40);
+    reset_apb(0.0);
+    wait_fe_done();
+    apb_expect(CTRL, 32'h0);
+    configure(BASIC);
+    apb_write(IRQ_ENABLE, 32'h7);
+    plan_codeword(BASIC, 0, MUST);
+    send_fe(BASIC, 0, beats_per_codeword[BASIC]);
+    drain();
+    reset_in_test_mode();
+  endtask
+
+  // test_mode hands every reset pin straight to its domain. The APB reset
+  // clears the raised interrupt on the first edge, where the synchronizer
+  // would take two more.
+  task automatic reset_in_test_mode();
+    logic [31:0] data;
+    bit error;
+    @(negedge clk_apb);
+    test_mode = 1'b1;
+    apb_expect(ID, 32'h42525801);
+    apb_expect(IRQ_STATUS, 32'h2);
+    assert (apb_irq === 1'b1)
+      else fail("apb_irq low with the truncation enabled in IRQ_ENABLE");
+    fork
+      reset_apb(0.0);
+      begin
+        @(negedge clk_apb);
+        assert (apb_irq === 1'b0)
+          else fail("apb_irq still high one edge into an APB reset in test mode");
+      end
+    join
+    apb_access(1'b0, IRQ_ENABLE, 32'd0, data, error);
+    assert (!error && data === 32'h0)
+      else fail($sformatf("IRQ_ENABLE reads %08x after an APB reset in test mode", data));
+    apb_expect(CTRL, 32'h0);
+
+    // the core reset clears the counters
+    reset_core(0.0);
+    clear_plan();
+    @(negedge clk_apb);
+    test_mode = 1'b0;
+    configure(BASIC);
+    decode_one();
     drain();
   endtask
 
