@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases signoff
 
 # reference model and its committed cases
 model-tests:
@@ -69,4 +69,22 @@ bukoba_rx-picture:
 ldpc_dec-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec_placed.png openroad -no_splash -exit flow/picture.tcl
 
-ci: model-tests lock bench coverage partition-flow top-flow floorplan-check floorplan-case early
+# the top's placed design and settings against the floorplan and scan targets
+BUKOBA_RX_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --level bukoba_rx --config flow/bukoba_rx/config.mk $(addprefix --lef ,$(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS))
+
+top-floorplan-check:
+	$(BUKOBA_RX_FLOORPLAN_CHECK) --def $(BUKOBA_RX_PLACED_DEF)
+
+# the same check must refuse a top whose north-east partition is not mirrored
+top-floorplan-case:
+	mkdir -p $(CHECKS_DIR)/bukoba_rx
+	sed -f tests/cases/floorplan/unmirrored_partition.sed $(BUKOBA_RX_PLACED_DEF) > $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.def
+	! $(BUKOBA_RX_FLOORPLAN_CHECK) --def $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.def > $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
+	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
+
+# the project's checks beside sign-off, and the bad case that each must refuse
+checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing
+
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case
+
+ci: model-tests lock bench coverage partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early

@@ -73,10 +73,22 @@ module cw_collect (
     if (load) begin
       if (skid_valid) begin
         mac_data <= skid_data;
+      end else if (accept) begin
+        mac_data <= beat_data;
+      end
+    end
+  end
+
+  // last and status are held known from reset on, like valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mac_last <= 1'b0;
+      out_status <= '0;
+    end else if (load) begin
+      if (skid_valid) begin
         mac_last <= skid_last;
         out_status <= skid_status;
       end else if (accept) begin
-        mac_data <= beat_data;
         mac_last <= beat_last;
         out_status <= beat_status;
       end
