@@ -1,0 +1,125 @@
+Bukoba-RX verification
+======================
+
+The design is verified against the specification (Bukoba-RX plan and
+Bukoba-RX interface) by two self-checking testbenches, the reference model's
+cases, the protocol models, the sign-off command and the project's own checks
+below. The testbenches and their runs are described in tb/README.rst.
+
+Checks beside sign-off
+----------------------
+
+The sign-off command does not trace scan chains, run the design in four
+states, time both levels flat or measure the floorplan targets below. The
+project's own checks cover them, and ``make checks`` runs them all. Each
+check fails on any miss, on a missing input and on a run that does not
+finish, and ``make check-cases`` shows each one refusing a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Reads
+     - Bad case
+   * - Scan shift
+     - ``ldpc_dec-scan``, ``bukoba_rx-scan``
+     - placed netlists, later the routed ones
+     - partition with scan_in[0] and scan_in[1] swapped
+   * - Four-state run
+     - ``ldpc_dec-known``, ``bukoba_rx-known``
+     - RTL and synthesized netlists
+     - dec_unload.sv without the reset of res_valid
+   * - Flat timing
+     - ``flat-timing``
+     - both levels' netlists and SPEF, the top's constraints of each mode
+     - core clock tightened to 5 ns
+   * - Partition floorplan
+     - ``floorplan-check``
+     - placed DEF and flow settings of the partition
+     - u_post0 flipped
+   * - Top floorplan
+     - ``top-floorplan-check``
+     - placed DEF and flow settings of the top
+     - u_dec1 placed in R0
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist from each scan input through buffers
+and scan flops. Every chain must end at the scan output of its own index
+without a fork or an inversion, every scan flop must lie on exactly one
+chain, and no chain may hold more than 360 flops. At the top the trace
+enters a partition at its scan input pin and continues from the matching
+scan output pin, so chains 0 to 63 must hold only that partition's flops and
+chains 64 to 71 only the top's. The netlist is then simulated in shift mode,
+with test_mode and scan_en high and every clock at 40 ns, and a random
+pattern on every chain must come out after exactly the traced length. At the
+top the partition's own netlist stands in all four places. The kit's models
+run without their specify blocks, so the check covers connection and
+clocking, not timing.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Each level runs from an unknown state in the RTL and in the synthesized
+netlist (at the top, the top's netlist with the partition's). The resets are
+asserted together and released after the minimum lengths of the interface
+document, section Resets. 300 idle core cycles, one transfer and 300 more
+cycles follow. The partition's transfer is one codeword and its nine result
+beats, and the top's is an APB write of CTRL, a read of ID and 64 front-end
+beats from a frame start. llr_ready, res_valid and res_last at the partition
+and mac_valid, mac_last, apb_pready, apb_pslverr and apb_irq at the top must
+be 0 or 1 at every falling edge of their clock once their domain's reset is
+released.
+
+Flat timing
+~~~~~~~~~~~
+
+The timer links the top's netlist with the partition's netlist in each of
+u_dec0 to u_dec3. It reads the top's parasitics and the partition's once for
+each copy, and then the top's committed constraints of the mode. Each mode
+and each corner (slow and fast) runs in a session of its own. The run fails
+on negative setup or hold slack, on a loaded net without parasitics, and on
+an overrun budget. For each partition pin the worst setup path through it is
+split at the boundary. The launching side runs from its clock edge to the
+first cell inside the partition (an input) or to the last cell inside it (an
+output). The capturing side runs from there to the capture edge or to the
+end of its set_max_delay, setup and uncertainty included. Each side must fit
+the partition's port budget of 3.65 ns, so the budgets of the two levels add
+up to the period. The wire between a partition pin and the top's logic
+counts to the top. test_mode and scan_en are constant in both modes and are
+reported as such. Until both levels are extracted, placement estimates of
+each placed DEF stand in for the SPEF and the clocks stay ideal. Every
+report names the parasitics that were read.
+
+Floorplans
+~~~~~~~~~~
+
+flow/check_floorplan.py holds each level's placed DEF and its flow settings
+to the floorplan and scan targets. For the partition these are the 56%
+utilization, the SRAM orientations and keep-outs, the pin sides and track
+offsets, the routing layers Metal1 to Metal5, supply pins on TopMetal1 and
+16 chains of at most 360 flops. For the top, each partition must stand in its
+quadrant with its orientation (u_dec0 R0, u_dec1 MY, u_dec2 MX, u_dec3 R180).
+Every top cell and SRAM must lie in the band between the partitions, and the
+band must be 250 to 350 um high. The channels between the west and east
+partitions must be at most 50 um wide and hold no cell. The centres of the
+units must follow the data flow from west to east (fe_rx and the FIFO, then
+the deinterleaver and dealer, then the collector, registers and
+synchronizers), with the deinterleaver banks within 10% of the die width of
+its centre. The fe_* pins must lie on the west edge, and the mac_* and apb_*
+pins and clk_core on the east edge, all within the band. Routing must reach
+TopMetal1, and the supply pins must lie on TopMetal2. The top's eight own
+chains must hold at most 360 flops each.
+
+Results
+-------
+
+Flat timing on placement estimates (``make flat-timing`` on the placed
+designs of commit d142391) fails in every session: in functional mode at the
+slow corner setup is -0.079 ns inside ``fe_rx`` and hold -0.652 ns into the
+SRAM write pins before any hold repair, and 119 partition pins overrun a
+3.65 ns side, most of them scan pins and ``u_dec2``'s ``res_valid`` and
+``res_last`` on the top's side (by 0.17 and 0.14 ns). These stand in
+signoff/pending until the routed levels are timed flat.
