@@ -21,12 +21,19 @@ module cw_collect (
   output logic [31:0]      fail_count
 );
 
+  logic [3:0]       link_valid;
+  logic [3:0][31:0] link_data;
+  logic [3:0]       link_last;
+  logic [3:0][4:0]  link_status;
+  logic             asked;
+
   logic [1:0]  turn;
   logic [1:0]  turn_next;
   logic        accept;
   logic [31:0] beat_data;
   logic        beat_last;
   logic [12:0] beat_status;
+  logic        room;
 
   logic        load;
   logic        skid_valid;
@@ -41,11 +48,29 @@ module cw_collect (
   logic [32:0] cw_count_next;
   logic [32:0] fail_count_next;
 
+  // Every result link is sampled in every cycle, with no reset or enable, so
+  // that the wire from the partition pins ends at a plain register. A sampled
+  // beat counts only where ready was raised for it, and asked is reset.
+  always_ff @(posedge clk) begin
+    link_valid <= res_valid;
+    link_data <= res_data;
+    link_last <= res_last;
+    link_status <= res_status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      asked <= 1'b0;
+    end else begin
+      asked <= |res_ready;
+    end
+  end
+
   // results from the decoders in dealing order
-  assign accept = |(res_valid & res_ready);
-  assign beat_data = res_data[turn];
-  assign beat_last = res_last[turn];
-  assign beat_status = beat_last ? {seq_data, res_status[turn]} : '0;
+  assign accept = asked && link_valid[turn];
+  assign beat_data = link_data[turn];
+  assign beat_last = link_last[turn];
+  assign beat_status = beat_last ? {seq_data, link_status[turn]} : '0;
   assign seq_pop = accept && beat_last;
   assign turn_next = turn + {1'b0, seq_pop};
 
@@ -113,12 +138,17 @@ module cw_collect (
     end
   end
 
-  // Ready goes to the partitions straight from a register, so it is loaded
-  // with the value that the skid entry and turn will have next cycle.
+  // A beat taken under ready is sampled a cycle later and reaches the output
+  // stage a cycle after that, while mac_ready may stay low. Ready is raised
+  // at most every other cycle, so every beat taken is seen before the next
+  // grant, and only while the output stage will hold at most one beat with
+  // the sampled one, so the granted beat always finds a place.
+  assign room = !skid_valid && !(mac_valid && accept);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_ready <= '0;
-    end else if (skid_valid_next) begin
+    end else if (|res_ready || !room) begin
       res_ready <= '0;
     end else begin
       res_ready <= 4'b0001 << turn_next;
