@@ -136,6 +136,14 @@ module fe_rx (
   logic        symbol_done;
   logic [3:0]  weights;
 
+  logic        chip_valid;
+  logic        chip_clear;
+  logic        chip_position0;
+  logic        chip_symbol;
+  logic        chip_first_symbol;
+  logic signed [8:0] chip_real [4];
+  logic signed [8:0] chip_imag [4];
+
   logic signed [13:0] sum_real;
   logic signed [13:0] sum_imag;
   logic signed [13:0] running_real;
@@ -178,7 +186,7 @@ module fe_rx (
   // The gate stays open until the last formed symbol has left the tracker.
   // It also opens during reset, as every unit gate does, although nothing
   // behind it is reset.
-  assign gate_enable = rst || enabled || multiply_valid || track_valid;
+  assign gate_enable = rst || enabled || chip_valid || multiply_valid || track_valid;
 
   clk_gate u_gate (
     .clk     (clk_fe),
@@ -267,30 +275,53 @@ module fe_rx (
   // despreader
   assign weights = start ? cfg_spread[3:0] : frame_spread[{beat_count[2:0], 2'b00} +: 4];
 
-  always_comb begin
-    sum_real = (beat_count == 4'd0) ? 14'sd0 : running_real;
-    sum_imag = (beat_count == 4'd0) ? 14'sd0 : running_imag;
+  // The chips are weighted into registers before they are summed, to keep
+  // the framer and the weight select out of the accumulator's cycle. Every
+  // event of the sum therefore follows a cycle after the framer's beat.
+  always_ff @(posedge gclk) begin
     for (int k = 0; k < 4; k++) begin
-      if (weights[k]) begin
-        sum_real = sum_real - 14'(signed'(beat_data[16*k +: 8]));
-        sum_imag = sum_imag - 14'(signed'(beat_data[16*k+8 +: 8]));
-      end else begin
-        sum_real = sum_real + 14'(signed'(beat_data[16*k +: 8]));
-        sum_imag = sum_imag + 14'(signed'(beat_data[16*k+8 +: 8]));
-      end
+      logic signed [8:0] chip_i;
+      logic signed [8:0] chip_q;
+      chip_i = 9'(signed'(beat_data[16*k +: 8]));
+      chip_q = 9'(signed'(beat_data[16*k+8 +: 8]));
+      chip_real[k] <= weights[k] ? -chip_i : chip_i;
+      chip_imag[k] <= weights[k] ? -chip_q : chip_q;
+    end
+    chip_clear <= beat_count == 4'd0;
+    chip_position0 <= position_last && beat_slot == POSITION0;
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (rst) begin
+      chip_valid <= 1'b0;
+      chip_symbol <= 1'b0;
+      chip_first_symbol <= 1'b0;
+    end else begin
+      chip_valid <= chip_beat;
+      chip_symbol <= symbol_done;
+      chip_first_symbol <= symbol_done && frame_first;
+    end
+  end
+
+  always_comb begin
+    sum_real = chip_clear ? 14'sd0 : running_real;
+    sum_imag = chip_clear ? 14'sd0 : running_imag;
+    for (int k = 0; k < 4; k++) begin
+      sum_real = sum_real + 14'(chip_real[k]);
+      sum_imag = sum_imag + 14'(chip_imag[k]);
     end
   end
 
   // the running sum holds position 1 once a symbol is done
   always_ff @(posedge gclk) begin
-    if (chip_beat) begin
+    if (chip_valid) begin
       running_real <= sum_real;
       running_imag <= sum_imag;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (position_last && beat_slot == POSITION0) begin
+    if (chip_position0) begin
       position0_real <= sum_real;
       position0_imag <= sum_imag;
     end
@@ -299,7 +330,7 @@ module fe_rx (
   // A frame's first symbol takes the tracking fields here, not at fe_start,
   // because the last symbols of the previous frame may still be in flight.
   always_ff @(posedge gclk) begin
-    if (symbol_done && frame_first) begin
+    if (chip_first_symbol) begin
       symbol_gain_shift <= frame_gain_shift;
       symbol_llr_shift <= frame_llr_shift;
     end
@@ -310,8 +341,8 @@ module fe_rx (
       multiply_valid <= 1'b0;
       multiply_first <= 1'b0;
     end else begin
-      multiply_valid <= symbol_done;
-      multiply_first <= frame_first;
+      multiply_valid <= chip_symbol;
+      multiply_first <= chip_first_symbol;
     end
   end
 
@@ -380,7 +411,7 @@ module fe_rx (
   // The load for a frame's first symbol lands on the same edge as the last
   // step of the previous frame at the earliest, and wins.
   always_ff @(posedge gclk) begin
-    if (symbol_done && frame_first) begin
+    if (chip_first_symbol) begin
       phase <= {frame_phase_init, 8'h00};
     end else if (track_valid) begin
       phase <= next_phase[stronger];
