@@ -87,4 +87,4 @@ checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_de
 
 check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case
 
-ci: model-tests lock bench coverage partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+ci: model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
