@@ -352,7 +352,7 @@ Units
    * - ``cw_collect``
      - top
      - clk_core
-     - in-order result collector and MAC output stage
+     - in-order result collector, a sampling register on each result link, MAC output stage
      - 900
    * - ``apb_regs``
      - top
@@ -564,7 +564,12 @@ from the mean clock arrival. Every partition port is budgeted at half the core
 period, 3.65 ns, on each side of the boundary, so the two sides add up to one
 period. Because every partition port is registered at its pin, and the top
 drives and takes every link from registers, each side has one register, a
-buffer chain and the wire to the pin in its 3.65 ns. The budgets are kept in
+buffer chain and the wire to the pin in its 3.65 ns. The collector samples
+every result link in plain registers, with no reset, enable or select before
+them, and raises ``res_ready`` from a register at most every other cycle and
+only while its output stage can take the beat. A link therefore delivers at
+most one beat in two cycles, and a codeword's nine result beats take 18
+cycles against an interval of about 690. The budgets are kept in
 the partition's budget file, which both of the partition's sign-off
 configurations include, and flat timing across both levels checks that the
 sides add up.

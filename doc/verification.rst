@@ -116,10 +116,15 @@ chains must hold at most 360 flops each.
 Results
 -------
 
-Flat timing on placement estimates (``make flat-timing`` on the placed
-designs of commit d142391) fails in every session: in functional mode at the
-slow corner setup is -0.079 ns inside ``fe_rx`` and hold -0.652 ns into the
-SRAM write pins before any hold repair, and 119 partition pins overrun a
-3.65 ns side, most of them scan pins and ``u_dec2``'s ``res_valid`` and
-``res_last`` on the top's side (by 0.17 and 0.14 ns). These stand in
-signoff/pending until the routed levels are timed flat.
+Flat timing on placement estimates fails in every session. At commit d142391
+functional mode at the slow corner had setup -0.079 ns inside ``fe_rx``, hold
+-0.652 ns into the SRAM write pins before any hold repair, and 119 partition
+pins over a 3.65 ns side, among them ``u_dec2``'s ``res_valid`` and
+``res_last`` on the top's side (by 0.17 and 0.14 ns). After the collector
+samples each result link in plain registers and ``fe_rx`` registers each
+beat's weighted chips (commits 00446c9 and 33072e4), setup is +0.426 ns and
+the worst top side of a result pin is 0.64 ns, but hold still fails before
+hold repair (-0.655 ns slow, -0.265 ns fast), 64 scan pins are over a side,
+and shift mode fails by -3.21 ns on the test-mode reset path from
+``rst_apb_n`` to ``apb_pslverr``. These stand in signoff/pending until the
+routed levels are timed flat.

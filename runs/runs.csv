@@ -4,3 +4,4 @@ ldpc_dec_place_10_chains,2026-12-23,ldpc_dec,place,8a819a5,1.219,0.000,,1,,75881
 ldpc_dec_place_16_chains,2026-12-23,ldpc_dec,place,a82335e,1.120,0.000,,1,,759542,20431
 bukoba_rx_synth,2026-12-23,bukoba_rx,synth,b244789,,,,,,3315563,10681
 bukoba_rx_place,2026-12-23,bukoba_rx,place,ddf0396,0.271,0.000,,1,,5684782,12224
+bukoba_rx_rtl_timing,2026-12-23,bukoba_rx,place,33072e4,0.426,0.000,,,,,
