@@ -87,4 +87,13 @@ checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_de
 
 check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case
 
-ci: model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+
+# each step in turn, stopping at the first that fails, with a closing count
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=1; echo "ci: step $$step failed"; break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
