@@ -125,56 +125,45 @@ $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.spef $(LDPC_DEC_RESU
 # each corner in a session of its own so that no corner's delays leak into
 # another's model. The models come from the committed constraints less the
 # port drivers, which the top supplies, and less the case analysis, so that
-# one model serves both modes. The placed views, by estimated wires, let the
-# top go ahead in CI; the routed ones, by the final extraction, are the
-# hand-off.
-LDPC_DEC_PLACED_VIEWS = $(LDPC_DEC_DIR)/placed/views
+# one model serves both modes. The views follow LDPC_DEC_VIEW_STAGE: the
+# placed design by estimated wires, which lets the top go ahead in CI, or the
+# routed one by the final extraction, which is the hand-off.
 LDPC_DEC_VIEWS = $(LDPC_DEC_DIR)/views
-LDPC_DEC_PLACED_ODB = $(LDPC_DEC_RESULTS)/3_place.odb
-LDPC_DEC_FINAL_ODB = $(LDPC_DEC_RESULTS)/6_final.odb
-LDPC_DEC_FINAL_SPEF = $(LDPC_DEC_RESULTS)/6_final.spef
-LDPC_DEC_FINAL_GDS = $(LDPC_DEC_RESULTS)/6_final.gds
+LDPC_DEC_VIEW_STAGE ?= 3_place
+LDPC_DEC_VIEW_ODB = $(LDPC_DEC_RESULTS)/$(LDPC_DEC_VIEW_STAGE).odb
+LDPC_DEC_VIEW_SPEF = $(if $(filter 6_final,$(LDPC_DEC_VIEW_STAGE)),$(LDPC_DEC_RESULTS)/6_final.spef)
 STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 view_libs_slow = $(STDCELL_SLOW_LIB) $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 view_libs_typ = $(STDCELL_TYP_LIB) $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
 view_libs_fast = $(STDCELL_FAST_LIB) $(SRAM_DIR)/lib/$(1)_fast_1p32V_m55C.lib
 
-# $(call write_abstract,ODB) and $(call write_timing_model,ODB,SPEF,CORNER)
-# write the target; an empty SPEF times the design by placement estimates
-write_abstract = mkdir -p $(@D) && VIEW_ODB=$(1) VIEW_LEF=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
-	|| (tail -20 $(@D)/lef.log; exit 1)
-write_timing_model = VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(@D)/ldpc_dec.views.sdc \
-	VIEW_LIBS="$(call view_libs_$(3),$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	VIEW_LIBRARY=ldpc_dec_$(3) VIEW_LIB=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$(3).log 2>&1 \
-	|| (tail -20 $(@D)/lib_$(3).log; exit 1)
-
-$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.views.sdc $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
-$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_PLACED_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
-	$(call write_abstract,$(LDPC_DEC_PLACED_ODB))
+$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_VIEW_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_LEF=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
+	|| (tail -20 $(@D)/lef.log; exit 1)
 
-$(LDPC_DEC_PLACED_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_PLACED_ODB) $(LDPC_DEC_PLACED_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
-	$(call write_timing_model,$(LDPC_DEC_PLACED_ODB),,$*)
+$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_VIEW_ODB) $(LDPC_DEC_VIEW_SPEF) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_SPEF=$(LDPC_DEC_VIEW_SPEF) VIEW_SDC=$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc \
+	VIEW_LIBS="$(call view_libs_$*,$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIBRARY=ldpc_dec_$* VIEW_LIB=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$*.log 2>&1 \
+	|| (tail -20 $(@D)/lib_$*.log; exit 1)
 
-$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_FINAL_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
-	$(call write_abstract,$(LDPC_DEC_FINAL_ODB))
-
-$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_FINAL_ODB) $(LDPC_DEC_FINAL_SPEF) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
-	$(call write_timing_model,$(LDPC_DEC_FINAL_ODB),$(LDPC_DEC_FINAL_SPEF),$*)
-
-$(LDPC_DEC_VIEWS)/ldpc_dec.gds: $(LDPC_DEC_FINAL_GDS)
+$(LDPC_DEC_VIEWS)/ldpc_dec.gds: $(LDPC_DEC_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: ldpc_dec-views ldpc_dec-routed-views
-ldpc_dec-views: $(addprefix $(LDPC_DEC_PLACED_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+ldpc_dec-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
 
-ldpc_dec-routed-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib ldpc_dec.gds)
+ldpc_dec-routed-views: $(LDPC_DEC_VIEWS)/ldpc_dec.gds
+	$(MAKE) --no-print-directory ldpc_dec-views LDPC_DEC_VIEW_STAGE=6_final
 
 # bukoba_rx top, the four partitions as hardened blocks
 BUKOBA_RX_DIR = $(BUILD_DIR)/flow/bukoba_rx
@@ -183,7 +172,7 @@ BUKOBA_RX_NETLIST = $(BUKOBA_RX_DIR)/synth/bukoba_rx.v
 SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
 BUKOBA_RX_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 BUKOBA_RX_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
-BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_PLACED_VIEWS)
+BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_VIEWS)
 LDPC_DEC_VIEW_FILES = $(addprefix $(BUKOBA_RX_PARTITION_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
 
 $(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(LDPC_DEC_VIEW_FILES)
