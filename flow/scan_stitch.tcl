@@ -73,6 +73,30 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Scan ports are joined after the placer has buffered the other ports, so
+# each gets its own buffer at the pin here.
+proc buffer_port {block bterm} {
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+  lassign [centre $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block "port_$name"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+}
+
 # scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -211,5 +235,8 @@ foreach chain [lsort -integer -index 0 $chains] port $ports {
     remove_dead_drivers $tied
   }
   $output connect $previous
+  buffer_port $block $input
+  buffer_port $block $output
   puts "scan stitch: chain $index, $clock, [llength $order] flops"
 }
+global_connect
