@@ -5,3 +5,7 @@ ldpc_dec_place_16_chains,2026-12-23,ldpc_dec,place,a82335e,1.120,0.000,,1,,75954
 bukoba_rx_synth,2026-12-23,bukoba_rx,synth,b244789,,,,,,3315563,10681
 bukoba_rx_place,2026-12-23,bukoba_rx,place,ddf0396,0.271,0.000,,1,,5684782,12224
 bukoba_rx_rtl_timing,2026-12-23,bukoba_rx,place,33072e4,0.426,0.000,,,,,
+ldpc_dec_route_1,2026-12-23,ldpc_dec,route,b38c773,1.741,0.000,0.035,0,0,778229,21771
+ldpc_dec_signoff_1,2026-12-23,ldpc_dec,signoff,b38c773,1.737,0.000,0.030,0,0,778229,21771
+ldpc_dec_route_2,2026-12-23,ldpc_dec,route,9b99072,1.762,0.000,0.062,0,0,778307,21801
+ldpc_dec_signoff_2,2026-12-23,ldpc_dec,signoff,9b99072,1.760,0.000,0.058,0,0,778307,21801
