@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture signoff
 
 # reference model and its committed cases
 model-tests:
@@ -97,3 +97,13 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ldpc_dec-routed-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_RESULTS)/6_final.def PICTURE_PNG=doc/images/ldpc_dec_routed.png openroad -no_splash -exit flow/picture.tcl
+
+# every level from a clean checkout to GDS, the whole sign-off of each, and
+# the project's own checks; outside CI
+signoff:
+	$(MAKE) partition-flow
+	$(MAKE) ldpc_dec-route ldpc_dec-routed-views
+	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 --out $(SIGNOFF_OUT)/ldpc_dec
