@@ -38,3 +38,25 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_MAX_LENGTH = 360
+
+# clock tree; the cells' fanout limit of 8 holds on clock nets too, and the
+# partitions' clock pins are balanced by the insertion delay of their models
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export TIMING_SDC = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
+
+# Hold repair keeps 0.1 ns in hand, because extraction takes some of the
+# estimated hold slack away at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna_cells.tcl
+
+# Rows are filled with plain fill cells, because decap cells break the Metal1
+# spacing rule beside the rails.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final report and the GDS with the partitions' own layout
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/ldpc_dec.gds
