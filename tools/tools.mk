@@ -228,6 +228,43 @@ bukoba_rx-check:
 	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(BUKOBA_RX_CHECK_LOG) | grep -v 'STA-3793'
 	grep -E '^(worst slack|tns) ' $(BUKOBA_RX_CHECK_LOG)
 
+# The top's layout after placement: clock tree, global and detailed routing,
+# fill cells, the final report and the GDS merged with the partitions' and
+# the SRAMs' layouts. The partition's GDS must exist first
+# (ldpc_dec-routed-views).
+.PHONY: bukoba_rx-route
+bukoba_rx-route: $(BUKOBA_RX_RESULTS)/1_2_yosys.v $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.gds
+	$(BUKOBA_RX_LAYOUT) finish
+
+# The routed top's views for a parent: its abstract and one timing model a
+# corner, each corner in a session of its own, timed by the final extraction
+# from the functional constraints less the port drivers and the case
+# analysis.
+BUKOBA_RX_VIEWS = $(BUKOBA_RX_DIR)/views
+BUKOBA_RX_VIEW_ODB = $(BUKOBA_RX_RESULTS)/6_final.odb
+BUKOBA_RX_VIEW_SPEF = $(BUKOBA_RX_RESULTS)/6_final.spef
+top_view_libs = $(call view_libs_$(1),$(SRAM_1P)) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_$(1).lib
+
+$(BUKOBA_RX_VIEWS)/bukoba_rx.views.sdc: $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
+
+$(BUKOBA_RX_VIEWS)/bukoba_rx.lef: $(BUKOBA_RX_VIEW_ODB) $(PROJECT_ROOT)/flow/bukoba_rx/write_abstract.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$(BUKOBA_RX_VIEW_ODB) VIEW_LEF=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/bukoba_rx/write_abstract.tcl > $(@D)/lef.log 2>&1 \
+	|| (tail -20 $(@D)/lef.log; exit 1)
+
+$(BUKOBA_RX_VIEWS)/bukoba_rx_%.lib: $(BUKOBA_RX_VIEW_ODB) $(BUKOBA_RX_VIEW_SPEF) $(BUKOBA_RX_VIEWS)/bukoba_rx.views.sdc $(PROJECT_ROOT)/flow/bukoba_rx/write_timing_model.tcl
+	VIEW_ODB=$(BUKOBA_RX_VIEW_ODB) VIEW_SPEF=$(BUKOBA_RX_VIEW_SPEF) VIEW_SDC=$(BUKOBA_RX_VIEWS)/bukoba_rx.views.sdc \
+	VIEW_LIBS="$(call top_view_libs,$*)" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIBRARY=bukoba_rx_$* VIEW_LIB=$@ \
+	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/bukoba_rx/write_timing_model.tcl > $(@D)/lib_$*.log 2>&1 \
+	|| (tail -20 $(@D)/lib_$*.log; exit 1)
+
+.PHONY: bukoba_rx-views
+bukoba_rx-views: $(addprefix $(BUKOBA_RX_VIEWS)/,bukoba_rx.lef bukoba_rx_slow.lib bukoba_rx_typ.lib bukoba_rx_fast.lib)
+
 # Checks beside sign-off on the simulator: a shift through every scan chain
 # and a four-state run after reset. The kit's cell and SRAM models run
 # without their specify blocks. Each run keeps to CHECK_THREADS threads,
