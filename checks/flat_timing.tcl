@@ -1,7 +1,31 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set budget $::env(FLAT_BUDGET)
-puts "flat timing: mode $mode, corner $corner, port budget $budget ns a side"
+set budget_file [file normalize [file join [file dirname [info script]] .. signoff ldpc_dec.budgets.toml]]
+puts "flat timing: mode $mode, corner $corner, port budgets $budget_file"
+
+# The partition's budgets of this mode, in the order of the file, as the
+# sign-off command takes them: the first entry that names a port and gives a
+# direction's delay binds that direction.
+set budget_reader {
+import sys, tomllib
+mode = sys.argv[2]
+with open(sys.argv[1], "rb") as file:
+    entries = tomllib.load(file)["timing"]["port"]
+for entry in entries:
+    if mode not in entry.get("modes", [mode]):
+        continue
+    for key in ("input_ns", "output_ns"):
+        if key in entry:
+            print(entry["name"], key.split("_")[0], entry[key][1])
+}
+if {[catch { exec python3 -c $budget_reader $budget_file $mode } budget_lines]} {
+  puts "FAIL budgets: cannot read $budget_file: $budget_lines"
+  exit 1
+}
+set budgets {}
+foreach line [split $budget_lines "\n"] {
+  lappend budgets [split [string trim $line]]
+}
 
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
@@ -100,24 +124,40 @@ report_checks -through $boundary -path_delay min -group_path_count 3 -fields {in
 # Each port's worst setup path is split where it crosses the boundary. The
 # launching side runs from its clock edge to that point, the capturing side
 # from there to its clock edge (or the end of its set_max_delay), setup and
-# uncertainty included, and neither may take more than its budget.
+# uncertainty included. The top's side may take the port's budget and the
+# partition's side the rest of the core period.
+set period [get_property [get_clocks clk_core] period]
 set constant_ports {scan_en test_mode}
 set over 0
 set untimed 0
+set unbudgeted 0
 set worst_margin ""
-puts [format "%-26s %-4s %8s %8s %9s %9s %s" port dir top partition slack margin status]
+puts [format "%-26s %-4s %8s %8s %8s %9s %9s %s" port dir budget top partition slack margin status]
 foreach pin $boundary {
   set name [get_full_name $pin]
   set instance [lindex [split $name /] 0]
   set port [get_property $pin lib_pin_name]
   set direction [get_property $pin direction]
+  set budget ""
+  foreach entry $budgets {
+    lassign $entry pattern side delay
+    if {$side eq $direction && [string match $pattern $port]} {
+      set budget $delay
+      break
+    }
+  }
+  if {$budget eq ""} {
+    puts [format "%-26s %-4s %8s %8s %8s %9s %9s %s" $name $direction - - - - - "FAIL no budget in $mode"]
+    incr unbudgeted
+    continue
+  }
   set ends [find_timing_paths -through $pin -path_delay max]
   if {[llength $ends] == 0} {
     regsub {\[\d+\]$} $port {} base
     if {$base in $constant_ports} {
-      puts [format "%-26s %-4s %8s %8s %9s %9s %s" $name $direction - - - - "constant in $mode"]
+      puts [format "%-26s %-4s %8.3f %8s %8s %9s %9s %s" $name $direction $budget - - - - "constant in $mode"]
     } else {
-      puts [format "%-26s %-4s %8s %8s %9s %9s %s" $name $direction - - - - FAIL]
+      puts [format "%-26s %-4s %8.3f %8s %8s %9s %9s %s" $name $direction $budget - - - - FAIL]
       incr untimed
     }
     continue
@@ -142,17 +182,22 @@ foreach pin $boundary {
     set top $capturing
     set partition $launching
   }
-  set margin [expr {$budget - max($top, $partition)}]
+  set margin [expr {min($budget - $top, $period - $budget - $partition)}]
   if {$worst_margin eq "" || $margin < $worst_margin} {
     set worst_margin $margin
     set worst_port $name
   }
   set status [expr {$margin >= 0 ? "ok" : "FAIL"}]
   incr over [expr {$margin < 0}]
-  puts [format "%-26s %-4s %8.3f %8.3f %9.3f %9.3f %s" $name $direction $top $partition [get_property $end slack] $margin $status]
+  puts [format "%-26s %-4s %8.3f %8.3f %8.3f %9.3f %9.3f %s" $name $direction $budget $top $partition [get_property $end slack] $margin $status]
 }
-set ok [expr {$over == 0 && $untimed == 0 && $worst_margin ne ""}]
-puts "[expr {$ok ? "PASS" : "FAIL"}] budgets: [llength $boundary] partition pins, $over over $budget ns, $untimed untimed, least margin [format %.3f $worst_margin] ns at $worst_port"
+set ok [expr {$over == 0 && $untimed == 0 && $unbudgeted == 0 && $worst_margin ne ""}]
+if {$worst_margin eq ""} {
+  set least "no margin measured"
+} else {
+  set least "least margin [format %.3f $worst_margin] ns at $worst_port"
+}
+puts "[expr {$ok ? "PASS" : "FAIL"}] budgets: [llength $boundary] partition pins, $over over a side, $untimed untimed, $unbudgeted without a budget, $least"
 incr failures [expr {!$ok}]
 
 puts "flat timing $mode $corner: [expr {$failures ? "FAIL" : "PASS"}], parasitics $::env(FLAT_PARASITICS)"

@@ -40,9 +40,12 @@ set_output_delay {*}$outside -min 0.0 $result_outputs
 set_input_delay {*}$outside -max $budget [get_ports res_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 
-# scan
+# The scan ports carry nothing in this mode but stay timed. The top's side is
+# a wire to the die edge and a buffer behind its own port budget, and the
+# partition's side one flop and a buffer, so the top takes 5.0 ns.
+set scan_budget 5.0
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max $budget $test_inputs
+set_input_delay {*}$outside -max $scan_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -16,10 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# port budgets, half the core period on each side of the boundary
+# port budgets, half the shift period on each side of the boundary
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget 3.65
+set budget 20.0
 
 # reset and configuration
 set control_inputs [get_ports {rst_core_n cfg_max_iter[*]}]

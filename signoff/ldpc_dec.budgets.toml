@@ -1,23 +1,30 @@
-# half of the 7.299 ns core period on each side of the boundary
+# Functional mode gives every functional port half of the 7.299 ns core
+# period on each side of the boundary. In shift mode every port gets half of
+# the 40 ns shift period.
 
 [[timing.port]]
 name = "clk_core"
 driver = "sg13g2_buf_4"
 
+# reset and configuration
 [[timing.port]]
 name = "rst_core_n"
+modes = ["func"]
 input_ns = [0.0, 3.65]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_max_iter*"
+modes = ["func"]
 input_ns = [0.0, 3.65]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# llr and result links
 [[timing.port]]
 name = "llr_*"
+modes = ["func"]
 input_ns = [0.0, 3.65]
 output_ns = [0.0, 3.65]
 driver = "sg13g2_buf_4"
@@ -25,20 +32,75 @@ load_ff = 10
 
 [[timing.port]]
 name = "res_*"
+modes = ["func"]
 input_ns = [0.0, 3.65]
 output_ns = [0.0, 3.65]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The scan ports carry nothing in functional mode but stay timed. Their top
+# side is a die-edge wire and a buffer behind the top's own 2.9 ns port
+# budget, and their partition side is one flop and a buffer at the pin, so
+# the top takes 5.0 ns and the partition the other 2.299 ns.
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 3.65]
-output_ns = [0.0, 3.65]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 3.65]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In shift mode the tester drives the resets and the scan ports on the shift
+# clock, and the reset reaches the pin through the top's bypass, so every
+# port takes half of the 40 ns period.
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_max_iter*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
