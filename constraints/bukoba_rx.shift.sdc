@@ -43,18 +43,26 @@ set_input_delay {*}$bus -min 0.0 $apb_inputs
 set_output_delay {*}$bus -max 8.0 $apb_outputs
 set_output_delay {*}$bus -min 0.0 $apb_outputs
 
-# scan, counted against the core clock
+# The scan ports are counted against the core clock. The top's own chains in
+# clk_fe and clk_apb are reached through them too, so those paths keep the
+# crossing bound of 7.299 ns below, and 4.0 ns leaves them the port buffer and
+# the wire.
+set test_budget 4.0
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 2.9 $test_inputs
+set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 2.9 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
-# The reset inputs are asynchronous and pass a two-flop synchronizer in their
-# own domain, so they are bounded to one core period and have no hold check.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_apb_n}]
-# hold is not checked on the asynchronous reset inputs, see the bound above
-set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_apb_n}]
+# In shift mode test_mode bypasses the reset synchronizers and the tester
+# drives each reset on its own domain's shift clock, so each reset is an
+# input of that clock, with the test ports' budget and a hold check.
+set_input_delay {*}$core -max $test_budget [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$front_end -max $test_budget [get_ports rst_fe_n]
+set_input_delay {*}$front_end -min 0.0 [get_ports rst_fe_n]
+set_input_delay {*}$bus -max $test_budget [get_ports rst_apb_n]
+set_input_delay {*}$bus -min 0.0 [get_ports rst_apb_n]
 
 # The LLR FIFO pointers, the configuration handshakes and the status transfers
 # cross between the three asynchronous clocks through two-flop synchronizers.

@@ -25,10 +25,29 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# the scan ports carry nothing in functional mode and keep the MAC stream's
+# budget there
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
+
+# In shift mode the tester drives the scan inputs and the resets, and strobes
+# the scan outputs, on the shift clock. The ports are counted against
+# clk_core, so the paths to and from the top's clk_fe and clk_apb chains keep
+# the crossing bound of 7.299 ns, and 4.0 ns leaves them the port buffer and
+# the wire.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
