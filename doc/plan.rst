@@ -569,7 +569,22 @@ every result link in plain registers, with no reset, enable or select before
 them, and raises ``res_ready`` from a register at most every other cycle and
 only while its output stage can take the beat. A link therefore delivers at
 most one beat in two cycles, and a codeword's nine result beats take 18
-cycles against an interval of about 690. The budgets are kept in
+cycles against an interval of about 690.
+
+The scan ports carry nothing in functional mode, but they are still timed. In
+that mode the top's scan ports keep the MAC stream's 2.9 ns, and at the
+partition boundary the top takes 5.0 ns and the partition 2.299 ns: the top's
+side is the wire from the partition pin to the die edge and a port buffer (up
+to 4.1 ns on placement estimates), the partition's side the chain's last flop
+and a buffer (up to 1.9 ns). In shift mode every partition port takes half of
+the 40 ns period, 20 ns on each side. The tester drives the scan inputs and
+the resets and strobes the scan outputs on the shift clock, and the top's
+scan and reset ports are budgeted at 4.0 ns. The top's own chains in clk_fe
+and clk_apb are reached through ports counted against clk_core, so those
+paths keep the crossing bound of 7.299 ns, and 4.0 ns leaves room for the
+port buffer and the wire. Because ``test_mode`` bypasses the reset
+synchronizers, each reset is timed as an input of its own domain's clock in
+shift mode, and as an asynchronous input only in functional mode. The budgets are kept in
 the partition's budget file, which both of the partition's sign-off
 configurations include, and flat timing across both levels checks that the
 sides add up.

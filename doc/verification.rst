@@ -85,8 +85,9 @@ an overrun budget. For each partition pin the worst setup path through it is
 split at the boundary. The launching side runs from its clock edge to the
 first cell inside the partition (an input) or to the last cell inside it (an
 output). The capturing side runs from there to the capture edge or to the
-end of its set_max_delay, setup and uncertainty included. Each side must fit
-the partition's port budget of 3.65 ns, so the budgets of the two levels add
+end of its set_max_delay, setup and uncertainty included. The top's side must
+fit the port's budget for the mode from the partition's budget file, and the
+partition's side the rest of the period, so the budgets of the two levels add
 up to the period. The wire between a partition pin and the top's logic
 counts to the top. test_mode and scan_en are constant in both modes and are
 reported as such. Until both levels are extracted, placement estimates of
