@@ -501,15 +501,18 @@ Floorplan and power
 Partition
 ~~~~~~~~~
 
-The partition is one rectangle of 1,473.12 by 910.98 um. Its width is that of
-the two posterior SRAMs side by side (2 x 702.83 um) with a 9.6 um gap between
-them and a 24 um channel at each end. Its height follows from 56% utilization
-of the first synthesis: 377,168 um2 of cells, 73,004 um2 more for the scan
+The partition is one rectangle of 1,473.12 by 914.76 um (die), with a core of
+1,463.52 by 907.2 um. Its width is that of the two posterior SRAMs side by
+side (2 x 702.83 um) with a 9.6 um gap between them and a 24 um channel at
+each end. Its height follows from 56% utilization of the synthesized
+partition: the cells (about 377,000 um2), about 73,000 um2 more for the scan
 flops that replace the plain ones after the floorplan, and 288,800 um2 of
-SRAMs make 738,972 um2, which at 56% over the core width of 1,463.52 um needs
-903.42 um, rounded up to whole rows and margins. The outline and every pin
-offset are multiples of the routing pitches (0.48 um across, 0.42 um up), so
-mirrored copies stay on track.
+SRAMs make about 739,000 um2, which at 56% over the core width of 1,463.52 um
+needs about 903 um, rounded up to whole rows and margins. The outline and
+every pin offset are multiples of the routing pitches (0.48 um across, 0.42
+um up), so mirrored copies stay on track. Placed, the partition is at 57.3%;
+the clock tree, hold and slew buffers of the routed partition bring it to
+58.6% (partition sign-off run, commit 9b99072).
 
 ``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
 facing south) and ``u_check`` on the west half of the south edge (MX, pins
