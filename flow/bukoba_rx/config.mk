@@ -42,6 +42,7 @@ export SCAN_MAX_LENGTH = 360
 # clock tree; the cells' fanout limit of 8 holds on clock nets too, and the
 # partitions' clock pins are balanced by the insertion delay of their models
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TIMING_SDC = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
