@@ -289,8 +289,19 @@ module layer_ctrl (
     end
   end
 
+  // The bound is checked only once a reset has been seen: from a random
+  // power-up state the counter and the write flag are arbitrary until then.
+  // The flag starts at zero and feeds nothing but the assertion.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && write_first) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && write_first) begin
       assert (since_last_read <= 4'd10);
     end
   end
