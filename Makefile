@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case signoff
 
 # reference model and its committed cases
 model-tests:
@@ -83,9 +83,22 @@ top-floorplan-case:
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
 # the project's checks beside sign-off, and the bad case that each must refuse
-checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing
+checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case
+
+# static drop of both levels on one rail, from the two whole sign-off runs
+IR_TOTAL = $(PYTHON) checks/ir_total.py --partition $(SIGNOFF_OUT)/ldpc_dec/report.json
+
+ir-total:
+	$(IR_TOTAL) --top $(SIGNOFF_OUT)/bukoba_rx/report.json
+
+# the same check must refuse a top whose drop is over its share
+ir-case:
+	mkdir -p $(CHECKS_DIR)/ir
+	sed -f tests/cases/ir/over_share.sed $(SIGNOFF_OUT)/bukoba_rx/report.json > $(CHECKS_DIR)/ir/over_share.json
+	! $(IR_TOTAL) --top $(CHECKS_DIR)/ir/over_share.json > $(CHECKS_DIR)/ir/over_share.log
+	grep -q '^FAIL VDD' $(CHECKS_DIR)/ir/over_share.log
 
 CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 

@@ -34,6 +34,10 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``flat-timing``
      - both levels' netlists and SPEF, the top's constraints of each mode
      - core clock tightened to 5 ns
+   * - IR drop across levels
+     - ``ir-total``
+     - both levels' whole sign-off reports
+     - top's drop raised over its share
    * - Partition floorplan
      - ``floorplan-check``
      - placed DEF and flow settings of the partition
@@ -93,6 +97,15 @@ counts to the top. test_mode and scan_en are constant in both modes and are
 reported as such. Until both levels are extracted, placement estimates of
 each placed DEF stand in for the SPEF and the clocks stay ideal. Every
 report names the parasitics that were read.
+
+IR drop across levels
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command holds each level's static drop to its share of 1.5%.
+The drops of the two levels add on every rail, because the partition is fed
+at its TopMetal1 pins through the top's grid, so checks/ir_total.py reads both
+levels' sign-off reports and holds each rail's sum to 3% of the supply. An
+unreadable or missing drop item fails the check.
 
 Floorplans
 ~~~~~~~~~~
