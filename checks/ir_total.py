@@ -14,7 +14,10 @@ DROP_TEXT = re.compile(r"^(?P<percent>[0-9.]+) %")
 def rail_drops(path):
     with open(path) as handle:
         report = json.load(handle)
-    items = report["checks"]["ir"]["items"]
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or "items" not in check:
+        raise ValueError(f"{path}: the report has no ir check; run the whole sign-off first")
+    items = check["items"]
     drops = {}
     for item in items:
         name = DROP_ITEM.match(item["name"])
@@ -37,8 +40,12 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="the total, percent")
     args = parser.parse_args()
 
-    partition = rail_drops(args.partition)
-    top = rail_drops(args.top)
+    try:
+        partition = rail_drops(args.partition)
+        top = rail_drops(args.top)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL {error}")
+        return 1
     print(f"read {args.partition} and {args.top}")
 
     failed = 0
