@@ -1,14 +1,14 @@
 name,figure,value
 ldpc_dec,bench_decode_interval_cycles,2747
-ldpc_dec,cell_area_um2,489507
+ldpc_dec,cell_area_um2,489567
 ldpc_dec,core_area_um2,1.32771e+06
 ldpc_dec,die_area_um2,1.34755e+06
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.058043
+ldpc_dec,hold_slack_ns,0.078614
 ldpc_dec,period_ns,7.299
-ldpc_dec,power_mw,35.9552
-ldpc_dec,setup_slack_ns,1.75982
+ldpc_dec,power_mw,36.0869
+ldpc_dec,setup_slack_ns,0.868413
 ldpc_dec,synth_cells,17269
 ldpc_dec,timed_endpoints,22200
-ldpc_dec,wire_length_um,1.2958e+06
+ldpc_dec,wire_length_um,1.2943e+06
