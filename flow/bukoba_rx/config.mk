@@ -44,7 +44,7 @@ export SCAN_MAX_LENGTH = 360
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export TIMING_SDC = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
 
 # Hold repair keeps 0.1 ns in hand, because extraction takes some of the

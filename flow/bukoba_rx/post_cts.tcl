@@ -1,0 +1,24 @@
+# Port budgets count from the mean arrival at the registers, which exists
+# only now that the tree is built, so the constraints are read again before
+# timing repair.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The partitions' models time their inputs against the whole period, but
+# the top may use only its side of each port budget. Repair aims 0.4 ns
+# inside it, because extraction at the slow corner adds about 0.3 ns over
+# these estimates on the long reset wire to the west partitions.
+set top_side [expr {[mean_clock_arrival clk_core slow] + 3.65 - 0.4}]
+set budgeted {}
+foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == input"] {
+  if {![regexp {/(clk_core|scan_en|test_mode|scan_in\[[0-9]+\])$} [get_full_name $pin]]} {
+    lappend budgeted $pin
+  }
+}
+set_max_delay $top_side -to $budgeted
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
