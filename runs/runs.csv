@@ -9,3 +9,13 @@ ldpc_dec_route_1,2026-12-23,ldpc_dec,route,b38c773,1.741,0.000,0.035,0,0,778229,
 ldpc_dec_signoff_1,2026-12-23,ldpc_dec,signoff,b38c773,1.737,0.000,0.030,0,0,778229,21771
 ldpc_dec_route_2,2026-12-23,ldpc_dec,route,9b99072,1.762,0.000,0.062,0,0,778307,21801
 ldpc_dec_signoff_2,2026-12-23,ldpc_dec,signoff,9b99072,1.760,0.000,0.058,0,0,778307,21801
+bukoba_rx_route_1,2026-12-24,bukoba_rx,route,37feb73,0.654,0.000,0.042,0,0,5737922,14389
+bukoba_rx_signoff_1,2026-12-24,bukoba_rx,signoff,37feb73,0.285,0.000,0.060,0,0,5737922,14389
+bukoba_rx_route_2,2026-12-24,bukoba_rx,route,f42b4c9,0.671,0.000,0.069,0,0,5737463,14324
+bukoba_rx_signoff_2,2026-12-24,bukoba_rx,signoff,f42b4c9,0.229,0.000,0.067,0,0,5737463,14324
+bukoba_rx_route_3,2026-12-24,bukoba_rx,route,d51f0fe,0.673,0.000,0.090,0,0,5734941,
+bukoba_rx_flat_1,2026-12-24,bukoba_rx,flat,d51f0fe,0.113,0.000,0.079,,,,
+bukoba_rx_route_4,2026-12-24,bukoba_rx,route,b18cc95,0.731,0.000,0.089,0,0,5735590,14008
+bukoba_rx_signoff_5,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5735590,14008
+bukoba_rx_flat_2,2026-12-24,bukoba_rx,flat,b18cc95,0.127,0.000,0.079,,,,
+bukoba_rx_signoff_6,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5735590,14008
