@@ -19,6 +19,6 @@ foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == input
 }
 set_max_delay $top_side -to $budgeted
 
-repair_timing_helper
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
