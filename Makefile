@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff
 
 # reference model and its committed cases
 model-tests:
@@ -116,7 +116,23 @@ ldpc_dec-routed-picture:
 
 # every level from a clean checkout to GDS, the whole sign-off of each, and
 # the project's own checks; outside CI
+FLAT_EXTRACTED = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
+	LDPC_DEC_FLAT_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
+	BUKOBA_RX_FLAT_NETLIST=$(SIGNOFF_OUT)/bukoba_rx/layout/final.v
+
 signoff:
 	$(MAKE) partition-flow
 	$(MAKE) ldpc_dec-route ldpc_dec-routed-views
 	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 --out $(SIGNOFF_OUT)/ldpc_dec
+	$(MAKE) top-flow
+	$(MAKE) bukoba_rx-route bukoba_rx-views
+	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 --out $(SIGNOFF_OUT)/bukoba_rx
+	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) \
+	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/slow_1p08V_125C.spef
+	$(MAKE) flat-timing FLAT_CORNERS=fast $(FLAT_EXTRACTED) \
+	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/fast_1p32V_m40C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
+
+bukoba_rx-routed-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx_routed.png openroad -no_splash -exit flow/picture.tcl
