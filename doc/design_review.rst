@@ -44,7 +44,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - Registers behind a unit clock gate miss the synchronous reset, so the unloader can send garbage from a random start.
      - major
      - Every unit gate's enable includes the domain's reset; control and port registers use the ungated clock.
-     - ``bukoba_rx_tb`` test=reset_all from a random start; gate-level runs from random starts and the four-state run after reset (first full pass).
+     - ``bukoba_rx_tb`` test=reset_all from a random start; the gate-level runs of both whole sign-off runs from three random starts and all ones pass; the four-state runs of both levels pass on RTL and netlists (they found the MAC stream's last flag unreset, since fixed).
    * - 6
      - The iteration limit changes from 8 to 4 at iteration 6, and an equality compare runs to iteration 20; a limit of 0 runs 16 iterations.
      - minor
@@ -64,7 +64,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - The partition's port budgets are not locked, so a partition constrained with 0.5 ns port delays passes alone while the top assumes 3.65 ns.
      - major
      - The budgets stand in one project file that the partition's base and ECO configurations both include; flat timing checks that both sides add up.
-     - The budget file included by the partition's sign-off configuration; flat timing across both levels (first full pass).
+     - The budget file included by the partition's sign-off configuration; flat timing across both routed levels with extracted parasitics passes at both corners in both modes, each port's two sides within its budget (least margin 0.095 ns).
    * - 10
      - The locked cell counts are twice the estimates, so a partition of 45,000 cells would pass the size check without fitting at 56%.
      - major

@@ -526,7 +526,7 @@ Metal4 supply pins, and its supply pins on TopMetal1.
 Top
 ~~~
 
-The top is 3,017.28 by 2,162.16 um. A band of 80 rows (302.4 um) runs west to
+The top is 3,017.28 by 2,169.72 um (its routed die, commit b18cc95). A band of 80 rows (302.4 um) runs west to
 east through the middle and holds all of the top's own logic in data-flow
 order: ``fe_rx`` and the FIFO at the west edge beside the fe_* pins, the
 deinterleaver SRAMs side by side in the middle with their pins down towards

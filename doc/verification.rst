@@ -130,15 +130,47 @@ chains must hold at most 360 flops each.
 Results
 -------
 
-Flat timing on placement estimates fails in every session. At commit d142391
+Flat timing first ran on placement estimates and failed: at commit d142391
 functional mode at the slow corner had setup -0.079 ns inside ``fe_rx``, hold
--0.652 ns into the SRAM write pins before any hold repair, and 119 partition
-pins over a 3.65 ns side, among them ``u_dec2``'s ``res_valid`` and
-``res_last`` on the top's side (by 0.17 and 0.14 ns). After the collector
-samples each result link in plain registers and ``fe_rx`` registers each
-beat's weighted chips (commits 00446c9 and 33072e4), setup is +0.426 ns and
-the worst top side of a result pin is 0.64 ns, but hold still fails before
-hold repair (-0.655 ns slow, -0.265 ns fast), 64 scan pins are over a side,
-and shift mode fails by -3.21 ns on the test-mode reset path from
-``rst_apb_n`` to ``apb_pslverr``. These stand in signoff/pending until the
-routed levels are timed flat.
+-0.652 ns into the SRAM write pins before hold repair, and 119 partition pins
+over a side, among them ``u_dec2``'s ``res_valid`` and ``res_last`` on the
+top's side. The collector's input registers and the despreader's weight stage
+(commits 00446c9 and 33072e4), the scan and reset budgets by mode (commits
+45c0f06 and 6e19b82) and hold repair in both layouts followed. With extracted
+parasitics of both routed levels, the third top layout (commit d51f0fe) still
+had the core reset to the west partitions 0.103 ns over the top's side, and
+the repair after the top's clock tree now holds every partition input to that
+side. On the fourth layout (commit b18cc95) every mode and corner passes
+(run record bukoba_rx flat timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Least budget margin (ns)
+   * - func, slow
+     - 0.711
+     - 0.168
+     - 0.095 (``u_dec2/llr_ready``, partition side)
+   * - shift, slow
+     - 0.127
+     - 0.227
+     -
+   * - func, fast
+     - 3.027
+     - 0.079
+     -
+   * - shift, fast
+     - 1.927
+     - 0.079
+     -
+
+The scan shift passes through all 16 chains of the partition and all 72 of the
+top on the placed netlists, and through the partition's routed netlist. The
+four-state runs pass on the RTL and synthesized netlists of both levels, after
+the MAC stream's last and status registers were given their reset (commit
+a3830b6). The static drops of both levels add to 0.25% on VDD and 0.29% on
+VSS on the first whole runs. Not run: the scan shift on the routed top, and
+flat timing at the typical corner.
