@@ -128,6 +128,8 @@ signoff:
 	$(MAKE) bukoba_rx-route bukoba_rx-views
 	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 --out $(SIGNOFF_OUT)/bukoba_rx
 	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) \
+	  LDPC_DEC_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/ldpc_dec/layout/final.v \
+	  BUKOBA_RX_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/bukoba_rx/layout/final.v \
 	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/slow_1p08V_125C.spef
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(FLAT_EXTRACTED) \

@@ -168,9 +168,10 @@ side. On the fourth layout (commit b18cc95) every mode and corner passes
      -
 
 The scan shift passes through all 16 chains of the partition and all 72 of the
-top on the placed netlists, and through the partition's routed netlist. The
+top on the placed netlists, and on the routed netlists of both levels from
+their sign-off runs (longest chain 347 flops); ``make signoff`` runs it on the
+routed netlists. The
 four-state runs pass on the RTL and synthesized netlists of both levels, after
 the MAC stream's last and status registers were given their reset (commit
 a3830b6). The static drops of both levels add to 0.25% on VDD and 0.29% on
-VSS on the first whole runs. Not run: the scan shift on the routed top, and
-flat timing at the typical corner.
+VSS on the first whole runs. Not run: flat timing at the typical corner.
