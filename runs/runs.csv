@@ -19,3 +19,4 @@ bukoba_rx_route_4,2026-12-24,bukoba_rx,route,b18cc95,0.731,0.000,0.089,0,0,57355
 bukoba_rx_signoff_5,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5735590,14008
 bukoba_rx_flat_2,2026-12-24,bukoba_rx,flat,b18cc95,0.127,0.000,0.079,,,,
 bukoba_rx_signoff_6,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5735590,14008
+make_signoff_clean,2026-12-24,bukoba_rx,signoff,0072245,0.711,0.000,0.079,0,0,,
