@@ -68,7 +68,7 @@ $(LDPC_DEC_RESULTS)/1_2_yosys.v: $(LDPC_DEC_NETLIST) $(PROJECT_ROOT)/constraints
 
 LAYOUT_TARGET ?= place
 
-.PHONY: ldpc_dec-synth ldpc_dec-layout ldpc_dec-place ldpc_dec-check ldpc_dec-eqcheck
+.PHONY: ldpc_dec-synth ldpc_dec-layout ldpc_dec-place ldpc_dec-check ldpc_dec-equivalence
 ldpc_dec-synth: $(LDPC_DEC_NETLIST)
 
 ldpc_dec-layout: $(LDPC_DEC_RESULTS)/1_2_yosys.v
@@ -100,7 +100,7 @@ ldpc_dec-check:
 LDPC_DEC_EQUIV_DIR = $(realpath $(BUILD_DIR))/flow/ldpc_dec/eqcheck
 LDPC_DEC_EQUIV_LIBS = $(STDCELL_SLOW_LIB) $(LDPC_DEC_SRAM_LIBS)
 
-ldpc_dec-eqcheck:
+ldpc_dec-equivalence:
 	rm -rf $(LDPC_DEC_EQUIV_DIR) && mkdir -p $(LDPC_DEC_EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(LDPC_DEC_EQUIV_DIR)/in/ref.v --findings $(LDPC_DEC_EQUIV_DIR)/in/findings.txt $(LDPC_DEC_RTL) \
