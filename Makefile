@@ -42,7 +42,7 @@ LDPC_DEC_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --level ldpc_dec --
 partition-flow:
 	$(MAKE) ldpc_dec-place
 	$(MAKE) ldpc_dec-check
-	$(MAKE) ldpc_dec-eqcheck
+	$(MAKE) ldpc_dec-equivalence
 
 floorplan-check:
 	$(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_PLACED_DEF)
