@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_decode_interval_cycles"
 max = 3400
+
+# outline fixed at RTL freeze: 1,473.12 by 914.76 um from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1347552
