@@ -125,45 +125,50 @@ $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.spef $(LDPC_DEC_RESU
 # each corner in a session of its own so that no corner's delays leak into
 # another's model. The models come from the committed constraints less the
 # port drivers, which the top supplies, and less the case analysis, so that
-# one model serves both modes. The views follow LDPC_DEC_VIEW_STAGE: the
-# placed design by estimated wires, which lets the top go ahead in CI, or the
-# routed one by the final extraction, which is the hand-off.
+# one model serves both modes. Placed views (estimated wires) let the top go
+# ahead in CI and live in their own folder; the routed views, timed by the
+# final extraction, are the hand-off and the only ones that a routed top
+# takes.
 LDPC_DEC_VIEWS = $(LDPC_DEC_DIR)/views
-LDPC_DEC_VIEW_STAGE ?= 3_place
-LDPC_DEC_VIEW_ODB = $(LDPC_DEC_RESULTS)/$(LDPC_DEC_VIEW_STAGE).odb
-LDPC_DEC_VIEW_SPEF = $(if $(filter 6_final,$(LDPC_DEC_VIEW_STAGE)),$(LDPC_DEC_RESULTS)/6_final.spef)
+LDPC_DEC_PLACED_VIEWS = $(LDPC_DEC_DIR)/views_placed
 STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 view_libs_slow = $(STDCELL_SLOW_LIB) $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 view_libs_typ = $(STDCELL_TYP_LIB) $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
 view_libs_fast = $(STDCELL_FAST_LIB) $(SRAM_DIR)/lib/$(1)_fast_1p32V_m55C.lib
+VIEW_NAMES = ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib
 
-$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
-	mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
+# $(call partition_view_rules,FOLDER,ODB,SPEF)
+define partition_view_rules
+$(1)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+	mkdir -p $$(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $$< > $$@
 
-$(LDPC_DEC_VIEWS)/ldpc_dec.lef: $(LDPC_DEC_VIEW_ODB) $(PROJECT_ROOT)/flow/write_abstract.tcl
-	mkdir -p $(@D)
-	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_LEF=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $(@D)/lef.log 2>&1 \
-	|| (tail -20 $(@D)/lef.log; exit 1)
+$(1)/ldpc_dec.lef: $(2) $(PROJECT_ROOT)/flow/write_abstract.tcl
+	mkdir -p $$(@D)
+	VIEW_ODB=$(2) VIEW_LEF=$$@ \
+	$$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl > $$(@D)/lef.log 2>&1 \
+	|| (tail -20 $$(@D)/lef.log; exit 1)
 
-$(LDPC_DEC_VIEWS)/ldpc_dec_%.lib: $(LDPC_DEC_VIEW_ODB) $(LDPC_DEC_VIEW_SPEF) $(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
-	VIEW_ODB=$(LDPC_DEC_VIEW_ODB) VIEW_SPEF=$(LDPC_DEC_VIEW_SPEF) VIEW_SDC=$(LDPC_DEC_VIEWS)/ldpc_dec.views.sdc \
-	VIEW_LIBS="$(call view_libs_$*,$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	VIEW_LIBRARY=ldpc_dec_$* VIEW_LIB=$@ \
-	$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $(@D)/lib_$*.log 2>&1 \
-	|| (tail -20 $(@D)/lib_$*.log; exit 1)
+$(1)/ldpc_dec_%.lib: $(2) $(3) $(1)/ldpc_dec.views.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+	VIEW_ODB=$(2) VIEW_SPEF=$(3) VIEW_SDC=$(1)/ldpc_dec.views.sdc \
+	VIEW_LIBS="$$(call view_libs_$$*,$(SRAM_2P))" VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIBRARY=ldpc_dec_$$* VIEW_LIB=$$@ \
+	$$(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl > $$(@D)/lib_$$*.log 2>&1 \
+	|| (tail -20 $$(@D)/lib_$$*.log; exit 1)
+endef
+
+$(eval $(call partition_view_rules,$(LDPC_DEC_PLACED_VIEWS),$(LDPC_DEC_RESULTS)/3_place.odb,))
+$(eval $(call partition_view_rules,$(LDPC_DEC_VIEWS),$(LDPC_DEC_RESULTS)/6_final.odb,$(LDPC_DEC_RESULTS)/6_final.spef))
 
 $(LDPC_DEC_VIEWS)/ldpc_dec.gds: $(LDPC_DEC_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: ldpc_dec-views ldpc_dec-routed-views
-ldpc_dec-views: $(addprefix $(LDPC_DEC_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+.PHONY: ldpc_dec-placed-views ldpc_dec-routed-views
+ldpc_dec-placed-views: $(addprefix $(LDPC_DEC_PLACED_VIEWS)/,$(VIEW_NAMES))
 
-ldpc_dec-routed-views: $(LDPC_DEC_VIEWS)/ldpc_dec.gds
-	$(MAKE) --no-print-directory ldpc_dec-views LDPC_DEC_VIEW_STAGE=6_final
+ldpc_dec-routed-views: $(addprefix $(LDPC_DEC_VIEWS)/,$(VIEW_NAMES) ldpc_dec.gds)
 
 # bukoba_rx top, the four partitions as hardened blocks
 BUKOBA_RX_DIR = $(BUILD_DIR)/flow/bukoba_rx
@@ -173,9 +178,25 @@ SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
 BUKOBA_RX_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 BUKOBA_RX_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
 BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_VIEWS)
-LDPC_DEC_VIEW_FILES = $(addprefix $(BUKOBA_RX_PARTITION_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib)
+LDPC_DEC_VIEW_FILES = $(addprefix $(BUKOBA_RX_PARTITION_VIEWS)/,$(VIEW_NAMES))
 
-$(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(LDPC_DEC_VIEW_FILES)
+# The top follows the partition views by content: the stamp is rewritten only
+# when the checksums of the chosen folder differ from those that the top was
+# last built on, and a new stamp starts the top again from synthesis. Placed
+# and routed views sit in different folders, so a switch between them always
+# does.
+BUKOBA_RX_VIEW_STAMP = $(BUKOBA_RX_DIR)/partition_views.sha256
+
+.PHONY: FORCE
+FORCE:
+
+$(BUKOBA_RX_VIEW_STAMP): $(LDPC_DEC_VIEW_FILES) FORCE
+	mkdir -p $(@D)
+	cd $(BUKOBA_RX_PARTITION_VIEWS) && sha256sum $(VIEW_NAMES) > $@.new
+	echo "folder $(BUKOBA_RX_PARTITION_VIEWS)" >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(BUKOBA_RX_VIEW_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN_NAME=bukoba_rx SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) BLACKBOXES=ldpc_dec \
 	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(BUKOBA_RX_SRAM_LIBS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_slow.lib" \
@@ -198,7 +219,7 @@ BUKOBA_RX_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(BUKOBA_RX_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	-o $(BUKOBA_RX_RESULTS)/1_2_yosys.v -o $(BUKOBA_RX_RESULTS)/1_2_yosys.sdc
 
-$(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.lef
+$(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py $(BUKOBA_RX_VIEW_STAMP)
 	$(PYTHON) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py --netlist $(BUKOBA_RX_NETLIST) \
 	  $(addprefix --lef ,$(BUKOBA_RX_MACRO_LEFS)) --out $(@D)
 
@@ -230,10 +251,14 @@ bukoba_rx-check:
 
 # The top's layout after placement: clock tree, global and detailed routing,
 # fill cells, the final report and the GDS merged with the partitions' and
-# the SRAMs' layouts. The partition's GDS must exist first
-# (ldpc_dec-routed-views).
+# the SRAMs' layouts, always on the routed partition's views.
 .PHONY: bukoba_rx-route
-bukoba_rx-route: $(BUKOBA_RX_RESULTS)/1_2_yosys.v $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.gds
+bukoba_rx-route:
+	test "$(abspath $(BUKOBA_RX_PARTITION_VIEWS))" = "$(abspath $(LDPC_DEC_VIEWS))" \
+	  || (echo "bukoba_rx-route: the top is routed on the routed partition views only"; exit 1)
+	$(MAKE) --no-print-directory ldpc_dec-routed-views
+	$(MAKE) --no-print-directory $(BUKOBA_RX_RESULTS)/1_2_yosys.v
+	grep -qx "folder $(LDPC_DEC_VIEWS)" $(BUKOBA_RX_VIEW_STAMP)
 	$(BUKOBA_RX_LAYOUT) finish
 
 # The routed top's views for a parent: its abstract and one timing model a
@@ -406,3 +431,4 @@ flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	! cmp -s $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
 	grep -q '^FAIL setup: worst slack -[1-9]' $(FLAT_CASE_DIR)/func_slow.log
+include $(PROJECT_ROOT)/tools/checks.mk

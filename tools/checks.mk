@@ -1,0 +1,46 @@
+# Clock arrival at every sink of the flat design, read as flat timing reads
+# it, one layout-tool session for each corner. The inputs default to the
+# whole sign-off runs of both levels. The bound on the offset between the
+# levels is the partition's hold uncertainty and the hold margin that its
+# repair keeps.
+SKEW_DIR = $(CHECKS_DIR)/skew
+SKEW_HOLD_UNCERTAINTY = $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc)
+SKEW_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(PROJECT_ROOT)/flow/ldpc_dec/config.mk)
+SKEW_BOUND = $(shell awk "BEGIN { print $(SKEW_HOLD_UNCERTAINTY) + $(SKEW_HOLD_MARGIN) }")
+SKEW_SDC ?= $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc
+LDPC_DEC_SKEW_NETLIST ?= $(BUILD_DIR)/signoff/ldpc_dec/layout/final.v
+BUKOBA_RX_SKEW_NETLIST ?= $(BUILD_DIR)/signoff/bukoba_rx/layout/final.v
+LDPC_DEC_SKEW_SPEF_SLOW ?= $(BUILD_DIR)/signoff/ldpc_dec/parasitics/slow_1p08V_125C.spef
+LDPC_DEC_SKEW_SPEF_FAST ?= $(BUILD_DIR)/signoff/ldpc_dec/parasitics/fast_1p32V_m40C.spef
+BUKOBA_RX_SKEW_SPEF_SLOW ?= $(BUILD_DIR)/signoff/bukoba_rx/parasitics/slow_1p08V_125C.spef
+BUKOBA_RX_SKEW_SPEF_FAST ?= $(BUILD_DIR)/signoff/bukoba_rx/parasitics/fast_1p32V_m40C.spef
+
+# $(call skew_run,CORNER,TOP NETLIST,TOP SPEF,PARTITION SPEF,DIR) passes
+# only when the session ends with its own PASS line
+skew_run = ( mkdir -p $(5) && \
+	SKEW_CORNER=$(1) SKEW_LIBS="$(call flat_libs,$(1))" SKEW_SDC=$(SKEW_SDC) SKEW_BOUND=$(SKEW_BOUND) \
+	SKEW_TOP_NETLIST=$(2) SKEW_PARTITION_NETLIST=$(LDPC_DEC_SKEW_NETLIST) \
+	SKEW_TOP_SPEF=$(3) SKEW_PARTITION_SPEF=$(4) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/clock_skew.tcl > $(5)/$(1).log 2>&1; \
+	status=$$?; \
+	sed -n '/^clock skew: /,$$p' $(5)/$(1).log | grep . || tail -5 $(5)/$(1).log; \
+	test $$status -eq 0 && grep -q '^clock skew $(1): PASS' $(5)/$(1).log )
+
+.PHONY: clock-skew skew-case
+clock-skew:
+	failed=0; \
+	$(call skew_run,slow,$(BUKOBA_RX_SKEW_NETLIST),$(BUKOBA_RX_SKEW_SPEF_SLOW),$(LDPC_DEC_SKEW_SPEF_SLOW),$(SKEW_DIR)) || failed=1; \
+	$(call skew_run,fast,$(BUKOBA_RX_SKEW_NETLIST),$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_DIR)) || failed=1; \
+	test $$failed -eq 0
+
+# The same check must refuse a top whose leaf driver of the u_dec1 clock pin
+# is the smallest cell of its kind. It runs at the fast corner, where the
+# routed levels pass.
+SKEW_CASE_DIR = $(SKEW_DIR)/weak_leaf
+
+skew-case:
+	rm -rf $(SKEW_CASE_DIR) && mkdir -p $(SKEW_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/skew/weak_leaf.sed $(BUKOBA_RX_SKEW_NETLIST) > $(SKEW_CASE_DIR)/bukoba_rx.v
+	! cmp -s $(BUKOBA_RX_SKEW_NETLIST) $(SKEW_CASE_DIR)/bukoba_rx.v
+	! $(call skew_run,fast,$(SKEW_CASE_DIR)/bukoba_rx.v,$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_CASE_DIR))
+	grep -qE '^FAIL clk_core u_dec1: offset \+(0\.[1-9]|[1-9])' $(SKEW_CASE_DIR)/fast.log
