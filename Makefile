@@ -1,6 +1,12 @@
 # Bukoba-RX build and checks. `make ci` is the landing test; `make signoff`
 # rebuilds every level and runs the full sign-off outside CI.
 
+# The top is built on the routed partition's views, and in CI on the placed
+# ones, which exist earlier.
+TOP_FLOW_VIEWS ?= routed
+TOP_FLOW_VIEW_FOLDER = $(if $(filter routed,$(TOP_FLOW_VIEWS)),views,views_placed)
+BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_DIR)/$(TOP_FLOW_VIEW_FOLDER)
+
 include tools/tools.mk
 include model/murphi/models.mk
 
@@ -8,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case
 
 # reference model and its committed cases
 model-tests:
@@ -55,11 +61,11 @@ floorplan-case:
 
 early:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early
-	$(SIGNOFF) run signoff/bukoba_rx.toml --early $(BUKOBA_RX_PLACED_DEF) --out $(SIGNOFF_OUT)/bukoba_rx.early
+	$(SIGNOFF) run signoff/bukoba_rx.toml --early $(BUKOBA_RX_PLACED_DEF) -D partition_views=$(TOP_FLOW_VIEW_FOLDER) --out $(SIGNOFF_OUT)/bukoba_rx.early
 
-# top through global placement on the placed partition's views
+# top through global placement
 top-flow:
-	$(MAKE) ldpc_dec-views
+	$(MAKE) ldpc_dec-$(TOP_FLOW_VIEWS)-views
 	$(MAKE) bukoba_rx-place
 	$(MAKE) bukoba_rx-check
 
@@ -83,9 +89,23 @@ top-floorplan-case:
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
 # the project's checks beside sign-off, and the bad case that each must refuse
-checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total
+checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case
+
+# antenna ratios of the merged top GDS, counting no diode that only a higher
+# metal joins, which the sign-off deck does
+ANTENNA_STRICT = $(PYTHON) checks/antenna_strict.py
+
+top-antenna:
+	$(ANTENNA_STRICT) --gds $(BUKOBA_RX_RESULTS)/6_final.gds --top bukoba_rx --out $(CHECKS_DIR)/antenna
+
+# the same check must refuse a gate under a long wire with no diode
+antenna-case:
+	mkdir -p $(CHECKS_DIR)/antenna_case
+	$(PYTHON) tests/cases/antenna/long_wire.py $(CHECKS_DIR)/antenna_case/long_wire.gds
+	! $(ANTENNA_STRICT) --gds $(CHECKS_DIR)/antenna_case/long_wire.gds --top long_wire --out $(CHECKS_DIR)/antenna_case > $(CHECKS_DIR)/antenna_case/check.log
+	grep -q '^FAIL Ant.b_Metal1: 1' $(CHECKS_DIR)/antenna_case/check.log
 
 # static drop of both levels on one rail, from the two whole sign-off runs
 IR_TOTAL = $(PYTHON) checks/ir_total.py --partition $(SIGNOFF_OUT)/ldpc_dec/report.json
@@ -106,7 +126,7 @@ CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floor
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=1; echo "ci: step $$step failed"; break; fi; \
+	  if $(MAKE) --no-print-directory $$step TOP_FLOW_VIEWS=placed; then passed=$$((passed + 1)); else failed=1; echo "ci: step $$step failed"; break; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -119,6 +139,12 @@ ldpc_dec-routed-picture:
 FLAT_EXTRACTED = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
 	LDPC_DEC_FLAT_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
 	BUKOBA_RX_FLAT_NETLIST=$(SIGNOFF_OUT)/bukoba_rx/layout/final.v
+SKEW_ROUTED = LDPC_DEC_SKEW_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
+	BUKOBA_RX_SKEW_NETLIST=$(SIGNOFF_OUT)/bukoba_rx/layout/final.v \
+	LDPC_DEC_SKEW_SPEF_SLOW=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
+	LDPC_DEC_SKEW_SPEF_FAST=$(SIGNOFF_OUT)/ldpc_dec/parasitics/fast_1p32V_m40C.spef \
+	BUKOBA_RX_SKEW_SPEF_SLOW=$(SIGNOFF_OUT)/bukoba_rx/parasitics/slow_1p08V_125C.spef \
+	BUKOBA_RX_SKEW_SPEF_FAST=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
 
 signoff:
 	$(MAKE) partition-flow
@@ -127,7 +153,7 @@ signoff:
 	$(MAKE) top-flow
 	$(MAKE) bukoba_rx-route bukoba_rx-views
 	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 --out $(SIGNOFF_OUT)/bukoba_rx
-	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) \
+	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) $(SKEW_ROUTED) \
 	  LDPC_DEC_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/ldpc_dec/layout/final.v \
 	  BUKOBA_RX_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/bukoba_rx/layout/final.v \
 	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
@@ -138,3 +164,4 @@ signoff:
 
 bukoba_rx-routed-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx_routed.png openroad -no_splash -exit flow/picture.tcl
+

@@ -1,6 +1,10 @@
 include = "signoff/bukoba_rx.limits.toml"
 design = "design.json"
 
+# the partition's routed views; CI's early run takes the placed ones
+[vars]
+partition_views = "views"
+
 [files]
 synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
 def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
@@ -34,10 +38,8 @@ input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 
 # In shift mode the tester drives the scan inputs and the resets, and strobes
-# the scan outputs, on the shift clock. The ports are counted against
-# clk_core, so the paths to and from the top's clk_fe and clk_apb chains keep
-# the crossing bound of 7.299 ns, and 4.0 ns leaves them the port buffer and
-# the wire.
+# the scan outputs, on the clock of each chain's domain. 4.0 ns leaves the
+# port buffer and the wire.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -70,9 +72,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ldpc_dec"
-lef = "build/flow/ldpc_dec/views/ldpc_dec.lef"
-gds = "build/flow/ldpc_dec/views/ldpc_dec.gds"
-lib = { slow = "build/flow/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/flow/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/flow/ldpc_dec/views/ldpc_dec_fast.lib" }
+lef = "build/flow/ldpc_dec/$partition_views/ldpc_dec.lef"
+gds = "build/flow/ldpc_dec/$partition_views/ldpc_dec.gds"
+lib = { slow = "build/flow/ldpc_dec/$partition_views/ldpc_dec_slow.lib", typical = "build/flow/ldpc_dec/$partition_views/ldpc_dec_typ.lib", fast = "build/flow/ldpc_dec/$partition_views/ldpc_dec_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
