@@ -35,7 +35,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_MAX_LENGTH = 360
 
 # clock tree; the cells' fanout limit of 8 holds on clock nets too
