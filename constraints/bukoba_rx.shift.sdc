@@ -43,16 +43,44 @@ set_input_delay {*}$bus -min 0.0 $apb_inputs
 set_output_delay {*}$bus -max 8.0 $apb_outputs
 set_output_delay {*}$bus -min 0.0 $apb_outputs
 
-# The scan ports are counted against the core clock. The top's own chains in
-# clk_fe and clk_apb are reached through them too, so those paths keep the
-# crossing bound of 7.299 ns below, and 4.0 ns leaves them the port buffer and
-# the wire.
+# Scan ports. The tester shifts every chain on the clock pin of its own
+# domain, so each scan input and output is timed against the clock of its
+# chain: the partitions' chains 0 to 63 and the top's 67 to 69 on clk_core,
+# 64 to 66 on clk_fe, and 70 and 71 on clk_apb. The 4.0 ns budget leaves the
+# port buffer and the wire.
 set test_budget 4.0
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max $test_budget $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+
+# clk_fe chains
+set fe_scan_in [get_ports {scan_in[64] scan_in[65] scan_in[66]}]
+set fe_scan_out [get_ports {scan_out[64] scan_out[65] scan_out[66]}]
+set_input_delay {*}$front_end -max $test_budget $fe_scan_in
+set_input_delay {*}$front_end -min 0.0 $fe_scan_in
+set_output_delay {*}$front_end -max $test_budget $fe_scan_out
+set_output_delay {*}$front_end -min 0.0 $fe_scan_out
+
+# clk_apb chains
+set apb_scan_in [get_ports {scan_in[70] scan_in[71]}]
+set apb_scan_out [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$bus -max $test_budget $apb_scan_in
+set_input_delay {*}$bus -min 0.0 $apb_scan_in
+set_output_delay {*}$bus -max $test_budget $apb_scan_out
+set_output_delay {*}$bus -min 0.0 $apb_scan_out
+
+# clk_core chains, the rest
+set core_chains {}
+for {set index 0} {$index < 72} {incr index} {
+  if {$index ni {64 65 66 70 71}} {
+    lappend core_chains $index
+  }
+}
+set core_scan_in [get_ports [lmap index $core_chains { format {scan_in[%d]} $index }]]
+set core_scan_out [get_ports [lmap index $core_chains { format {scan_out[%d]} $index }]]
+set_input_delay {*}$core -max $test_budget $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $test_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
 
 # In shift mode test_mode bypasses the reset synchronizers and the tester
 # drives each reset on its own domain's shift clock, so each reset is an
@@ -64,25 +92,14 @@ set_input_delay {*}$front_end -min 0.0 [get_ports rst_fe_n]
 set_input_delay {*}$bus -max $test_budget [get_ports rst_apb_n]
 set_input_delay {*}$bus -min 0.0 [get_ports rst_apb_n]
 
-# The LLR FIFO pointers, the configuration handshakes and the status transfers
-# cross between the three asynchronous clocks through two-flop synchronizers.
-# Each direction is bounded to one core period so that a Gray pointer or held
-# word settles before the synchronized qualifier lets it be read.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
-# llr fifo read pointer and status acknowledge, clk_core to clk_fe
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
-# configuration into the core domain, clk_apb to clk_core
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-# status and counters to the register file, clk_core to clk_apb
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-# configuration into the front-end domain, clk_apb to clk_fe
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fe]
-# status and counters to the register file, clk_fe to clk_apb
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_apb]
-# The synchronizers make hold between the asynchronous clocks meaningless, so
-# it is not checked in either direction of any pair.
-set_false_path -hold -from [get_clocks {clk_fe clk_apb}] -to [get_clocks clk_core]
-# hold across the crossings into clk_fe, see above
-set_false_path -hold -from [get_clocks {clk_core clk_apb}] -to [get_clocks clk_fe]
-# hold across the crossings into clk_apb, see above
-set_false_path -hold -from [get_clocks {clk_core clk_fe}] -to [get_clocks clk_apb]
+# The tester runs the three shift clocks at one period and phase, so paths
+# between them are timed as single-cycle paths. Only the crossing receivers
+# below lose their hold check.
+
+# Crossing receivers: the first stage of every synchronizer, the words that
+# the configuration and status handshakes hold, and the FIFO's read word. In
+# shift mode each of these flops takes its scan input and never its data
+# input, whose other-domain launch is timed against a tree of another clock.
+# Their data inputs keep the setup check and lose only hold.
+set crossing_receivers [get_pins {*_sync.stage1*/D u_cfg_sync.u_*_receive.data*/D u_stat_sync.u_*_receive.data*/D u_llr_fifo.rd_data*/D}]
+set_false_path -hold -to $crossing_receivers

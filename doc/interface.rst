@@ -90,7 +90,7 @@ Top-level ports
    * - ``scan_in[71:0]``, ``scan_out[71:0]``
      - in, out
      - 
-     - scan chains; chains 0 to 63 are the four partitions' (sixteen each, partition ``u_decN`` on chains 16N to 16N+15), chains 64 to 71 the top's own
+     - scan chains, each shifted on the clock of its own domain; chains 0 to 63 are the four partitions' on clk_core (sixteen each, partition ``u_decN`` on chains 16N to 16N+15), chains 64 to 71 the top's own (64 to 66 on clk_fe, 67 to 69 on clk_core, 70 and 71 on clk_apb)
 
 Streams
 -------

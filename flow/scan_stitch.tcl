@@ -123,26 +123,57 @@ foreach bit [port_bits $block scan_in] {
 }
 set ports [lsort -integer -index 0 $ports]
 
-# chains for each domain, at least enough for the length limit, and the
-# rest to the domain whose chains are longest
-set counts {}
-dict for {clock flops} $domains {
-  dict set counts $clock [expr {int(ceil(double([llength $flops]) / $max_length))}]
-}
-set spare [expr {[llength $ports] - [tcl::mathop::+ {*}[dict values $counts]]}]
-if {$spare < 0} {
-  error "scan stitch: [dict size $domains] domains need [expr {[llength $ports] - $spare}] chains, against [llength $ports] free scan ports"
-}
-for {} {$spare > 0} {incr spare -1} {
-  set longest ""
-  dict for {clock flops} $domains {
-    set length [expr {double([llength $flops]) / [dict get $counts $clock]}]
-    if {$longest eq "" || $length > $best} {
-      set longest $clock
-      set best $length
+# Scan ports by clock. SCAN_PORT_CLOCKS fixes the ports of each domain's
+# chains (clk_fe:64-66 and so on), because the shift constraints time every
+# scan port against the clock of its chain. Without it every port serves any
+# domain.
+set port_clocks {}
+if {[info exists ::env(SCAN_PORT_CLOCKS)]} {
+  foreach entry $::env(SCAN_PORT_CLOCKS) {
+    if {![regexp {^(\w+):(\d+)-(\d+)$} $entry -> clock first last]} {
+      error "scan stitch: cannot read SCAN_PORT_CLOCKS entry $entry"
+    }
+    for {set index $first} {$index <= $last} {incr index} {
+      dict set port_clocks $index $clock
     }
   }
-  dict incr counts $longest
+}
+
+# chains for each domain: as many as its fixed ports, or else at least enough
+# for the length limit and the rest to the domain whose chains are longest
+set counts {}
+if {[dict size $port_clocks] > 0} {
+  foreach port $ports {
+    set index [lindex $port 2]
+    if {![dict exists $port_clocks $index]} {
+      error "scan stitch: scan_in\[$index\] has no clock in SCAN_PORT_CLOCKS"
+    }
+    dict incr counts [dict get $port_clocks $index]
+  }
+  dict for {clock flops} $domains {
+    if {![dict exists $counts $clock]} {
+      error "scan stitch: no scan port is given to $clock"
+    }
+  }
+} else {
+  dict for {clock flops} $domains {
+    dict set counts $clock [expr {int(ceil(double([llength $flops]) / $max_length))}]
+  }
+  set spare [expr {[llength $ports] - [tcl::mathop::+ {*}[dict values $counts]]}]
+  if {$spare < 0} {
+    error "scan stitch: [dict size $domains] domains need [expr {[llength $ports] - $spare}] chains, against [llength $ports] free scan ports"
+  }
+  for {} {$spare > 0} {incr spare -1} {
+    set longest ""
+    dict for {clock flops} $domains {
+      set length [expr {double([llength $flops]) / [dict get $counts $clock]}]
+      if {$longest eq "" || $length > $best} {
+        set longest $clock
+        set best $length
+      }
+    }
+    dict incr counts $longest
+  }
 }
 
 # A synchronizer's first stage goes into the chain right before its second
@@ -205,8 +236,29 @@ if {[llength $chains] > [llength $ports]} {
   error "scan stitch: [llength $chains] chains against [llength $ports] free scan ports"
 }
 
-# chains and ports both from west to east
-foreach chain [lsort -integer -index 0 $chains] port $ports {
+# chains and ports both from west to east, within each domain where the
+# ports are fixed
+if {[dict size $port_clocks] > 0} {
+  set pairs {}
+  dict for {clock count} $counts {
+    set domain_chains [lsort -integer -index 0 [lsearch -all -inline -index 1 -exact $chains $clock]]
+    set domain_ports {}
+    foreach port $ports {
+      if {[dict get $port_clocks [lindex $port 2]] eq $clock} {
+        lappend domain_ports $port
+      }
+    }
+    foreach chain $domain_chains port $domain_ports {
+      lappend pairs $chain $port
+    }
+  }
+} else {
+  set pairs {}
+  foreach chain [lsort -integer -index 0 $chains] port $ports {
+    lappend pairs $chain $port
+  }
+}
+foreach {chain port} $pairs {
   if {$chain eq ""} {
     error "scan stitch: scan_in\[[lindex $port 2]\] is left without a chain"
   }

@@ -38,6 +38,8 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_MAX_LENGTH = 360
+# the top's own chains by clock, as the interface specification numbers them
+export SCAN_PORT_CLOCKS = clk_fe:64-66 clk_core:67-69 clk_apb:70-71
 
 # clock tree; the cells' fanout limit of 8 holds on clock nets too, and the
 # partitions' clock pins are balanced by the insertion delay of their models
