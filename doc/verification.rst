@@ -34,6 +34,14 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``flat-timing``
      - both levels' netlists and SPEF, the top's constraints of each mode
      - core clock tightened to 5 ns
+   * - Clock skew across levels
+     - ``clock-skew``
+     - both levels' routed netlists and SPEF at slow and fast, the top's functional constraints
+     - leaf driver of the u_dec1 clock pin at drive strength 1
+   * - Antennas of the merged top
+     - ``top-antenna``
+     - the top's merged GDS, with the kit's antenna deck changed to credit no diode that only a higher metal joins
+     - one gate under 10,000 um2 of Metal1 with no diode
    * - IR drop across levels
      - ``ir-total``
      - both levels' whole sign-off reports
