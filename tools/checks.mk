@@ -33,14 +33,14 @@ clock-skew:
 	$(call skew_run,fast,$(BUKOBA_RX_SKEW_NETLIST),$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_DIR)) || failed=1; \
 	test $$failed -eq 0
 
-# The same check must refuse a top whose leaf driver of the u_dec1 clock pin
-# is the smallest cell of its kind. It runs at the fast corner, where the
+# The same check must refuse a top whose leaf buffer of the u_dec1 clock pin
+# is a delay cell. It runs at the fast corner, where the
 # routed levels pass.
-SKEW_CASE_DIR = $(SKEW_DIR)/weak_leaf
+SKEW_CASE_DIR = $(SKEW_DIR)/slow_leaf
 
 skew-case:
 	rm -rf $(SKEW_CASE_DIR) && mkdir -p $(SKEW_CASE_DIR)
-	sed -f $(PROJECT_ROOT)/tests/cases/skew/weak_leaf.sed $(BUKOBA_RX_SKEW_NETLIST) > $(SKEW_CASE_DIR)/bukoba_rx.v
+	sed -f $(PROJECT_ROOT)/tests/cases/skew/slow_leaf.sed $(BUKOBA_RX_SKEW_NETLIST) > $(SKEW_CASE_DIR)/bukoba_rx.v
 	! cmp -s $(BUKOBA_RX_SKEW_NETLIST) $(SKEW_CASE_DIR)/bukoba_rx.v
 	! $(call skew_run,fast,$(SKEW_CASE_DIR)/bukoba_rx.v,$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_CASE_DIR))
 	grep -qE '^FAIL clk_core u_dec1: offset \+(0\.[1-9]|[1-9])' $(SKEW_CASE_DIR)/fast.log
