@@ -37,7 +37,7 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
    * - Clock skew across levels
      - ``clock-skew``
      - both levels' routed netlists and SPEF at slow and fast, the top's functional constraints
-     - leaf driver of the u_dec1 clock pin at drive strength 1
+     - leaf buffer of the u_dec1 clock pin replaced by a delay cell
    * - Antennas of the merged top
      - ``top-antenna``
      - the top's merged GDS, with the kit's antenna deck changed to credit no diode that only a higher metal joins
