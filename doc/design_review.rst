@@ -6,7 +6,8 @@ faults in normal operation, at limits, on errors and mode changes, and against
 its budgets. A second review of the plan added three cases. The decoder loop
 was then changed (lanes take a rotated posterior of every word, with no window
 of words) and reviewed again in the same way; rows 14 to 18 are that review's
-findings. Each row gives the
+findings. Rows 19 to 25 come from reading the routed design at closure. Each
+row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -110,3 +111,38 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - The interface states up to 21 cycles.
      - ``ldpc_dec_tb`` test=converge with random gaps on the LLR link.
+   * - 19
+     - In shift mode every top scan port was timed against clk_core, so the ports of the clk_fe and clk_apb chains were held only by the functional crossing bound (setup +0.031 ns) and their hold was never checked, because hold was cut between every pair of clocks. The tester shifts each chain on its own clock pin.
+     - major
+     - The top's chains have fixed ports by clock, each scan port is timed against its chain's clock, and shift mode keeps hold between the clocks except at the data inputs of the crossing receivers, which shift mode never selects.
+     - Top sign-off slack in shift mode at every corner; runs/bukoba_rx_shift_timing.rst.
+   * - 20
+     - The partition's grid had Metal5 only over the SRAMs, while the requirements put it on Metal5 and TopMetal1 and the plan said it had Metal5 straps.
+     - minor
+     - Metal5 strap pairs every eight rows over the cells, between rails and joined to TopMetal1, sized from the Metal5 use at global route.
+     - Partition sign-off (grid, routing, DRC, LVS, IR).
+   * - 21
+     - The layout had no spare cells, so the late ECO would need new cells in a placement at 59% with no room added.
+     - major
+     - 336 spare cells in three clusters a lane, inputs tied and flops on the core clock.
+     - Partition sign-off (structure, constrained, placement); the ECO's run record.
+   * - 22
+     - No check reported clock insertion and skew across the two levels, so the partitions' registers could be clocked far from the top's without notice.
+     - minor
+     - An own check reads the flat design and bounds each copy's mean register arrival against the top's by the hold uncertainty and repair margin (0.15 ns).
+     - ``make checks`` (clock-skew) and its bad case.
+   * - 23
+     - The top could be routed on timing views written from the placed partition, which happened once.
+     - major
+     - Placed and routed views in separate folders; the top follows its views by content and a routed top takes the routed folder only.
+     - ``make signoff`` from a clean checkout.
+   * - 24
+     - The top's synthesis misses clk_fe on its estimate of the tracker loop, which could mean that synthesis worked to a relaxed clock.
+     - minor
+     - None needed: no clock was relaxed, a high-effort rebuild was no better, and the path meets after routing.
+     - runs/bukoba_rx_synth_estimate.rst.
+   * - 25
+     - The kit's antenna deck credits a diode that only a higher metal joins, so faults on nets across a partition's edge can pass in the merged top.
+     - minor
+     - An own check runs the deck without that credit on the merged top GDS.
+     - ``make checks`` (top-antenna) and its bad case.

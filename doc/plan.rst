@@ -439,6 +439,17 @@ scheme), and the three reset inputs. Each crossing path has a
 wrapper (``sync_2ff``, ``rst_sync``, ``clk_gate``, ``sram_1p_256x32``,
 ``sram_2p_256x32``).
 
+Both levels count the partition's port budgets from the mean clk_core
+arrival at their own registers, with minimum delays of 0 ns on both sides
+(section Port budgets). What allows for the two means to differ is the 50 ps
+hold uncertainty and the 0.1 ns hold margin that each level's repair keeps
+beyond it. In the flat design with extracted parasitics, the mean arrival at
+the registers of every partition copy must therefore lie within 0.15 ns of
+the mean arrival at the top's own registers, at the slow and the fast corner.
+The top's own run times the boundary against the partition's views, and flat
+timing times the boundary paths themselves. SRAM clock pins are left out,
+because every SRAM connects only to registers of its own level.
+
 Resets
 ~~~~~~
 
@@ -510,9 +521,9 @@ flops that replace the plain ones after the floorplan, and 288,800 um2 of
 SRAMs make about 739,000 um2, which at 56% over the core width of 1,463.52 um
 needs about 903 um, rounded up to whole rows and margins. The outline and
 every pin offset are multiples of the routing pitches (0.48 um across, 0.42
-um up), so mirrored copies stay on track. Placed, the partition is at 57.3%;
-the clock tree, hold and slew buffers of the routed partition bring it to
-58.6% (partition sign-off run, commit 9b99072).
+um up), so mirrored copies stay on track. Placed with its spare cells, the
+partition is at 58.1%; the clock tree, hold and slew buffers of the routed
+partition bring it to 59.0% (whole partition sign-off run, commit cea5634).
 
 ``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
 facing south) and ``u_check`` on the west half of the south edge (MX, pins
@@ -520,8 +531,34 @@ facing north), so the datapath lies between the pin edges. The capture and
 write-drive registers line the SRAM pin edges, the lanes fill the middle, and
 the loader and unloader sit by the signal pins, which are all on the south
 edge with the LLR and result pins in its east half. The partition routes on
-Metal1 to Metal5. Its grid has Metal5 straps, which also cross the SRAMs'
-Metal4 supply pins, and its supply pins on TopMetal1.
+Metal1 to Metal5.
+
+The partition's grid is on Metal5 and TopMetal1. The cell rails on Metal1
+reach the TopMetal1 straps (2.2 um wide, 75.6 um apart), which are the
+partition's supply pins, through a via stack at every crossing. Over the cells
+a pair of Metal5 straps (VDD and VSS, 1.8 um wide) runs every eight rows
+(30.24 um), midway between two rails, and joins every TopMetal1 strap that it
+crosses. Because Metal5 runs parallel to the rails, the straps meet the rails
+only through the TopMetal1 stacks: a stack along a whole strap would close
+Metal2 to Metal4 along it. The straps were sized from the routing demand. At
+global route before them Metal5 carried 16.5% of its capacity, against 35.9%
+on Metal2 and 32.5% on Metal3. With them, its capacity falls by 13% to
+267,962 tracks and its use is 16.1%, so Metal5 keeps the most room of any
+layer. Over the SRAMs, Metal5 straps 2.0 um wide at a 12 um pitch cross the
+SRAMs' Metal4 supply pins and reach TopMetal1.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change in the lanes draws on spare cells that are placed with
+the design. After global placement each lane gets three clusters, one at the
+middle of each third of its cells (by x), of 14 cells each: two NAND2, two
+NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21OI, O21AI, two inverters and one
+resettable flop. That is 336 cells in 24 clusters, 1.9% of the 17,272
+synthesized cells. Their inputs are tied low, eight pins to a tie cell
+because of the library's fanout limit (96 tie cells), their outputs are open,
+and the flops hang on clk_core so that the clock tree reaches them. Gates and
+ties are marked so that no repair step removes or resizes them.
 
 Top
 ~~~
@@ -580,12 +617,17 @@ partition boundary the top takes 5.0 ns and the partition 2.299 ns: the top's
 side is the wire from the partition pin to the die edge and a port buffer (up
 to 4.1 ns on placement estimates), the partition's side the chain's last flop
 and a buffer (up to 1.9 ns). In shift mode every partition port takes half of
-the 40 ns period, 20 ns on each side. The tester drives the scan inputs and
-the resets and strobes the scan outputs on the shift clock, and the top's
-scan and reset ports are budgeted at 4.0 ns. The top's own chains in clk_fe
-and clk_apb are reached through ports counted against clk_core, so those
-paths keep the crossing bound of 7.299 ns, and 4.0 ns leaves room for the
-port buffer and the wire. Because ``test_mode`` bypasses the reset
+the 40 ns period, 20 ns on each side. The tester shifts every chain on the clock pin
+of its own domain, all three at 25 MHz with one phase, and drives the scan
+inputs and the resets and strobes the scan outputs on that chain's clock.
+Each of the top's scan ports is therefore timed against the clock of its
+chain (the chain numbers and clocks are in the interface specification) with
+a budget of 4.0 ns, which leaves room for the port buffer and the wire, and
+hold is checked on every scan path. Paths between the clocks are timed as
+single-cycle paths in shift mode. The one exception is hold at the data
+inputs of the crossing receivers (each synchronizer's first stage, the words
+that the handshakes hold and the FIFO's read word), which shift mode never
+selects and which another domain's tree launches. Because ``test_mode`` bypasses the reset
 synchronizers, each reset is timed as an input of its own domain's clock in
 shift mode, and as an asynchronous input only in functional mode. The budgets are kept in
 the partition's budget file, which both of the partition's sign-off
