@@ -135,7 +135,8 @@ ldpc_dec-routed-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_RESULTS)/6_final.def PICTURE_PNG=doc/images/ldpc_dec_routed.png openroad -no_splash -exit flow/picture.tcl
 
 # every level from a clean checkout to GDS, the whole sign-off of each, and
-# the project's own checks; outside CI
+# the project's own checks; outside CI. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 FLAT_EXTRACTED = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
 	LDPC_DEC_FLAT_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
 	BUKOBA_RX_FLAT_NETLIST=$(SIGNOFF_OUT)/bukoba_rx/layout/final.v
@@ -149,10 +150,10 @@ SKEW_ROUTED = LDPC_DEC_SKEW_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
 signoff:
 	$(MAKE) partition-flow
 	$(MAKE) ldpc_dec-route ldpc_dec-routed-views
-	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 --out $(SIGNOFF_OUT)/ldpc_dec
+	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ldpc_dec
 	$(MAKE) top-flow
 	$(MAKE) bukoba_rx-route bukoba_rx-views
-	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 --out $(SIGNOFF_OUT)/bukoba_rx
+	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bukoba_rx
 	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) $(SKEW_ROUTED) \
 	  LDPC_DEC_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/ldpc_dec/layout/final.v \
 	  BUKOBA_RX_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/bukoba_rx/layout/final.v \
