@@ -45,8 +45,8 @@ def channel_llrs(codewords, config, link):
 
 # partition cases
 
-def partition_case(cases, name, max_iter, llr_sets, summary):
-    decoder = ldpc_decoder.Decoder()
+def partition_case(cases, name, max_iter, llr_sets, summary, check_function="normalized"):
+    decoder = ldpc_decoder.Decoder(check_function)
     counters = ldpc_decoder.Counters()
     llr_lines = []
     result_lines = []
@@ -101,15 +101,16 @@ def saturating_llrs(seed):
     return sets
 
 
-def partition_cases(cases=CASES):
+def partition_cases(cases=CASES, check_function="normalized"):
     summary = []
-    partition_case(cases, "converge", 8, noisy_llrs(8, 10.0, 11), summary)
-    partition_case(cases, "max_iter", 8, noisy_llrs(12, 16.0, 12), summary)
-    partition_case(cases, "limit4", 4, noisy_llrs(8, 9.5, 13), summary)
-    partition_case(cases, "saturate", 8, saturating_llrs(14), summary)
+    rule = check_function
+    partition_case(cases, "converge", 8, noisy_llrs(8, 10.0, 11), summary, rule)
+    partition_case(cases, "max_iter", 8, noisy_llrs(12, 16.0, 12), summary, rule)
+    partition_case(cases, "limit4", 4, noisy_llrs(8, 9.5, 13), summary, rule)
+    partition_case(cases, "saturate", 8, saturating_llrs(14), summary, rule)
 
     limit1 = noisy_llrs(3, 3.0, 15) + noisy_llrs(3, 10.0, 16)
-    partition_case(cases, "limit1", 1, limit1, summary)
+    partition_case(cases, "limit1", 1, limit1, summary, rule)
     return summary
 
 
@@ -123,7 +124,7 @@ class Frame:
         self.extra_beats = extra_beats
 
 
-def top_case(cases, name, config, frames, seed, summary, max_iter=None):
+def top_case(cases, name, config, frames, seed, summary, max_iter=None, check_function="normalized"):
     rng = random.Random(seed)
     beats = []
     sent = []
@@ -138,8 +139,8 @@ def top_case(cases, name, config, frames, seed, summary, max_iter=None):
         registers.write(address, data)
     fe_counters = []
     dec_counters = ldpc_decoder.Counters()
-    deliveries = bukoba_model.receive(beats, registers, fe_counters=fe_counters,
-                                      dec_counters=dec_counters)
+    deliveries = bukoba_model.receive(beats, registers, decoder=ldpc_decoder.Decoder(check_function),
+                                      fe_counters=fe_counters, dec_counters=dec_counters)
 
     expect_lines = []
     llr_lines = []
@@ -167,20 +168,24 @@ def top_case(cases, name, config, frames, seed, summary, max_iter=None):
     summary.append((name, len(beats), deliveries, correct, fe_counters[0], dec_counters))
 
 
-def top_cases(cases=CASES):
+def top_cases(cases=CASES, check_function="normalized"):
     summary = []
+
     fastest = front_end.Config(gain_shift=1, llr_shift=3)
 
     top_case(cases, "basic", fastest, [Frame(6, channel.Channel(24, 16.0, phase=3.0, seed=21))],
-             21, summary)
+             21, summary,
+             check_function=check_function)
     top_case(cases, "workload", fastest, [Frame(40, channel.Channel(24, 32.0, phase=3.0, seed=22))],
-             22, summary)
+             22, summary,
+             check_function=check_function)
 
     spread = front_end.Config(burst_beats=3, guard_beats=2, spread=0x9E3779B9,
                               phase_init=0x10, gain_shift=0, llr_shift=3)
     top_case(cases, "format", spread,
              [Frame(3, channel.Channel(12, 14.0, phase=25.0, frequency=0.02, seed=23))],
-             23, summary)
+             23, summary,
+             check_function=check_function)
 
     tilted = front_end.Config(phase_init=0x30, gain_shift=0, llr_shift=4)
     top_case(cases, "phase45", tilted,
@@ -188,17 +193,20 @@ def top_cases(cases=CASES):
               Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, seed=25)),
               Frame(1, channel.Channel(48, 28.0, phase=67.5 + 45.0, frequency=-0.005, seed=26)),
               Frame(1, channel.Channel(48, 28.0, phase=67.5 - 45.0, frequency=0.005, seed=27))],
-             24, summary)
+             24, summary,
+             check_function=check_function)
 
     top_case(cases, "truncate", fastest,
              [Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=28), symbols=388, extra_beats=1),
               Frame(2, channel.Channel(24, 16.0, phase=-3.0, seed=29), symbols=338),
               Frame(2, channel.Channel(24, 16.0, phase=3.0, seed=30))],
-             25, summary)
+             25, summary,
+             check_function=check_function)
 
     strong = front_end.Config(burst_beats=8, spread=0xA5A5F00F, gain_shift=4, llr_shift=0)
     top_case(cases, "saturate", strong, [Frame(2, channel.Channel(127, 30.0, phase=-2.0, seed=31))],
-             26, summary)
+             26, summary,
+             check_function=check_function)
     return summary
 
 
@@ -206,14 +214,16 @@ def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("level", nargs="*", default=["ldpc_dec", "bukoba_rx"])
     parser.add_argument("--output", type=pathlib.Path, default=CASES)
+    parser.add_argument("--check-function", default="normalized",
+                        choices=sorted(ldpc_decoder.CHECK_FUNCTIONS))
     args = parser.parse_args(argv)
     if "ldpc_dec" in args.level:
-        for name, max_iter, statuses, counters in partition_cases(args.output):
+        for name, max_iter, statuses, counters in partition_cases(args.output, args.check_function):
             print(name, "max_iter", max_iter, "status", " ".join(f"{s:02x}" for s in statuses),
                   "q_sat", counters.q_saturated, "q_clamp", counters.q_clamped,
                   "p_sat", counters.p_saturated)
     if "bukoba_rx" in args.level:
-        for name, beats, deliveries, correct, fe, dec in top_cases(args.output):
+        for name, beats, deliveries, correct, fe, dec in top_cases(args.output, args.check_function):
             statuses = " ".join("--" if d.truncated else f"{d.result.status:02x}"
                                 for d in deliveries)
             print(name, "beats", beats, "status", statuses, "correct", correct,
