@@ -432,3 +432,4 @@ flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
 	grep -q '^FAIL setup: worst slack -[1-9]' $(FLAT_CASE_DIR)/func_slow.log
 include $(PROJECT_ROOT)/tools/checks.mk
+include $(PROJECT_ROOT)/tools/eco.mk

@@ -1,0 +1,113 @@
+# offset min-sum ECO on the frozen ldpc_dec partition
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_RTL_DIR = $(ECO_DIR)/rtl
+ECO_PATCH = $(PROJECT_ROOT)/eco/ldpc_dec_offset.patch
+ECO_RTL_STAMP = $(ECO_RTL_DIR)/.patched
+LDPC_DEC_ECO_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(LDPC_DEC_RTL))
+LDPC_DEC_ECO_DIR = $(ECO_DIR)/flow/ldpc_dec
+LDPC_DEC_ECO_NETLIST = $(LDPC_DEC_ECO_DIR)/synth/ldpc_dec.v
+LDPC_DEC_ECO_RESULTS = $(LDPC_DEC_ECO_DIR)/results/ihp-sg13g2/ldpc_dec/eco
+LDPC_DEC_ECO_LOGS = $(LDPC_DEC_ECO_DIR)/logs/ihp-sg13g2/ldpc_dec/eco
+LDPC_DEC_ECO_REPORTS = $(LDPC_DEC_ECO_DIR)/reports/ihp-sg13g2/ldpc_dec/eco
+
+# The ECO rules clear their own results folder, so they refuse any other.
+ifneq ($(notdir $(LDPC_DEC_ECO_RESULTS)),eco)
+$(error ECO results must lie in the flow variant eco, not $(LDPC_DEC_ECO_RESULTS))
+endif
+ifeq ($(abspath $(LDPC_DEC_ECO_DIR)),$(abspath $(LDPC_DEC_DIR)))
+$(error ECO work folder $(LDPC_DEC_ECO_DIR) is the base's)
+endif
+
+# a fixed thread count, so that every run gives the same layout
+ECO_THREADS = 6
+
+.PHONY: eco-rtl eco-synth eco
+eco-rtl: $(ECO_RTL_STAMP)
+
+$(ECO_RTL_STAMP): $(wildcard $(PROJECT_ROOT)/rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_DIR)
+	cp -rp $(PROJECT_ROOT)/rtl $(ECO_RTL_DIR)
+	patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
+	touch $@
+
+# patched synthesis, same script and settings as the base
+eco-synth: $(LDPC_DEC_ECO_NETLIST)
+
+$(LDPC_DEC_ECO_NETLIST): $(ECO_RTL_STAMP) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile BUILD_DIR=$(ECO_DIR) \
+	  THREADS=$(ECO_THREADS) LDPC_DEC_RTL="$(LDPC_DEC_ECO_RTL)" $@
+
+# registers whose cones differ, and their new cones against the layout
+LDPC_DEC_ECO_CONES = $(LDPC_DEC_ECO_DIR)/cones/cones.tcl
+LDPC_DEC_ECO_LIBS = $(STDCELL_SLOW_LIB) $(LDPC_DEC_SRAM_LIBS)
+
+$(LDPC_DEC_ECO_CONES): $(LDPC_DEC_NETLIST) $(LDPC_DEC_ECO_NETLIST) $(LDPC_DEC_RESULTS)/6_final.v $(PROJECT_ROOT)/eco/cones.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/eco/cones.py --base $(LDPC_DEC_NETLIST) --new $(LDPC_DEC_ECO_NETLIST) \
+	  --layout $(LDPC_DEC_RESULTS)/6_final.v $(addprefix --lib ,$(LDPC_DEC_ECO_LIBS)) \
+	  --out $@ --report $(@D)/cones.txt
+
+# The ECO session, the final report and the GDS merge run in a flow variant
+# of their own, so that the base results are only read.
+LDPC_DEC_ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk FLOW_VARIANT=eco \
+	WORK_HOME=$(LDPC_DEC_ECO_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
+
+# A spare is taken only within this many um of its gate's place. The lanes'
+# middle spare clusters lie 90 to 290 um from the new cones, and spares that
+# far cost the loop more than new cells do: with a reach of 150 um the loop
+# kept 1.36 ns of slack, with new cells alone 1.82 ns.
+ECO_SPARE_REACH ?= 40
+
+# the library's fanout limit, which new loads on existing nets must keep
+ECO_MAX_FANOUT = $(shell sed -n 's/^ *default_max_fanout : *\([0-9]*\) *;.*/\1/p' $(STDCELL_SLOW_LIB))
+ECO_BUFFER = sg13g2_buf_2
+
+$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_CONES) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl
+	rm -rf $(LDPC_DEC_ECO_RESULTS) $(LDPC_DEC_ECO_LOGS) $(LDPC_DEC_ECO_REPORTS) $(LDPC_DEC_ECO_DIR)/objects/ihp-sg13g2/ldpc_dec/eco
+	mkdir -p $(@D) $(LDPC_DEC_ECO_DIR)/floorplan
+	cp $(LDPC_DEC_DIR)/floorplan/floorplan.mk $(LDPC_DEC_ECO_DIR)/floorplan/
+	cp $(LDPC_DEC_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
+	ECO_BASE_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_BASE_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
+	ECO_CONES=$(LDPC_DEC_ECO_CONES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_BUFFER=$(ECO_BUFFER) ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 \
+	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/6_0_eco.log; exit 1)
+	grep '^eco: ' $(LDPC_DEC_ECO_LOGS)/6_0_eco.log
+
+# $(call eco_timing,RESULTS,NAME) times a routed database as the final report
+# does: the loop's snapshot registers and the worst paths
+eco_timing = ECO_TIMING_ODB=$(1)/6_final.odb ECO_TIMING_SDC=$(1)/6_final.sdc ECO_TIMING_SPEF=$(1)/6_final.spef \
+	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/timing.tcl RUN_LOG_NAME_STEM=timing_$(2) > /dev/null 2>&1 \
+	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/timing_$(2).log; exit 1); \
+	grep -E '^(loop|worst) ' $(LDPC_DEC_ECO_LOGS)/timing_$(2).log
+
+# final report by the committed constraints, then the GDS merged as the base
+# flow merges it
+LDPC_DEC_ECO_VIEWS = $(addprefix $(LDPC_DEC_ECO_RESULTS)/6_final.,odb def v spef sdc gds)
+
+$(LDPC_DEC_ECO_VIEWS) &: $(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb
+	$(LDPC_DEC_ECO_LAYOUT) do-6_report do-gds > $(LDPC_DEC_ECO_LOGS)/6_finish.log 2>&1 \
+	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/6_finish.log; exit 1)
+	cp $(LDPC_DEC_ECO_RESULTS)/6_1_fill.sdc $(LDPC_DEC_ECO_RESULTS)/6_final.sdc
+	sed -n '/^setup slow/,/^tns min/p' $(LDPC_DEC_ECO_LOGS)/6_report.log | grep -E '^(setup|hold|clk_core|tns)'
+
+eco: $(LDPC_DEC_ECO_VIEWS)
+	$(call eco_timing,$(LDPC_DEC_RESULTS),base)
+	$(call eco_timing,$(LDPC_DEC_ECO_RESULTS),eco)
+
+# the ECO'd netlist against the patched RTL, as ldpc_dec-equivalence runs
+# the placed netlist against the frozen RTL
+LDPC_DEC_ECO_EQUIV_DIR = $(realpath $(BUILD_DIR))/eco/flow/ldpc_dec/eqcheck
+
+.PHONY: eco-equivalence
+eco-equivalence: $(LDPC_DEC_ECO_RESULTS)/6_final.v $(ECO_RTL_STAMP)
+	rm -rf $(LDPC_DEC_ECO_EQUIV_DIR) && mkdir -p $(LDPC_DEC_ECO_EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(LDPC_DEC_ECO_EQUIV_DIR)/in/ref.v --findings $(LDPC_DEC_ECO_EQUIV_DIR)/in/findings.txt $(LDPC_DEC_ECO_RTL) \
+	  > $(LDPC_DEC_ECO_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(LDPC_DEC_ECO_EQUIV_DIR)/ref.log; exit 1)
+	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --netlist $(LDPC_DEC_ECO_RESULTS)/6_final.v --top ldpc_dec \
+	  --work $(LDPC_DEC_ECO_EQUIV_DIR) $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) \
+	  --hints $(realpath $(LDPC_DEC_ECO_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(ECO_THREADS)
+	cd $(LDPC_DEC_ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep Verdict eqcheck.log; exit $$status
