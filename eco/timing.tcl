@@ -1,0 +1,28 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_TIMING_ODB)
+read_sdc $::env(ECO_TIMING_SDC)
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ECO_TIMING_SPEF)
+
+# the loop's scaled minima: bits 0 to 9 of each row group's snapshot
+set loop_pins {}
+foreach pin [get_pins *snapshot*/D] {
+  if {[regexp {snapshot\[(\d+)\]} [get_full_name $pin] -> bit] && $bit % 20 < 10} {
+    lappend loop_pins $pin
+  }
+}
+if {[llength $loop_pins] != 240} {
+  error "timing: [llength $loop_pins] loop endpoints, 240 expected"
+}
+
+foreach {delay corner} {max slow min fast} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -to $loop_pins] 0]
+  puts [format "loop %s %s %.4f" $delay $corner [get_property $path slack]]
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+  puts [format "worst %s %s %.4f" $delay $corner [get_property $path slack]]
+}
+report_checks -path_delay max -scenes slow -to $loop_pins -digits 3
