@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen
 
 # reference model and its committed cases
 model-tests:
@@ -167,3 +167,33 @@ signoff:
 bukoba_rx-routed-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx_routed.png openroad -no_splash -exit flow/picture.tcl
 
+
+# the ECO'd partition's abstract against the base's: outline and pins
+LEF_COMPARE = $(PYTHON) checks/lef_compare.py --base $(LDPC_DEC_VIEWS)/ldpc_dec.lef
+
+eco-lef-compare:
+	$(LEF_COMPARE) --changed $(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.lef
+
+# the same check must refuse an abstract with one pin moved by a pitch
+lef-case:
+	mkdir -p $(CHECKS_DIR)/lef_case
+	sed -f tests/cases/lef/moved_pin.sed $(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.lef > $(CHECKS_DIR)/lef_case/moved_pin.lef
+	! cmp -s $(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.lef $(CHECKS_DIR)/lef_case/moved_pin.lef
+	! $(LEF_COMPARE) --changed $(CHECKS_DIR)/lef_case/moved_pin.lef > $(CHECKS_DIR)/lef_case/check.log
+	grep -q '^FAIL pin res_valid shapes differ' $(CHECKS_DIR)/lef_case/check.log
+
+
+# design descriptions of the ECO'd levels, from the base ones
+ECO_DESIGNS = $(BUILD_DIR)/eco/designs
+
+eco-designs: eco-rtl
+	$(PYTHON) eco/design_json.py --base designs/ldpc_dec.json --rtl build/eco/rtl \
+	  --cases tests/cases/offset/ldpc_dec --out $(ECO_DESIGNS)/ldpc_dec_eco.json
+	$(PYTHON) eco/design_json.py --base design.json --rtl build/eco/rtl \
+	  --cases tests/cases/offset/bukoba_rx --out $(ECO_DESIGNS)/bukoba_rx_eco.json
+
+
+# the ECO'd partition's frozen table, from the ECO's list of removed cells
+eco-frozen:
+	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out signoff/ldpc_dec_eco.frozen.toml

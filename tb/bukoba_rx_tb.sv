@@ -56,6 +56,7 @@ module bukoba_rx_tb;
   real fe_period_ns = 8.012;
   real apb_period_ns = 20.0;
   string test = "basic";
+  string cases = "tests/cases/bukoba_rx";
   int unsigned seed = 1;
   real watchdog_ns = 2.0e6;
 
@@ -254,7 +255,7 @@ module bukoba_rx_tb;
 
     if (case_loaded[id])
       return;
-    folder = {"tests/cases/bukoba_rx/", case_name(id), "/"};
+    folder = {cases, "/", case_name(id), "/"};
     void'(require_file({folder, "count.hex"}));
     $readmemh({folder, "count.hex"}, single_value);
     count = int'(single_value[0]);
@@ -1459,6 +1460,7 @@ module bukoba_rx_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("fe_period_ns=%f", fe_period_ns));
     void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));

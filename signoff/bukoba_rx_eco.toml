@@ -1,0 +1,18 @@
+# The top of the ECO'd design: the patched RTL, the base top's routed
+# database itself (not a copy, so its layout cannot differ), and the GDS
+# merged again with the ECO'd partition. A frozen table cannot stand here,
+# because the final layout is its own start.
+include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.common.toml"]
+design = "build/eco/designs/bukoba_rx_eco.json"
+
+[files]
+synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
+def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
+gds = "build/eco/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/eco/6_final.gds"
+
+[[macro]]
+name = "ldpc_dec"
+lef = "build/eco/flow/ldpc_dec/views/ldpc_dec.lef"
+gds = "build/eco/flow/ldpc_dec/views/ldpc_dec.gds"
+lib = { slow = "build/eco/flow/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/eco/flow/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/eco/flow/ldpc_dec/views/ldpc_dec_fast.lib" }
+report = "build/signoff/ldpc_dec_eco/report.json"
