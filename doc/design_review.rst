@@ -6,8 +6,9 @@ faults in normal operation, at limits, on errors and mode changes, and against
 its budgets. A second review of the plan added three cases. The decoder loop
 was then changed (lanes take a rotated posterior of every word, with no window
 of words) and reviewed again in the same way; rows 14 to 18 are that review's
-findings. Rows 19 to 25 come from reading the routed design at closure. Each
-row gives the
+findings. Rows 19 to 25 come from reading the routed design at closure, and
+rows 26 to 31 from the review of the offset min-sum change (plan, section
+Offset min-sum change) before its edits were taken. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -146,3 +147,33 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - An own check runs the deck without that credit on the merged top GDS.
      - ``make checks`` (top-antenna) and its bad case.
+   * - 26
+     - The partition's timing models change with the ECO'd database (421 of 528 tables at the slow corner, up to 23 ps on ``scan_en`` setup, and the clock insertion delay), but the change planned timing only through the views and no flat run of the ECO'd design.
+     - major
+     - The top is timed again with the new views in its own sign-off, and flat timing and the clock skew check run again with the ECO'd partition's netlist and SPEF, both modes, both corners.
+     - ``make signoff`` (ECO part): bukoba_rx_eco sign-off, flat-timing and clock-skew on the ECO'd files.
+   * - 27
+     - The ECO's own equivalence step leaves registers free and the scan outputs and shift mode out, and the section did not say so.
+     - minor
+     - The section names the register-level proof (equiv and rtl groups of the ECO'd partition's sign-off) and the scan shift check on the ECO'd netlist as the cover for shift mode.
+     - ldpc_dec_eco sign-off (equiv, rtl); ``ldpc_dec-scan`` on the ECO'd netlist.
+   * - 28
+     - The spares could never hold the change (six A21OI needed a lane against three, no NAND2B, AND3 or buffer), the cost of using spares was understated, and the change is not metal-only.
+     - minor
+     - The section gives the shortfall first, the measured cost (1.56 ns with 78 spares) and that the new cells change the base layers.
+     - The ECO's change list (eco_changes.txt) and run record.
+   * - 29
+     - The top's GDS rule compared the base abstract with itself, so it could never refuse a changed ECO abstract.
+     - minor
+     - The comparison was removed from that rule, and the own LEF comparison of the ECO'd abstract with the base one runs before the top is merged.
+     - ``make eco-lef-compare`` and its bad case ``make lef-case`` (one pin moved by a pitch).
+   * - 30
+     - The timing paragraph covered only the changed bits, while rerouting moved 5,395 other endpoints (worst 66 ps of setup at ``u_check_ctrl.write_data[6]``).
+     - minor
+     - The section gives the largest setup and hold change over all endpoints.
+     - The ECO'd partition's sign-off slack group.
+   * - 31
+     - The section said the decrement was shorter than the adder it replaced, and the run record called the reset net a row-group select; the new path has as many gates and loses 0.357 ns because no new gate is sized.
+     - minor
+     - Both sentences corrected.
+     - None needed.

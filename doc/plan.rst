@@ -651,6 +651,107 @@ deinterleaver drops a codeword that starts while both banks are full. The
 sustained workload measures the mean MAC interval, against the bound of 850
 cycles.
 
+Offset min-sum change
+---------------------
+
+After closure the check-node function of every lane changes from normalized
+to offset min-sum. The change is taken as an ECO on the frozen, signed-off
+partition database, and the top is reused with the new partition views.
+
+Function
+~~~~~~~~
+
+Both minima of a closed row are scaled by
+
+    f(m) = m - 1 if m > 0, else 0
+
+in place of f(m) = (3 m) >>> 2, on the same 5-bit magnitudes (section
+Decoder). Nothing else in the decoder changes: the index, the signs, the
+saturation of Q and P, the schedule and the stop rule are as before. The
+reference model's offset check function is this rule, bit-exact, and the
+cases in tests/cases/offset are generated from it with the inputs and seeds
+of the base cases.
+
+Place in the loop
+~~~~~~~~~~~~~~~~~
+
+``cn_scale`` sits between the lane's running minima, selected by the closing
+row group, and the ``snapshot`` register that holds the row states of the
+layer. Both instances of every lane change (``u_scale_first`` and
+``u_scale_second``), so the new function reaches bits 0 to 9 of each of the
+three row-group states of ``snapshot`` in all eight lanes, 240 registers in
+all. The path stays within one cycle and no register is added, so the loop's
+cycle count and the 10-cycle write-back bound (section Decoder schedule and
+loop) are unchanged. The new path has as many gates after the kept select as
+the old one, but the ECO builds every new gate at drive strength 1 and does
+no sizing, so it is slower (below).
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the base settings, and the registers
+whose input function differs are found by comparing the base and the patched
+netlists. Their new input cones are built against the routed netlist: a node
+whose function already exists on a routed net takes that net, so the row-group
+select of ``closing`` stays, and only the decrement and the final selection
+are new. The ECO adds 230 gates and 4 fanout buffers and removes 310 cells
+(the old cones and their repair buffers). Every new gate is placed in free
+sites next to its cone, between the lane's ``running`` and ``snapshot``
+registers (27 to 32 gates a lane), and legalized with every other cell
+locked. Spare cells are taken first where one of the same master lies within
+40 um. None does. The spares cannot hold the change: a lane needs six A21OI
+and holds three, two lanes need more inverters than their six, and no lane
+holds NAND2B, AND3 or a buffer, so at most 155 of the 230 gates could take a
+spare at any distance. Of the others the nearest spare is 93 to 286 um away,
+and a trial that took 78 spares within 250 um cost the loop 1.56 ns of its
+slack. The change is therefore not metal-only: its new cells change the base
+layers in the lanes. Utilization falls from 59.0% to 58.9%, and no room is
+added.
+
+Timing
+~~~~~~
+
+At the slow corner the worst path into the changed snapshot bits has 2.176 ns
+of setup slack in the base and 1.819 ns after the ECO (7.299 ns period), so
+it is not the partition's worst path. Its hold slack at the fast corner goes
+from 0.357 to 0.373 ns. Rerouting and the new loads move other endpoints
+too: the largest setup loss is 66 ps (the row-state write register
+``u_check_ctrl.write_data[6]``, 2.059 to 1.993 ns) and the largest hold loss
+39 ps (a clock-gate enable of ``u_write``, 0.547 to 0.508 ns), far from the
+worst paths, so the partition's worst setup and hold slacks are unchanged
+within 1 ps. The port budgets are the same file.
+
+The partition's timing models change with its database: every port arc and
+the clock insertion delay that the top sees move by a few ps (up to 23 ps on
+``scan_en`` setup at the slow corner). The top is therefore timed again with
+the new views in its own sign-off, and flat timing and the clock skew check
+are run again across both levels with the ECO'd partition's netlist and
+SPEF, in both modes at both corners.
+
+What stays fixed
+~~~~~~~~~~~~~~~~
+
+The outline, the pins (names, order, shapes and layers), the SRAM places and
+the clock tree stay as in the signed-off base. The ECO's sign-off
+configuration includes the same locked limits and budget file and holds these
+fixed against the base database in its ``[frozen]`` table, and an own check
+compares the ECO'd partition's LEF with the base one. The top's own layout is
+not rebuilt: its sign-off configuration for the ECO'd design freezes it
+against the base top database and takes the new partition views and GDS.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO'd routed netlist is proved equal to the patched RTL by the
+equivalence step of the ECO (outputs, with registers free) and, register by
+register, by the equiv and rtl groups of the ECO'd partition's sign-off,
+against the patched synthesis and the patched RTL. The base routed netlist is
+proved equal to the base RTL in the same way by the base sign-off. Both
+proofs hold ``scan_en`` low and leave the scan outputs out, with the SRAMs
+compared at their pins, so shift mode is covered by the scan shift check on
+the ECO'd routed netlist instead. The benches of both levels run on the
+patched RTL with the offset cases.
+
 Protocol models
 ---------------
 

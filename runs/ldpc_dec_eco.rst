@@ -82,8 +82,8 @@ three corners::
 
     fail fanout/func/slow_1p08V_125C: 1 pins over; worst _2520_/Y 35 (at most 8)
 
-The net ``_1163_`` (the output of ``_2520_``) carries a row-group select
-that all eight lanes' new cones read 32 times. Loads that the ECO adds to an
+The net ``_1163_`` (the output of ``_2520_``) carries the partition's
+registered reset, which all eight lanes' new cones read 32 times. Loads that the ECO adds to an
 existing net now go behind ``sg13g2_buf_2`` buffers, placed among their loads,
 whenever the net would pass the library's fanout limit of 8. Four buffers
 were added on ``_1163_``, and the check passed on the next layout.
