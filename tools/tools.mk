@@ -341,6 +341,8 @@ scan-case:
 	grep -q '^FAIL chain 0: .* never back' $(SCAN_CASE_DIR)/shift.log
 
 # four-state run of the RTL and of the synthesized netlists
+LDPC_DEC_KNOWN_RTL ?= $(LDPC_DEC_RTL)
+BUKOBA_RX_KNOWN_RTL ?= $(BUKOBA_RX_RTL)
 LDPC_DEC_KNOWN_NETLIST ?= $(LDPC_DEC_NETLIST)
 BUKOBA_RX_KNOWN_NETLIST ?= $(BUKOBA_RX_NETLIST)
 
@@ -354,13 +356,13 @@ known_run = $(check_sim) $(2) $(PROJECT_ROOT)/checks/$(1)_known_tb.sv --top $(1)
 .PHONY: ldpc_dec-known bukoba_rx-known known-case
 ldpc_dec-known:
 	rm -rf $(CHECKS_DIR)/ldpc_dec/known && mkdir -p $(CHECKS_DIR)/ldpc_dec/known
-	$(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(LDPC_DEC_RTL),$(CHECKS_DIR)/ldpc_dec/known/rtl.log); rtl=$$?; \
+	$(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(LDPC_DEC_KNOWN_RTL),$(CHECKS_DIR)/ldpc_dec/known/rtl.log); rtl=$$?; \
 	$(call known_run,ldpc_dec,$(LDPC_DEC_SRAM_MODELS) $(LDPC_DEC_KNOWN_NETLIST),$(CHECKS_DIR)/ldpc_dec/known/netlist.log); netlist=$$?; \
 	test $$rtl -eq 0 && test $$netlist -eq 0
 
 bukoba_rx-known:
 	rm -rf $(CHECKS_DIR)/bukoba_rx/known && mkdir -p $(CHECKS_DIR)/bukoba_rx/known
-	$(call known_run,bukoba_rx,$(BUKOBA_RX_SRAM_MODELS) $(BUKOBA_RX_RTL),$(CHECKS_DIR)/bukoba_rx/known/rtl.log); rtl=$$?; \
+	$(call known_run,bukoba_rx,$(BUKOBA_RX_SRAM_MODELS) $(BUKOBA_RX_KNOWN_RTL),$(CHECKS_DIR)/bukoba_rx/known/rtl.log); rtl=$$?; \
 	$(call known_run,bukoba_rx,$(BUKOBA_RX_SRAM_MODELS) $(BUKOBA_RX_KNOWN_NETLIST) $(LDPC_DEC_KNOWN_NETLIST),$(CHECKS_DIR)/bukoba_rx/known/netlist.log); netlist=$$?; \
 	test $$rtl -eq 0 && test $$netlist -eq 0
 
