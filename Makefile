@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff
 
 # reference model and its committed cases
 model-tests:
@@ -98,8 +98,10 @@ check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir
 # metal joins, which the sign-off deck does
 ANTENNA_STRICT = $(PYTHON) checks/antenna_strict.py
 
+TOP_ANTENNA_GDS ?= $(BUKOBA_RX_RESULTS)/6_final.gds
+
 top-antenna:
-	$(ANTENNA_STRICT) --gds $(BUKOBA_RX_RESULTS)/6_final.gds --top bukoba_rx --out $(CHECKS_DIR)/antenna
+	$(ANTENNA_STRICT) --gds $(TOP_ANTENNA_GDS) --top bukoba_rx --out $(CHECKS_DIR)/antenna
 
 # the same check must refuse a gate under a long wire with no diode
 antenna-case:
@@ -109,10 +111,12 @@ antenna-case:
 	grep -q '^FAIL Ant.b_Metal1: 1' $(CHECKS_DIR)/antenna_case/check.log
 
 # static drop of both levels on one rail, from the two whole sign-off runs
-IR_TOTAL = $(PYTHON) checks/ir_total.py --partition $(SIGNOFF_OUT)/ldpc_dec/report.json
+IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/ldpc_dec/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/bukoba_rx/report.json
+IR_TOTAL = $(PYTHON) checks/ir_total.py --partition $(IR_PARTITION_REPORT)
 
 ir-total:
-	$(IR_TOTAL) --top $(SIGNOFF_OUT)/bukoba_rx/report.json
+	$(IR_TOTAL) --top $(IR_TOP_REPORT)
 
 # the same check must refuse a top whose drop is over its share
 ir-case:
@@ -163,6 +167,46 @@ signoff:
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(FLAT_EXTRACTED) \
 	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/fast_1p32V_m40C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) signoff-eco
+
+# The ECO'd design on the signed-off base: the ECO, its proof and views, the
+# LEF comparison, the top's GDS with the new partition, the whole sign-off of
+# both levels and the own checks on the ECO'd files, in their own folder.
+ECO_OUT = $(SIGNOFF_OUT)
+ECO_FROZEN_NEW = $(BUILD_DIR)/eco/ldpc_dec_eco.frozen.toml
+BUKOBA_RX_ECO_KNOWN_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(BUKOBA_RX_RTL))
+ECO_CHECKS = CHECKS_DIR=$(BUILD_DIR)/checks_eco FLAT_DIR=$(BUILD_DIR)/checks_eco/flat \
+	FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
+	LDPC_DEC_FLAT_NETLIST=$(ECO_OUT)/ldpc_dec_eco/layout/final.v \
+	BUKOBA_RX_FLAT_NETLIST=$(ECO_OUT)/bukoba_rx_eco/layout/final.v \
+	LDPC_DEC_SKEW_NETLIST=$(ECO_OUT)/ldpc_dec_eco/layout/final.v \
+	BUKOBA_RX_SKEW_NETLIST=$(ECO_OUT)/bukoba_rx_eco/layout/final.v \
+	LDPC_DEC_SKEW_SPEF_SLOW=$(ECO_OUT)/ldpc_dec_eco/parasitics/slow_1p08V_125C.spef \
+	LDPC_DEC_SKEW_SPEF_FAST=$(ECO_OUT)/ldpc_dec_eco/parasitics/fast_1p32V_m40C.spef \
+	BUKOBA_RX_SKEW_SPEF_SLOW=$(ECO_OUT)/bukoba_rx_eco/parasitics/slow_1p08V_125C.spef \
+	BUKOBA_RX_SKEW_SPEF_FAST=$(ECO_OUT)/bukoba_rx_eco/parasitics/fast_1p32V_m40C.spef \
+	LDPC_DEC_SCAN_NETLIST=$(abspath $(ECO_OUT))/ldpc_dec_eco/layout/final.v \
+	BUKOBA_RX_SCAN_NETLIST=$(abspath $(ECO_OUT))/bukoba_rx_eco/layout/final.v \
+	LDPC_DEC_KNOWN_RTL="$(LDPC_DEC_ECO_RTL)" BUKOBA_RX_KNOWN_RTL="$(BUKOBA_RX_ECO_KNOWN_RTL)" \
+	LDPC_DEC_KNOWN_NETLIST=$(LDPC_DEC_ECO_NETLIST) \
+	IR_PARTITION_REPORT=$(ECO_OUT)/ldpc_dec_eco/report.json IR_TOP_REPORT=$(ECO_OUT)/bukoba_rx_eco/report.json \
+	TOP_ANTENNA_GDS=$(BUKOBA_RX_ECO_RESULTS)/6_final.gds
+
+signoff-eco:
+	$(MAKE) eco eco-equivalence eco-views
+	$(MAKE) eco-lef-compare
+	$(MAKE) eco-top eco-designs
+	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out $(ECO_FROZEN_NEW)
+	cmp $(ECO_FROZEN_NEW) signoff/ldpc_dec_eco.frozen.toml || (echo "signoff-eco: the ECO removed other cells; run make eco-frozen"; exit 1)
+	$(SIGNOFF) run signoff/ldpc_dec_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/ldpc_dec_eco
+	$(SIGNOFF) run signoff/bukoba_rx_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/bukoba_rx_eco
+	$(MAKE) checks FLAT_CORNERS=slow $(ECO_CHECKS) \
+	  LDPC_DEC_FLAT_SPEF=$(ECO_OUT)/ldpc_dec_eco/parasitics/slow_1p08V_125C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(ECO_OUT)/bukoba_rx_eco/parasitics/slow_1p08V_125C.spef
+	$(MAKE) flat-timing FLAT_CORNERS=fast $(ECO_CHECKS) \
+	  LDPC_DEC_FLAT_SPEF=$(ECO_OUT)/ldpc_dec_eco/parasitics/fast_1p32V_m40C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(ECO_OUT)/bukoba_rx_eco/parasitics/fast_1p32V_m40C.spef
 
 bukoba_rx-routed-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx_routed.png openroad -no_splash -exit flow/picture.tcl
@@ -197,3 +241,28 @@ eco-designs: eco-rtl
 eco-frozen:
 	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
 	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out signoff/ldpc_dec_eco.frozen.toml
+
+
+# Hand-off views of the ECO'd design, one folder a level under build/handoff:
+# routed database (DEF and ODB), GDS, final netlist, SPEF of each corner from
+# the sign-off extraction, and the SDC of each mode; the partition's abstract,
+# Liberty of each corner and budget file; the top's abstract and Liberty for
+# a parent level.
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+BUKOBA_RX_ECO_VIEWS = $(BUILD_DIR)/eco/flow/bukoba_rx/views
+
+handoff:
+	$(MAKE) bukoba_rx-views BUKOBA_RX_PARTITION_VIEWS=$(LDPC_DEC_ECO_VIEW_DIR) BUKOBA_RX_VIEWS=$(BUKOBA_RX_ECO_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ldpc_dec $(HANDOFF)/bukoba_rx
+	for kind in def odb gds v; do cp $(LDPC_DEC_ECO_RESULTS)/6_final.$$kind $(HANDOFF)/ldpc_dec/ldpc_dec.$$kind; done
+	cp $(addprefix $(LDPC_DEC_ECO_VIEW_DIR)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib) $(HANDOFF)/ldpc_dec/
+	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/ldpc_dec_eco/parasitics/$$corner.spef $(HANDOFF)/ldpc_dec/ldpc_dec_$$corner.spef; done
+	cp constraints/ldpc_dec.func.sdc constraints/ldpc_dec.shift.sdc signoff/ldpc_dec.budgets.toml $(HANDOFF)/ldpc_dec/
+	for kind in def odb v; do cp $(BUKOBA_RX_RESULTS)/6_final.$$kind $(HANDOFF)/bukoba_rx/bukoba_rx.$$kind; done
+	cp $(BUKOBA_RX_ECO_RESULTS)/6_final.gds $(HANDOFF)/bukoba_rx/bukoba_rx.gds
+	cp $(addprefix $(BUKOBA_RX_ECO_VIEWS)/,bukoba_rx.lef bukoba_rx_slow.lib bukoba_rx_typ.lib bukoba_rx_fast.lib) $(HANDOFF)/bukoba_rx/
+	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/bukoba_rx_eco/parasitics/$$corner.spef $(HANDOFF)/bukoba_rx/bukoba_rx_$$corner.spef; done
+	cp constraints/bukoba_rx.func.sdc constraints/bukoba_rx.shift.sdc $(HANDOFF)/bukoba_rx/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

@@ -66,7 +66,66 @@ supply to the TopMetal2 straps with no more than the other 1.5%.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds from a clean checkout the routed databases, the GDS,
-the LEF abstract and per-corner Liberty of the partition and of the top, the
-netlists, the SPEF of each level and the SDC of each mode. The views are
-written under build/ and are not kept in the repository.
+Release 1.0 is the ECO'd design (plan, section Offset min-sum change): the
+base top's own routed database with four copies of the ECO'd partition.
+``make handoff`` collects its views into build/handoff, one folder a level,
+with a SHA256SUMS file. They are built by ``make signoff`` from a clean
+checkout and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Comes from
+   * - ``ldpc_dec.def``, ``ldpc_dec.odb``, ``ldpc_dec.v``
+     - the ECO'd partition database (``make eco``), written by the layout tool; the ODB is the layout tool's own format
+   * - ``ldpc_dec.gds``
+     - the same database streamed and merged with the SRAM layouts
+   * - ``ldpc_dec.lef``
+     - abstract of the ECO'd database; equal in outline and pins to the base abstract (``make eco-lef-compare``)
+   * - ``ldpc_dec_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the ECO'd database, one session a corner, from its final extraction and the functional constraints less port drivers and case analysis
+   * - ``ldpc_dec_CORNER.spef``
+     - the extraction of the partition's whole sign-off run at each corner
+   * - ``ldpc_dec.func.sdc``, ``ldpc_dec.shift.sdc``, ``ldpc_dec.budgets.toml``
+     - the committed constraints of both modes and the port budgets
+   * - ``bukoba_rx.def``, ``bukoba_rx.odb``, ``bukoba_rx.v``
+     - the base top's routed database, unchanged by the ECO
+   * - ``bukoba_rx.gds``
+     - the top's database merged with the ECO'd partition's GDS and the SRAMs' (``make eco-top``)
+   * - ``bukoba_rx.lef``, ``bukoba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the top's abstract and timing models for a parent level, timed with the ECO'd partition's models
+   * - ``bukoba_rx_CORNER.spef``
+     - the extraction of the top's whole sign-off run at each corner
+   * - ``bukoba_rx.func.sdc``, ``bukoba_rx.shift.sdc``
+     - the committed constraints of both modes
+
+Assembly and timing
+~~~~~~~~~~~~~~~~~~~
+
+The top instantiates the partition four times (``u_dec0`` R0, ``u_dec1`` MY,
+``u_dec2`` MX, ``u_dec3`` R180) from the one abstract and GDS. Inside the top,
+each partition is timed by its Liberty model at the corner in use. Every
+partition port has a budget of 3.65 ns on each side of the boundary in
+functional mode and 20 ns in shift mode (``ldpc_dec.budgets.toml``), counted
+from the mean clock arrival at each level's registers, and the top's
+constraints keep the top's side within it. For flat timing, link the top's
+netlist with the partition's in all four places and read the top's SPEF once
+and the partition's SPEF once for each copy (``read_spef -path u_decN``), with
+the top's SDC of the mode.
+
+The partition's clock pin reaches its registers in about 1.44 ns at the slow
+corner, 0.92 ns at the typical and 0.62 ns at the fast corner (the models'
+clock tree path), and its SRAMs about 0.7 ns earlier. The top's tree is built
+to the insertion delay that the models give, so that each copy's registers
+lie within 0.15 ns of the mean arrival at the top's own registers (the clock
+skew check).
+
+Resets enter each partition at ``rst_core_n``, which is registered at the pin
+and synchronized in the top. The scan ports of each partition are chains 16N
+to 16N+15 of the top, shifted on clk_core. Supply pins are VDD and VSS on
+TopMetal1 straps of the partition, joined by the top's TopMetal2 grid, and the
+top's own pins are its TopMetal2 straps, fed from both the west and east die
+edges. The static drop limit of 3% is shared as 1.5% in each level, so the
+chip's grid must deliver the supply to the top's TopMetal2 straps with no
+more than 1.5% of its own.
