@@ -111,3 +111,40 @@ eco-equivalence: $(LDPC_DEC_ECO_RESULTS)/6_final.v $(ECO_RTL_STAMP)
 	  --hints $(realpath $(LDPC_DEC_ECO_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(ECO_THREADS)
 	cd $(LDPC_DEC_ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep Verdict eqcheck.log; exit $$status
+
+# The ECO'd partition's views for the top, as the base's routed views are
+# written: the abstract and one timing model a corner, each in a session of
+# its own, from the ECO'd database and its final extraction.
+LDPC_DEC_ECO_VIEW_DIR = $(LDPC_DEC_ECO_DIR)/views
+
+$(eval $(call partition_view_rules,$(LDPC_DEC_ECO_VIEW_DIR),$(LDPC_DEC_ECO_RESULTS)/6_final.odb,$(LDPC_DEC_ECO_RESULTS)/6_final.spef))
+
+$(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.gds: $(LDPC_DEC_ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-views
+eco-views: $(addprefix $(LDPC_DEC_ECO_VIEW_DIR)/,$(VIEW_NAMES) ldpc_dec.gds)
+
+# The top is not laid out again. Its routed database is copied into a flow
+# variant of its own, and only the GDS merge runs there, with the ECO'd
+# partition's layout in place of the base's.
+BUKOBA_RX_ECO_DIR = $(ECO_DIR)/flow/bukoba_rx
+BUKOBA_RX_ECO_RESULTS = $(BUKOBA_RX_ECO_DIR)/results/ihp-sg13g2/bukoba_rx/eco
+BUKOBA_RX_ECO_LOGS = $(BUKOBA_RX_ECO_DIR)/logs/ihp-sg13g2/bukoba_rx/eco
+BUKOBA_RX_ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bukoba_rx/config.mk FLOW_VARIANT=eco \
+	PARTITION_VIEWS=$(LDPC_DEC_ECO_VIEW_DIR) \
+	WORK_HOME=$(BUKOBA_RX_ECO_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
+BUKOBA_RX_ECO_COPIED = $(addprefix $(BUKOBA_RX_ECO_RESULTS)/6_final.,odb def v sdc spef)
+
+$(BUKOBA_RX_ECO_RESULTS)/6_final.gds: $(addprefix $(BUKOBA_RX_RESULTS)/6_final.,odb def v sdc spef) $(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.gds $(LDPC_DEC_ECO_VIEW_DIR)/ldpc_dec.lef
+	rm -rf $(BUKOBA_RX_ECO_DIR) && mkdir -p $(@D) $(BUKOBA_RX_ECO_DIR)/floorplan $(BUKOBA_RX_ECO_LOGS)
+	cp $(BUKOBA_RX_DIR)/floorplan/floorplan.mk $(BUKOBA_RX_ECO_DIR)/floorplan/
+	cp $(BUKOBA_RX_DIR)/floorplan/floorplan.tcl $(BUKOBA_RX_ECO_DIR)/floorplan/
+	cp $(addprefix $(BUKOBA_RX_RESULTS)/6_final.,odb def v sdc spef) $(@D)/
+	$(BUKOBA_RX_ECO_LAYOUT) do-gds > $(BUKOBA_RX_ECO_LOGS)/6_gds.log 2>&1 \
+	  || (tail -30 $(BUKOBA_RX_ECO_LOGS)/6_gds.log; exit 1)
+
+.PHONY: eco-top
+eco-top: $(BUKOBA_RX_ECO_RESULTS)/6_final.gds
