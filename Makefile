@@ -266,3 +266,26 @@ handoff:
 	cp constraints/bukoba_rx.func.sdc constraints/bukoba_rx.shift.sdc $(HANDOFF)/bukoba_rx/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# partition mutants that change no port, each proved on a copy of its RTL file
+# with the mutated line; a sed script that no longer matches fails the target
+MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_11 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  mkdir -p build/formal/$$proof; \
+	  for script in formal/$$proof/*.sed; do \
+	    unit=$$(basename $$script .sed); \
+	    sed -f $$script rtl/$$unit.sv > build/formal/$$proof/$${unit}_mutant.sv; \
+	    test $$(diff rtl/$$unit.sv build/formal/$$proof/$${unit}_mutant.sv | grep -c '^>') -eq 2 || failed=1; \
+	  done; \
+	  if sby -f -d build/formal/$$proof/proof formal/$$proof/$$proof.sby > build/formal/$$proof/sby.log 2>&1 && \
+	     grep -q 'DONE (PASS' build/formal/$$proof/sby.log; then \
+	    echo "mutant-proofs: $$proof passed"; \
+	  else \
+	    echo "mutant-proofs: $$proof failed, see build/formal/$$proof/sby.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -49,7 +49,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=iter_change",
-      "+test=stop_drops_reads"
+      "+test=stop_drops_reads",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -185,6 +185,35 @@ beat until that beat is written. Results leave in the order in which
 codewords were loaded. Every input
 other than the links' ready is registered at its pin.
 
+While ``res_valid`` is low, ``res_last`` is low and ``res_status`` is zero.
+``res_data`` is zero as well, except in the three cycles before the first beat
+of a result is offered. The result buffer fills from the top in those cycles,
+so ``res_data`` holds that first beat shifted left by 24, 16 and then 8 bits.
+
+Because ``rst_core_n`` is registered at the pin, the partition enters and
+leaves reset one edge late. Every output is zero from the second rising edge
+of ``clk_core`` at which ``rst_core_n`` is low until the second rising edge at
+which it is high again. A reset discards every codeword held, but it does not
+clear the memories.
+
+Partition in test mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is high, the SRAM wrappers hold all three memories idle,
+so no word is read or written. The loader, the decoder and the unloader
+otherwise run as in functional mode, and every read returns the word that was
+last read before ``test_mode`` rose. A codeword that is loaded, decoded or
+unloaded while ``test_mode`` is high has no defined result, but it still
+leaves in order as nine beats under the link rules. Two properties follow:
+
+- Every beat of a result unloaded entirely in test mode is one byte repeated
+  four times, and all such results of one test-mode period are the same.
+- A codeword decoded entirely in test mode stops after one iteration with
+  converged set, or at its iteration limit with converged clear.
+
+After ``test_mode`` falls, every codeword loaded from then on is decoded
+normally, with no reset in between.
+
 Registers
 ---------
 

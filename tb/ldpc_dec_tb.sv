@@ -23,6 +23,7 @@ module ldpc_dec_tb;
 
   real period_ns = 7.299;
   string test = "converge";
+  string cases = "tests/cases/ldpc_dec";
   int unsigned seed = 1;
   longint watchdog_cycles = 300000;
 
@@ -86,13 +87,17 @@ module ldpc_dec_tb;
 
   longint cycle = 0;
   int reset_edges = 0;
+  int release_edges = 0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       reset_edges <= reset_edges + 1;
-    else
+      release_edges <= 0;
+    end else begin
       reset_edges <= 0;
+      release_edges <= release_edges + 1;
+    end
     if (cycle > watchdog_cycles)
       fail("watchdog");
   end
@@ -147,7 +152,7 @@ module ldpc_dec_tb;
   task automatic load_case(input int id);
     string folder;
     int count;
-    folder = {"tests/cases/ldpc_dec/", case_name(id), "/"};
+    folder = {cases, "/", case_name(id), "/"};
     require_lines({folder, "count.hex"}, 1);
     require_lines({folder, "max_iter.hex"}, 1);
     single_value[0] = '0;
@@ -174,6 +179,8 @@ module ldpc_dec_tb;
     int id;
     int index;
     int beats;
+    bit undefined;
+    logic [3:0] limit;
   } job_t;
 
   job_t jobs [$];
@@ -294,12 +301,46 @@ module ldpc_dec_tb;
     endcase
   endfunction
 
+  // a result unloaded in test mode repeats the byte of the last word read
+  // before test mode, on every beat and in every result of that period
+  logic [31:0] test_mode_data;
+  bit          test_mode_data_seen = 1'b0;
+
+  task automatic check_undefined_beat(input job_t expected);
+    assert (res_data === {4{res_data[7:0]}})
+      else fail($sformatf("test mode beat %0d: res_data %08x is not one byte repeated", result_beat, res_data));
+    if (test_mode_data_seen)
+      assert (res_data === test_mode_data)
+        else fail($sformatf("test mode beat %0d: res_data %08x, earlier beats %08x", result_beat, res_data, test_mode_data));
+    test_mode_data = res_data;
+    test_mode_data_seen = 1'b1;
+    if (result_beat < RESULT_BEATS - 1) begin
+      assert (res_last === 1'b0 && res_status === 5'd0)
+        else fail($sformatf("test mode beat %0d: res_last %b, res_status %02x", result_beat, res_last, res_status));
+      result_beat++;
+    end else begin
+      assert (res_last === 1'b1)
+        else fail("test mode result: no res_last on the ninth beat");
+      assert (res_status === 5'h11 || res_status === {1'b0, expected.limit})
+        else fail($sformatf("test mode result: res_status %02x, expected 11 or %02x", res_status, expected.limit));
+      result_beat = 0;
+      void'(sent.pop_front());
+      results_done++;
+      results_since_reset++;
+      result_cycles.push_back(cycle);
+    end
+  endtask
+
   task automatic check_result_beat();
     job_t expected;
     int base;
     if (sent.size() == 0)
       fail("result beat with no codeword loaded");
     expected = sent[0];
+    if (expected.undefined) begin
+      check_undefined_beat(expected);
+      return;
+    end
     base = (expected.id * MAX_CODEWORDS + expected.index) * RESULT_BEATS;
     assert (res_data === result_table[base + result_beat])
       else fail($sformatf("%s codeword %0d beat %0d: res_data %08x, expected %08x",
@@ -326,6 +367,31 @@ module ldpc_dec_tb;
     end
   endtask
 
+  // while res_valid is low, res_data is zero except in the three cycles
+  // before a first beat, where it holds that beat shifted left by 24, 16 and
+  // 8 bits
+  logic [31:0] idle_data [$];
+
+  task automatic check_idle_data(input logic [31:0] beat_data, input bit first);
+    int cycles_before;
+    logic [31:0] expected;
+    for (int i = 0; i < idle_data.size(); i++) begin
+      cycles_before = idle_data.size() - i;
+      expected = (first && cycles_before <= 3) ? beat_data << (8 * cycles_before) : 32'd0;
+      assert (idle_data[i] === expected)
+        else fail($sformatf("res_data %08x with res_valid low %0d cycles before a beat, expected %08x",
+                            idle_data[i], cycles_before, expected));
+    end
+    idle_data.delete();
+  endtask
+
+  function automatic bit outputs_zero();
+    return llr_ready === 1'b0 && res_valid === 1'b0 && res_last === 1'b0 &&
+           res_data === 32'd0 && res_status === 5'd0;
+  endfunction
+
+  bit was_valid = 1'b0;
+
   always @(negedge clk_core) begin
     if (!rst_core_n) begin
       res_ready = 1'b0;
@@ -333,13 +399,27 @@ module ldpc_dec_tb;
       result_beat = 0;
       results_since_reset = 0;
       sent.delete();
-      if (reset_edges >= 3) begin
-        assert (res_valid === 1'b0)
-          else fail("res_valid high in reset");
-        assert (llr_ready === 1'b0)
-          else fail("llr_ready high in reset");
-      end
+      idle_data.delete();
+      was_valid = 1'b0;
+      if (reset_edges >= 2)
+        assert (outputs_zero())
+          else fail($sformatf("output not zero in reset: llr_ready %b res_valid %b res_last %b res_data %08x res_status %02x",
+                              llr_ready, res_valid, res_last, res_data, res_status));
+    end else if (release_edges == 1) begin
+      assert (outputs_zero())
+        else fail("output not zero one edge after the reset");
     end else begin
+      if (res_valid === 1'b1 && !was_valid)
+        check_idle_data(res_data, result_beat == 0);
+      if (res_valid !== 1'b1) begin
+        assert (res_last === 1'b0 && res_status === 5'd0)
+          else fail($sformatf("res_last %b, res_status %02x with res_valid low", res_last, res_status));
+        idle_data.push_back(res_data);
+        if (idle_data.size() > 4)
+          assert (idle_data.pop_front() === 32'd0)
+            else fail("res_data not zero with res_valid low");
+      end
+      was_valid = (res_valid === 1'b1);
       if (held)
         assert (res_valid === 1'b1 && res_data === held_data && res_last === held_last &&
                 res_status === held_status)
@@ -375,6 +455,18 @@ module ldpc_dec_tb;
     job.id = id;
     job.index = index % case_count[id];
     job.beats = beats;
+    job.undefined = 1'b0;
+    job.limit = 4'd0;
+    jobs.push_back(job);
+  endtask
+
+  task automatic send_undefined(input int id, input int index, input logic [3:0] limit);
+    job_t job;
+    job.id = id;
+    job.index = index % case_count[id];
+    job.beats = LLR_BEATS;
+    job.undefined = 1'b1;
+    job.limit = limit;
     jobs.push_back(job);
   endtask
 
@@ -383,6 +475,8 @@ module ldpc_dec_tb;
     job.id = id;
     job.index = index % case_count[id];
     job.beats = LLR_BEATS;
+    job.undefined = 1'b0;
+    job.limit = 4'd0;
     after_reset.push_back(job);
   endtask
 
@@ -529,8 +623,36 @@ module ldpc_dec_tb;
                           result_cycles[first + 1] - result_cycles[first]));
   endtask
 
+  // codewords loaded, decoded and unloaded with test_mode high, between
+  // decoded ones and with no reset
+  task automatic test_test_mode();
+    ready_mode = READY_RANDOM;
+    gap_percent = 20;
+    cfg_max_iter <= case_limit[CONVERGE];
+    send(CONVERGE, 0);
+    wait_results(results_done + 1);
+    wait_cycles(20);
+
+    test_mode <= 1'b1;
+    test_mode_data_seen = 1'b0;
+    cfg_max_iter <= 4'd4;
+    send_undefined(CONVERGE, 1, 4'd4);
+    wait_results(results_done + 1);
+    cfg_max_iter <= 4'd2;
+    send_undefined(CONVERGE, 2, 4'd2);
+    wait_results(results_done + 1);
+    wait_cycles(20);
+    test_mode <= 1'b0;
+
+    cfg_max_iter <= case_limit[CONVERGE];
+    send(CONVERGE, 3);
+    send(CONVERGE, 4);
+    wait_results(results_done + 2);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("period_ns=%f", period_ns));
     seed = 1;
     foreach (test[i])
@@ -539,7 +661,7 @@ module ldpc_dec_tb;
     void'($urandom(seed));
 
     case (test)
-      "converge", "backpressure", "reset": load_case(CONVERGE);
+      "converge", "backpressure", "reset", "test_mode": load_case(CONVERGE);
       "max_iter": load_case(MAX_ITER);
       "limit4": load_case(LIMIT4);
       "limit1": load_case(LIMIT1);
@@ -579,6 +701,7 @@ module ldpc_dec_tb;
       end
       "iter_change": test_iter_change();
       "stop_drops_reads": test_stop_drops_reads();
+      "test_mode": test_test_mode();
       default: ;
     endcase
     quiet_end();
