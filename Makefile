@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case
 
 # reference model and its committed cases
 model-tests:
@@ -289,3 +289,12 @@ mutant-proofs:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# the mutant 2 proof must refuse a check_ctrl that fetches every other word
+mutant-proof-case:
+	mkdir -p build/formal/ldpc_dec_mutant_02 build/formal/case
+	sed -f tests/cases/formal/wrong_step.sed rtl/check_ctrl.sv > build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv
+	! cmp -s rtl/check_ctrl.sv build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv
+	! sby -f -d build/formal/case/proof formal/ldpc_dec_mutant_02/ldpc_dec_mutant_02.sby > build/formal/case/sby.log 2>&1
+	grep -q 'DONE (FAIL' build/formal/case/sby.log
+	rm build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv

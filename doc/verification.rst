@@ -42,6 +42,14 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``top-antenna``
      - the top's merged GDS, with the kit's antenna deck changed to credit no diode that only a higher metal joins
      - one gate under 10,000 um2 of Metal1 with no diode
+   * - Abstract of the ECO'd partition
+     - ``eco-lef-compare``
+     - the ECO'd and the base partition's LEF: outline, pin names, directions, shapes and layers
+     - res_valid moved by one routing pitch
+   * - Proofs of equivalent mutants
+     - ``mutant-proofs``
+     - the RTL with one survivor's change applied, the SRAMs modelled (formal/)
+     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``)
    * - IR drop across levels
      - ``ir-total``
      - both levels' whole sign-off reports
