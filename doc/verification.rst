@@ -183,11 +183,40 @@ side. On the fourth layout (commit b18cc95) every mode and corner passes
      - 0.079
      -
 
-The scan shift passes through all 16 chains of the partition and all 72 of the
-top on the placed netlists, and on the routed netlists of both levels from
-their sign-off runs (longest chain 347 flops); ``make signoff`` runs it on the
-routed netlists. The
-four-state runs pass on the RTL and synthesized netlists of both levels, after
-the MAC stream's last and status registers were given their reset (commit
-a3830b6). The static drops of both levels add to 0.25% on VDD and 0.29% on
-VSS on the first whole runs. Not run: flat timing at the typical corner.
+After the partition gained its Metal5 straps and spare cells and the top's
+shift constraints were timed by chain clock, ``make signoff`` from a clean
+checkout (run record make_signoff_clean, commit ac9d7cf) gave, for the base
+and the ECO'd design alike within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Least budget margin (ns)
+   * - func, slow
+     - 0.726
+     - 0.207
+     - 0.168 base, 0.167 ECO (``u_dec0/llr_ready``)
+   * - shift, slow
+     - 25.426
+     - 0.249
+     - 13.038
+   * - func, fast
+     - 3.047
+     - 0.065
+     - 1.488 base, 1.480 ECO
+   * - shift, fast
+     - 26.302
+     - 0.056
+     - 14.407 base, 14.399 ECO
+
+The scan shift passes through all 16 chains of the partition and all 72 of
+the top on the routed netlists of both designs (longest chain 347 flops). The
+four-state runs pass on the RTL and synthesized netlists of both levels, the
+ECO'd design on its patched RTL. The static drops of both levels add to
+0.316% on VDD and 0.246% on VSS, the clock skew check places every partition
+copy within 0.080 ns of the top's registers, the strict antenna deck finds
+nothing on either merged top, and the ECO'd abstract equals the base one in
+outline and pins. Not run: flat timing at the typical corner.

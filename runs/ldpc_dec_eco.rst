@@ -192,10 +192,14 @@ fanout (above). On the final layout it gave SIGNOFF PARTIAL with all four
 groups passing. The ECO's own sign-off configuration is not part of this
 run.
 
-Not run: the whole sign-off of the ECO'd partition (bench on the netlists,
-mutants, crossings, frozen, antenna, IR drop, DRC and LVS among others), the
-scan shift through the ECO'd netlist, the partition's abstract and timing
-models from the ECO'd database, and the top with the new partition view.
+These first runs did not include the whole sign-off of the ECO'd partition,
+the scan shift through the ECO'd netlist, the ECO'd views or the top with
+them. All of these ran later in ``make signoff`` from a clean checkout
+(make_signoff_clean.rst): the ECO'd partition's whole run passed 29 checks
+and is open only on the mutant draw (frozen passed, with the 310 removed
+cells listed), the ECO'd top passed 29 and is open only through the
+partition, and flat timing, clock skew, scan shift, four-state runs, IR sum
+and the strict antenna deck passed on the ECO'd files.
 
 Commands::
 

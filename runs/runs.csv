@@ -20,3 +20,10 @@ bukoba_rx_signoff_5,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5
 bukoba_rx_flat_2,2026-12-24,bukoba_rx,flat,b18cc95,0.127,0.000,0.079,,,,
 bukoba_rx_signoff_6,2026-12-24,bukoba_rx,signoff,b18cc95,0.031,0.000,0.083,0,0,5735590,14008
 make_signoff_clean,2026-12-24,bukoba_rx,signoff,0072245,0.711,0.000,0.079,0,0,,
+ldpc_dec_m5_spares,2026-12-24,ldpc_dec,signoff,cea5634,0.861,0.000,0.065,0,0,494272,17269
+bukoba_rx_shift_by_chain,2026-12-24,bukoba_rx,signoff,5127fea,0.727,0.000,0.056,0,0,247196,10636
+ldpc_dec_eco,2026-12-24,ldpc_dec,eco,6331102,0.919,0.000,0.074,0,0,,17140
+make_signoff_clean_ldpc_dec,2026-12-24,ldpc_dec,signoff,ac9d7cf,0.861,0.000,0.065,0,0,494272,17269
+make_signoff_clean_bukoba_rx,2026-12-24,bukoba_rx,signoff,ac9d7cf,0.727,0.000,0.056,0,0,247196,10636
+make_signoff_clean_ldpc_dec_eco,2026-12-24,ldpc_dec,signoff,ac9d7cf,0.861,0.000,0.065,0,0,493272,17137
+make_signoff_clean_bukoba_rx_eco,2026-12-24,bukoba_rx,signoff,ac9d7cf,0.727,0.000,0.056,0,0,247196,10636
