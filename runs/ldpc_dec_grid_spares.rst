@@ -25,7 +25,7 @@ from the routing demand at global route:
      - 16.08%
 
 The first attempt put the straps into the rails' grid, whose channel repair
-then failed (PDN-0179: remaining channels on Metal1 between every pair of
+then failed (the grid generator left channels on Metal1 between every pair of
 straps), because the grid tried to join the parallel rails to them. In a grid
 of their own the straps first lay half over the rails, and a VSS strap
 touched the Metal5 landing of a VDD rail's via stack to TopMetal1 near
