@@ -4,7 +4,7 @@ Bukoba-RX verification
 The design is verified against the specification (Bukoba-RX plan and
 Bukoba-RX interface) by two self-checking testbenches, the reference model's
 cases, the protocol models, the sign-off command and the project's own checks
-below. The testbenches and their runs are described in tb/README.rst.
+below. The testbenches and their runs are described in the testbench notes (tb/README.rst).
 
 Checks beside sign-off
 ----------------------

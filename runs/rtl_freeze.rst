@@ -37,5 +37,5 @@ it:
      - top's crossings check: raw rst_core_n reached the partitions
 
 The partition's outline follows from 56% utilization of its synthesized
-cells (doc/plan.rst, section Floorplan and power): die 1,473.12 by 914.76 um,
+cells (Bukoba-RX plan, section Floorplan and power): die 1,473.12 by 914.76 um,
 core 1,463.52 by 907.2 um. The top's die is 3,017.28 by 2,169.72 um.
