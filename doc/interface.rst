@@ -354,10 +354,10 @@ configuration has landed in the core domain after a reset.
 Resets
 ------
 
-Each reset input is asserted and released through a two-flop synchronizer in
-its own domain, so every register of a domain enters and leaves reset on one
-clock edge and no output changes between edges. All clocks must run while any
-reset is asserted.
+In functional mode each reset input is asserted and released through a
+two-flop synchronizer in its own domain, so every register of a domain enters
+and leaves reset on one clock edge and no output changes between edges. All
+clocks must run while any reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -398,4 +398,41 @@ Test mode
 
 ``test_mode`` high bypasses the reset synchronizers, so the reset pins act
 directly, holds every SRAM idle and opens every clock gate through its test
-enable while ``scan_en`` is high.
+enable while ``scan_en`` is high. In test mode each reset pin is a
+synchronous input of its own domain and must meet setup and hold at that
+domain's clock.
+
+A reset pin that is low while ``test_mode`` is high puts its domain into
+reset at the first rising edge of the domain's clock at which the pin is low,
+two edges earlier than through the synchronizer, and takes it out at the
+first rising edge at which the pin is high again. The partitions follow one
+edge later, because each registers its reset at its pin. With ``scan_en``
+low, a core reset in test mode acts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edge of clk_core
+     - Effect
+   * - first with ``rst_core_n`` low
+     - the top's core registers are in reset, so from this edge ``mac_valid`` and ``mac_last`` are low, ``mac_status`` is zero and a beat waiting for the MAC is withdrawn
+   * - second with ``rst_core_n`` low
+     - the partitions are in reset
+   * - first with ``rst_core_n`` high
+     - the top's core registers leave reset, and ``mac_valid`` stays low until a codeword is delivered
+   * - second with ``rst_core_n`` high
+     - the partitions leave reset
+
+The minimum length of 32 clk_core cycles holds in test mode as well, because
+the crossings are still cleared in sequence through their own synchronizers.
+The reset clears what a core reset in functional mode clears, and the same
+holds afterwards: the counters read zero once the next copy has landed,
+sequence numbers restart at 0, LLRs are discarded until the next frame start
+and the dealer waits for the configuration to land again. A codeword decoded
+while ``test_mode`` is high has no defined result (see Partition in test
+mode), so traffic that must decode waits until ``test_mode`` has fallen.
+
+``test_mode`` may change only while every reset pin has kept its level for at
+least three rising edges of its clock, so that the synchronizer and the pin
+agree. A change within two edges of a change of a reset pin can end a reset
+early or start a second one shorter than the minimum length.

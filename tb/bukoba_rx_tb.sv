@@ -977,6 +977,64 @@ module bukoba_rx_tb;
     plan_codeword(BASIC, 0, MUST);
     send_fe(BASIC, 0, beats_per_codeword[BASIC]);
     drain();
+    core_reset_in_test_mode();
+  endtask
+
+  // With test_mode high the core domain takes rst_core_n on the first edge,
+  // where the synchronizer would take three, so a beat waiting for the MAC
+  // must be gone at the next falling edge.
+  task automatic core_reset_in_test_mode();
+    logic [31:0] count;
+
+    // a codeword waits on the MAC, decoders and memories idle
+    ready_mode = READY_NEVER;
+    plan_codeword(BASIC, 0, MUST);
+    send_fe(BASIC, 0, beats_per_codeword[BASIC]);
+    wait_fe_done();
+    while (mac_valid !== 1'b1)
+      @(negedge clk_core);
+    repeat (3000) @(negedge clk_core);
+    apb_read(CW_COUNT, count);
+    assert (count != 0)
+      else fail("CW_COUNT already zero before the core reset in test mode");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk_core);
+    assert (mac_valid === 1'b1)
+      else fail("test_mode alone withdrew the beat waiting for the MAC");
+
+    // asserted in the low half of a cycle
+    #($urandom_range(int'(core_period_ns * 400.0)) / 1000.0);
+    rst_core_n = 1'b0;
+    for (int cycle = 1; cycle <= CORE_RESET_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      assert (mac_valid === 1'b0 && mac_last === 1'b0 && mac_status === 16'd0)
+        else fail($sformatf("mac_valid %b, mac_last %b, mac_status %04x at edge %0d of a core reset in test mode",
+                            mac_valid, mac_last, mac_status, cycle));
+    end
+
+    // test_mode falls only once the synchronizer agrees with the pin
+    rst_core_n = 1'b1;
+    clear_plan();
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      @(negedge clk_core);
+      assert (mac_valid === 1'b0 && mac_last === 1'b0 && mac_status === 16'd0)
+        else fail($sformatf("mac_valid %b, mac_last %b, mac_status %04x at edge %0d after a core reset in test mode",
+                            mac_valid, mac_last, mac_status, cycle));
+    end
+    test_mode = 1'b0;
+
+    // counters cleared, sequence numbers from 0, the next frame decodes
+    ready_mode = READY_RANDOM;
+    settle_after_reset();
+    repeat (70) @(posedge clk_apb);
+    apb_expect(CW_COUNT, 32'h0);
+    apb_expect(DROP_COUNT, 32'h0);
+    apb_expect(FAIL_COUNT, 32'h0);
+    plan_codeword(BASIC, 0, MUST);
+    plan_codeword(BASIC, 1, MUST);
+    send_fe(BASIC, 0, 2 * beats_per_codeword[BASIC]);
+    drain();
   endtask
 
   task automatic test_reset_fe();
@@ -1132,9 +1190,11 @@ module bukoba_rx_tb;
       else fail($sformatf("IRQ_ENABLE reads %08x after an APB reset in test mode", data));
     apb_expect(CTRL, 32'h0);
 
-    // the core reset clears the counters
+    // the core reset clears the counters. test_mode falls only once the
+    // synchronizer agrees with the pin.
     reset_core(0.0);
     clear_plan();
+    repeat (3) @(posedge clk_core);
     @(negedge clk_apb);
     test_mode = 1'b0;
     configure(BASIC);
