@@ -381,7 +381,6 @@ known-case:
 # extracted SPEF, placement estimates of the placed DEF stand in and the
 # clocks stay ideal; FLAT_PARASITICS names what was read in every report.
 FLAT_DIR = $(CHECKS_DIR)/flat
-FLAT_BUDGET = $(shell sed -n 's/^set budget //p' $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_PARASITICS ?= placement estimates
@@ -410,7 +409,7 @@ $(FLAT_DIR)/bukoba_rx.placed.spef: $(BUKOBA_RX_PLACED_DEF) $(PROJECT_ROOT)/check
 # with its own PASS line
 flat_libs = $(call view_libs_$(1),$(SRAM_2P)) $(lastword $(call view_libs_$(1),$(SRAM_1P)))
 flat_run = ( mkdir -p $(4) && \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_BUDGET=$(FLAT_BUDGET) FLAT_LIBS="$(call flat_libs,$(2))" \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(call flat_libs,$(2))" \
 	FLAT_TOP_NETLIST=$(BUKOBA_RX_FLAT_NETLIST) FLAT_PARTITION_NETLIST=$(LDPC_DEC_FLAT_NETLIST) \
 	FLAT_TOP_SPEF=$(BUKOBA_RX_FLAT_SPEF) FLAT_PARTITION_SPEF=$(LDPC_DEC_FLAT_SPEF) \
 	FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_PROPAGATED=$(FLAT_PROPAGATED) \
@@ -433,5 +432,50 @@ flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	! cmp -s $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
 	grep -q '^FAIL setup: worst slack -[1-9]' $(FLAT_CASE_DIR)/func_slow.log
+
+# Hand-off constraints of each level and mode, each in a session of its own
+# on the hand-off folder's database and slow-corner extraction, so that every
+# port budget is written against the register that the sign-off helper picks
+# there. Each written file is then read alone, with only the hand-off netlist
+# and Liberty and the kit's cell and SRAM Liberty.
+HANDOFF_MODES = func shift
+HANDOFF_SDC_CORNER = slow_1p08V_125C
+handoff_libs_ldpc_dec = $(call view_libs_slow,$(SRAM_2P))
+handoff_libs_bukoba_rx = $(call view_libs_slow,$(SRAM_1P)) $(1)/ldpc_dec/ldpc_dec_slow.lib
+handoff_clocks_ldpc_dec = clk_core
+handoff_clocks_bukoba_rx = clk_core clk_fe clk_apb
+
+# $(call handoff_sdc_write,FOLDER,LEVEL,MODE,LOGS)
+handoff_sdc_write = HANDOFF_LIBS="$(call handoff_libs_$(2),$(1))" HANDOFF_ODB=$(1)/$(2)/$(2).odb \
+	HANDOFF_SPEF=$(1)/$(2)/$(2)_$(HANDOFF_SDC_CORNER).spef \
+	HANDOFF_CONSTRAINTS=$(PROJECT_ROOT)/constraints/$(2).$(3).sdc HANDOFF_SDC=$(1)/$(2)/$(2).$(3).sdc \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/flow/write_handoff_sdc.tcl > $(4)/$(2).$(3).write.log 2>&1 \
+	|| (tail -20 $(4)/$(2).$(3).write.log; exit 1)
+
+# $(call handoff_sdc_check,FOLDER,LEVEL,SDC,LOG) passes only when the session
+# ends with its own PASS line and the timer warned of nothing
+handoff_sdc_check = ( HANDOFF_SDC=$(3) HANDOFF_TOP=$(2) HANDOFF_NETLIST=$(1)/$(2)/$(2).v \
+	HANDOFF_LIBS="$(call handoff_libs_$(2),$(1))" HANDOFF_CLOCKS="$(handoff_clocks_$(2))" \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/handoff_sdc.tcl > $(4) 2>&1; \
+	status=$$?; \
+	grep -hE '^(FAIL|handoff sdc )|\[(WARNING|ERROR) STA-' $(4) || tail -5 $(4); \
+	test $$status -eq 0 && grep -q '^handoff sdc .*: PASS' $(4) && ! grep -qE '\[(WARNING|ERROR) STA-' $(4) )
+
+# $(call handoff_sdc,FOLDER,LOGS) writes and checks all four, the partition
+# first, since the top's sessions read its Liberty
+handoff_sdc = $(foreach level,ldpc_dec bukoba_rx,$(foreach mode,$(HANDOFF_MODES), \
+	$(call handoff_sdc_write,$(1),$(level),$(mode),$(2)) && \
+	$(call handoff_sdc_check,$(1),$(level),$(1)/$(level)/$(level).$(mode).sdc,$(2)/$(level).$(mode).check.log) &&)) true
+
+# the same check must refuse the committed constraints, which source the
+# helper procedures
+HANDOFF_SDC_CASE_DIR = $(CHECKS_DIR)/handoff_sdc_case
+
+.PHONY: handoff-sdc-case
+handoff-sdc-case:
+	rm -rf $(HANDOFF_SDC_CASE_DIR) && mkdir -p $(HANDOFF_SDC_CASE_DIR)
+	! $(call handoff_sdc_check,$(HANDOFF),ldpc_dec,$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc,$(HANDOFF_SDC_CASE_DIR)/check.log)
+	grep -q '^FAIL read: .*source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_CASE_DIR)/check.log
+
 include $(PROJECT_ROOT)/tools/checks.mk
 include $(PROJECT_ROOT)/tools/eco.mk
