@@ -247,24 +247,27 @@ eco-frozen:
 # routed database (DEF and ODB), GDS, final netlist, SPEF of each corner from
 # the sign-off extraction, and the SDC of each mode; the partition's abstract,
 # Liberty of each corner and budget file; the top's abstract and Liberty for
-# a parent level.
+# a parent level. The SDC files are written from the folder's own database
+# and read back alone, and the checksum list leaves itself out.
 HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_LOGS = $(HANDOFF).logs
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 BUKOBA_RX_ECO_VIEWS = $(BUILD_DIR)/eco/flow/bukoba_rx/views
 
 handoff:
 	$(MAKE) bukoba_rx-views BUKOBA_RX_PARTITION_VIEWS=$(LDPC_DEC_ECO_VIEW_DIR) BUKOBA_RX_VIEWS=$(BUKOBA_RX_ECO_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ldpc_dec $(HANDOFF)/bukoba_rx
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF)/ldpc_dec $(HANDOFF)/bukoba_rx $(HANDOFF_LOGS)
 	for kind in def odb gds v; do cp $(LDPC_DEC_ECO_RESULTS)/6_final.$$kind $(HANDOFF)/ldpc_dec/ldpc_dec.$$kind; done
 	cp $(addprefix $(LDPC_DEC_ECO_VIEW_DIR)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib) $(HANDOFF)/ldpc_dec/
 	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/ldpc_dec_eco/parasitics/$$corner.spef $(HANDOFF)/ldpc_dec/ldpc_dec_$$corner.spef; done
-	cp constraints/ldpc_dec.func.sdc constraints/ldpc_dec.shift.sdc signoff/ldpc_dec.budgets.toml $(HANDOFF)/ldpc_dec/
+	cp signoff/ldpc_dec.budgets.toml $(HANDOFF)/ldpc_dec/
 	for kind in def odb v; do cp $(BUKOBA_RX_RESULTS)/6_final.$$kind $(HANDOFF)/bukoba_rx/bukoba_rx.$$kind; done
 	cp $(BUKOBA_RX_ECO_RESULTS)/6_final.gds $(HANDOFF)/bukoba_rx/bukoba_rx.gds
 	cp $(addprefix $(BUKOBA_RX_ECO_VIEWS)/,bukoba_rx.lef bukoba_rx_slow.lib bukoba_rx_typ.lib bukoba_rx_fast.lib) $(HANDOFF)/bukoba_rx/
 	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/bukoba_rx_eco/parasitics/$$corner.spef $(HANDOFF)/bukoba_rx/bukoba_rx_$$corner.spef; done
-	cp constraints/bukoba_rx.func.sdc constraints/bukoba_rx.shift.sdc $(HANDOFF)/bukoba_rx/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	$(call handoff_sdc,$(HANDOFF),$(HANDOFF_LOGS))
+	cd $(HANDOFF) && find . -type f ! -path ./SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && sha256sum --check --strict --quiet SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # partition mutants that change no port, each proved on a copy of its RTL file

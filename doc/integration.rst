@@ -59,9 +59,16 @@ Power and floorplan
 
 The block is about 3.0 by 2.2 mm, with the front-end bus on the west edge and
 the MAC stream and APB on the east edge. It routes on Metal1 to TopMetal1, and
-its supply grid is on TopMetal2. The static drop inside the block is held to
-1.5% of the supply, half of the 3% budget, so the chip's grid must deliver the
-supply to the TopMetal2 straps with no more than the other 1.5%.
+its supply grid is on TopMetal2.
+
+The static drop of the block is limited to 3% of the supply on each rail.
+Because the drops of the partition and the top add, the sign-off limits of
+each level allow it 1.5% of its own (``ir_drop_pct`` of ldpc_dec and of
+bukoba_rx), and the IR sum check (``make ir-total``) holds the sum of both
+levels to 3% on each rail. On release 1.0 the sum is 0.316% on VDD and 0.245%
+on VSS, and on the base design 0.316% and 0.246% (run record make signoff from
+a clean checkout). These figures run from the top's TopMetal2 straps down to
+the cells. The drop in the chip's own grid up to those straps is outside them.
 
 Hand-off views
 --------------
@@ -87,8 +94,10 @@ checkout and are not kept in the repository.
      - timing models of the ECO'd database, one session a corner, from its final extraction and the functional constraints less port drivers and case analysis
    * - ``ldpc_dec_CORNER.spef``
      - the extraction of the partition's whole sign-off run at each corner
-   * - ``ldpc_dec.func.sdc``, ``ldpc_dec.shift.sdc``, ``ldpc_dec.budgets.toml``
-     - the committed constraints of both modes and the port budgets
+   * - ``ldpc_dec.func.sdc``, ``ldpc_dec.shift.sdc``
+     - written from the ECO'd database with the committed constraints of each mode (see Hand-off constraints)
+   * - ``ldpc_dec.budgets.toml``
+     - the port budgets
    * - ``bukoba_rx.def``, ``bukoba_rx.odb``, ``bukoba_rx.v``
      - the base top's routed database, unchanged by the ECO
    * - ``bukoba_rx.gds``
@@ -98,7 +107,36 @@ checkout and are not kept in the repository.
    * - ``bukoba_rx_CORNER.spef``
      - the extraction of the top's whole sign-off run at each corner
    * - ``bukoba_rx.func.sdc``, ``bukoba_rx.shift.sdc``
-     - the committed constraints of both modes
+     - written from the top's database with the committed constraints of each mode (see Hand-off constraints)
+
+The checksum list covers every other file of the folder. ``make handoff``
+verifies it with ``sha256sum --check`` once it is written and fails on any
+mismatch.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count every port budget from the mean clock arrival
+at the level's own registers, through procedures that they read from the
+sign-off installation of the build machine, which an integrator's timing
+tool cannot read. The hand-off SDC of each level and mode is written by a timing
+session of the hand-off folder's own views: the slow corner's Liberty (for the
+top, with the partition's), the routed database, the slow corner's SPEF and
+the committed SDC of the mode, read with the clock tree marked as built, and
+then ``write_sdc``. In the written file the clocks are propagated, and each
+port delay names as its reference pin (``-reference_pin``) the register clock
+pin that lies nearest the mean arrival at the slow corner. The file reads no
+other file. The reasons for the exceptions stand only in the committed
+constraints.
+
+``make handoff`` then reads each written file alone, in a new session with
+only the level's hand-off netlist, the kit's cell and SRAM Liberty and, for
+the top, the partition's hand-off Liberty. The session refuses any
+``source``. The target fails on an error or a timer warning while the file is
+read, and when the clocks defined differ from the level's (``clk_core`` for
+ldpc_dec, and ``clk_core``, ``clk_fe`` and ``clk_apb`` for bukoba_rx).
+``make handoff-sdc-case`` shows the check refusing the committed partition
+SDC, which sources the helper procedures.
 
 Assembly and timing
 ~~~~~~~~~~~~~~~~~~~
@@ -126,6 +164,5 @@ and synchronized in the top. The scan ports of each partition are chains 16N
 to 16N+15 of the top, shifted on clk_core. Supply pins are VDD and VSS on
 TopMetal1 straps of the partition, joined by the top's TopMetal2 grid, and the
 top's own pins are its TopMetal2 straps, fed from both the west and east die
-edges. The static drop limit of 3% is shared as 1.5% in each level, so the
-chip's grid must deliver the supply to the top's TopMetal2 straps with no
-more than 1.5% of its own.
+edges. The static drop of each level and of the block is given in section
+Power and floorplan.
