@@ -8,7 +8,9 @@ was then changed (lanes take a rotated posterior of every word, with no window
 of words) and reviewed again in the same way; rows 14 to 18 are that review's
 findings. Rows 19 to 25 come from reading the routed design at closure, and
 rows 26 to 31 from the review of the offset min-sum change (plan, section
-Offset min-sum change) before its edits were taken. Each row gives the
+Offset min-sum change) before its edits were taken. Rows 32 to 40 come from
+the review of the spare-cell plan (plan, section Spare cells) before the
+layouts that carry it were built. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -176,4 +178,49 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - The section said the decrement was shorter than the adder it replaced, and the run record called the reset net a row-group select; the new path has as many gates and loses 0.357 ns because no new gate is sized.
      - minor
      - Both sentences corrected.
+     - None needed.
+   * - 32
+     - The snapshot-cone clusters stood at the medians of the cone's halves, which shared select and control cells pull towards the ``running`` registers: 77 to 315 um from the registers that a change of the check-node function feeds, where X1 spares would lose about 0.5 ns on the last stage alone. The expected loop slack had no basis.
+     - major
+     - The two clusters go to the median points of the snapshot registers of each minimum; the expected slack was removed until measured.
+     - The spare mapping's report (distance from each spare to the registers it feeds) and the loop slack of the metal-only ECO (runs/ldpc_dec_eco.rst).
+   * - 33
+     - The registered reset gains a load in every lane's new cone; with the old cones left in place its driver would pass the fanout limit of 8, as in the first layout of the all-layer ECO.
+     - major
+     - A new load goes on the nearest of the reset's 82 buffered copies with room under the limit, and a spare BUF_2 where none has room.
+     - The fanout check of the ECO'd partition's sign-off.
+   * - 34
+     - The plan said nothing of the gates of the old cones, which a metal-only change cannot remove.
+     - major
+     - The gate that drove a changed data pin loses its output wire; the rest stays placed and wired, so no pin floats and no kept net changes its load.
+     - The structure group and the equiv and rtl groups of the ECO'd partition's sign-off; the four-state run on its netlist.
+   * - 35
+     - The spare flops had no scan input and were placed after stitching, so a change that used one would leave the partition short of full scan, which metal alone cannot mend.
+     - major
+     - The spare flop is a scan flop with its reset held high, placed before the chains are stitched and on them.
+     - The scan shift check through every chain of both levels, with the chain lengths.
+   * - 36
+     - A cluster of about 50 cells dropped at one point after global placement falls where the lanes' cells are at about 70% density, so legalization would push loop cells aside by tens of um.
+     - major
+     - The cells of a cluster are set on a 6 by 7.56 um grid about their point, about 40 um across.
+     - The largest displacement of the partition's detailed placement.
+   * - 37
+     - The tie fanout was called the tie cell's own limit; it is the library's default. No source of a constant 1 was planned.
+     - minor
+     - Wording fixed; each cluster's ``sg13g2_tiehi`` (the spare flop's reset) gives a constant 1.
+     - The fanout and structure checks of the base partition's sign-off.
+   * - 38
+     - The inverter count of the lane's cones was 142 (cones counted with overlap) against 134.
+     - minor
+     - Recounted by ``flow/ldpc_dec/lane_gates.py``; the counts are a table.
+     - None needed.
+   * - 39
+     - MUX2 does not occur in the synthesized partition and XOR2 is under 1% of the cones, so the claim that the mix follows the lanes' logic needed reasons for both; the AND3 example named a type in the mix; the flops were said to be protected from repair, which they are not.
+     - minor
+     - Reasons given (hold path of a spare flop, arithmetic with XNOR2), the example is a NAND4, and the flops are said to be left free for the clock tree builder.
+     - None needed.
+   * - 40
+     - The section told how the counts came about rather than the sizing rule.
+     - minor
+     - The rule is stated: the two snapshot clusters hold one and a half times the largest need of each type.
      - None needed.

@@ -550,15 +550,186 @@ SRAMs' Metal4 supply pins and reach TopMetal1.
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change in the lanes draws on spare cells that are placed with
-the design. After global placement each lane gets three clusters, one at the
-middle of each third of its cells (by x), of 14 cells each: two NAND2, two
-NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21OI, O21AI, two inverters and one
-resettable flop. That is 336 cells in 24 clusters, 1.9% of the 17,272
-synthesized cells. Their inputs are tied low, eight pins to a tie cell
-because of the library's fanout limit (96 tie cells), their outputs are open,
-and the flops hang on clk_core so that the clock tree reaches them. Gates and
-ties are marked so that no repair step removes or resizes them.
+Spare cells let a late change of the lanes or the control be made in the
+metal layers alone, after the base layers are fixed. They are placed with the
+design, after global placement and before the scan chains are stitched, in
+clusters of one mix. Their inputs are tied low through ``sg13g2_tielo`` cells
+at eight pins each, the library's default fanout limit, and their outputs
+are open. Gates and tie cells are marked so that no repair step removes or
+resizes them. The flops are left free, because the clock tree builder stops
+on a fixed flop.
+
+The mix follows the gates of a synthesized lane's cones (lane 0,
+``flow/ldpc_dec/lane_gates.py``): the check-node update (``running`` and
+``parity``, 199 cells), the snapshot (167) and the posterior update
+(``new_message``, ``queue_out``, ``posterior_new`` and ``decision_flip``,
+492). Without buffers they hold 656 gates:
+
+.. list-table:: Gates of a lane's cones
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Share
+   * - ``sg13g2_a22oi_1``
+     - 164
+     - 25.0%
+   * - ``sg13g2_inv_1``
+     - 134
+     - 20.4%
+   * - ``sg13g2_nand2_1``
+     - 64
+     - 9.8%
+   * - ``sg13g2_o21ai_1``
+     - 63
+     - 9.6%
+   * - ``sg13g2_nor2_1``
+     - 57
+     - 8.7%
+   * - ``sg13g2_xnor2_1``
+     - 30
+     - 4.6%
+   * - ``sg13g2_nand4_1``
+     - 28
+     - 4.3%
+   * - ``sg13g2_nor2b_1``
+     - 20
+     - 3.0%
+   * - ``sg13g2_a221oi_1``
+     - 19
+     - 2.9%
+   * - ``sg13g2_a21oi_1``
+     - 12
+     - 1.8%
+   * - ``sg13g2_and2_1``
+     - 11
+     - 1.7%
+   * - ``sg13g2_nand2b_1``
+     - 10
+     - 1.5%
+   * - ``sg13g2_nor3_1``
+     - 9
+     - 1.4%
+   * - ``sg13g2_or2_1``
+     - 8
+     - 1.2%
+   * - ``sg13g2_and3_1``
+     - 7
+     - 1.1%
+   * - others (XOR2, NAND3, A21O, AND4, NAND3B)
+     - 19
+     - 2.9%
+
+Every type above 1% is in the mix except NAND4, A221OI and NOR3, which a
+change builds from two-input gates (a NAND4 from two NAND2 and a NOR2, for
+example). XOR2 joins XNOR2 for arithmetic, MUX2 serves as the hold path of a
+spare flop that must act as an enabled register, and two BUF_2 drive new
+loads. The counts are sized with the offset min-sum change known (section
+Offset min-sum change). In the lane that needs most, its synthesis takes 8
+inverters, 6 NOR2, 6 A21OI, 4 NAND2B and 2 each of NAND2, O21AI, OR2 and AND3.
+The rule is that the two clusters by a lane's snapshot registers hold at
+least one and a half times that of each type, so that a change of this size
+fits in every lane at once and leaves a third of each type. A cluster holds
+39 cells:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In a lane's two snapshot clusters
+     - Offset change, most in one lane
+   * - ``sg13g2_inv_1``
+     - 6
+     - 12
+     - 8
+   * - ``sg13g2_nor2_1``
+     - 5
+     - 10
+     - 6
+   * - ``sg13g2_a21oi_1``
+     - 5
+     - 10
+     - 6
+   * - ``sg13g2_nand2_1``
+     - 3
+     - 6
+     - 2
+   * - ``sg13g2_o21ai_1``
+     - 3
+     - 6
+     - 2
+   * - ``sg13g2_nand2b_1``
+     - 3
+     - 6
+     - 4
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 4
+     - 0
+   * - ``sg13g2_or2_1``
+     - 2
+     - 4
+     - 2
+   * - ``sg13g2_and3_1``
+     - 2
+     - 4
+     - 2
+   * - ``sg13g2_buf_2``
+     - 2
+     - 4
+     - 0
+   * - ``sg13g2_nor2b_1``, ``sg13g2_and2_1``, ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 2 each
+     - 0
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 2
+     - 0
+
+A gate of a change whose type has run out in its lane is rebuilt from the
+types that are left, two cells for one. A new load on an existing net is put
+on the nearest copy of that net with room under the fanout limit: the
+registered reset, for example, reaches the lanes through 82 buffered copies
+in the routed partition. A spare BUF_2 serves where no copy has room.
+
+Each lane gets three clusters. A change of the check-node function ends at
+the ``snapshot`` registers, whose data bits of one minimum (bits 0 to 4 of
+each row group) lie within about 50 um of each other, apart from those of the
+other minimum (bits 5 to 9). One cluster goes to the median point of each of
+these two register groups. The third goes to the median point of the lane's
+posterior update cone. Three more clusters sit beside the loader, the
+unloader and the controller (``u_ctrl``, ``u_layer``, ``u_check_ctrl`` and
+``u_write``), at the median point of their cells. The cells of a cluster are
+set on a grid of 6 by 7.56 um about its point, about 40 um across, so that
+legalization moves them and their neighbours by little, in a region where
+the lanes' cells are already at about 70% density.
+
+That is 27 clusters, 1,053 cells, 297 ``sg13g2_tielo`` and 27
+``sg13g2_tiehi`` cells, about 12,800 um2, which raises the placed
+utilization by about 0.6 points inside the same outline. A constant 1 that a
+change needs is taken from the cluster's ``sg13g2_tiehi``.
+
+The spare flop of each cluster is a scan flop on ``clk_core``, with its data
+input tied low, its reset held high and its scan enable on ``scan_en``. It is
+stitched into the chains with the other flops, so scan tests it and a change
+that uses it keeps the partition full scan. The 27 flops add one or two to
+each of the 16 chains and 27 sinks to the clock tree, which the base layout
+already holds, so using one changes no cell of the tree.
+
+A change removes no cell. The gate that drove a changed data pin loses its
+output wire, and the rest of the old cone stays placed and wired, so no pin
+floats and no kept net changes its load. The old cone still switches, which
+the power figure of the changed design includes.
+
+The top's band gets six clusters of the same mix, sized from the top's own
+logic (7,922 gates without flops, buffers and clock gates, of the same
+types, led by A22OI, inverters, O21AI, NAND2, NOR2, A21OI and XNOR2): two
+beside ``fe_rx`` with flops on ``clk_fe``, one each beside the deinterleaver
+and the dealer and one beside the collector with flops on ``clk_core``, and
+one beside the APB registers with its flop on ``clk_apb``. That is 234 cells
+and 72 tie cells, about 2,850 um2, 3% of the band's logic.
 
 Top
 ~~~
