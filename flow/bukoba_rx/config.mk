@@ -36,7 +36,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.5
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export SCAN_MAX_LENGTH = 360
 # the top's own chains by clock, as the interface specification numbers them
 export SCAN_PORT_CLOCKS = clk_fe:64-66 clk_core:67-69 clk_apb:70-71
