@@ -4,6 +4,7 @@ the new cones that the routed database must take."""
 
 import argparse
 import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -201,6 +202,7 @@ def main():
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--json", help="the new cones for the spare mapping")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -238,15 +240,19 @@ def main():
     # logic that the layout lacks is copied. Buffers, tie cells and spare
     # cells are passed over.
     existing = {}
+    copies = {}
     for net, label in layout.leaves.items():
         existing.setdefault(layout.evaluate(net), label)
+        copies.setdefault(layout.evaluate(net), []).append(label)
     for net, (name, pin) in sorted(layout.driver.items()):
         master = layout.instances[name][0]
-        if net in layout.leaves or name.startswith("spare_") or is_buffer(cells, master):
+        if net in layout.leaves or name.startswith("spare_"):
             continue
         if not any(direction == "input" for direction, _ in cells[master]["pins"].values()):
             continue
-        existing.setdefault(layout.evaluate(net), f"cell {name} {pin}")
+        copies.setdefault(layout.evaluate(net), []).append(f"cell {name} {pin}")
+        if not is_buffer(cells, master):
+            existing.setdefault(layout.evaluate(net), f"cell {name} {pin}")
 
     gates = []
     copied = {}
@@ -312,6 +318,22 @@ def main():
         lines.append(f"  {{{index} {master} {pin} {{{pin_list}}} {{{feed_list}}}}}")
     lines.append("}")
     Path(args.out).write_text("\n".join(lines) + "\n")
+
+    # the same for the spare mapping, with every layout net that carries the
+    # value of each existing source (buffered copies included)
+    if args.json:
+        values = {}
+        for value, label in existing.items():
+            values[label] = value
+        used = {label for _, _, _, inputs in gates for _, label in inputs if not label.startswith(("new ", "const "))}
+        used |= {label for _, label in endpoint_sources if not label.startswith(("new ", "const "))}
+        Path(args.json).write_text(json.dumps({
+            "registers": endpoint_sources,
+            "gates": [{"index": index, "master": master, "pin": pin, "inputs": inputs,
+                       "feeds": sorted(feeds[index])}
+                      for index, (key, master, pin, inputs) in enumerate(gates)],
+            "copies": {label: copies[values[label]] if label in values else [label] for label in sorted(used)},
+        }, indent=1) + "\n")
 
     masters = {}
     for _, master, _, _ in gates:
