@@ -45,7 +45,17 @@ $(LDPC_DEC_ECO_CONES): $(LDPC_DEC_NETLIST) $(LDPC_DEC_ECO_NETLIST) $(LDPC_DEC_RE
 	mkdir -p $(@D)
 	$(PYTHON) $(PROJECT_ROOT)/eco/cones.py --base $(LDPC_DEC_NETLIST) --new $(LDPC_DEC_ECO_NETLIST) \
 	  --layout $(LDPC_DEC_RESULTS)/6_final.v $(addprefix --lib ,$(LDPC_DEC_ECO_LIBS)) \
-	  --out $@ --report $(@D)/cones.txt
+	  --out $@ --report $(@D)/cones.txt --json $(@D)/cones.json
+
+# the new gates on the base's spare cells, and every input on the nearest
+# copy of its net with room under the library's fanout limit
+LDPC_DEC_ECO_MAP = $(LDPC_DEC_ECO_DIR)/cones/spare_map.tcl
+ECO_MAX_FANOUT = $(shell sed -n 's/^ *default_max_fanout : *\([0-9]*\) *;.*/\1/p' $(STDCELL_SLOW_LIB))
+
+$(LDPC_DEC_ECO_MAP): $(LDPC_DEC_ECO_CONES) $(LDPC_DEC_RESULTS)/6_final.def $(PROJECT_ROOT)/eco/spare_map.py
+	$(PYTHON) $(PROJECT_ROOT)/eco/spare_map.py --cones $(@D)/cones.json --def $(LDPC_DEC_RESULTS)/6_final.def \
+	  --layout $(LDPC_DEC_RESULTS)/6_final.v $(addprefix --lib ,$(LDPC_DEC_ECO_LIBS)) \
+	  --max-fanout $(ECO_MAX_FANOUT) --out $@ --report $(@D)/spare_map.txt
 
 # The ECO session, the final report and the GDS merge run in a flow variant
 # of their own, so that the base results are only read.
@@ -53,24 +63,13 @@ LDPC_DEC_ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk FLOW_VARIANT=eco \
 	WORK_HOME=$(LDPC_DEC_ECO_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
 
-# A spare is taken only within this many um of its gate's place. The lanes'
-# middle spare clusters lie 90 to 290 um from the new cones, and spares that
-# far cost the loop more than new cells do: with a reach of 150 um the loop
-# kept 1.36 ns of slack, with new cells alone 1.82 ns.
-ECO_SPARE_REACH ?= 40
-
-# the library's fanout limit, which new loads on existing nets must keep
-ECO_MAX_FANOUT = $(shell sed -n 's/^ *default_max_fanout : *\([0-9]*\) *;.*/\1/p' $(STDCELL_SLOW_LIB))
-ECO_BUFFER = sg13g2_buf_2
-
-$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_CONES) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl
+$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl
 	rm -rf $(LDPC_DEC_ECO_RESULTS) $(LDPC_DEC_ECO_LOGS) $(LDPC_DEC_ECO_REPORTS) $(LDPC_DEC_ECO_DIR)/objects/ihp-sg13g2/ldpc_dec/eco
 	mkdir -p $(@D) $(LDPC_DEC_ECO_DIR)/floorplan
 	cp $(LDPC_DEC_DIR)/floorplan/floorplan.mk $(LDPC_DEC_ECO_DIR)/floorplan/
 	cp $(LDPC_DEC_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
 	ECO_BASE_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_BASE_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
-	ECO_CONES=$(LDPC_DEC_ECO_CONES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-	ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_BUFFER=$(ECO_BUFFER) ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	ECO_MAP=$(LDPC_DEC_ECO_MAP) ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
 	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 \
 	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/6_0_eco.log; exit 1)
 	grep '^eco: ' $(LDPC_DEC_ECO_LOGS)/6_0_eco.log
