@@ -284,6 +284,9 @@ mutant-proofs:
 	    sed -f $$script rtl/$$unit.sv > build/formal/$$proof/$${unit}_mutant.sv; \
 	    test $$(diff rtl/$$unit.sv build/formal/$$proof/$${unit}_mutant.sv | grep -c '^>') -eq 2 || failed=1; \
 	  done; \
+	  if test -f formal/$$proof/schedule_states.py; then \
+	    $(PYTHON) formal/$$proof/schedule_states.py build/formal/$$proof || failed=1; \
+	  fi; \
 	  if sby -f -d build/formal/$$proof/proof formal/$$proof/$$proof.sby > build/formal/$$proof/sby.log 2>&1 && \
 	     grep -q 'DONE (PASS' build/formal/$$proof/sby.log; then \
 	    echo "mutant-proofs: $$proof passed"; \
@@ -301,3 +304,28 @@ mutant-proof-case:
 	! sby -f -d build/formal/case/proof formal/ldpc_dec_mutant_02/ldpc_dec_mutant_02.sby > build/formal/case/sby.log 2>&1
 	grep -q 'DONE (FAIL' build/formal/case/sby.log
 	rm build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv
+
+# the mutant 11 proof must refuse a dec_ctrl that stops the decoder clock
+# while a result is unloaded; its base case is only two cycles deep, so the
+# refusal is expected from the induction step
+.PHONY: mutant-proof-case-11
+mutant-proof-case-11:
+	mkdir -p build/formal/ldpc_dec_mutant_11 build/formal/case_11
+	sed -f tests/cases/formal/clock_off_unload.sed rtl/dec_ctrl.sv > build/formal/ldpc_dec_mutant_11/dec_ctrl_mutant.sv
+	sed -f formal/ldpc_dec_mutant_11/ldpc_dec.sed rtl/ldpc_dec.sv > build/formal/ldpc_dec_mutant_11/ldpc_dec_mutant.sv
+	test $$(diff rtl/dec_ctrl.sv build/formal/ldpc_dec_mutant_11/dec_ctrl_mutant.sv | grep -c '^>') -eq 2
+	! sby -f -d build/formal/case_11/proof formal/ldpc_dec_mutant_11/ldpc_dec_mutant_11.sby > build/formal/case_11/sby.log 2>&1
+	grep -Eq 'returned FAIL|Temporal induction failed' build/formal/case_11/sby.log
+	rm build/formal/ldpc_dec_mutant_11/dec_ctrl_mutant.sv
+
+# the mutant 28 proof must refuse a layer_ctrl copy that also lets a layer
+# read a column before the previous layer has written it back
+.PHONY: mutant-proof-case-28
+mutant-proof-case-28:
+	mkdir -p build/formal/ldpc_dec_mutant_28 build/formal/case_28
+	sed -f formal/ldpc_dec_mutant_28/layer_ctrl.sed -f tests/cases/formal/short_read_gap.sed rtl/layer_ctrl.sv > build/formal/ldpc_dec_mutant_28/layer_ctrl_mutant.sv
+	test $$(diff rtl/layer_ctrl.sv build/formal/ldpc_dec_mutant_28/layer_ctrl_mutant.sv | grep -c '^>') -eq 3
+	$(PYTHON) formal/ldpc_dec_mutant_28/schedule_states.py build/formal/ldpc_dec_mutant_28
+	! sby -f -d build/formal/case_28/proof formal/ldpc_dec_mutant_28/ldpc_dec_mutant_28.sby > build/formal/case_28/sby.log 2>&1
+	grep -Eq 'returned FAIL' build/formal/case_28/sby.log
+	rm build/formal/ldpc_dec_mutant_28/layer_ctrl_mutant.sv

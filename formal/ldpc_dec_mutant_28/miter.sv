@@ -111,6 +111,28 @@ module decoder_control_miter (
     .iteration_done     ()
   );
 
+  // The decoder control runs the same schedule after every start until a
+  // flush or reset, so its state is a function of the slot and of the cycles
+  // since the start. step counts them, looping once the schedule repeats,
+  // and schedule_states.svh holds the state for every step, tabulated from
+  // one simulation. Asserted with the copies' equality, the table makes the
+  // proof inductive; the solver checks every entry.
+  `include "schedule_states.svh"
+
+  localparam logic [1:0] DECODE = 2'd1;
+
+  logic [11:0] step = 12'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst | stop) begin
+      step <= 12'd0;
+    end else if (start) begin
+      step <= 12'd1;
+    end else if (step != 12'd0) begin
+      step <= (step == LAST_STEP) ? LOOP_STEP : step + 12'd1;
+    end
+  end
+
   // both copies start in any state and are reset in the first cycle
   logic checking = 1'b0;
 
@@ -123,6 +145,10 @@ module decoder_control_miter (
       assume (rst);
     end else begin
       assert (original_outputs == mutant_outputs);
+      assert (`LAYER_REGISTERS(u_original) == `LAYER_REGISTERS(u_mutant));
+      assert (step <= LAST_STEP);
+      assert ({`LAYER_STATE(u_original), `WRITE_STATE(u_write)} == schedule_state(decode_slot, step));
+      assert ((step == 12'd0) || (u_ctrl.state == DECODE));
     end
   end
 
