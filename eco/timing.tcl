@@ -26,3 +26,20 @@ foreach {delay corner} {max slow min fast} {
   puts [format "worst %s %s %.4f" $delay $corner [get_property $path slack]]
 }
 report_checks -path_delay max -scenes slow -to $loop_pins -digits 3
+
+# routed length of the ECO's new nets
+set lengths {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match eco_lane*_out [$net getName]]} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "timing: [$net getName] is not routed"
+    }
+    lappend lengths [ord::dbu_to_microns [$wire getLength]]
+  }
+}
+if {[llength $lengths] > 0} {
+  set lengths [lsort -real $lengths]
+  puts [format "new nets %d, %.0f um, median %.1f um, longest %.1f um" [llength $lengths] \
+    [tcl::mathop::+ {*}$lengths] [lindex $lengths [expr {[llength $lengths] / 2}]] [lindex $lengths end]]
+}
