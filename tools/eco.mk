@@ -79,7 +79,7 @@ $(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_
 eco_timing = ECO_TIMING_ODB=$(1)/6_final.odb ECO_TIMING_SDC=$(1)/6_final.sdc ECO_TIMING_SPEF=$(1)/6_final.spef \
 	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/timing.tcl RUN_LOG_NAME_STEM=timing_$(2) > /dev/null 2>&1 \
 	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/timing_$(2).log; exit 1); \
-	grep -E '^(loop|worst) ' $(LDPC_DEC_ECO_LOGS)/timing_$(2).log
+	grep -E '^(loop|worst|new nets) ' $(LDPC_DEC_ECO_LOGS)/timing_$(2).log
 
 # final report by the committed constraints, then the GDS merged as the base
 # flow merges it
