@@ -166,3 +166,19 @@ TopMetal1 straps of the partition, joined by the top's TopMetal2 grid, and the
 top's own pins are its TopMetal2 straps, fed from both the west and east die
 edges. The static drop of each level and of the block is given in section
 Power and floorplan.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes nothing at the pins of either level: the ports, their
+order, shapes and layers, the outlines, the clocks, the port budgets and the
+constraints are those of 1.0, and so is the function of the ECO'd design. The
+layouts are new, because both levels now carry spare cells for metal-only
+changes (27 clusters in the partition, six in the top). The integrator must
+therefore take every view of 1.1 together: the partition's abstract, Liberty
+of each corner, GDS and SPEF, and the top's database, GDS, abstract, Liberty
+and SPEF. The partition's timing models differ from those of 1.0 by a few ps
+on the port arcs and the clock insertion delay, and the spare flops add one
+or two flops to each scan chain (at most 317 a partition chain and 348 a top
+chain). A later change of the check-node update can be taken in the metal
+layers on these layouts.

@@ -522,8 +522,9 @@ SRAMs make about 739,000 um2, which at 56% over the core width of 1,463.52 um
 needs about 903 um, rounded up to whole rows and margins. The outline and
 every pin offset are multiples of the routing pitches (0.48 um across, 0.42
 um up), so mirrored copies stay on track. Placed with its spare cells, the
-partition is at 58.1%; the clock tree, hold and slew buffers of the routed
-partition bring it to 59.0% (whole partition sign-off run, commit cea5634).
+partition is at 58.7%; the clock tree, hold and slew buffers of the routed
+partition bring it to 59.7% (cell area 504,470 um2 with 288,800 um2 of SRAMs
+in the core of 1,327,705 um2, whole partition sign-off run of release 1.1).
 
 ``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
 facing south) and ``u_check`` on the west half of the south edge (MX, pins
@@ -707,8 +708,9 @@ legalization moves them and their neighbours by little, in a region where
 the lanes' cells are already at about 70% density.
 
 That is 27 clusters, 1,053 cells, 297 ``sg13g2_tielo`` and 27
-``sg13g2_tiehi`` cells, about 12,800 um2, which raises the placed
-utilization by about 0.6 points inside the same outline. A constant 1 that a
+``sg13g2_tiehi`` cells, about 12,800 um2. Inside the same outline the placed
+utilization rises from 58.1% to 58.7% and the routed one from 59.0% to 59.7%,
+and legalization moves no cell by more than 14.5 um. A constant 1 that a
 change needs is taken from the cluster's ``sg13g2_tiehi``.
 
 The spare flop of each cluster is a scan flop on ``clk_core``, with its data
@@ -865,50 +867,48 @@ whose input function differs are found by comparing the base and the patched
 netlists. Their new input cones are built against the routed netlist: a node
 whose function already exists on a routed net takes that net, so the row-group
 select of ``closing`` stays, and only the decrement and the final selection
-are new. The ECO adds 230 gates and 4 fanout buffers and removes 310 cells
-(the old cones and their repair buffers). Every new gate is placed in free
-sites next to its cone, between the lane's ``running`` and ``snapshot``
-registers (27 to 32 gates a lane), and legalized with every other cell
-locked. Spare cells are taken first where one of the same master lies within
-40 um. None does. The spares cannot hold the change: a lane needs six A21OI
-and holds three, two lanes need more inverters than their six, and no lane
-holds NAND2B, AND3 or a buffer, so at most 155 of the 230 gates could take a
-spare at any distance. Of the others the nearest spare is 93 to 286 um away,
-and a trial that took 78 spares within 250 um cost the loop 1.56 ns of its
-slack. The change is therefore not metal-only: its new cells change the base
-layers in the lanes. Utilization falls from 59.0% to 58.9%, and no room is
-added.
+are new, 230 gates (27 to 32 a lane).
+
+The change is metal-only. Every new gate takes the nearest free spare of its
+type in its lane (section Spare cells), and a gate whose type had run out
+would be rebuilt from the types left; none had. Every existing input is taken
+from the nearest copy of its net with room under the fanout limit of 8. The
+spares' tie pins are released by rewiring, and a tie net that would be left
+without a load takes a tied pin of an unused spare of its cluster. The gate
+that drove each changed data pin loses its output wire (80 gates), and the
+rest of the old cones stays placed and wired. No cell is added, removed, moved
+or resized, and the fill stays. Only the nets whose pins changed lose their
+wires, and they are routed again incrementally.
 
 Timing
 ~~~~~~
 
-At the slow corner the worst path into the changed snapshot bits has 2.176 ns
-of setup slack in the base and 1.819 ns after the ECO (7.299 ns period), so
-it is not the partition's worst path. Its hold slack at the fast corner goes
-from 0.357 to 0.373 ns. Rerouting and the new loads move other endpoints
-too: the largest setup loss is 66 ps (the row-state write register
-``u_check_ctrl.write_data[6]``, 2.059 to 1.993 ns) and the largest hold loss
-39 ps (a clock-gate enable of ``u_write``, 0.547 to 0.508 ns), far from the
-worst paths, so the partition's worst setup and hold slacks are unchanged
-within 1 ps. The port budgets are the same file.
+At the slow corner the worst path into the changed snapshot bits has 2.060 ns
+of setup slack in the base and 1.321 ns after the change (7.299 ns period),
+against 1.819 ns for the all-layer change of release 1.0, whose new gates
+stood next to their registers. The spares lie a median of 35 um and at most
+107 um from the registers that they feed, and no spare is sized. The path is
+not the partition's worst. Its hold slack at the fast corner goes from 0.358
+to 0.392 ns, and the partition's worst setup and hold slacks change by at
+most 2 ps. The port budgets are the same file.
 
-The partition's timing models change with its database: every port arc and
-the clock insertion delay that the top sees move by a few ps (up to 23 ps on
-``scan_en`` setup at the slow corner). The top is therefore timed again with
-the new views in its own sign-off, and flat timing and the clock skew check
-are run again across both levels with the ECO'd partition's netlist and
-SPEF, in both modes at both corners.
+The partition's timing models change with its database. The top is therefore
+timed again with the new views in its own sign-off, and flat timing and the
+clock skew check are run again across both levels with the ECO'd partition's
+netlist and SPEF, in both modes at both corners.
 
 What stays fixed
 ~~~~~~~~~~~~~~~~
 
-The outline, the pins (names, order, shapes and layers), the SRAM places and
-the clock tree stay as in the signed-off base. The ECO's sign-off
-configuration includes the same locked limits and budget file and holds these
-fixed against the base database in its ``[frozen]`` table, and an own check
-compares the ECO'd partition's LEF with the base one. The top's own layout is
-not rebuilt: its sign-off configuration for the ECO'd design freezes it
-against the base top database and takes the new partition views and GDS.
+The outline, the pins (names, order, shapes and layers), the SRAM places, the
+clock tree and every cell of the base layers stay as in the signed-off base.
+The ECO's sign-off configuration includes the same locked limits and budget
+file and holds these fixed against the base database in its ``[frozen]``
+table (``base_layers`` with ports, pins, pin order, outline and clock tree),
+with no exception listed, and an own check compares the ECO'd partition's
+LEF with the base one. The top's own layout is not rebuilt: its sign-off
+configuration for the ECO'd design takes the base top database with the new
+partition views and GDS.
 
 Equivalence
 ~~~~~~~~~~~
