@@ -1,55 +1,55 @@
 name,figure,value
 bukoba_rx,bench_cycles_per_codeword,680
-bukoba_rx,cell_area_um2,247196
+bukoba_rx,cell_area_um2,249661
 bukoba_rx,core_area_um2,883671
 bukoba_rx,die_area_um2,6.54665e+06
 bukoba_rx,excepted_endpoints,656
 bukoba_rx,exceptions,14
-bukoba_rx,hold_slack_ns,0.055645
+bukoba_rx,hold_slack_ns,0.06333
 bukoba_rx,max_delays_ns,7.299
 bukoba_rx,period_ns,7.299
-bukoba_rx,power_mw,161.361
-bukoba_rx,setup_slack_ns,0.726772
-bukoba_rx,synth_cells,10636
-bukoba_rx,timed_endpoints,9923
-bukoba_rx,wire_length_um,1.04875e+06
+bukoba_rx,power_mw,161.641
+bukoba_rx,setup_slack_ns,0.622509
+bukoba_rx,synth_cells,10656
+bukoba_rx,timed_endpoints,9935
+bukoba_rx,wire_length_um,1.07421e+06
 bukoba_rx_eco,bench_cycles_per_codeword,680
-bukoba_rx_eco,cell_area_um2,247196
+bukoba_rx_eco,cell_area_um2,249661
 bukoba_rx_eco,core_area_um2,883671
 bukoba_rx_eco,die_area_um2,6.54665e+06
 bukoba_rx_eco,excepted_endpoints,656
 bukoba_rx_eco,exceptions,14
-bukoba_rx_eco,hold_slack_ns,0.055645
+bukoba_rx_eco,hold_slack_ns,0.06333
 bukoba_rx_eco,max_delays_ns,7.299
 bukoba_rx_eco,period_ns,7.299
-bukoba_rx_eco,power_mw,159.615
-bukoba_rx_eco,setup_slack_ns,0.726772
-bukoba_rx_eco,synth_cells,10636
-bukoba_rx_eco,timed_endpoints,9923
-bukoba_rx_eco,wire_length_um,1.04875e+06
+bukoba_rx_eco,power_mw,160.255
+bukoba_rx_eco,setup_slack_ns,0.622509
+bukoba_rx_eco,synth_cells,10656
+bukoba_rx_eco,timed_endpoints,9935
+bukoba_rx_eco,wire_length_um,1.07421e+06
 ldpc_dec,bench_decode_interval_cycles,2747
-ldpc_dec,cell_area_um2,494272
+ldpc_dec,cell_area_um2,504470
 ldpc_dec,core_area_um2,1.32771e+06
 ldpc_dec,die_area_um2,1.34755e+06
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.065349
+ldpc_dec,hold_slack_ns,0.02029
 ldpc_dec,period_ns,7.299
-ldpc_dec,power_mw,36.4428
-ldpc_dec,setup_slack_ns,0.861227
+ldpc_dec,power_mw,36.52
+ldpc_dec,setup_slack_ns,0.888015
 ldpc_dec,synth_cells,17269
-ldpc_dec,timed_endpoints,22200
-ldpc_dec,wire_length_um,1.29658e+06
+ldpc_dec,timed_endpoints,22254
+ldpc_dec,wire_length_um,1.3033e+06
 ldpc_dec_eco,bench_decode_interval_cycles,2747
-ldpc_dec_eco,cell_area_um2,493272
+ldpc_dec_eco,cell_area_um2,504470
 ldpc_dec_eco,core_area_um2,1.32771e+06
 ldpc_dec_eco,die_area_um2,1.34755e+06
 ldpc_dec_eco,excepted_endpoints,0
 ldpc_dec_eco,exceptions,2
-ldpc_dec_eco,hold_slack_ns,0.065324
+ldpc_dec_eco,hold_slack_ns,0.019987
 ldpc_dec_eco,period_ns,7.299
-ldpc_dec_eco,power_mw,36.0062
-ldpc_dec_eco,setup_slack_ns,0.860557
+ldpc_dec_eco,power_mw,36.1734
+ldpc_dec_eco,setup_slack_ns,0.887407
 ldpc_dec_eco,synth_cells,17137
-ldpc_dec_eco,timed_endpoints,22200
-ldpc_dec_eco,wire_length_um,1.3027e+06
+ldpc_dec_eco,timed_endpoints,22254
+ldpc_dec_eco,wire_length_um,1.31479e+06
