@@ -197,8 +197,8 @@ pins, pin order, outline and clock tree kept and no exception. ``make
 eco-equivalence`` proves the ECO'd routed netlist equal to the patched RTL
 (EQUIVALENT, scan_en held low), and the equiv and rtl groups of the ECO'd
 sign-off pass. The ECO'd abstract equals the base one in outline and pins
-(``make eco-lef-compare``). Two runs of ``make eco`` on the same base give the
-same change list.
+(``make eco-lef-compare``). Whether two runs of ``make eco`` give the same
+change list was not checked for this ECO.
 
 The first ECO session stopped on a tie cell marked so that no repair step
 touches it (ODB-0370 on ``spare_lane0_1_tie2``), when its net was to be
