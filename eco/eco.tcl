@@ -79,7 +79,7 @@ proc release {iterm} {
     $donor connect $net
     [$donor getInst] setDoNotTouch 1
     $from setDoNotTouch 1
-    puts $::changes "moved tie [[$donor getInst] getName]/[[$donor getMTerm] getName] from [$from getName] to [$net getName]"
+    puts $::changes "retied [[$donor getInst] getName]/[[$donor getMTerm] getName] from [$from getName] to [$net getName]"
   }
   $net setDoNotTouch 1
 }
@@ -200,8 +200,85 @@ foreach name [lsort [dict keys $touched]] {
 }
 global_route -end_incremental
 
+# Every net that the change leaves keeps its wires: they are FIXED for the
+# detailed route, ROUTED again after it, and must come back shape for shape.
+# The pins of the spares that the change uses had no wire of their own in
+# the base, and a neighbour's Metal1 or Metal2 may pass over them. A net with
+# such a shape within one Metal2 pitch of such a pin stays free to move, so
+# that the router can reach the pin, and is listed if it moves.
+source $::env(ECO_WIRE_TYPE_TCL)
+set pitch [[[$block getTech] findLayer Metal2] getPitch]
+set bucket [expr {20 * $pitch}]
+set windows [dict create]
+foreach entry $eco_map {
+  foreach iterm [[find_inst [lindex $entry 1]] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set window [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+                  [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+    lassign $window xl yl xh yh
+    for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
+      for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} {
+        dict lappend windows "$i $j" $window
+      }
+    }
+  }
+}
+proc near_spare_pin {net} {
+  foreach rect [wire_rects $net {Metal1 Metal2}] {
+    lassign $rect layer xl yl xh yh
+    for {set i [expr {$xl / $::bucket}]} {$i <= $xh / $::bucket} {incr i} {
+      for {set j [expr {$yl / $::bucket}]} {$j <= $yh / $::bucket} {incr j} {
+        if {![dict exists $::windows "$i $j"]} {
+          continue
+        }
+        foreach window [dict get $::windows "$i $j"] {
+          lassign $window wxl wyl wxh wyh
+          if {$xl < $wxh && $wxl < $xh && $yl < $wyh && $wyl < $yh} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set fixed {}
+set free [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[near_spare_pin $net]} {
+    dict set free [$net getName] [wire_shapes [wire_ops $net]]
+  } else {
+    lappend fixed $net
+  }
+}
+set kept [fix_wires $fixed]
+puts "eco: [dict size $kept] nets kept with FIXED wires, [dict size $free] beside the spares' pins left free"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+
+set changed [unfix_wires $block $kept]
+foreach name $changed {
+  puts $changes "changed $name"
+}
+if {[llength $changed] > 0} {
+  error "eco: the router changed the wires of [llength $changed] nets that were FIXED"
+}
+set neighbours 0
+dict for {name shapes} $free {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [wire_shapes [wire_ops $net]] ne $shapes} {
+    puts $changes "neighbour $name"
+    incr neighbours
+  }
+}
 
 # Diodes would be new cells, so an antenna violation stops the change.
 set antenna [check_antennas]
@@ -218,8 +295,8 @@ if {$violations > 0} {
 global_connect
 check_placement -verbose
 
-puts $changes "summary gates [llength $eco_map] registers [llength $eco_registers] dead $dead rerouted $rerouted cells $cells_before"
+puts $changes "summary gates [llength $eco_map] registers [llength $eco_registers] dead $dead rerouted $rerouted neighbours $neighbours cells $cells_before"
 close $changes
-puts "eco: [llength $eco_map] spares used, [llength $eco_registers] registers, $dead dead gates, $rerouted nets rerouted, cell count $cells_before unchanged"
+puts "eco: [llength $eco_map] spares used, [llength $eco_registers] registers, $dead dead gates, $rerouted nets rerouted, $neighbours neighbouring nets moved, cell count $cells_before unchanged"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
