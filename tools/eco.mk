@@ -63,16 +63,25 @@ LDPC_DEC_ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk FLOW_VARIANT=eco \
 	WORK_HOME=$(LDPC_DEC_ECO_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
 
-$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl
+$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl $(PROJECT_ROOT)/eco/wire_type.tcl
 	rm -rf $(LDPC_DEC_ECO_RESULTS) $(LDPC_DEC_ECO_LOGS) $(LDPC_DEC_ECO_REPORTS) $(LDPC_DEC_ECO_DIR)/objects/ihp-sg13g2/ldpc_dec/eco
 	mkdir -p $(@D) $(LDPC_DEC_ECO_DIR)/floorplan
 	cp $(LDPC_DEC_DIR)/floorplan/floorplan.mk $(LDPC_DEC_ECO_DIR)/floorplan/
 	cp $(LDPC_DEC_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
 	ECO_BASE_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_BASE_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
-	ECO_MAP=$(LDPC_DEC_ECO_MAP) ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	ECO_MAP=$(LDPC_DEC_ECO_MAP) ECO_WIRE_TYPE_TCL=$(PROJECT_ROOT)/eco/wire_type.tcl ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
 	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 \
 	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/6_0_eco.log; exit 1)
 	grep '^eco: ' $(LDPC_DEC_ECO_LOGS)/6_0_eco.log
+
+# the ECO's check of its FIXED wires must find one wire moved by a pitch
+.PHONY: eco-wire-case
+eco-wire-case: $(LDPC_DEC_RESULTS)/6_final.odb
+	mkdir -p $(ECO_DIR)/wire_case
+	ECO_BASE_ODB=$< ECO_WIRE_TYPE_TCL=$(PROJECT_ROOT)/eco/wire_type.tcl \
+	  $(PNR_EXE) -no_splash -exit $(PROJECT_ROOT)/tests/cases/eco/moved_wire.tcl > $(ECO_DIR)/wire_case/case.log 2>&1 \
+	  || (tail -5 $(ECO_DIR)/wire_case/case.log; exit 1)
+	grep '^moved-wire case: found the moved wire of ' $(ECO_DIR)/wire_case/case.log
 
 # $(call eco_timing,RESULTS,NAME) times a routed database as the final report
 # does: the loop's snapshot registers and the worst paths
