@@ -193,7 +193,7 @@ ECO_CHECKS = CHECKS_DIR=$(BUILD_DIR)/checks_eco FLAT_DIR=$(BUILD_DIR)/checks_eco
 	TOP_ANTENNA_GDS=$(BUKOBA_RX_ECO_RESULTS)/6_final.gds
 
 signoff-eco:
-	$(MAKE) eco eco-equivalence eco-views
+	$(MAKE) eco eco-equivalence eco-views eco-wire-case
 	$(MAKE) eco-lef-compare
 	$(MAKE) eco-top eco-designs
 	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
