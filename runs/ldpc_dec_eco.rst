@@ -40,7 +40,15 @@ pins moved), so no tie cell is left driving nothing. The 240 data pins move
 onto the new cones, with the scan data and enable pins kept. The 80 gates
 that drove them lose their output wires, and the rest of the old cones stays
 placed and wired. Every net whose pins changed loses its wires, and global
-and detailed routing run again. Antenna diodes would be new cells, so an
+and detailed routing run again. Every other routed net gets a FIXED wire for
+the detailed route, so that the router routes around it, and its ROUTED type
+back after; the session stops if any of those wires differs from the base
+shape for shape (eco/wire_type.tcl; ``make eco-wire-case`` moves one such
+wire by a pitch and must see it found). Five spare outputs had no access
+point with every neighbour fixed, two of them under clock wires, so the 80
+nets with Metal1 or Metal2 within one Metal2 pitch of a used spare's pin stay
+free; 7 of them moved, each by a jog of at most 1 um (two clock nets among
+them, whose lengths changed by 0 and 0.96 um). Antenna diodes would be new cells, so an
 antenna violation stops the change, and there was none. The cell count is
 checked unchanged (71,581 with fill). The final report and the GDS merge are
 the base flow's steps, run in the flow variant ``eco``.
@@ -119,11 +127,17 @@ Every gate took a spare of its own type, and no gate was rebuilt.
 
 A spare lies 2 to 107 um from the register that it feeds (Manhattan, median
 35 um; the largest in lanes 5 and 6 at 107 and 94 um, where a first-minimum
-cluster served a second-minimum bit). The 230 new nets are 9,677 um long
-when routed, median 40 um, longest 116 um (eco/timing.tcl).
+cluster served a second-minimum bit). The 230 new nets are 9,659 um long
+when routed, median 40 um, longest 118 um (eco/timing.tcl, ``make eco`` at
+commit de95f8b).
 
 Results
 -------
+
+The metal-only column comes from ``make eco`` and the whole sign-off run of
+signoff/ldpc_dec_eco.toml at commit de95f8b (OPEN, 30 passed, open:
+mutants); the base column from the runs of release 1.1 (runs/release_1_1.rst),
+and the 1.0 column from release 1.0's runs.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -140,17 +154,17 @@ Results
      - 
      - 230
      - 0
-   * - Nets rerouted (the ECO's touched nets; the sign-off's count)
+   * - Nets rerouted (the ECO's touched nets, neighbours moved; the sign-off's count)
      - 
-     - 447; 534
-     - 351; 724
+     - 447, 7; 534
+     - 351, not counted; 724
    * - Loop setup slack, slow corner (ns)
      - 2.060
-     - 1.321
+     - 1.130
      - 1.819 (base 2.176)
    * - Loop hold slack, fast corner (ns)
      - 0.358
-     - 0.392
+     - 0.403
      - 0.373
    * - Worst setup slack of the final report, slow (ns)
      - 0.898
@@ -158,36 +172,38 @@ Results
      - 0.919
    * - Worst hold slack of the final report, fast (ns)
      - 0.028
-     - 0.028
+     - 0.029
      - 0.074
    * - Sign-off setup slack, func, slow (ns)
      - 0.888
-     - 0.887
+     - 0.846
      - 0.861
    * - Sign-off hold slack, func, fast (ns)
      - 0.020
-     - 0.020
+     - 0.021
      - 0.065
    * - Power on the converge workload (mW)
      - 36.52
-     - 36.17
+     - 36.18
      - 36.0
 
-The loop keeps 1.321 ns of setup slack, 0.498 ns less than the all-layer
+The loop keeps 1.130 ns of setup slack, 0.689 ns less than the all-layer
 change of 1.0, whose new gates stood next to their registers. Of the 240
 data pins, 82% lie within 50 um of the spare that drives them. The worst loop
 path ends in lane 5 at ``snapshot[8]``, whose last two stages (an O21AI in
 the second-minimum cluster and an A21OI that the mapping took from the
-first-minimum cluster, both of drive strength 1) take 0.87 ns. The loop is not
-the partition's worst path.
+first-minimum cluster, both of drive strength 1) take 0.96 ns. The loop is not
+the partition's worst path. With the neighbours' wires held, the new nets
+route a little longer than when the router could move them (loop slack
+1.321 ns in that run), at the same total length.
 
-The sign-off counts 534 nets whose wiring changed, of which 447 are the
-nets that the ECO touched (new nets, sources, released tie nets and the
-data pins' old nets). The other 87 are neighbours that the detailed router
-moved to clear its own rule checks. The router has no setting that holds
-them; the way to hold them is to route the touched nets in a separate
-session with every other net made special and splice the result, which was
-not done. The change stays metal-only either way.
+The sign-off counts 534 nets whose wiring changed: the 447 nets that the ECO
+touched (new nets, sources, released tie nets and the data pins' old nets
+that keep other loads), the 7 neighbours above, and the 80 output nets of
+the dead gates, which were removed. A DEF comparison of the base and ECO'd
+databases gives the same split. An earlier account of this ECO put 87
+neighbours behind the difference; the same comparison of that run's files
+shows 7 neighbours and the 80 removed nets there too.
 
 Checks
 ------
@@ -197,8 +213,10 @@ pins, pin order, outline and clock tree kept and no exception. ``make
 eco-equivalence`` proves the ECO'd routed netlist equal to the patched RTL
 (EQUIVALENT, scan_en held low), and the equiv and rtl groups of the ECO'd
 sign-off pass. The ECO'd abstract equals the base one in outline and pins
-(``make eco-lef-compare``). Whether two runs of ``make eco`` give the same
-change list was not checked for this ECO.
+(``make eco-lef-compare``). Two runs of the ECO session on the same base,
+in a scratch folder, gave the same change list and the same DEF; the
+clean-checkout run of ``make signoff`` (runs/make_signoff_clean.rst) gives a
+third.
 
 The first ECO session stopped on a tie cell marked so that no repair step
 touches it (ODB-0370 on ``spare_lane0_1_tie2``), when its net was to be
