@@ -878,19 +878,23 @@ without a load takes a tied pin of an unused spare of its cluster. The gate
 that drove each changed data pin loses its output wire (80 gates), and the
 rest of the old cones stays placed and wired. No cell is added, removed, moved
 or resized, and the fill stays. Only the nets whose pins changed lose their
-wires, and they are routed again incrementally.
+wires, and they are routed again incrementally. Every other net keeps its
+wires FIXED during that route, except those with Metal1 or Metal2 within one
+Metal2 pitch of a used spare's pin, which may have to step aside for the
+router to reach the pin (7 of 80 did, by jogs of 1 um at most), and the
+session stops if a fixed wire comes back changed.
 
 Timing
 ~~~~~~
 
 At the slow corner the worst path into the changed snapshot bits has 2.060 ns
-of setup slack in the base and 1.321 ns after the change (7.299 ns period),
+of setup slack in the base and 1.130 ns after the change (7.299 ns period),
 against 1.819 ns for the all-layer change of release 1.0, whose new gates
 stood next to their registers. The spares lie a median of 35 um and at most
 107 um from the registers that they feed, and no spare is sized. The path is
 not the partition's worst. Its hold slack at the fast corner goes from 0.358
-to 0.392 ns, and the partition's worst setup and hold slacks change by at
-most 2 ps. The port budgets are the same file.
+to 0.403 ns, and the partition's worst setup and hold slacks in the final
+report change by at most 2 ps (runs/ldpc_dec_eco.rst). The port budgets are the same file.
 
 The partition's timing models change with its database. The top is therefore
 timed again with the new views in its own sign-off, and flat timing and the
