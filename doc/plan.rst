@@ -891,10 +891,12 @@ At the slow corner the worst path into the changed snapshot bits has 2.060 ns
 of setup slack in the base and 1.130 ns after the change (7.299 ns period),
 against 1.819 ns for the all-layer change of release 1.0, whose new gates
 stood next to their registers. The spares lie a median of 35 um and at most
-107 um from the registers that they feed, and no spare is sized. The path is
-not the partition's worst. Its hold slack at the fast corner goes from 0.358
-to 0.403 ns, and the partition's worst setup and hold slacks in the final
-report change by at most 2 ps (runs/ldpc_dec_eco.rst). The port budgets are the same file.
+107 um from the registers that they feed, and no spare is sized. These are
+the layout flow's figures. The sign-off, with its 5% derating, puts the path
+at +0.846 ns, where it becomes the partition's worst setup path (the base's
+worst is +0.888 ns, from a scan input). Its hold slack at the fast corner
+goes from 0.358 to 0.403 ns, and the partition's worst hold slack is
+unchanged (runs/ldpc_dec_eco.rst). The port budgets are the same file.
 
 The partition's timing models change with its database. The top is therefore
 timed again with the new views in its own sign-off, and flat timing and the

@@ -192,8 +192,10 @@ change of 1.0, whose new gates stood next to their registers. Of the 240
 data pins, 82% lie within 50 um of the spare that drives them. The worst loop
 path ends in lane 5 at ``snapshot[8]``, whose last two stages (an O21AI in
 the second-minimum cluster and an A21OI that the mapping took from the
-first-minimum cluster, both of drive strength 1) take 0.96 ns. The loop is not
-the partition's worst path. With the neighbours' wires held, the new nets
+first-minimum cluster, both of drive strength 1) take 0.96 ns. The sign-off,
+with its 5% derating, puts this path at +0.846 ns, which makes it the ECO'd
+partition's worst setup path (the base's worst, +0.888 ns, starts at a scan
+input). With the neighbours' wires held, the new nets
 route a little longer than when the router could move them (loop slack
 1.321 ns in that run), at the same total length.
 
