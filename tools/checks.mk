@@ -33,9 +33,9 @@ clock-skew:
 	$(call skew_run,fast,$(BUKOBA_RX_SKEW_NETLIST),$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_DIR)) || failed=1; \
 	test $$failed -eq 0
 
-# The same check must refuse a top whose leaf buffer of the u_dec1 clock pin
-# is a delay cell. It runs at the fast corner, where the
-# routed levels pass.
+# The same check must refuse a top whose leaf driver of the u_dec1 clock pin
+# is a slower cell (a delay cell for a buffer, the smallest inverter for an
+# inverter). It runs at the fast corner, where the routed levels pass.
 SKEW_CASE_DIR = $(SKEW_DIR)/slow_leaf
 
 skew-case:
