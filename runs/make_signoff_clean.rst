@@ -1,24 +1,32 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff SIGNOFF_FLAGS=--record`` was run once in a fresh clone of
-commit ac9d7cf with an empty build folder and the lock beside it. It rebuilt
-the partition from synthesis to GDS with its Metal5 straps and spare cells,
+``make signoff SIGNOFF_FLAGS=--record`` was run once, for release 1.1, in a
+fresh clone of commit de95f8b with an empty build folder and the lock beside
+it. It rebuilt the partition from synthesis to GDS with its spare cells,
 wrote its routed views, ran its whole sign-off, built the top on those views
 to GDS and ran its whole sign-off, ran the own checks and flat timing at both
-corners, and then took the offset min-sum ECO on the routed partition, proved
-it, wrote its views, merged the top's GDS with it, ran the whole sign-off of
-both ECO'd levels and the own checks again on the ECO'd files. It took 88
-minutes on this machine and ended without an error. The run wrote
-runs/signoff.csv (``--record``), so the record check is not applicable in it.
-Its figures equal those of the runs in the shared build folder.
+corners, and then took the offset min-sum change on the routed partition as
+a metal-only ECO, proved it, ran the moved-wire case, wrote its views,
+compared its abstract, merged the top's GDS with it, ran the whole sign-off
+of both ECO'd levels and the own checks again on the ECO'd files. It took
+84 minutes on this machine (1:24:18 wall time, 4.1 GB peak) and ended
+without an error. The run wrote runs/signoff.csv (``--record``), so the
+record check is not applicable in it; the file it wrote is the one
+committed with this page.
+
+The base partition's and the ECO'd partition's DEF files and the ECO's
+change list are byte for byte those of the shared build folder, which was
+laid out from the same scripts earlier, so the layouts and the ECO repeat.
 
 .. code-block:: text
 
    SIGNOFF OPEN ldpc_dec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
-   eco: 230 gates, 0 on spares, 234 new cells (4 buffers), 310 removed, 240 registers, 351 nets rerouted, 0 antenna rounds
+   eco: 22142 nets kept with FIXED wires, 80 beside the spares' pins left free
+   eco: 230 spares used, 240 registers, 80 dead gates, 447 nets rerouted, 7 neighbouring nets moved, cell count 71581 unchanged
    Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+   moved-wire case: found the moved wire of _0001_, kept _0002_
    lef compare ldpc_dec: PASS, outline and pins equal
    SIGNOFF OPEN ldpc_dec_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx_eco (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
@@ -32,6 +40,9 @@ Own checks
    * - Check
      - Base design
      - ECO'd design
+   * - Floorplan checks, partition and top
+     - 23 and 30 passed
+     - the same placed designs
    * - Scan shift through every chain (routed netlists)
      - 16 partition chains (18 trace checks), 72 top chains (74) pass
      - the same
@@ -39,29 +50,26 @@ Own checks
      - no unknown control output at either level
      - the same, on the patched RTL
    * - Flat timing, func slow: setup, hold, least budget margin (ns)
-     - 0.726, 0.207, 0.168
-     - 0.726, 0.207, 0.167
+     - 0.622, 0.056, 0.654
+     - 0.622, 0.057, 0.651
    * - Flat timing, func fast: setup, hold (ns)
-     - 3.047, 0.065
-     - 3.047, 0.065
+     - 3.103, 0.020
+     - 3.103, 0.021
    * - Flat timing, shift slow: setup, hold (ns)
-     - 25.426, 0.249
-     - 25.426, 0.249
+     - 23.919, 0.246
+     - 23.919, 0.246
    * - Flat timing, shift fast: setup, hold (ns)
-     - 26.302, 0.056
-     - 26.302, 0.056
+     - 25.771, 0.063
+     - 25.771, 0.063
    * - Clock skew, copies' offset from the top's registers (ns), bound 0.15
-     - -0.080 to -0.029 (slow), -0.014 to +0.017 (fast)
-     - -0.079 to -0.028 (slow), -0.013 to +0.018 (fast)
+     - -0.084 to -0.048 (slow), +0.029 to +0.044 (fast)
+     - -0.081 to -0.045 (slow), +0.030 to +0.045 (fast)
    * - IR sum, VDD and VSS
-     - 0.316%, 0.246%
-     - 0.316%, 0.245%
+     - 0.287%, 0.225%
+     - 0.286%, 0.224%
    * - Antennas of the merged top, strict deck
      - no violation
      - no violation
-   * - Floorplan checks, partition and top
-     - 23 and 30 passed
-     - the same placed designs
 
 Sign-off figures
 ----------------
@@ -75,59 +83,64 @@ Sign-off figures
      - ldpc_dec_eco
      - bukoba_rx_eco
    * - Setup, func slow (ns)
-     - 0.861
-     - 0.727
-     - 0.861
-     - 0.727
+     - 0.888
+     - 0.623
+     - 0.846
+     - 0.623
    * - Hold, func fast (ns)
-     - 0.065
-     - 0.076
-     - 0.065
-     - 0.076
+     - 0.020
+     - 0.096
+     - 0.021
+     - 0.096
    * - Setup, shift slow (ns)
-     - 17.156
-     - 25.484
-     - 17.155
-     - 25.484
+     - 17.172
+     - 25.668
+     - 17.171
+     - 25.668
    * - Hold, shift fast (ns)
-     - 0.079
-     - 0.056
-     - 0.078
-     - 0.056
+     - 0.083
+     - 0.063
+     - 0.082
+     - 0.063
    * - Cells at synthesis
      - 17,269
-     - 10,636
+     - 10,656
      - 17,137
-     - 10,636
-   * - IR drop
-     - 0.068%
-     - 0.249%
-     - 0.068%
-     - 0.248%
+     - 10,656
+   * - IR drop, VDD
+     - 0.065%
+     - 0.222%
+     - 0.064%
+     - 0.222%
    * - Power on the workload (mW)
-     - 36.4
-     - 161.4
-     - 36.0
-     - 159.6
+     - 36.5
+     - 161.6
+     - 36.2
+     - 160.3
    * - Mutants, all and control
      - 25/30 (open), 17/20
-     - 27/30, 18/20
+     - 28/30, 18/20
      - 25/30 (open), 17/20
-     - 27/30, 18/20
+     - 28/30, 18/20
    * - Workload, decode interval (cycles)
      - 2,747
      - 680 a codeword
      - 2,747
      - 680 a codeword
 
-The ECO'd partition's frozen check passed: ports, pins, pin order, outline
-and clock tree unchanged, no kept cell moved, the 310 removed cells listed
-(figures cells_added 234, cells_removed 310, cells_moved 0, nets_rerouted
-724 by the command's count, which counts both ends of each touched net).
+The ECO'd partition's frozen check passed with ports, pins, pin order,
+outline, clock tree and base_layers kept and no exception (cells added,
+removed, resized and moved 0; nets_rerouted 534, which are the 447 touched
+nets, 7 neighbours and the 80 removed output nets of the dead gates,
+runs/ldpc_dec_eco.rst). At sign-off the ECO'd partition's worst setup path
+is the changed loop into ``g_lane[5].u_lane.snapshot[8]``.
 
-``make handoff`` then wrote build/handoff (27 files and SHA256SUMS) in the
-same clone.
+After it, in the same clone, ``make handoff`` wrote build/handoff (27 files
+and SHA256SUMS, checked with ``sha256sum --check``), and its four SDC files
+each read back alone with their clocks (``handoff sdc ...: PASS``). The
+release runs of both ECO'd levels followed (runs/release.rst).
 
-Not run: the stricter antenna deck on the partition alone, DRC density, flat
-timing at the typical corner, and ``make mutant-proofs`` (its proof of
-mutant 28 is undecided after an hour).
+Not run here: the stricter antenna deck on the partition alone, DRC density
+(the release runs' notes), flat timing at the typical corner, and ``make
+mutant-proofs``, whose RTL and proofs are unchanged since their run for this
+release (runs/release_1_1.rst).

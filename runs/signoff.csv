@@ -22,7 +22,7 @@ bukoba_rx_eco,exceptions,14
 bukoba_rx_eco,hold_slack_ns,0.06333
 bukoba_rx_eco,max_delays_ns,7.299
 bukoba_rx_eco,period_ns,7.299
-bukoba_rx_eco,power_mw,160.255
+bukoba_rx_eco,power_mw,160.281
 bukoba_rx_eco,setup_slack_ns,0.622509
 bukoba_rx_eco,synth_cells,10656
 bukoba_rx_eco,timed_endpoints,9935
@@ -46,10 +46,10 @@ ldpc_dec_eco,core_area_um2,1.32771e+06
 ldpc_dec_eco,die_area_um2,1.34755e+06
 ldpc_dec_eco,excepted_endpoints,0
 ldpc_dec_eco,exceptions,2
-ldpc_dec_eco,hold_slack_ns,0.019987
+ldpc_dec_eco,hold_slack_ns,0.020523
 ldpc_dec_eco,period_ns,7.299
-ldpc_dec_eco,power_mw,36.1734
-ldpc_dec_eco,setup_slack_ns,0.887407
+ldpc_dec_eco,power_mw,36.1798
+ldpc_dec_eco,setup_slack_ns,0.845783
 ldpc_dec_eco,synth_cells,17137
 ldpc_dec_eco,timed_endpoints,22254
-ldpc_dec_eco,wire_length_um,1.31479e+06
+ldpc_dec_eco,wire_length_um,1.31475e+06
