@@ -5,9 +5,13 @@ The layouts of release 1.1 (spare clusters in both levels, the offset change
 taken metal-only) were built in the shared build folder from commits 9630159
 to 1eb0722, and each level's whole sign-off run was made there with
 ``--record``, which renewed runs/signoff.csv. The partition runs came first,
-because a top's levels and lvs checks read the partition's own run. A
-``make signoff`` from a clean checkout of release 1.1 and the release runs
-(``--release``) were not made.
+because a top's levels and lvs checks read the partition's own run. These
+runs are of the first metal-only ECO, whose detailed route could move any
+neighbouring net. The ECO that holds every other net's wires (commit
+c37e983), the ``make signoff`` from a clean checkout of commit de95f8b and
+the release runs came after them: runs/make_signoff_clean.rst,
+runs/release.rst and runs/ldpc_dec_eco.rst hold their figures, which are the
+ones the README gives.
 
 A first set of runs, before runs/signoff.csv was renewed, ended FAIL at both
 partition levels on the record check alone (cell area 504,470 um2 against
@@ -71,6 +75,8 @@ Scan shift through every chain of the base design's routed netlists
 317 flops, the spare flops included) and all 72 top chains (longest 348)
 pass.
 
-Not run on release 1.1: the clock skew and scan shift checks on the ECO'd
-files, the four-state runs, the strict antenna
-deck on the merged top, the hand-off (``make handoff``) and the release runs.
+Not run in this set: the clock skew and scan shift checks on the ECO'd
+files, the four-state runs, the strict antenna deck on the merged top, the
+hand-off (``make handoff``) and the release runs. The clean-checkout run and
+the release runs made all of them later (runs/make_signoff_clean.rst,
+runs/release.rst).
