@@ -140,6 +140,14 @@ and SHA256SUMS, checked with ``sha256sum --check``), and its four SDC files
 each read back alone with their clocks (``handoff sdc ...: PASS``). The
 release runs of both ECO'd levels followed (runs/release.rst).
 
+``make check-cases lef-case`` then ran in the clone: every own check refused
+its bad input (floorplan, top floorplan, scan, four-state, flat timing, IR
+sum, clock skew, strict antenna, the ECO's moved wire and the LEF
+comparison). Its first run stopped at the clock skew case, whose edit no
+longer matched the 1.1 top (the leaf driver of u_dec1's clock pin is now an
+inverter); the case was widened (commit 3bf8fb9) and the check refuses it at
++0.171 ns against 0.150.
+
 Not run here: the stricter antenna deck on the partition alone, DRC density
 (the release runs' notes), flat timing at the typical corner, and ``make
 mutant-proofs``, whose RTL and proofs are unchanged since their run for this
