@@ -27,3 +27,8 @@ make_signoff_clean_ldpc_dec,2026-12-24,ldpc_dec,signoff,ac9d7cf,0.861,0.000,0.06
 make_signoff_clean_bukoba_rx,2026-12-24,bukoba_rx,signoff,ac9d7cf,0.727,0.000,0.056,0,0,247196,10636
 make_signoff_clean_ldpc_dec_eco,2026-12-24,ldpc_dec,signoff,ac9d7cf,0.861,0.000,0.065,0,0,493272,17137
 make_signoff_clean_bukoba_rx_eco,2026-12-24,bukoba_rx,signoff,ac9d7cf,0.727,0.000,0.056,0,0,247196,10636
+ldpc_dec_eco_metal_fixed,2026-12-24,ldpc_dec,eco,de95f8b,0.897,0.000,0.029,0,0,,17137
+make_signoff_clean_1_1_ldpc_dec,2026-12-24,ldpc_dec,signoff,de95f8b,0.888,0.000,0.020,0,0,504470,17269
+make_signoff_clean_1_1_bukoba_rx,2026-12-24,bukoba_rx,signoff,de95f8b,0.623,0.000,0.063,0,0,249661,10656
+make_signoff_clean_1_1_ldpc_dec_eco,2026-12-24,ldpc_dec,signoff,de95f8b,0.846,0.000,0.021,0,0,504470,17137
+make_signoff_clean_1_1_bukoba_rx_eco,2026-12-24,bukoba_rx,signoff,de95f8b,0.623,0.000,0.063,0,0,249661,10656
