@@ -148,7 +148,8 @@ longer matched the 1.1 top (the leaf driver of u_dec1's clock pin is now an
 inverter); the case was widened (commit 3bf8fb9) and the check refuses it at
 +0.171 ns against 0.150.
 
+``make mutant-proofs`` ran last in the clone: the proofs of survivors 2,
+11, 28, 29 and of mutant 91 all passed, in 31 minutes together.
+
 Not run here: the stricter antenna deck on the partition alone, DRC density
-(the release runs' notes), flat timing at the typical corner, and ``make
-mutant-proofs``, whose RTL and proofs are unchanged since their run for this
-release (runs/release_1_1.rst).
+(the release runs' notes) and flat timing at the typical corner.
