@@ -56,3 +56,9 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 850
+
+# power recovery: at most 138.0 mW, the four partitions included (1.1
+# measured 161.64 mW) on the bench's workload run over the locked cases
+[[goal]]
+figure = "power_mw"
+max = 138.0

@@ -29,3 +29,10 @@ max = 3400
 [[goal]]
 figure = "die_area_um2"
 max = 1347552
+
+# power recovery: at most 31.0 mW (1.1 measured 36.52 mW) on the power run
+# that the sign-off takes by default (the bench's first run, test=converge),
+# over the locked cases
+[[goal]]
+figure = "power_mw"
+max = 31.0
