@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case
 
 # reference model and its committed cases
 model-tests:
@@ -92,7 +92,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case power-breakdown-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -124,6 +124,25 @@ ir-case:
 	sed -f tests/cases/ir/over_share.sed $(SIGNOFF_OUT)/bukoba_rx/report.json > $(CHECKS_DIR)/ir/over_share.json
 	! $(IR_TOTAL) --top $(CHECKS_DIR)/ir/over_share.json > $(CHECKS_DIR)/ir/over_share.log
 	grep -q '^FAIL VDD' $(CHECKS_DIR)/ir/over_share.log
+
+# where each level's power goes, from the two whole sign-off runs
+POWER_PARTITION_RUN ?= $(SIGNOFF_OUT)/ldpc_dec
+POWER_TOP_RUN ?= $(SIGNOFF_OUT)/bukoba_rx
+POWER_BREAKDOWN = $(PYTHON) checks/power_breakdown.py --liberty $(STDCELL_TYP_LIB)
+
+power-breakdown:
+	mkdir -p $(CHECKS_DIR)/power
+	$(POWER_BREAKDOWN) $(POWER_PARTITION_RUN) --level ldpc_dec --csv $(CHECKS_DIR)/power/ldpc_dec.csv > $(CHECKS_DIR)/power/ldpc_dec.txt
+	$(POWER_BREAKDOWN) $(POWER_TOP_RUN) --level bukoba_rx --partition $(POWER_PARTITION_RUN)/report.json --csv $(CHECKS_DIR)/power/bukoba_rx.csv > $(CHECKS_DIR)/power/bukoba_rx.txt
+	head -12 $(CHECKS_DIR)/power/ldpc_dec.txt $(CHECKS_DIR)/power/bukoba_rx.txt
+
+# the breakdown must refuse an instance table that lost a row
+power-breakdown-case:
+	rm -rf $(CHECKS_DIR)/power_case && mkdir -p $(CHECKS_DIR)/power_case
+	cp -r $(POWER_PARTITION_RUN)/report.json $(POWER_PARTITION_RUN)/power $(POWER_PARTITION_RUN)/activity $(POWER_PARTITION_RUN)/layout $(CHECKS_DIR)/power_case/
+	sed -i '/^u_post0\.u_mem\t/d' $(CHECKS_DIR)/power_case/power/instances.tsv
+	! $(POWER_BREAKDOWN) $(CHECKS_DIR)/power_case --level ldpc_dec > $(CHECKS_DIR)/power_case/check.log
+	grep -q '^FAIL instance table' $(CHECKS_DIR)/power_case/check.log
 
 CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
