@@ -296,8 +296,10 @@ def main():
             read_enable = activity.get(f"{name}.{port}_REN")
             if enable is None or write_enable is None or read_enable is None:
                 fail(f"{name}: no activity on port {port}'s enables")
-            writes = min(enable[1], write_enable[1])
-            reads = min(enable[1], read_enable[1])
+            # weighted as the power analysis weighs its states, each
+            # enable's high time taken apart from the others'
+            writes = enable[1] * write_enable[1] * (1.0 - read_enable[1])
+            reads = enable[1] * read_enable[1] * (1.0 - write_enable[1])
             ports.append((name, port, reads, writes, (reads * read + writes * write) * clock_rate))
 
     # clock gates open
@@ -339,7 +341,7 @@ def main():
     print(f"{'leakage (inside the groups above)':62s} {'':7s} {leakage * 1e3:8.3f}")
     print(f"{'total':62s} {'':7s} {power_total * 1e3:8.3f}")
     print()
-    print("SRAM ports (share of cycles read and written, from the enables' high time)")
+    print("SRAM ports (weight of the read and write states, from the enables' high times taken apart)")
     for name, port, reads, writes, power in ports:
         print(f"  {name:24s} port {port}: read {reads * 100:5.1f}%  write {writes * 100:5.1f}%  clock energy {power * 1e3:6.3f} mW")
     print()

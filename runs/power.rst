@@ -1,0 +1,126 @@
+Power breakdown
+===============
+
+``make power-breakdown`` runs checks/power_breakdown.py on the whole sign-off
+runs of both levels. It reads each run's ``report.json`` and
+``power/instances.tsv``, its activity (``activity/activity.tcl``) and the
+final netlist (``layout/final.v``), and sorts every instance into one group.
+The clock tree is traced from the clock ports through buffers, inverters and
+clock gates. Register power is split into the clock pins, estimated from the
+Liberty clock-pin energy at a slew of 0.1 ns times each pin's clock rate, and
+the rest (data pins, internal nodes and outputs). Logic goes to the unit whose
+instance prefix it carries, or to the unit that it drives for unnamed repair
+buffers. A placed partition counts at its own run's power, as the top's power
+check counts it. The script fails if the groups do not add up to the run's
+``power_mw`` (``make power-breakdown-case`` drops one SRAM's row and is
+refused).
+
+Release 1.1
+-----------
+
+Clean-checkout sign-off runs of commit de95f8b (runs/make_signoff_clean.rst):
+partition 36.520 mW on ``test=converge`` (112,986 ns), top 161.641 mW on
+``test=workload`` (244,952 ns), func mode, typical corner.
+
+.. list-table:: Partition, 36.520 mW
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - Clock buffers and inverters
+     - 1,349
+     - 6.850
+   * - Clock gates
+     - 900
+     - 2.284
+   * - Lane registers, clock pins
+     - 3,768
+     - 1.910
+   * - Lane registers, data and outputs
+     - 3,768
+     - 6.760
+   * - Other registers (shifters, control, loader, unloader, glue), clock pins
+     - 1,268
+     - 2.498
+   * - Other registers, data and outputs
+     - 1,268
+     - 2.531
+   * - SRAM ``u_post0``, ``u_post1``, ``u_check``
+     - 3
+     - 3.779, 3.778, 1.910
+   * - Lane logic
+     - 8,735
+     - 3.062
+   * - Other logic (shifters 0.352, SRAM wrappers 0.206, row-state control
+       0.119, write control 0.097, layer control 0.091, loader 0.075,
+       unloader 0.031, glue 0.015, stop check 0.006)
+     - 4,497
+     - 0.992
+   * - Spare and tie cells
+     - 2,880
+     - 0.165
+   * - Leakage (inside the groups)
+     -
+     - 0.007
+
+The decoder clock gate is open on 96.6% of cycles, so the converge run keeps
+the decoder busy. Behind it the lanes' 756 bank gates, each with 4 or 5
+registers, are open on 6.0% of cycles weighted by registers (3.0 to 21.6%).
+The loader's gates are open 1.7%, the unloader's 11.9%, layer and write
+control 28 and 27%, row-state control 21%. 933 of the 5,063 register clock pins are clocked
+on every cycle of the decoder or core clock.
+
+The lane registers lose most of their power with their clocks stopped. The Q
+buffer's 1,512 registers take 3.38 mW while each entry's gate opens on 3% of
+cycles, because all 21 entries of a lane share one data input, which toggles
+on 36% of cycles. ``prefetch`` (480 registers, 0.66 mW) and ``snapshot``
+(480, 0.70 mW) follow the same pattern with their gates open 3 and 4%.
+
+The SRAMs' share follows the power analysis, which weighs each Liberty state
+by the enables' high times taken apart from each other. The posterior SRAMs'
+read and write enables are high on 66 and 67% of cycles, the row-state
+SRAM's on 42 and 50%. Every access is used: the row-state SRAM is already
+left unread in the first iteration, whose row states are cleared. The
+analysis weighs a read by the enable's high time twice (``A_MEN`` and
+``A_REN`` are one signal), so the sign-off counts about half of the SRAMs'
+clock energy that the enables' high times give (3.8 against 1.9 mW for
+``u_check``).
+
+.. list-table:: Top, 161.641 mW
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - Four partitions at their own run's power
+     - 4
+     - 146.080
+   * - Clock buffers and inverters
+     - 909
+     - 4.396
+   * - Clock gates
+     - 211
+     - 0.528
+   * - Registers, clock pins
+     - 2,117
+     - 3.634
+   * - Registers, data and outputs
+     - 2,117
+     - 3.559
+   * - Deinterleaver SRAMs
+     - 2
+     - 1.488
+   * - Logic (fe_rx 1.519, deinterleaver 0.184, LLR FIFO 0.109, APB
+       crossings 0.041, glue 0.039, collector 0.019, dealer 0.011, APB 0.003)
+     - 9,835
+     - 1.925
+   * - Spare and tie cells
+     - 797
+     - 0.032
+
+The top's own logic takes 15.561 mW. In the workload run each partition's
+LLR input is valid 5.4% of the time and its result output 0.5%; the decoder
+clock gate lies inside the partition and is seen in the partition's run.
+The front end's gates are open 73% of cycles, the deinterleaver's 47%, the
+others' under 6%.
