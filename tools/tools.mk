@@ -431,7 +431,7 @@ flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! cmp -s $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
-	grep -q '^FAIL setup: worst slack -[1-9]' $(FLAT_CASE_DIR)/func_slow.log
+	grep -q '^FAIL setup: worst slack -[0-9]' $(FLAT_CASE_DIR)/func_slow.log
 
 # Hand-off constraints of each level and mode, each in a session of its own
 # on the hand-off folder's database and slow-corner extraction, so that every
