@@ -92,7 +92,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case power-breakdown-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -212,7 +212,7 @@ ECO_CHECKS = CHECKS_DIR=$(BUILD_DIR)/checks_eco FLAT_DIR=$(BUILD_DIR)/checks_eco
 	TOP_ANTENNA_GDS=$(BUKOBA_RX_ECO_RESULTS)/6_final.gds
 
 signoff-eco:
-	$(MAKE) eco eco-equivalence eco-views eco-wire-case
+	$(MAKE) eco eco-equivalence eco-views eco-wire-case eco-pin-case eco-path-case
 	$(MAKE) eco-lef-compare
 	$(MAKE) eco-top eco-designs
 	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \

@@ -110,6 +110,17 @@ proc tied_pin {prefix net} {
   error "eco: no tied pin of an unused spare left for [$net getName]"
 }
 
+# The obstructions over the outputs of the spares that the change uses go
+# before any routing; those of the other spares stay for a later change.
+source $::env(ECO_SPARE_PINS_TCL)
+set reservations [spare_reservations $block [lmap entry $eco_map {find_inst [lindex $entry 1]}]]
+set windows {}
+foreach reservation $reservations {
+  lappend windows [lrange $reservation 3 end]
+  odb::dbObstruction_destroy [lindex $reservation 0]
+}
+puts "eco: [llength $reservations] obstructions over [llength $eco_map] spare outputs released, [llength [$block getObstructions]] left"
+
 # routing state of the signed-off database; fill stays where it is
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -200,66 +211,48 @@ foreach name [lsort [dict keys $touched]] {
 }
 global_route -end_incremental
 
+# Every path into the rewired registers must keep setup and hold slack with
+# placement parasitics, before the detailed route. The port budgets count
+# from the clock tree, as in the final report.
+source $::env(ECO_NEW_PATHS_TCL)
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_new_paths [lmap entry $eco_registers {lindex $entry 0}]
+
 # Every net that the change leaves keeps its wires: they are FIXED for the
 # detailed route, ROUTED again after it, and must come back shape for shape.
-# The pins of the spares that the change uses had no wire of their own in
-# the base, and a neighbour's Metal1 or Metal2 may pass over them. A net with
-# such a shape within one Metal2 pitch of such a pin stays free to move, so
-# that the router can reach the pin, and is listed if it moves.
+# None may have Metal1 or Metal2 where an obstruction was released. The nets
+# with such a shape within one Metal2 pitch of a used spare's pin, which
+# had to stay free before the base kept the outputs clear, are counted.
 source $::env(ECO_WIRE_TYPE_TCL)
+set covered [nets_in_windows $block $windows $touched]
+if {[llength $covered] > 0} {
+  error "eco: [llength $covered] nets have Metal1 or Metal2 over a used spare's output: [lrange $covered 0 9]"
+}
 set pitch [[[$block getTech] findLayer Metal2] getPitch]
-set bucket [expr {20 * $pitch}]
-set windows [dict create]
+set near_windows {}
 foreach entry $eco_map {
   foreach iterm [[find_inst [lindex $entry 1]] getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
-    set window [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
-                  [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
-    lassign $window xl yl xh yh
-    for {set i [expr {$xl / $bucket}]} {$i <= $xh / $bucket} {incr i} {
-      for {set j [expr {$yl / $bucket}]} {$j <= $yh / $bucket} {incr j} {
-        dict lappend windows "$i $j" $window
-      }
-    }
+    lappend near_windows [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+                            [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
   }
 }
-proc near_spare_pin {net} {
-  foreach rect [wire_rects $net {Metal1 Metal2}] {
-    lassign $rect layer xl yl xh yh
-    for {set i [expr {$xl / $::bucket}]} {$i <= $xh / $::bucket} {incr i} {
-      for {set j [expr {$yl / $::bucket}]} {$j <= $yh / $::bucket} {incr j} {
-        if {![dict exists $::windows "$i $j"]} {
-          continue
-        }
-        foreach window [dict get $::windows "$i $j"] {
-          lassign $window wxl wyl wxh wyh
-          if {$xl < $wxh && $wxl < $xh && $yl < $wyh && $wyl < $yh} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
+set near [nets_in_windows $block $near_windows $touched]
 
 set fixed {}
-set free [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  if {[near_spare_pin $net]} {
-    dict set free [$net getName] [wire_shapes [wire_ops $net]]
-  } else {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
     lappend fixed $net
   }
 }
 set kept [fix_wires $fixed]
-puts "eco: [dict size $kept] nets kept with FIXED wires, [dict size $free] beside the spares' pins left free"
+puts "eco: [dict size $kept] nets kept with FIXED wires, [llength $covered] over a released obstruction, [llength $near] within a Metal2 pitch of a used spare's pin"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -270,14 +263,6 @@ foreach name $changed {
 }
 if {[llength $changed] > 0} {
   error "eco: the router changed the wires of [llength $changed] nets that were FIXED"
-}
-set neighbours 0
-dict for {name shapes} $free {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" || [wire_shapes [wire_ops $net]] ne $shapes} {
-    puts $changes "neighbour $name"
-    incr neighbours
-  }
 }
 
 # Diodes would be new cells, so an antenna violation stops the change.
@@ -295,8 +280,8 @@ if {$violations > 0} {
 global_connect
 check_placement -verbose
 
-puts $changes "summary gates [llength $eco_map] registers [llength $eco_registers] dead $dead rerouted $rerouted neighbours $neighbours cells $cells_before"
+puts $changes "summary gates [llength $eco_map] registers [llength $eco_registers] dead $dead rerouted $rerouted held [dict size $kept] moved 0 cells $cells_before"
 close $changes
-puts "eco: [llength $eco_map] spares used, [llength $eco_registers] registers, $dead dead gates, $rerouted nets rerouted, $neighbours neighbouring nets moved, cell count $cells_before unchanged"
+puts "eco: [llength $eco_map] spares used, [llength $eco_registers] registers, $dead dead gates, $rerouted nets rerouted, [dict size $kept] held and none moved, cell count $cells_before unchanged"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

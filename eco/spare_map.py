@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Maps the new cones of a metal-only change onto the spare cells of the
-routed base: each gate takes the nearest free spare of its type in its lane,
-a gate whose type has run out is rebuilt from types that are left, and every
-existing input is taken from the nearest copy of its net that has room for
-another load."""
+routed base: each gate takes the nearest free spare of its type in the
+cluster of the minimum that it feeds, or else in its lane, a gate whose type
+has run out is rebuilt from types that are left, and every existing input is
+taken from the nearest copy of its net that has room for another load."""
 
 import argparse
 import json
@@ -37,6 +37,14 @@ REBUILDS = {
 }
 SPARE = re.compile(r"^spare_lane(\d+)_(\d+)_(\d+)$")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.")
+
+# A row group's state in the snapshot is 20 bits wide, and its bits 0 to 4
+# and 5 to 9 hold the scaled first and second minimum. The base places the
+# spare clusters 0 and 1 of each lane by those bits (flow/ldpc_dec/spares.tcl).
+SNAPSHOT_BIT = re.compile(r"snapshot\[(\d+)\]")
+ROW_GROUP_BITS = 20
+MINIMUM_BITS = 5
+MINIMA = 2
 
 
 class Unmapped(Exception):
@@ -116,12 +124,21 @@ def main():
             return x, y
         return None
 
-    # free spares of each lane and master
+    # free spares of each lane and master, with their cluster
     free = {}
     for name, (master, x, y) in places.items():
         match = SPARE.match(name)
         if match and not master.startswith(("sg13g2_tie", "sg13g2_df", "sg13g2_sdf")):
-            free.setdefault((int(match.group(1)), master), []).append((name, x, y))
+            free.setdefault((int(match.group(1)), master), []).append((name, x, y, int(match.group(2))))
+
+    def minimum_of(registers):
+        """the minimum whose snapshot bits a gate feeds, None for both or other bits"""
+        minima = set()
+        for register in registers:
+            match = SNAPSHOT_BIT.search(register)
+            bit = int(match.group(1)) % ROW_GROUP_BITS if match else None
+            minima.add(bit // MINIMUM_BITS if bit is not None and bit < MINIMA * MINIMUM_BITS else None)
+        return minima.pop() if len(minima) == 1 else None
 
     def lane_of(register):
         match = LANE.match(register)
@@ -138,6 +155,7 @@ def main():
 
     mapped = []
     mapped_place = {}
+    outside = []
     output_of = {}
     added_loads = {}
     rebuilt = []
@@ -178,15 +196,18 @@ def main():
     def count_free(lane, master):
         return len(free.get((lane, master), []))
 
-    def build(lane, master, pin, raw_inputs, feed_places, gate, depth=0):
+    def build(lane, cluster, master, pin, raw_inputs, feed_places, gate, depth=0):
         """a gate on a spare of its own type, or rebuilt from other types"""
         if count_free(lane, master) > 0:
             near = middle(feed_places)
             inputs = [(input_pin, resolve(label, near)) for input_pin, label in raw_inputs]
             near = middle(feed_places + [source_place(label) for _, label in inputs])
             candidates = free[(lane, master)]
-            spare = min(candidates, key=lambda spare: distance((spare[1], spare[2]), near))
+            own = [spare for spare in candidates if spare[3] == cluster]
+            spare = min(own or candidates, key=lambda spare: distance((spare[1], spare[2]), near))
             candidates.remove(spare)
+            if cluster is not None and spare[3] != cluster:
+                outside.append((gate, master, lane, cluster, spare[0]))
             index = len(mapped)
             mapped.append({"index": index, "spare": spare[0], "master": master, "pin": pin, "inputs": inputs,
                            "lane": lane, "gate": gate, "target": near, "place": (spare[1], spare[2])})
@@ -209,7 +230,7 @@ def main():
                         wired.append((part_input, f"mapped {steps[int(source[1:])]}"))
                     else:
                         wired.append((part_input, by_pin[source]))
-                step = build(lane, part, part_pin, wired, feed_places, gate, depth + 1)
+                step = build(lane, cluster, part, part_pin, wired, feed_places, gate, depth + 1)
                 if step is None:
                     return None
                 steps.append(step)
@@ -223,8 +244,9 @@ def main():
             raise SystemExit(f"spare_map: gate {gate['index']} feeds lanes {sorted(lanes)}")
         lane = lanes.pop()
         feed_places = [label_place(f"reg {register} Q") for register in gate["feeds"]]
+        cluster = minimum_of(gate["feeds"])
         try:
-            index = build(lane, gate["master"], gate["pin"], gate["inputs"], feed_places, gate["index"])
+            index = build(lane, cluster, gate["master"], gate["pin"], gate["inputs"], feed_places, gate["index"])
         except Unmapped:
             index = None
         if index is None:
@@ -263,7 +285,8 @@ def main():
     for entry in mapped:
         used.setdefault(entry["lane"], {}).setdefault(entry["master"], 0)
         used[entry["lane"]][entry["master"]] += 1
-    report = [f"gates {len(change['gates'])} spares {len(mapped)} rebuilt {len(rebuilt)} registers {len(registers)}"]
+    report = [f"gates {len(change['gates'])} spares {len(mapped)} rebuilt {len(rebuilt)} registers {len(registers)}",
+              f"outside the cluster of their minimum {len(outside)}"]
     for lane in sorted(used):
         left = {master: count_free(lane, master) for (spare_lane, master) in free if spare_lane == lane}
         parts = ", ".join(f"{master.replace('sg13g2_', '')} {count} ({left.get(master, 0)} left)"
@@ -271,6 +294,8 @@ def main():
         report.append(f"lane {lane}: {sum(used[lane].values())} spares: {parts}")
     for gate, master, lane, parts in rebuilt:
         report.append(f"rebuilt gate {gate} {master} lane {lane} from {' '.join(parts)}")
+    for gate, master, lane, cluster, spare in outside:
+        report.append(f"gate {gate} {master} lane {lane} of minimum {cluster} on {spare}, its cluster has none left")
     for entry in mapped:
         report.append("spare {} {} gate {} lane {}, {:.1f} um from its place".format(
             entry["spare"], entry["master"], entry["gate"], entry["lane"],
@@ -281,7 +306,7 @@ def main():
             _, x, y = places[register]
             report.append("register {} from {} {:.1f} um".format(register, entry["spare"], distance(entry["place"], (x, y))))
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:len(used) + 1]))
+    print("\n".join(report[:len(used) + 2]))
     return 0
 
 

@@ -44,6 +44,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TIMING_SDC = $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc
 
+# routing; spare outputs are kept clear for a metal-only change
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/spare_pins.tcl
+
 # Hold repair keeps 0.1 ns in hand, because extraction takes 0.04 to 0.07 ns
 # of the estimated hold slack away at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
