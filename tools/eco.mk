@@ -63,13 +63,16 @@ LDPC_DEC_ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk FLOW_VARIANT=eco \
 	WORK_HOME=$(LDPC_DEC_ECO_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
 
-$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(PROJECT_ROOT)/eco/eco.tcl $(PROJECT_ROOT)/eco/wire_type.tcl
+ECO_TCL = $(addprefix $(PROJECT_ROOT)/eco/,eco.tcl wire_type.tcl spare_pins.tcl new_paths.tcl)
+
+$(LDPC_DEC_ECO_RESULTS)/6_1_fill.odb: $(LDPC_DEC_ECO_MAP) $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc $(ECO_TCL)
 	rm -rf $(LDPC_DEC_ECO_RESULTS) $(LDPC_DEC_ECO_LOGS) $(LDPC_DEC_ECO_REPORTS) $(LDPC_DEC_ECO_DIR)/objects/ihp-sg13g2/ldpc_dec/eco
 	mkdir -p $(@D) $(LDPC_DEC_ECO_DIR)/floorplan
 	cp $(LDPC_DEC_DIR)/floorplan/floorplan.mk $(LDPC_DEC_ECO_DIR)/floorplan/
 	cp $(LDPC_DEC_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
 	ECO_BASE_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_BASE_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
 	ECO_MAP=$(LDPC_DEC_ECO_MAP) ECO_WIRE_TYPE_TCL=$(PROJECT_ROOT)/eco/wire_type.tcl ECO_CHANGES=$(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
+	ECO_SPARE_PINS_TCL=$(PROJECT_ROOT)/eco/spare_pins.tcl ECO_NEW_PATHS_TCL=$(PROJECT_ROOT)/eco/new_paths.tcl \
 	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 \
 	  || (tail -30 $(LDPC_DEC_ECO_LOGS)/6_0_eco.log; exit 1)
 	grep '^eco: ' $(LDPC_DEC_ECO_LOGS)/6_0_eco.log
@@ -82,6 +85,26 @@ eco-wire-case: $(LDPC_DEC_RESULTS)/6_final.odb
 	  $(PNR_EXE) -no_splash -exit $(PROJECT_ROOT)/tests/cases/eco/moved_wire.tcl > $(ECO_DIR)/wire_case/case.log 2>&1 \
 	  || (tail -5 $(ECO_DIR)/wire_case/case.log; exit 1)
 	grep '^moved-wire case: found the moved wire of ' $(ECO_DIR)/wire_case/case.log
+
+# the ECO's check of the released spare outputs must find a wire laid over one
+.PHONY: eco-pin-case
+eco-pin-case: $(LDPC_DEC_RESULTS)/6_final.odb
+	mkdir -p $(ECO_DIR)/pin_case
+	ECO_BASE_ODB=$< ECO_WIRE_TYPE_TCL=$(PROJECT_ROOT)/eco/wire_type.tcl ECO_SPARE_PINS_TCL=$(PROJECT_ROOT)/eco/spare_pins.tcl \
+	  $(PNR_EXE) -no_splash -exit $(PROJECT_ROOT)/tests/cases/eco/covered_pin.tcl > $(ECO_DIR)/pin_case/case.log 2>&1 \
+	  || (tail -5 $(ECO_DIR)/pin_case/case.log; exit 1)
+	grep '^covered-pin case: found the wire of covered_pin_case over the output of ' $(ECO_DIR)/pin_case/case.log
+
+# the ECO's timing check must stop once the loop's paths into the snapshot
+# registers are made to fail
+.PHONY: eco-path-case
+eco-path-case: $(LDPC_DEC_RESULTS)/6_final.odb $(LDPC_DEC_RESULTS)/6_final.sdc
+	mkdir -p $(LDPC_DEC_ECO_LOGS)
+	ECO_BASE_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_BASE_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
+	ECO_NEW_PATHS_TCL=$(PROJECT_ROOT)/eco/new_paths.tcl \
+	$(LDPC_DEC_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/eco/negative_path.tcl RUN_LOG_NAME_STEM=path_case > /dev/null 2>&1 \
+	  || (tail -5 $(LDPC_DEC_ECO_LOGS)/path_case.log; exit 1)
+	grep '^negative-path case: stopped as expected, ' $(LDPC_DEC_ECO_LOGS)/path_case.log
 
 # $(call eco_timing,RESULTS,NAME) times a routed database as the final report
 # does: the loop's snapshot registers and the worst paths
