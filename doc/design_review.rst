@@ -10,7 +10,10 @@ findings. Rows 19 to 25 come from reading the routed design at closure, and
 rows 26 to 31 from the review of the offset min-sum change (plan, section
 Offset min-sum change) before its edits were taken. Rows 32 to 40 come from
 the review of the spare-cell plan (plan, section Spare cells) before the
-layouts that carry it were built. Each row gives the
+layouts that carry it were built. Rows 41 to 47 come from the review of the
+power recovery (plan, section Power recovery) before its RTL and layout
+changes were taken, and rows 48 on from the review of the bank clock gates
+that were added to it. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -224,3 +227,38 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - The rule is stated: the two snapshot clusters hold one and a half times the largest need of each type.
      - None needed.
+   * - 41
+     - The expected savings of the measures added up to 5.5 mW, so the partition would end at 31.02 mW, over the goal of 31.0, before the new AND gates' own power (760 gates, about 0.27 mW at the lanes' mean power per cell).
+     - major
+     - The section gives the partition's power after each measure as measured in trial runs, with the new gates' power included, and a fourth measure (bank clock gates); the trial ends at 30.61 mW.
+     - The partition's whole sign-off run, figure ``power_mw`` against its goal.
+   * - 42
+     - No measure acted on the top's own logic (15.56 mW in 1.1), so four partitions at 31.02 mW and the top's logic would take 139.64 mW against 138.0.
+     - major
+     - The synthesis setting and the tree of buffers of drive 1 to 4 hold at the top too; the trial gives the top's own logic 13.99 mW.
+     - The top's whole sign-off run, figure ``power_mw`` against its goal; ``make power-breakdown``.
+   * - 43
+     - A partition clock latency of about 1.9 in place of 1.43 ns moves the mean arrival at the partition's registers by about 0.47 ns against the 1.1 top's tree, past the 0.15 ns bound of the cross-level clock skew check, and the checks listed no new top.
+     - major
+     - The top is built again on the new views, and its sign-off, flat timing, the skew check at both corners and the hand-off views are run again; the integration notes give the new insertion delays.
+     - ``make clock-skew`` at both corners, flat timing in both modes at both corners, the top's sign-off, ``make handoff``.
+   * - 44
+     - ``CTS_ARGS`` replaces the flow's whole argument list, so a list with only ``-buf_list`` drops the cluster size of 8 (the tree then aims at 64 pins a leaf).
+     - minor
+     - The buffers are set with ``CTS_BUF_LIST``, which keeps ``CTS_CLUSTER_SIZE``; the tree step's command line shows ``-sink_clustering_size 8``.
+     - The tree step's log of the partition and the top; the fanout items of the electrical check.
+   * - 45
+     - The mutant proofs behind the open mutant row do not elaborate on the 1.2 RTL (no ``operand_gate`` in their file lists, ``check_word`` renamed), and the draw on 1.2 numbers the survivors differently.
+     - major
+     - The proofs take the 1.2 file lists and ports and are run again; the pending row is renewed to the 1.2 draw.
+     - ``make mutant-proofs`` and the proofs' cases; the mutant check of the partition's sign-off.
+   * - 46
+     - The plan said every row-state SRAM access is used; the writes after every layer of the last iteration and its prefetch of layer 0 are never read (15 reads and 180 writes in ``test=limit1``).
+     - minor
+     - The sentence is corrected; the accesses stay, because the last iteration is known only at its end when a codeword converges, and holding them low would change what the SRAM holds.
+     - None needed.
+   * - 47
+     - The 1.3 mW saved by gates of eight registers could not be derived from the section's figures: 187 fewer gates at 2.5 uW each make 0.47 mW, and the rest was counted again under the clock tree.
+     - minor
+     - The section gives the trial run's figure after each measure in place of estimates, so nothing is counted twice.
+     - The trial runs named in the section; the 1.2 power breakdown (runs/power.rst).
