@@ -27,13 +27,19 @@ if {[info exists ::env(BLACKBOXES)]} {
 read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 set_keep_hierarchy -all -across
 
+# Operand isolation stays as written: its enable is implied by the enable of
+# the registers behind it, so optimisation would otherwise drop it.
+if {[info exists ::env(ISOLATION_MODULES)]} {
+  set_keep_hierarchy -ports {*}$::env(ISOLATION_MODULES)
+}
+
 # registers pair by name with the RTL for the equivalence and sign-off checks
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates on register banks, test enable on scan_en
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -min_bits 3
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages $out/stages

@@ -45,7 +45,7 @@ LDPC_DEC_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(LDPC_DEC_NETLIST): $(LDPC_DEC_RTL) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
-	DESIGN_NAME=ldpc_dec SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
+	DESIGN_NAME=ldpc_dec SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) ISOLATION_MODULES=operand_gate \
 	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(LDPC_DEC_SRAM_LIBS)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(LDPC_DEC_SRAM_LEFS)" \
 	RTL_FILES="$(LDPC_DEC_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc \
