@@ -44,6 +44,9 @@ export SCAN_PORT_CLOCKS = clk_fe:64-66 clk_core:67-69 clk_apb:70-71
 # clock tree; the cells' fanout limit of 8 holds on clock nets too, and the
 # partitions' clock pins are balanced by the insertion delay of their models
 export CTS_CLUSTER_SIZE = 8
+# The tree takes buffers of drive 1 to 4: those of drive 8 and 16 cost more
+# internal power at the leaves than their sharper edges are worth.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PRE_CTS_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

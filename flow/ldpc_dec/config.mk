@@ -40,6 +40,9 @@ export SCAN_MAX_LENGTH = 360
 
 # clock tree; the cells' fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
+# The tree takes buffers of drive 1 to 4: those of drive 8 and 16 cost more
+# internal power at the leaves than their sharper edges are worth.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TIMING_SDC = $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc

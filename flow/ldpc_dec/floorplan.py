@@ -10,7 +10,11 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 VERTICAL_PITCH = 0.48
 
+# The core was sized for 56% utilization of the release 1.1 netlist and is
+# kept as the partition's frozen outline, 240 rows high; later netlists fill
+# it more densely.
 UTILIZATION = 0.56
+CORE_ROWS = 240
 EDGE_CHANNEL = 24.0
 
 # Two halos and no more between the posterior SRAMs, so that no sliver of
@@ -129,7 +133,7 @@ def main():
     macro_height = max(p["size"][1] for p in placed.values())
     core_width = snap_up(2 * macro_width + 2 * EDGE_CHANNEL + MACRO_GAP, SITE_WIDTH)
     total_area = cell_area + scan_area + macro_area
-    core_height = snap_up(total_area / UTILIZATION / core_width, ROW_HEIGHT)
+    core_height = CORE_ROWS * ROW_HEIGHT
     die_width = snap_up(core_width + 2 * CORE_MARGIN_X, VERTICAL_PITCH)
     die_height = snap_up(core_height + 2 * CORE_MARGIN_Y, ROW_HEIGHT)
     core = (CORE_MARGIN_X, CORE_MARGIN_Y, CORE_MARGIN_X + core_width, CORE_MARGIN_Y + core_height)
@@ -197,9 +201,9 @@ def main():
         f"macros                {macro_area:12.1f} um2 ({len(macros)})",
         f"total                 {total_area:12.1f} um2",
         f"core width            {core_width:12.3f} um = 2 x {macro_width} + 2 x {EDGE_CHANNEL} + {MACRO_GAP}, on {SITE_WIDTH}",
-        f"core height           {core_height:12.3f} um = total / {UTILIZATION} / width, on {ROW_HEIGHT}",
+        f"core height           {core_height:12.3f} um = {CORE_ROWS} rows of {ROW_HEIGHT}",
         f"die                   {die_width:.3f} x {die_height:.3f} um",
-        f"utilization           {utilization:12.4f}",
+        f"utilization           {utilization:12.4f} (plan {UTILIZATION})",
         f"pins                  {len(pins)} from x = {first_x:.3f} at {PIN_PITCH} um",
     ]
     for name, place in sorted(placed.items()):
