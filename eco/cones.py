@@ -216,10 +216,16 @@ def main():
         only_base = sorted(set(base.endpoints) - set(new.endpoints))
         only_new = sorted(set(new.endpoints) - set(base.endpoints))
         raise SystemExit(f"endpoints differ: base only {only_base[:5]}, new only {only_new[:5]}")
+    # The layout may have dropped a register that nothing reads (one that
+    # feeds only an assertion); no new cone may read it.
     layout_leaves = set(layout.leaves.values())
+    base_leaves = set(base.leaves.values())
+    dropped = set()
     for label in new.leaves.values():
         if label not in layout_leaves:
-            raise SystemExit(f"leaf {label} of the patched netlist is not in the layout")
+            if label not in base_leaves:
+                raise SystemExit(f"leaf {label} of the patched netlist is not in the layout")
+            dropped.add(label)
 
     changed = []
     for endpoint in sorted(new.endpoints):
@@ -293,6 +299,10 @@ def main():
         register = endpoint.split("/")[0]
         endpoint_sources.append((register, source(new.endpoints[endpoint])))
 
+    read = {label for _, _, _, inputs in gates for _, label in inputs} | {label for _, label in endpoint_sources}
+    if read & dropped:
+        raise SystemExit(f"a new cone reads {sorted(read & dropped)[0]}, which the layout dropped")
+
     # registers that each new gate feeds, for its place and lane
     feeds = {index: set() for index in range(len(gates))}
     for register, label in endpoint_sources:
@@ -348,6 +358,7 @@ def main():
         f"changed registers  {len(changed)}",
         f"new gates          {len(gates)} ({inverters} inverters of existing nets)",
         f"existing nets used {len(reused)}",
+        f"dropped registers  {len(dropped)} ({', '.join(sorted(dropped)) or 'none'}), read by no new cone",
     ]
     for master in sorted(masters):
         report.append(f"  {master:22s} {masters[master]}")

@@ -20,6 +20,7 @@ proc check_new_paths {registers} {
     set endpoint [get_full_name [get_property $path endpoint]]
     puts [format "eco: worst new path, %s delay at the %s corner, %+.3f ns into %s" $delay $corner $slack $endpoint]
     if {$slack < 0} {
+      report_checks -path_delay $delay -scenes $corner -to $pins -fields {slew cap fanout} -digits 3
       error [format "eco: the worst new path misses its %s delay at the %s corner by %.3f ns (into %s), so the change stops before the detailed route" \
         $delay $corner [expr {-$slack}] $endpoint]
     }

@@ -22,7 +22,10 @@ import cones  # noqa: E402
 REBUILDS = {
     "sg13g2_nand2b_1": [[("sg13g2_inv_1", "Y", {"A": "A_N"}), ("sg13g2_nand2_1", "Y", {"A": "t0", "B": "B"})]],
     "sg13g2_nor2b_1": [[("sg13g2_inv_1", "Y", {"A": "B_N"}), ("sg13g2_nor2_1", "Y", {"A": "A", "B": "t0"})]],
-    "sg13g2_and2_1": [[("sg13g2_nand2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
+    "sg13g2_and2_1": [
+        [("sg13g2_and3_1", "X", {"A": "A", "B": "B", "C": "B"})],
+        [("sg13g2_nand2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})],
+    ],
     "sg13g2_or2_1": [[("sg13g2_nor2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
     "sg13g2_and3_1": [
         [("sg13g2_nand2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_nor2b_1", "Y", {"A": "t0", "B_N": "C"})],
@@ -34,6 +37,11 @@ REBUILDS = {
     "sg13g2_nand2_1": [[("sg13g2_and2_1", "X", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
     "sg13g2_nor2_1": [[("sg13g2_or2_1", "X", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
     "sg13g2_buf_2": [[("sg13g2_inv_1", "Y", {"A": "A"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
+    "sg13g2_or3_1": [
+        [("sg13g2_or2_1", "X", {"A": "A", "B": "B"}), ("sg13g2_or2_1", "X", {"A": "t0", "B": "C"})],
+        [("sg13g2_nor2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_nand2b_1", "Y", {"A_N": "C", "B": "t0"})],
+    ],
+    "sg13g2_xor2_1": [[("sg13g2_xnor2_1", "Y", {"A": "A", "B": "B"}), ("sg13g2_inv_1", "Y", {"A": "t0"})]],
 }
 SPARE = re.compile(r"^spare_lane(\d+)_(\d+)_(\d+)$")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.")
@@ -193,12 +201,14 @@ def main():
             return mapped_place[int(label.split()[1])]
         return label_place(label)
 
-    def count_free(lane, master):
-        return len(free.get((lane, master), []))
+    def count_free(lane, master, cluster=None):
+        return sum(1 for spare in free.get((lane, master), []) if cluster is None or spare[3] == cluster)
 
-    def build(lane, cluster, master, pin, raw_inputs, feed_places, gate, depth=0):
-        """a gate on a spare of its own type, or rebuilt from other types"""
-        if count_free(lane, master) > 0:
+    def build(lane, cluster, master, pin, raw_inputs, feed_places, gate, depth=0, local=False):
+        """a gate on a spare of its own type, or rebuilt from other types;
+        local keeps the gate and every part of a rebuild in its own cluster"""
+        scope = cluster if local else None
+        if count_free(lane, master, scope) > 0:
             near = middle(feed_places)
             inputs = [(input_pin, resolve(label, near)) for input_pin, label in raw_inputs]
             near = middle(feed_places + [source_place(label) for _, label in inputs])
@@ -219,7 +229,7 @@ def main():
             need = {}
             for part, _, _ in option:
                 need[part] = need.get(part, 0) + 1
-            if depth > 0 and not all(count_free(lane, part) >= count for part, count in need.items()):
+            if (depth > 0 or local) and not all(count_free(lane, part, scope) >= count for part, count in need.items()):
                 continue
             by_pin = dict(raw_inputs)
             steps = []
@@ -230,7 +240,7 @@ def main():
                         wired.append((part_input, f"mapped {steps[int(source[1:])]}"))
                     else:
                         wired.append((part_input, by_pin[source]))
-                step = build(lane, cluster, part, part_pin, wired, feed_places, gate, depth + 1)
+                step = build(lane, cluster, part, part_pin, wired, feed_places, gate, depth + 1, local)
                 if step is None:
                     return None
                 steps.append(step)
@@ -245,8 +255,14 @@ def main():
         lane = lanes.pop()
         feed_places = [label_place(f"reg {register} Q") for register in gate["feeds"]]
         cluster = minimum_of(gate["feeds"])
+        # within the gate's own cluster first, where its type or a rebuild
+        # fits there, so that no wire of the loop crosses between clusters
         try:
-            index = build(lane, cluster, gate["master"], gate["pin"], gate["inputs"], feed_places, gate["index"])
+            index = None
+            if cluster is not None:
+                index = build(lane, cluster, gate["master"], gate["pin"], gate["inputs"], feed_places, gate["index"], local=True)
+            if index is None:
+                index = build(lane, cluster, gate["master"], gate["pin"], gate["inputs"], feed_places, gate["index"])
         except Unmapped:
             index = None
         if index is None:
