@@ -6,6 +6,7 @@
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/clk_gate.sv",
+    "rtl/operand_gate.sv",
     "rtl/sched_rom.sv",
     "rtl/cn_scale.sv",
     "rtl/cn_lane.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sram_2p_256x32.sv",
     "rtl/clk_gate.sv",
+    "rtl/operand_gate.sv",
     "rtl/sched_rom.sv",
     "rtl/cn_scale.sv",
     "rtl/cn_lane.sv",

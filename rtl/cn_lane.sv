@@ -3,8 +3,9 @@ module cn_lane #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
-  input  logic [31:0] check_word,
+  input  logic [95:0] check_words,
   input  logic [14:0] check_load,
   input  logic        old_load,
   input  logic        old_clear,
@@ -22,6 +23,7 @@ module cn_lane #(
 
   input  logic        snap_valid,
   input  logic [1:0]  snap_group,
+  input  logic        snap_block,
   output logic        snap_parity,
 
   input  logic [1:0]  write_word,
@@ -92,15 +94,42 @@ module cn_lane #(
   logic signed [5:0] new_message;
   logic [8:0]        queue_out;
 
+  // bank clocks: each bank's own enables stay, so its registers load as
+  // before, and the bank gates stop the clock of its gates in between
+  logic prefetch_clock;
+  logic update_clock;
+  logic snap_clock;
+
+  clk_gate u_prefetch_gate (
+    .clk     (clk),
+    .enable  ((|check_load) | rst),
+    .scan_en (scan_en),
+    .gclk    (prefetch_clock)
+  );
+
+  clk_gate u_update_gate (
+    .clk     (clk),
+    .enable  (update_valid | rst),
+    .scan_en (scan_en),
+    .gclk    (update_clock)
+  );
+
+  clk_gate u_snap_gate (
+    .clk     (clk),
+    .enable  (snap_valid | rst),
+    .scan_en (scan_en),
+    .gclk    (snap_clock)
+  );
+
   // prefetch of the next layer's row states
-  always_ff @(posedge clk) begin
+  always_ff @(posedge prefetch_clock) begin
     if (rst) begin
       prefetch <= '0;
     end else begin
       for (int g = 0; g < 3; g++) begin
         for (int i = 0; i < 20; i++) begin
           if (check_load[5 * g + (20 * LANE + i) / 32]) begin
-            prefetch[20 * g + i] <= check_word[(20 * LANE + i) % 32];
+            prefetch[20 * g + i] <= check_words[32 * g + (20 * LANE + i) % 32];
           end
         end
       end
@@ -169,7 +198,7 @@ module cn_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clock) begin
     if (rst) begin
       running <= '0;
       parity <= '0;
@@ -183,13 +212,33 @@ module cn_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Q buffer, written in groups of three entries; a group's data stay low
+  // while another group is written, so the other entries' inputs rest
+  localparam int QUEUE_GROUPS = QUEUE_DEPTH / 3;
+
+  logic [8:0] queue_data [QUEUE_GROUPS];
+
+  for (genvar k = 0; k < QUEUE_GROUPS; k++) begin : g_queue_gate
+    operand_gate #(
+      .WIDTH (9)
+    ) u_gate (
+      .enable (update_valid & (queue_write_index >= 5'(3 * k)) & (queue_write_index < 5'(3 * k + 3))),
+      .data   ({q_decision, q_value}),
+      .gated  (queue_data[k])
+    );
+  end
+
+  always_ff @(posedge update_clock) begin
     if (rst) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= '0;
       end
     end else if (update_valid) begin
-      queue[queue_write_index] <= {q_decision, q_value};
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_write_index == 5'(i)) begin
+          queue[i] <= queue_data[i / 3];
+        end
+      end
     end
   end
 
@@ -198,7 +247,15 @@ module cn_lane #(
   logic [4:0]  first_scaled;
   logic [4:0]  second_scaled;
 
-  assign closing = group_state(running, snap_group);
+  // closing stays low outside a layer's last block, so the snapshot inputs
+  // rest
+  operand_gate #(
+    .WIDTH (20)
+  ) u_closing_gate (
+    .enable (snap_block),
+    .data   (group_state(running, snap_group)),
+    .gated  (closing)
+  );
   assign snap_parity = |(parity & (3'b001 << snap_group));
 
   cn_scale u_scale_first (
@@ -211,7 +268,7 @@ module cn_lane #(
     .scaled    (second_scaled)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clock) begin
     if (rst) begin
       snapshot <= '0;
     end else if (snap_valid) begin

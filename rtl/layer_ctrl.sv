@@ -24,6 +24,7 @@ module layer_ctrl (
 
   output logic       snap_valid,
   output logic [1:0] snap_group,
+  output logic       snap_block,
   output logic       layer_done,
 
   output logic       old_load,
@@ -268,6 +269,7 @@ module layer_ctrl (
   // word k closes row group k in every lane
   assign snap_valid = closed_valid & closed_last_block;
   assign snap_group = closed_word;
+  assign snap_block = closed_last_block;
   assign layer_done = snap_valid & (closed_word == 2'd2);
 
   // row states: zero in the first iteration, else the prefetched ones

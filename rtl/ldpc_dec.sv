@@ -166,6 +166,20 @@ module ldpc_dec #(
     check_capture <= check_dout;
   end
 
+  // each row group's prefetch registers see the captured word only while
+  // that group loads, so the others' inputs rest
+  logic [95:0] check_words;
+
+  for (genvar g = 0; g < 3; g++) begin : g_check_gate
+    operand_gate #(
+      .WIDTH (32)
+    ) u_gate (
+      .enable (|check_load[5 * g +: 5]),
+      .data   (check_capture),
+      .gated  (check_words[32 * g +: 32])
+    );
+  end
+
   // read side
   logic       layer_read_enable;
   logic [7:0] layer_read_address;
@@ -179,6 +193,7 @@ module ldpc_dec #(
   logic [4:0] queue_write_index;
   logic       snap_valid;
   logic [1:0] snap_group;
+  logic       snap_block;
   logic       layer_done;
   logic       old_load;
   logic       old_clear;
@@ -208,6 +223,7 @@ module ldpc_dec #(
     .queue_write_index (queue_write_index),
     .snap_valid        (snap_valid),
     .snap_group        (snap_group),
+    .snap_block        (snap_block),
     .layer_done        (layer_done),
     .old_load          (old_load),
     .old_clear         (old_clear),
@@ -291,7 +307,8 @@ module ldpc_dec #(
     ) u_lane (
       .clk               (dec_clock),
       .rst               (rst),
-      .check_word        (check_capture),
+      .scan_en           (scan_en),
+      .check_words       (check_words),
       .check_load        (check_load),
       .old_load          (old_load),
       .old_clear         (old_clear),
@@ -306,6 +323,7 @@ module ldpc_dec #(
       .queue_write_index (queue_write_index),
       .snap_valid        (snap_valid),
       .snap_group        (snap_group),
+      .snap_block        (snap_block),
       .snap_parity       (lane_parity[l]),
       .write_word        (write_word),
       .write_shift       (write_shift),
