@@ -12,8 +12,11 @@ Offset min-sum change) before its edits were taken. Rows 32 to 40 come from
 the review of the spare-cell plan (plan, section Spare cells) before the
 layouts that carry it were built. Rows 41 to 47 come from the review of the
 power recovery (plan, section Power recovery) before its RTL and layout
-changes were taken, and rows 48 on from the review of the bank clock gates
-that were added to it. Each row gives the
+changes were taken, and rows 48 and 49 from the review of the bank clock
+gates that were added to it, which worked reset, the enables' edges, scan,
+three levels of gating, the offset change and the clock tree through two
+builds with and without the gates, and found no fault in the gates
+themselves. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -262,3 +265,13 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - The section gives the trial run's figure after each measure in place of estimates, so nothing is counted twice.
      - The trial runs named in the section; the 1.2 power breakdown (runs/power.rst).
+   * - 48
+     - The figures of the bank-gate row (30.61 mW, 2.05 ns) come from a partition on the outline that its netlist's area gave (248 rows); on that outline the top missed setup by 0.198 ns from the scan inputs of the clk_fe and clk_apb chains. On the 240 rows of 1.1 the same RTL gives 30.53 mW and 2.08 ns and the top passes.
+     - minor
+     - The section states which outline the trial figures had, and gives the 240-row figures and the top's worst path.
+     - The partition's and the top's whole sign-off runs, figures ``power_mw`` and ``clock_latency_ns`` and the slack check.
+   * - 49
+     - A bank gate enabled without its reset term leaves old values in ``running``, ``parity`` and the Q buffer after a reset in mid-decode; the locked benches, the four-state run and 200,000 cycles with 61 resets show no port difference, so only a register-level comparison sees it.
+     - minor
+     - No RTL change; the reset term keeps 1.2 equal to 1.1 register by register. The proof of 1.2 against 1.1 covers it, and its case is this enable without the reset term.
+     - ``make rtl-equivalence`` and its case.

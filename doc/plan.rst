@@ -1000,7 +1000,10 @@ Measures
 Each measure acts on one line of the table. None changes a register's value
 in any cycle, so the registers of 1.2 pair one to one with those of 1.1. The
 figures are those of trial runs that took the layout flow and the sign-off's
-power, slack and clocks checks after each step, on the partition alone.
+power, slack and clocks checks after each step, on the partition alone, with
+the outline sized by each netlist as in 1.1 (up to 248 rows). The outline is
+then held at the 240 rows of 1.1 (section Partition), where the last step
+gives 30.53 mW and a clock latency of 2.08 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1063,12 @@ its input is not sampled. The new gates' own power is in the figures above.
 
 The same synthesis setting and tree take the top's own logic from 15.56 to
 13.99 mW in the trial, against the partition at 30.61 mW, so the top would
-take about 136.4 mW. The top's RTL does not change.
+take about 136.4 mW. The top's RTL does not change. Without the bank gates
+the partition's tree is shallower than the top's by about 0.3 ns and the
+cross-level skew check fails at the slow corner, so they are needed for the
+clock plan as well as for power. The top's worst setup path, from the scan
+inputs of the clk_fe and clk_apb chains, has about 0.5 ns of slack, which a
+deeper top tree would take away.
 
 Measures that were tried and dropped: splitting ``running`` by row group
 gave no saving (32.61 against 32.60 mW), because each group's input then
@@ -1075,7 +1083,10 @@ Checks
 The locked benches run unchanged at both levels, with the cycle figures of
 1.1 (decode interval 2,747, 680 cycles a codeword). ``make rtl-equivalence``
 proves the 1.2 RTL equal to the 1.1 RTL at each level with the SRAMs modelled
-(formal/rtl_1_1). Scan sees no new register, and every gate keeps its test
+(formal/rtl_1_1). That proof is the only check that sees the reset term of
+each bank gate's enable: without it a reset in mid-decode leaves old values
+in ``running``, ``parity`` and the Q buffer, which no port shows, since every
+codeword starts by writing them. Scan sees no new register, and every gate keeps its test
 enable on ``scan_en``. The spare plan, counts and places, is unchanged, and
 the offset change is taken again on the new base with the same scripts.
 
