@@ -713,6 +713,17 @@ utilization rises from 58.1% to 58.7% and the routed one from 59.0% to 59.7%,
 and legalization moves no cell by more than 14.5 um. A constant 1 that a
 change needs is taken from the cluster's ``sg13g2_tiehi``.
 
+Before global routing each open spare output gets a Metal2 obstruction over
+its longest Metal1 shape (flow/ldpc_dec/spare_pins.tcl), and the spares are
+made FIRM so that the repairs of global routing cannot move them from under
+it. No other net is then routed over a spare's output on Metal1 or Metal2,
+so a metal-only change reaches every spare with all other wires held. The
+change removes the obstructions of the spares that it uses and no other. A
+larger obstruction, over the whole pin or with a margin, left tie nets
+unrouted inside the NOR cells, whose output wraps round an input. The
+obstructions live in the database only, and the DEF and GDS do not carry
+them.
+
 The spare flop of each cluster is a scan flop on ``clk_core``, with its data
 input tied low, its reset held high and its scan enable on ``scan_en``. It is
 stitched into the chains with the other flops, so scan tests it and a change
@@ -866,37 +877,46 @@ The patched RTL is synthesized with the base settings, and the registers
 whose input function differs are found by comparing the base and the patched
 netlists. Their new input cones are built against the routed netlist: a node
 whose function already exists on a routed net takes that net, so the row-group
-select of ``closing`` stays, and only the decrement and the final selection
-are new, 230 gates (27 to 32 a lane).
+select of ``closing`` and its isolation gate stay, and only the decrement and
+the final selection are new. On the release 1.2 base these are 240 gates (30
+a lane); the 1.1 base, without the isolation gate, took 230. A register that
+the layout dropped because nothing reads it (four that only feed an
+assertion) may stay out of the layout, provided no new cone reads it.
 
-The change is metal-only. Every new gate takes the nearest free spare of its
-type in its lane (section Spare cells), and a gate whose type had run out
-would be rebuilt from the types left; none had. Every existing input is taken
+The change is metal-only. Every new gate takes a free spare of its type in
+the cluster of its own minimum (section Spare cells), or is rebuilt from
+other types in that cluster, and only if neither fits does it go to another
+cluster of its lane. A rebuild makes an AND2 from an AND3 with one input
+doubled or from a NAND2 and an inverter, an OR3 from two OR2, and a NOR2B
+from an inverter and a NOR2. On the 1.2 base 96 gates are rebuilt so, 304
+spares are used and no gate leaves its cluster; the spares lie a median of
+34.5 um and at most 170 um from their targets. Every existing input is taken
 from the nearest copy of its net with room under the fanout limit of 8. The
 spares' tie pins are released by rewiring, and a tie net that would be left
 without a load takes a tied pin of an unused spare of its cluster. The gate
 that drove each changed data pin loses its output wire (80 gates), and the
-rest of the old cones stays placed and wired. No cell is added, removed, moved
-or resized, and the fill stays. Only the nets whose pins changed lose their
-wires, and they are routed again incrementally. Every other net keeps its
-wires FIXED during that route, except those with Metal1 or Metal2 within one
-Metal2 pitch of a used spare's pin, which may have to step aside for the
-router to reach the pin (7 of 80 did, by jogs of 1 um at most), and the
-session stops if a fixed wire comes back changed.
+rest of the old cones stays placed and wired. No cell is added, removed,
+moved or resized, and the fill stays.
+
+The change removes the obstructions over the spares that it uses. Before the
+route it times every path into the rewired registers with placement
+parasitics, and it stops if one has negative setup slack at the slow corner
+or negative hold slack at the fast corner. Only the nets whose pins changed
+lose their wires, and they are routed again incrementally. Every other net,
+clock nets included, keeps its wires FIXED during that route, and the session
+stops if a fixed wire comes back changed or if any net covers a released
+spare output. On the 1.2 base no net had to be freed and none moved.
 
 Timing
 ~~~~~~
 
-At the slow corner the worst path into the changed snapshot bits has 2.060 ns
-of setup slack in the base and 1.130 ns after the change (7.299 ns period),
-against 1.819 ns for the all-layer change of release 1.0, whose new gates
-stood next to their registers. The spares lie a median of 35 um and at most
-107 um from the registers that they feed, and no spare is sized. These are
-the layout flow's figures. The sign-off, with its 5% derating, puts the path
-at +0.846 ns, where it becomes the partition's worst setup path (the base's
-worst is +0.888 ns, from a scan input). Its hold slack at the fast corner
-goes from 0.358 to 0.403 ns, and the partition's worst hold slack is
-unchanged (runs/ldpc_dec_eco.rst). The port budgets are the same file.
+On the 1.2 base, at the slow corner, the worst path into the changed snapshot
+bits has 2.724 ns of setup slack in the base and 1.629 ns after the change
+(7.299 ns period), against 2.060 and 1.130 ns on the 1.1 base, whose mapping
+took spares from the other minimum's cluster. Its hold slack at the fast
+corner goes from 0.327 to 0.263 ns. These are the layout flow's figures with
+extracted parasitics; the check before the route gives +1.450 ns. The port
+budgets are the same file (runs/ldpc_dec_eco.rst).
 
 The partition's timing models change with its database. The top is therefore
 timed again with the new views in its own sign-off, and flat timing and the
