@@ -152,9 +152,9 @@ netlist with the partition's in all four places and read the top's SPEF once
 and the partition's SPEF once for each copy (``read_spef -path u_decN``), with
 the top's SDC of the mode.
 
-The partition's clock pin reaches its registers in about 1.44 ns at the slow
-corner, 0.92 ns at the typical and 0.62 ns at the fast corner (the models'
-clock tree path), and its SRAMs about 0.7 ns earlier. The top's tree is built
+The partition's clock pin reaches its registers in about 2.08 ns at the slow
+corner, 1.27 ns at the typical and 0.81 ns at the fast corner (mean arrival at
+its port registers, release 1.2), and its SRAMs earlier. The top's tree is built
 to the insertion delay that the models give, so that each copy's registers
 lie within 0.15 ns of the mean arrival at the top's own registers (the clock
 skew check).
@@ -182,3 +182,25 @@ on the port arcs and the clock insertion delay, and the spare flops add one
 or two flops to each scan chain (at most 317 a partition chain and 348 a top
 chain). A later change of the check-node update can be taken in the metal
 layers on these layouts.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 takes the power down at the same function and pins. The ports,
+their order, shapes and layers, the outlines, the SRAM places, the clocks, the
+port budgets and the constraints are those of 1.1, and what is seen at every
+port in every cycle is unchanged. The partition's RTL holds the inputs of its
+register banks still between their loads and gates three more banks' clocks,
+and both levels' clock trees are built from smaller buffers, so every layout
+and view is new. The integrator takes every view of 1.2 together: the
+partition's abstract, Liberty of each corner, GDS and SPEF, and the top's
+database, GDS, abstract, Liberty and SPEF.
+
+The clock insertion delay grows. The partition's registers are reached about
+2.08 ns after its clock pin at the slow corner (1.44 ns in 1.1), and the top's
+clk_core registers about 3.18 ns after the top's clk_core port (slow), 1.93 ns
+(typical) and 1.21 ns (fast). A chip-level tree that balances against the
+top's Liberty models takes the new insertion delay from them. The power on the
+sign-off workloads is 30.5 mW a partition and 136.4 mW for the top with its
+four partitions, against 36.5 and 161.6 mW in 1.1, and the static drop falls
+with it (section Power and floorplan).
