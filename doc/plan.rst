@@ -522,9 +522,15 @@ SRAMs make about 739,000 um2, which at 56% over the core width of 1,463.52 um
 needs about 903 um, rounded up to whole rows and margins. The outline and
 every pin offset are multiples of the routing pitches (0.48 um across, 0.42
 um up), so mirrored copies stay on track. Placed with its spare cells, the
-partition is at 58.7%; the clock tree, hold and slew buffers of the routed
-partition bring it to 59.7% (cell area 504,470 um2 with 288,800 um2 of SRAMs
-in the core of 1,327,705 um2, whole partition sign-off run of release 1.1).
+partition was at 58.7% in release 1.1; the clock tree, hold and slew buffers
+of the routed partition brought it to 59.7% (cell area 504,470 um2 with
+288,800 um2 of SRAMs in the core of 1,327,705 um2, whole partition sign-off
+run of release 1.1). From release 1.2 on the outline stays at these 240 rows
+whatever the netlist's area. The 1.2 partition, with its isolation gates,
+more clock gates and a deeper clock tree, is at 59.8% placed and 61.2%
+routed (cell area 524,370 um2), and the floorplan check holds the placed
+utilization under a ceiling of 62% in place of the plan's 56% within three
+points.
 
 ``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
 facing south) and ``u_check`` on the west half of the south edge (MX, pins
@@ -989,8 +995,8 @@ For release 1.1 (runs/power.rst) the partition splits into these groups.
    * - Lane registers other than clock pins
      - 6.76
      - the Q buffer's 1,512 registers take 3.38 mW with their clocks open
-       3% of cycles, because their common data input toggles on 36% of
-       cycles; ``prefetch`` (480, 0.66 mW) and ``snapshot`` (480, 0.70 mW)
+       3% of cycles, because their common data input toggles 0.36 times a
+       cycle; ``prefetch`` (480, 0.66 mW) and ``snapshot`` (480, 0.70 mW)
        likewise, at 3 and 4% open
    * - SRAMs
      - 9.47

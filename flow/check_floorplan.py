@@ -9,7 +9,8 @@ from pathlib import Path
 TARGETS = {
     "ldpc_dec": {
         "utilization": 0.56,
-        "utilization_tolerance": 0.03,
+        "utilization_ceiling": 0.62,
+        "core_rows": 240,
         "halo": (4.8, 3.78),
         "macros": {
             "u_post0.u_mem": {"orientation": "N", "edge": "north"},
@@ -208,8 +209,12 @@ def check_partition(target, die, rows, components, pins, nets, sizes, settings, 
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values() if c["master"] in sizes)
     utilization = used / core_area
-    checks.check("utilization", not unknown and abs(utilization - target["utilization"]) <= target["utilization_tolerance"],
-                 f"{utilization:.3f} against {target['utilization']} +- {target['utilization_tolerance']}"
+    # The core stays at the rows of release 1.1, which 56% utilization of
+    # that netlist gave; a later netlist fills it up to the ceiling.
+    core_rows = round((core[3] - core[1]) / 3.78)
+    checks.check("core rows", core_rows == target["core_rows"], f"{core_rows} against {target['core_rows']}")
+    checks.check("utilization", not unknown and utilization <= target["utilization_ceiling"],
+                 f"{utilization:.3f} against a ceiling of {target['utilization_ceiling']} (plan {target['utilization']})"
                  + (f", no size for {unknown[:3]}" if unknown else ""))
 
     # macros: orientation, edge and halo
