@@ -74,7 +74,7 @@ on every cycle of the decoder or core clock.
 The lane registers lose most of their power with their clocks stopped. The Q
 buffer's 1,512 registers take 3.38 mW while each entry's gate opens on 3% of
 cycles, because all 21 entries of a lane share one data input, which toggles
-on 36% of cycles. ``prefetch`` (480 registers, 0.66 mW) and ``snapshot``
+0.36 times a cycle. ``prefetch`` (480 registers, 0.66 mW) and ``snapshot``
 (480, 0.70 mW) follow the same pattern with their gates open 3 and 4%.
 
 The SRAMs' share follows the power analysis, which weighs each Liberty state
@@ -124,3 +124,119 @@ LLR input is valid 5.4% of the time and its result output 0.5%; the decoder
 clock gate lies inside the partition and is seen in the partition's run.
 The front end's gates are open 73% of cycles, the deinterleaver's 47%, the
 others' under 6%.
+
+Release 1.2
+-----------
+
+The measures of the plan (section Power recovery) on the clean-checkout
+sign-off runs of release 1.2 (runs/make_signoff_clean.rst): partition
+30.532 mW on ``test=converge``, top 136.358 mW on ``test=workload``, the same
+runs, mode and corner as for 1.1. Both goals are met (31.0 and 138.0 mW).
+
+.. list-table:: Partition, 1.1 against 1.2
+   :header-rows: 1
+
+   * - Group
+     - 1.1 cells
+     - 1.1 mW
+     - 1.2 cells
+     - 1.2 mW
+   * - Clock buffers and inverters
+     - 1,349
+     - 6.850
+     - 1,486
+     - 4.812
+   * - Clock gates
+     - 900
+     - 2.284
+     - 737
+     - 1.422
+   * - Lane registers, clock pins
+     - 3,768
+     - 1.911
+     - 3,768
+     - 1.911
+   * - Lane registers, data and outputs
+     - 3,768
+     - 6.760
+     - 3,768
+     - 3.551
+   * - Other registers, clock pins
+     - 1,268
+     - 2.498
+     - 1,268
+     - 2.501
+   * - Other registers, data and outputs
+     - 1,268
+     - 2.531
+     - 1,268
+     - 2.568
+   * - SRAMs
+     - 3
+     - 9.468
+     - 3
+     - 9.468
+   * - Lane logic (the isolation gates included)
+     - 8,735
+     - 3.062
+     - 11,409
+     - 3.092
+   * - Other logic
+     - 4,497
+     - 0.993
+     - 4,810
+     - 1.044
+   * - Spare and tie cells
+     - 2,880
+     - 0.165
+     - 2,866
+     - 0.163
+   * - Total
+     -
+     - 36.520
+     -
+     - 30.532
+
+The Q buffer's registers fall from 3.38 to 0.92 mW, ``prefetch`` from 0.66 to
+0.32 and ``snapshot`` from 0.70 to 0.30 mW: their data inputs now toggle 0.06,
+0.08 and 0.06 times a cycle in place of 0.36, 0.21 and 0.21. The 713
+synthesis gates of up to eight registers and the 24 bank gates replace 900
+gates of four or five. The bank gates are open on 64% (``u_update_gate``),
+42% (``u_prefetch_gate``) and 10% (``u_snap_gate``) of cycles, so the lane
+gates behind them are clocked on those cycles only. The clock tree has more
+buffers, all of drive 1 to 4, and takes 2.04 mW less. The SRAMs are
+untouched.
+
+.. list-table:: Top's own logic, 1.1 against 1.2
+   :header-rows: 1
+
+   * - Group
+     - 1.1 mW
+     - 1.2 mW
+   * - Four partitions at their own run's power
+     - 146.080
+     - 122.129
+   * - Clock buffers and inverters
+     - 4.396 (909 cells)
+     - 3.258 (579 cells)
+   * - Clock gates
+     - 0.528 (211)
+     - 0.329 (132)
+   * - Registers, clock pins and the rest
+     - 7.193
+     - 7.160
+   * - Deinterleaver SRAMs
+     - 1.488
+     - 1.488
+   * - Logic
+     - 1.925
+     - 1.962
+   * - Spare and tie cells
+     - 0.032
+     - 0.032
+   * - Total
+     - 161.641
+     - 136.358
+
+The top's RTL is that of 1.1. Its own logic falls from 15.56 to 14.23 mW by
+the synthesis setting and the tree alone.
