@@ -50,6 +50,18 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``mutant-proofs``
      - the RTL with one survivor's change applied, the SRAMs modelled (formal/)
      - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``)
+   * - Release 1.2 against release 1.1
+     - ``rtl-equivalence``
+     - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_1_1)
+     - Q-buffer entries 0, 3, 6 and onward written with zeros (``rtl-equivalence-case``)
+   * - Where the power goes
+     - ``power-breakdown``
+     - both levels' whole sign-off runs: instance power, activity and final netlist
+     - an instance table that lost the row of one SRAM (``power-breakdown-case``)
+   * - Spare outputs kept clear, new paths of the ECO
+     - ``eco-pin-case``, ``eco-path-case``
+     - the ECO's checks in its session on the routed base
+     - a wire laid over a spare output; half the period taken as setup uncertainty
    * - IR drop across levels
      - ``ir-total``
      - both levels' whole sign-off reports
