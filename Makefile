@@ -8,6 +8,7 @@ TOP_FLOW_VIEW_FOLDER = $(if $(filter routed,$(TOP_FLOW_VIEWS)),views,views_place
 BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_DIR)/$(TOP_FLOW_VIEW_FOLDER)
 
 include tools/tools.mk
+include formal/equivalence.mk
 include model/murphi/models.mk
 
 SIGNOFF ?= signoff
@@ -291,7 +292,7 @@ handoff:
 
 # partition mutants that change no port, each proved on a copy of its RTL file
 # with the mutated line; a sed script that no longer matches fails the target
-MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_11 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
+MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
 
 .PHONY: mutant-proofs
 mutant-proofs:
@@ -348,3 +349,15 @@ mutant-proof-case-28:
 	! sby -f -d build/formal/case_28/proof formal/ldpc_dec_mutant_28/ldpc_dec_mutant_28.sby > build/formal/case_28/sby.log 2>&1
 	grep -Eq 'returned FAIL' build/formal/case_28/sby.log
 	rm build/formal/ldpc_dec_mutant_28/layer_ctrl_mutant.sv
+
+# the mutant 13 proof must refuse a mutant that also opens the loader's clock
+# gate, behind which the beat buffer has no load condition of its own
+.PHONY: mutant-proof-case-13
+mutant-proof-case-13:
+	mkdir -p build/formal/ldpc_dec_mutant_13 build/formal/case_13
+	sed -f formal/ldpc_dec_mutant_13/clk_gate.sed rtl/clk_gate.sv > build/formal/ldpc_dec_mutant_13/clk_gate_mutant.sv
+	sed -f formal/ldpc_dec_mutant_13/ldpc_dec.sed -f tests/cases/formal/open_load_gate.sed rtl/ldpc_dec.sv > build/formal/ldpc_dec_mutant_13/ldpc_dec_mutant.sv
+	test $$(diff rtl/ldpc_dec.sv build/formal/ldpc_dec_mutant_13/ldpc_dec_mutant.sv | grep -c '^>') -eq 3
+	! sby -f -d build/formal/case_13/proof formal/ldpc_dec_mutant_13/ldpc_dec_mutant_13.sby > build/formal/case_13/sby.log 2>&1
+	grep -Eq 'returned FAIL|Temporal induction failed' build/formal/case_13/sby.log
+	rm build/formal/ldpc_dec_mutant_13/ldpc_dec_mutant.sv

@@ -1,10 +1,15 @@
-// Word 0 of check_load feeds lanes 0 and 1 alone (bits 20 l + i below 32 of
-// row group 0), so the other lanes see the same inputs in both copies and
-// are left out. One dec_ctrl and one layer_ctrl, which the mutant does not
-// touch, serve both copies.
+// Only lanes 0 and 1 load prefetch bits under word 0 of check_load (bits
+// 20 l + i below 32 of row group 0). Word 0 also opens the row group 0
+// operand gate and the prefetch clock gate of every lane, but no bit of lanes
+// 2 to 7 loads under it, and a bit that loads under another word of row
+// group 0 finds that operand gate open in both copies. Lanes 2 to 7 therefore
+// load the same values in both copies and are left out. One dec_ctrl and one
+// layer_ctrl, which the mutant does not touch, serve both copies, and the
+// lanes run on the decoder clock as in the partition.
 module row_state_miter (
   input logic         clk,
   input logic         rst,
+  input logic         scan_en,
   input logic         load_done,
   input logic         stop,
   input logic         unload_free,
@@ -24,6 +29,7 @@ module row_state_miter (
   logic       old_clear;
   logic       prefetch_start;
   logic [3:0] prefetch_layer;
+  logic       clock_on;
 
   // a start comes only from an idle decoder, after a reset or a stop
   dec_ctrl u_ctrl (
@@ -38,7 +44,16 @@ module row_state_miter (
     .unload_free  (unload_free),
     .unload_start (),
     .unload_done  (unload_done),
-    .clock_on     ()
+    .clock_on     (clock_on)
+  );
+
+  logic dec_clock;
+
+  clk_gate u_dec_gate (
+    .clk     (clk),
+    .enable  (clock_on | rst),
+    .scan_en (scan_en),
+    .gclk    (dec_clock)
   );
 
   assign flush = stop;
@@ -64,6 +79,7 @@ module row_state_miter (
     .queue_write_index (),
     .snap_valid        (),
     .snap_group        (),
+    .snap_block        (),
     .layer_done        (layer_done),
     .old_load          (old_load),
     .old_clear         (old_clear),
@@ -108,6 +124,28 @@ module row_state_miter (
     .write_data     (mutant_check[63:33])
   );
 
+  // each row group's operand gate, driven by its own copy's check_load
+  logic [95:0] original_words;
+  logic [95:0] mutant_words;
+
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    operand_gate #(
+      .WIDTH (32)
+    ) u_original (
+      .enable (|original_check[9 + 5 * g +: 5]),
+      .data   (check_word),
+      .gated  (original_words[32 * g +: 32])
+    );
+
+    operand_gate #(
+      .WIDTH (32)
+    ) u_mutant (
+      .enable (|mutant_check[9 + 5 * g +: 5]),
+      .data   (check_word),
+      .gated  (mutant_words[32 * g +: 32])
+    );
+  end
+
   logic [119:0] original_old;
   logic [119:0] mutant_old;
 
@@ -115,9 +153,10 @@ module row_state_miter (
     cn_lane #(
       .LANE (l)
     ) u_original (
-      .clk               (clk),
+      .clk               (dec_clock),
       .rst               (rst),
-      .check_word        (check_word),
+      .scan_en           (scan_en),
+      .check_words       (original_words),
       .check_load        (original_check[23:9]),
       .old_load          (old_load),
       .old_clear         (old_clear),
@@ -132,6 +171,7 @@ module row_state_miter (
       .queue_write_index (5'd0),
       .snap_valid        (1'b0),
       .snap_group        (2'd0),
+      .snap_block        (1'b0),
       .snap_parity       (),
       .write_word        (2'd0),
       .write_shift       (3'd0),
@@ -145,9 +185,10 @@ module row_state_miter (
     cn_lane #(
       .LANE (l)
     ) u_mutant (
-      .clk               (clk),
+      .clk               (dec_clock),
       .rst               (rst),
-      .check_word        (check_word),
+      .scan_en           (scan_en),
+      .check_words       (mutant_words),
       .check_load        (mutant_check[23:9]),
       .old_load          (old_load),
       .old_clear         (old_clear),
@@ -162,6 +203,7 @@ module row_state_miter (
       .queue_write_index (5'd0),
       .snap_valid        (1'b0),
       .snap_group        (2'd0),
+      .snap_block        (1'b0),
       .snap_parity       (),
       .write_word        (2'd0),
       .write_shift       (3'd0),

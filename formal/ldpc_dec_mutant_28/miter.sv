@@ -30,8 +30,8 @@ module decoder_control_miter (
     .clock_on     ()
   );
 
-  logic [41:0] original_outputs;
-  logic [41:0] mutant_outputs;
+  logic [42:0] original_outputs;
+  logic [42:0] mutant_outputs;
 
   // write_first feeds only the loop-bound assertion, which is removed here
   layer_ctrl u_original (
@@ -55,6 +55,7 @@ module decoder_control_miter (
     .queue_write_index (original_outputs[30:26]),
     .snap_valid        (original_outputs[31]),
     .snap_group        (original_outputs[33:32]),
+    .snap_block        (original_outputs[42]),
     .layer_done        (original_outputs[34]),
     .old_load          (original_outputs[35]),
     .old_clear         (original_outputs[36]),
@@ -83,6 +84,7 @@ module decoder_control_miter (
     .queue_write_index (mutant_outputs[30:26]),
     .snap_valid        (mutant_outputs[31]),
     .snap_group        (mutant_outputs[33:32]),
+    .snap_block        (mutant_outputs[42]),
     .layer_done        (mutant_outputs[34]),
     .old_load          (mutant_outputs[35]),
     .old_clear         (mutant_outputs[36]),

@@ -42,6 +42,7 @@ module schedule_trace (
       .queue_write_index (),
       .snap_valid        (),
       .snap_group        (),
+      .snap_block        (),
       .layer_done        (layer_done),
       .old_load          (),
       .old_clear         (),

@@ -11,6 +11,8 @@ module layer_ctrl_miter (
 
   logic [41:0] original_outputs;
   logic [41:0] mutant_outputs;
+  logic        original_snap_block;
+  logic        mutant_snap_block;
 
   layer_ctrl original (
     .clk               (clk),
@@ -33,6 +35,7 @@ module layer_ctrl_miter (
     .queue_write_index (original_outputs[30:26]),
     .snap_valid        (original_outputs[31]),
     .snap_group        (original_outputs[33:32]),
+    .snap_block        (original_snap_block),
     .layer_done        (original_outputs[34]),
     .old_load          (original_outputs[35]),
     .old_clear         (original_outputs[36]),
@@ -61,6 +64,7 @@ module layer_ctrl_miter (
     .queue_write_index (mutant_outputs[30:26]),
     .snap_valid        (mutant_outputs[31]),
     .snap_group        (mutant_outputs[33:32]),
+    .snap_block        (mutant_snap_block),
     .layer_done        (mutant_outputs[34]),
     .old_load          (mutant_outputs[35]),
     .old_clear         (mutant_outputs[36]),
@@ -80,6 +84,10 @@ module layer_ctrl_miter (
       assume (rst);
     end else begin
       assert (original_outputs == mutant_outputs);
+      // snap_block only opens the lanes' snapshot inputs, loaded under snap_valid
+      if (original_outputs[31]) begin
+        assert (original_snap_block == mutant_snap_block);
+      end
     end
   end
 

@@ -39,6 +39,7 @@ module stop_miter (
     .queue_write_index (),
     .snap_valid        (),
     .snap_group        (),
+    .snap_block        (),
     .layer_done        (layer_done),
     .old_load          (),
     .old_clear         (),
