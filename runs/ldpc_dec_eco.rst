@@ -225,3 +225,65 @@ touches it (ODB-0370 on ``spare_lane0_1_tie2``), when its net was to be
 removed; a second run removed 11 such nets and left their tie cells
 unconnected, which the sign-off counted as 11 cells removed. The ECO now
 keeps every tie net loaded instead, and the count is 0.
+
+On the release 1.2 base
+-----------------------
+
+The change was taken again, by the same scripts, on the routed partition of
+release 1.2 (``make eco`` in the clean clone of release 1.2,
+runs/make_signoff_clean_1_2.rst), with two fixes found above. The base keeps
+every open spare output under a Metal2 obstruction, which the ECO releases
+for the spares that it uses, so no other net has to move. And the mapping
+keeps each gate in the spare cluster of its own minimum, rebuilding it there
+from other types where its own type has run out.
+
+The patched synthesis of the 1.2 RTL gives other cones than that of 1.1,
+because the cut now lies behind the isolation gate of ``closing``: 240 gates,
+80 of them AND2 against 3 AND2 spares a lane. The first mapping, which took
+a spare of the gate's type from any cluster of the lane before a rebuild,
+scattered the cones over the three clusters, and the ECO's new check of the
+paths stopped the change before routing: -1.436 ns into
+``g_lane[5].u_lane.snapshot[29]``, through wires of 0.12 pF between clusters.
+With rebuilds inside the cluster first (AND2 from an AND3 with an input
+doubled or from NAND2 and inverter, OR3 from two OR2, NOR2B from inverter and
+NOR2), no gate leaves its cluster and the path has +1.450 ns before the
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 base, 1.1 scripts
+     - 1.2 base, 1.2 scripts
+   * - New gates, spares used, rebuilt gates
+     - 230, 230, 0
+     - 240, 304, 96
+   * - Gates outside their minimum's cluster
+     - 41
+     - 0
+   * - Spare distance from its target, median and largest (um)
+     - 35, 107
+     - 34.5, 170
+   * - Nets freed for the route, neighbours moved
+     - 80, 7 (two clock nets)
+     - 0, 0
+   * - Nets rerouted (sign-off's count)
+     - 534
+     - 643 (563 touched, 80 removed outputs)
+   * - Loop setup, slow, flow's extraction: base, ECO (ns)
+     - 2.060, 1.130
+     - 2.724, 1.629
+   * - Loop hold, fast: base, ECO (ns)
+     - 0.358, 0.403
+     - 0.327, 0.263
+   * - Partition setup, func slow, at sign-off (ns)
+     - 0.846 (the loop)
+     - 0.611 (not the loop)
+   * - ECO'd partition's power (mW)
+     - 36.18
+     - 30.26
+
+The ECO'd partition's sign-off passes every check but the mutant draw, its
+frozen check with base_layers kept and no exception, and its netlist is
+EQUIVALENT to the patched RTL. A second ECO in the shared build folder gave
+the same DEF and change list.
