@@ -32,3 +32,7 @@ make_signoff_clean_1_1_ldpc_dec,2026-12-24,ldpc_dec,signoff,de95f8b,0.888,0.000,
 make_signoff_clean_1_1_bukoba_rx,2026-12-24,bukoba_rx,signoff,de95f8b,0.623,0.000,0.063,0,0,249661,10656
 make_signoff_clean_1_1_ldpc_dec_eco,2026-12-24,ldpc_dec,signoff,de95f8b,0.846,0.000,0.021,0,0,504470,17137
 make_signoff_clean_1_1_bukoba_rx_eco,2026-12-24,bukoba_rx,signoff,de95f8b,0.623,0.000,0.063,0,0,249661,10656
+make_signoff_clean_1_2_ldpc_dec,2026-12-24,ldpc_dec,signoff,203eb91,0.618,0.000,0.059,0,0,524367,20398
+make_signoff_clean_1_2_bukoba_rx,2026-12-24,bukoba_rx,signoff,203eb91,0.495,0.000,0.017,0,0,244387,10586
+make_signoff_clean_1_2_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,45ef7db,0.611,0.000,0.059,0,0,524367,20319
+make_signoff_clean_1_2_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,45ef7db,0.495,0.000,0.017,0,0,244387,10586
