@@ -125,23 +125,46 @@ Own checks
 
    * - Check
      - Base design
+     - ECO'd design
    * - Floorplan checks, partition and top
      - 24 and 30 passed (core 240 rows, placed utilization 0.598 under 0.62)
+     - the same placed designs
    * - Scan shift through every chain (routed netlists)
-     - 16 partition chains, 72 top chains pass
+     - 16 partition chains (18 trace checks), 72 top chains (74) pass
+     - the same
    * - Four-state run, RTL and synthesized netlists
      - no unknown control output at either level
+     - the same, on the patched RTL
    * - Flat timing, func slow: setup, hold, least budget margin (ns)
      - 0.437, 0.180, 0.478
+     - 0.434, 0.180, 0.474
    * - Flat timing, func fast: setup, hold, least budget margin (ns)
      - 2.858, 0.049, 1.528
+     - 2.857, 0.048, 1.526
    * - Flat timing, shift slow: setup, hold (ns)
+     - 24.879, 0.145
      - 24.879, 0.145
    * - Flat timing, shift fast: setup, hold (ns)
      - 26.106, 0.017
+     - 26.106, 0.017
    * - Clock skew, copies' offset from the top's registers (ns), bound 0.15
      - +0.056 to +0.061 (slow), +0.037 to +0.052 (fast)
+     - +0.059 to +0.064 (slow), +0.039 to +0.054 (fast)
    * - IR sum, VDD and VSS
      - 0.298%, 0.188%
+     - 0.297%, 0.187%
    * - Antennas of the merged top, strict deck
      - no violation
+     - no violation
+
+The rest of the recipe ended without an error at 00:17 (48 minutes after it
+was started). In the same clone ``make handoff`` then wrote build/handoff (27
+files and SHA256SUMS, checked with ``sha256sum --check``), and its four SDC
+files each read back alone with their clocks (``handoff sdc ...: PASS``).
+The release runs of both ECO'd levels followed (runs/release.rst).
+
+Not run here: ``make check-cases``, ``make mutant-proofs`` and ``make
+rtl-equivalence`` (run in the shared build folder, formal/ and
+runs/power.rst say with which results), the stricter antenna deck on the
+partition alone, DRC density (the release runs' notes) and flat timing at
+the typical corner.
