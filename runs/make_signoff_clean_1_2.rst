@@ -19,7 +19,7 @@ only), and the rest of the ``make signoff`` recipe ran from the own checks
 on: flat timing at the fast corner, the ECO with its proof, cases and views,
 the LEF comparison, the top's GDS with the ECO'd partition, the whole
 sign-off of both ECO'd levels and the own checks on the ECO'd files. The base
-sign-offs took 35 minutes and the rest 48 minutes. The run wrote
+sign-offs took 35 minutes and the rest 58 minutes. The run wrote
 runs/signoff.csv (``--record``), which is the file committed with this page.
 
 The base partition's and top's DEF files, the ECO'd partition's DEF and the
@@ -157,7 +157,7 @@ Own checks
      - no violation
      - no violation
 
-The rest of the recipe ended without an error at 00:17 (48 minutes after it
+The rest of the recipe ended without an error at 00:17 (58 minutes after it
 was started). In the same clone ``make handoff`` then wrote build/handoff (27
 files and SHA256SUMS, checked with ``sha256sum --check``), and its four SDC
 files each read back alone with their clocks (``handoff sdc ...: PASS``).
