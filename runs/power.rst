@@ -240,3 +240,89 @@ untouched.
 
 The top's RTL is that of 1.1. Its own logic falls from 15.56 to 14.23 mW by
 the synthesis setting and the tree alone.
+
+1.1 against 1.2
+---------------
+
+Both from their clean-checkout ``make signoff`` runs (runs/make_signoff_clean.rst
+for 1.1, runs/make_signoff_clean_1_2.rst for 1.2). The measures' own savings,
+as measured step by step in trial runs, are in the plan (section Power
+recovery, Measures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.1
+     - Partition 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Power, base (mW)
+     - 36.52
+     - 30.53
+     - 161.64
+     - 136.36
+   * - Power, ECO'd (mW)
+     - 36.18
+     - 30.26
+     - 160.28
+     - 135.26
+   * - Clock buffers and gates (mW)
+     - 9.13
+     - 6.23
+     - 4.92
+     - 3.59
+   * - Lane gates open, register-weighted
+     - 6.0%
+     - 6.0%, behind bank gates open 64, 42 and 10%
+     -
+     -
+   * - Cells at synthesis
+     - 17,269
+     - 20,398
+     - 10,656
+     - 10,586
+   * - Cell area (um2)
+     - 504,470
+     - 524,367
+     - 249,661
+     - 244,387
+   * - Partition utilization, placed and routed
+     - 58.7%, 59.7%
+     - 59.8%, 61.2%
+     -
+     -
+   * - Setup, func slow, base and ECO'd (ns)
+     - 0.888, 0.846
+     - 0.618, 0.611
+     - 0.623, 0.623
+     - 0.495, 0.495
+   * - Hold, func fast, base and ECO'd (ns)
+     - 0.020, 0.021
+     - 0.059, 0.059
+     - 0.096, 0.096
+     - 0.079, 0.079
+   * - Hold, shift fast, base (ns)
+     - 0.083
+     - 0.078
+     - 0.063
+     - 0.017
+   * - IR sum, VDD and VSS, base
+     - 0.287%, 0.225%
+     - 0.298%, 0.188%
+     -
+     -
+   * - Loop into the changed snapshot bits, flow's extraction, base and ECO'd (ns)
+     - 2.060, 1.130
+     - 2.724, 1.629
+     -
+     -
+
+The power fell by 16.4% at the partition and 15.6% at the top. The worst
+setup slack fell by about 0.27 ns at the partition and 0.13 ns at the top,
+through the deeper clock trees; the partition's hold margin grew and the
+top's shift-mode hold margin at the fast corner fell to 0.017 ns. The IR sum
+on VDD rose by 0.011 points although the power fell: the partition's drop is
+0.062% against 0.065% and the top's 0.236% against 0.222%, whose worst point
+is now a leaf buffer of the deinterleaver's clock tree
+(``clkbuf_leaf_4_u_deint__0``); the cause was not studied further.
