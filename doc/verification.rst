@@ -49,7 +49,7 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
    * - Proofs of equivalent mutants
      - ``mutant-proofs``
      - the RTL with one survivor's change applied, the SRAMs modelled (formal/)
-     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``)
+     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``); cases of the proofs of 11, 13 and 28 (``mutant-proof-case-11``, ``-13``, ``-28``)
    * - Release 1.2 against release 1.1
      - ``rtl-equivalence``
      - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_1_1)
