@@ -163,8 +163,16 @@ files and SHA256SUMS, checked with ``sha256sum --check``), and its four SDC
 files each read back alone with their clocks (``handoff sdc ...: PASS``).
 The release runs of both ECO'd levels followed (runs/release.rst).
 
-Not run here: ``make check-cases``, ``make mutant-proofs`` and ``make
-rtl-equivalence`` (run in the shared build folder, formal/ and
-runs/power.rst say with which results), the stricter antenna deck on the
+``make check-cases lef-case`` then ran in the clone, brought to commit
+a1b9f60 (documents only since 45ef7db): every own check refused its bad
+input, the new ones among them (the power breakdown without one SRAM's row,
+a spare output under a wire, the ECO stopped on a failing new path). The
+flat timing case, run once more on the ECO'd levels' extracted parasitics,
+is refused there too: setup -1.237 ns, which the case now judges by its sign
+(1.1's case wanted -1 ns or worse and would have missed -0.996 ns).
+
+Not run here: ``make mutant-proofs`` and ``make rtl-equivalence`` (run in
+the shared build folder: all six proofs pass in 50 minutes, and both levels
+pass by register correspondence; formal/ says more), the stricter antenna deck on the
 partition alone, DRC density (the release runs' notes) and flat timing at
 the typical corner.
