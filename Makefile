@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
 
 # reference model and its committed cases
 model-tests:
@@ -93,7 +93,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case power-estimate-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -129,6 +129,9 @@ ir-case:
 # where each level's power goes, from the two whole sign-off runs
 POWER_PARTITION_RUN ?= $(SIGNOFF_OUT)/ldpc_dec
 POWER_TOP_RUN ?= $(SIGNOFF_OUT)/bukoba_rx
+POWER_PARTITION_ECO_RUN ?= $(ECO_OUT)/ldpc_dec_eco
+POWER_TOP_ECO_RUN ?= $(ECO_OUT)/bukoba_rx_eco
+POWER_ESTIMATE_DIR ?= $(CHECKS_DIR)/power_estimate
 POWER_BREAKDOWN = $(PYTHON) checks/power_breakdown.py --liberty $(STDCELL_TYP_LIB)
 
 power-breakdown:
@@ -144,6 +147,33 @@ power-breakdown-case:
 	sed -i '/^u_post0\.u_mem\t/d' $(CHECKS_DIR)/power_case/power/instances.tsv
 	! $(POWER_BREAKDOWN) $(CHECKS_DIR)/power_case --level ldpc_dec > $(CHECKS_DIR)/power_case/check.log
 	grep -q '^FAIL instance table' $(CHECKS_DIR)/power_case/check.log
+
+# supply estimate with every SRAM state counted as it occurs, base and ECO'd
+power-estimate:
+	mkdir -p $(POWER_ESTIMATE_DIR)
+	$(POWER_BREAKDOWN) $(POWER_PARTITION_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec.csv > $(POWER_ESTIMATE_DIR)/ldpc_dec.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_TOP_RUN) --level bukoba_rx --partition $(POWER_PARTITION_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx.csv > $(POWER_ESTIMATE_DIR)/bukoba_rx.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_PARTITION_ECO_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.csv > $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_TOP_ECO_RUN) --level bukoba_rx --partition $(POWER_PARTITION_ECO_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.csv > $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt; false)
+	grep -A 8 '^SRAM internal' $(POWER_ESTIMATE_DIR)/ldpc_dec.txt $(POWER_ESTIMATE_DIR)/bukoba_rx.txt $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt
+
+# the estimate must refuse an activity that lost an SRAM enable, and an SRAM
+# view that lost the write state, which it can no longer reproduce
+POWER_ESTIMATE_CASE = $(CHECKS_DIR)/power_estimate_case
+
+power-estimate-case:
+	rm -rf $(POWER_ESTIMATE_CASE) && mkdir -p $(POWER_ESTIMATE_CASE)/power $(POWER_ESTIMATE_CASE)/activity $(POWER_ESTIMATE_CASE)/layout
+	cp $(POWER_PARTITION_RUN)/report.json $(POWER_ESTIMATE_CASE)/
+	cp $(POWER_PARTITION_RUN)/power/power.tcl $(POWER_PARTITION_RUN)/power/instances.tsv $(POWER_PARTITION_RUN)/power/macro*.lib $(POWER_ESTIMATE_CASE)/power/
+	cp $(POWER_PARTITION_RUN)/layout/final.v $(POWER_ESTIMATE_CASE)/layout/
+	sed '/^set "::so::activity(u_check\.u_mem\.B_WEN)"/d' $(POWER_PARTITION_RUN)/activity/activity.tcl > $(POWER_ESTIMATE_CASE)/activity/activity.tcl
+	! $(POWER_BREAKDOWN) $(POWER_ESTIMATE_CASE) --level ldpc_dec --estimate $(POWER_ESTIMATE_CASE)/estimate.csv > $(POWER_ESTIMATE_CASE)/activity.log
+	grep -q '^FAIL estimate: u_check.u_mem.B_WEN has no activity' $(POWER_ESTIMATE_CASE)/activity.log
+	cp $(POWER_PARTITION_RUN)/activity/activity.tcl $(POWER_ESTIMATE_CASE)/activity/
+	sed -i '/internal_power() {/{N;/"B_MEN  & B_WEN  & !B_REN"/{N;N;N;N;N;N;N;d}}' $(POWER_ESTIMATE_CASE)/power/macro0.lib
+	! grep -q '"B_MEN  & B_WEN  & !B_REN"' $(POWER_ESTIMATE_CASE)/power/macro0.lib
+	! $(POWER_BREAKDOWN) $(POWER_ESTIMATE_CASE) --level ldpc_dec --estimate $(POWER_ESTIMATE_CASE)/estimate.csv > $(POWER_ESTIMATE_CASE)/liberty.log
+	grep -q '^FAIL estimate: u_check.u_mem internal power reproduced' $(POWER_ESTIMATE_CASE)/liberty.log
 
 CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 

@@ -4,7 +4,9 @@ figures and instance table, its activity and the layout's netlist."""
 import argparse
 import collections
 import csv
+import itertools
 import json
+import os
 import re
 import sys
 
@@ -40,6 +42,10 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)\w*|sg13g2_tap\w*")
+
+# The activity is printed to six figures and the analysis computes in single
+# precision, so a reproduction off by more than this did not follow its method.
+ESTIMATE_TOLERANCE = 1e-3
 
 INSTANCE = re.compile(r"^\s*(?P<cell>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((?P<body>.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(?P<pin>\w+)\s*\((?P<net>[^()]*)\)")
@@ -154,6 +160,428 @@ def macro_port_energy(text, clock_pin):
     return read, write
 
 
+def parse_liberty(text, path):
+    """Groups of a Liberty file as (type, args, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", lambda comment: "\n" * comment.group().count("\n") or " ", text, flags=re.S)
+    text = text.replace("\\\n", "\n")
+    name_pattern = re.compile(r"[A-Za-z_][\w.]*")
+    position = 0
+
+    def where():
+        return f"{path}: line {text.count(chr(10), 0, position) + 1}"
+
+    def closing(start):
+        depth, quoted = 0, False
+        for index in range(start, len(text)):
+            char = text[index]
+            if char == '"':
+                quoted = not quoted
+            elif not quoted and char == "(":
+                depth += 1
+            elif not quoted and char == ")":
+                depth -= 1
+                if depth == 0:
+                    return index
+        fail(f"{where()}: unclosed parenthesis")
+
+    def body(kind, args):
+        nonlocal position
+        attributes, children = {}, []
+        while True:
+            while position < len(text) and (text[position].isspace() or text[position] == ";"):
+                position += 1
+            if position >= len(text):
+                if kind is None:
+                    return (kind, args, attributes, children)
+                fail(f"{where()}: group {kind} ({args}) is not closed")
+            if text[position] == "}":
+                position += 1
+                return (kind, args, attributes, children)
+            match = name_pattern.match(text, position)
+            if not match:
+                fail(f"{where()}: unparsed Liberty text {text[position:position + 40]!r}")
+            name = match.group()
+            position = match.end()
+            while position < len(text) and text[position] in " \t":
+                position += 1
+            if position >= len(text):
+                fail(f"{where()}: unparsed Liberty text after {name}")
+            if text[position] == ":":
+                end = position + 1
+                quoted = False
+                while end < len(text) and (quoted or text[end] not in ";\n}"):
+                    if text[end] == '"':
+                        quoted = not quoted
+                    end += 1
+                attributes[name] = text[position + 1:end].strip().strip('"')
+                position = end
+            elif text[position] == "(":
+                end = closing(position)
+                inner = text[position + 1:end].strip()
+                position = end + 1
+                while position < len(text) and text[position].isspace():
+                    position += 1
+                if position < len(text) and text[position] == "{":
+                    position += 1
+                    children.append(body(name, inner))
+                else:
+                    attributes[name] = inner
+            else:
+                fail(f"{where()}: unparsed Liberty text after {name}")
+
+    return body(None, "")
+
+
+def expand_pins(args):
+    names = []
+    for name in args.split(","):
+        name = name.strip().strip('"')
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if bus:
+            high, low = int(bus.group(2)), int(bus.group(3))
+            step = 1 if high >= low else -1
+            names += [f"{bus.group(1)}[{bit}]" for bit in range(low, high + step, step)]
+        else:
+            names.append(name)
+    return names
+
+
+def scalar_energy(group, path, pin):
+    values = group[2].get("values")
+    if "index_1" in group[2] or values is None:
+        fail(f"{path}: {pin}: {group[0]} is not a scalar table; the estimate reads scalar tables only")
+    numbers = re.findall(r"-?[0-9.]+(?:[eE][-+]?\d+)?", values)
+    if len(numbers) != 1:
+        fail(f"{path}: {pin}: {group[0]} is not a scalar table; the estimate reads scalar tables only")
+    return float(numbers[0])
+
+
+def sram_internal_power(path, cell):
+    """Per pin of one SRAM cell, its internal power groups as (condition,
+    energy a transition in joules), rise and fall averaged as the power
+    analysis averages them."""
+    library = parse_liberty(open(path).read(), path)
+    top = [child for child in library[3] if child[0] == "library"]
+    if len(top) != 1:
+        fail(f"{path}: no library group")
+    units = top[0][2]
+    capacitance = re.fullmatch(r"\s*([0-9.]+)\s*,\s*(ff|pf)\s*", units.get("capacitive_load_unit", ""), re.I)
+    voltage = re.fullmatch(r"([0-9.]+)(m?V)", units.get("voltage_unit", ""))
+    if not capacitance or not voltage:
+        fail(f"{path}: no capacitive_load_unit or voltage_unit")
+    volts = float(voltage.group(1)) * (1e-3 if voltage.group(2) == "mV" else 1.0)
+    scale = float(capacitance.group(1)) * {"ff": 1e-15, "pf": 1e-12}[capacitance.group(2).lower()] * volts ** 2
+    cells = [child for child in top[0][3] if child[0] == "cell" and child[1].strip('"') == cell]
+    if len(cells) != 1:
+        fail(f"{path}: cell {cell} found {len(cells)} times")
+    pins = collections.defaultdict(list)
+
+    def read_pin(group):
+        for child in group[3]:
+            if child[0] != "internal_power":
+                continue
+            energy = sum(scalar_energy(table, path, group[1]) for table in child[3]
+                         if table[0] in ("rise_power", "fall_power")) / 2.0 * scale
+            when = child[2].get("when")
+            for name in expand_pins(group[1]):
+                pins[name].append((when, energy))
+
+    for child in cells[0][3]:
+        if child[0] == "internal_power":
+            fail(f"{path}: {cell} has internal power outside its pins")
+        if child[0] == "pin":
+            read_pin(child)
+        elif child[0] == "bus":
+            if any(grandchild[0] == "internal_power" for grandchild in child[3]):
+                fail(f"{path}: bus {child[1]} has internal power outside its pins")
+            for grandchild in child[3]:
+                if grandchild[0] == "pin":
+                    read_pin(grandchild)
+    if not pins:
+        fail(f"{path}: {cell} has no internal power")
+    return pins
+
+
+def parse_condition(text):
+    """A Liberty when-condition as a tree; fails on anything else."""
+    tokens = re.findall(r"\w+(?:\[\d+\])?|[!'&*|+^()]|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        node = both()
+        while peek() in ("|", "+"):
+            take()
+            node = ("or", node, both())
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() in ("&", "*") or (peek() is not None and (peek() in ("!", "(") or re.fullmatch(r"\w+(\[\d+\])?", peek()))):
+            if peek() in ("&", "*"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def exclusive():
+        node = negation()
+        while peek() == "^":
+            take()
+            node = ("xor", node, negation())
+        return node
+
+    def negation():
+        if peek() == "!":
+            take()
+            return ("not", negation())
+        node = primary()
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "(":
+            node = either()
+            if peek() != ")":
+                fail(f"unparsed when-condition {text!r}")
+            take()
+            return node
+        if token in ("0", "1"):
+            return ("constant", int(token))
+        if token is not None and re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", token):
+            return ("pin", token)
+        fail(f"unparsed when-condition {text!r}")
+
+    if not tokens:
+        fail(f"unparsed when-condition {text!r}")
+    tree = either()
+    if position != len(tokens):
+        fail(f"unparsed when-condition {text!r}")
+    return tree
+
+
+def condition_pins(tree):
+    if tree[0] == "pin":
+        return {tree[1]}
+    if tree[0] == "constant":
+        return set()
+    return set().union(*(condition_pins(branch) for branch in tree[1:]))
+
+
+def independent_duty(tree, duty):
+    """The probability as the power analysis takes it, every operand apart."""
+    kind = tree[0]
+    if kind == "pin":
+        return duty[tree[1]]
+    if kind == "constant":
+        return float(tree[1])
+    if kind == "not":
+        return 1.0 - independent_duty(tree[1], duty)
+    left, right = independent_duty(tree[1], duty), independent_duty(tree[2], duty)
+    if kind == "and":
+        return left * right
+    if kind == "or":
+        return 1.0 - (1.0 - left) * (1.0 - right)
+    return left * (1.0 - right) + right * (1.0 - left)
+
+
+def holds(tree, values):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "constant":
+        return bool(tree[1])
+    if kind == "not":
+        return not holds(tree[1], values)
+    left, right = holds(tree[1], values), holds(tree[2], values)
+    return {"and": left and right, "or": left or right, "xor": left != right}[kind]
+
+
+def occurring_duty(tree, signal, net_duty):
+    """The probability with the pins of one net taken as one signal and tied
+    pins at their constant; distinct nets are still taken apart."""
+    pins = sorted(condition_pins(tree))
+    nets = sorted({signal[pin] for pin in pins if not isinstance(signal[pin], int)})
+    total = 0.0
+    for states in itertools.product((False, True), repeat=len(nets)):
+        weight = 1.0
+        for net, state in zip(nets, states):
+            weight *= net_duty[net] if state else 1.0 - net_duty[net]
+        level = dict(zip(nets, states))
+        values = {pin: bool(signal[pin]) if isinstance(signal[pin], int) else level[signal[pin]] for pin in pins}
+        if holds(tree, values):
+            total += weight
+    return total
+
+
+def run_libraries(run):
+    """The Liberty files that the run's power analysis read, moved to the
+    given folder where they lay in the run's own power folder."""
+    try:
+        script = open(f"{run}/power/power.tcl").read()
+    except OSError as error:
+        fail(error)
+    here = re.search(r'^set ::so::here "([^"]+)"$', script, re.M)
+    listed = re.search(r"^set ::so::libs \[list (.*)\]$", script, re.M)
+    if not here or not listed:
+        fail(f"{run}/power/power.tcl: no library list")
+    paths = []
+    for path in re.findall(r'"([^"]+)"', listed.group(1)):
+        if path.startswith(here.group(1) + "/"):
+            path = f"{run}/power/" + path[len(here.group(1)) + 1:]
+        paths.append(path)
+    return paths
+
+
+def sram_estimate(run, instances, activity, rows):
+    """Each SRAM's internal power twice: reproduced as the power analysis
+    weighs its states, and with the states as they occur."""
+    ties = {}
+    for name, (cell, pins) in instances.items():
+        if TIE.fullmatch(cell):
+            for pin, net in pins.items():
+                if pin in ("L_HI", "L_LO"):
+                    ties[net] = int(pin == "L_HI")
+    reported = {row["instance"]: row for row in rows}
+    libraries = run_libraries(run)
+    cell_power = {}
+    results = []
+    for name, (cell, pins) in sorted(instances.items()):
+        if not cell.startswith("RM_IHPSG13"):
+            continue
+        if cell not in cell_power:
+            found = []
+            for path in libraries:
+                try:
+                    text = open(path).read()
+                except OSError as error:
+                    fail(f"estimate: {error}")
+                if re.search(r'\bcell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)', text):
+                    found.append(path)
+            if len(found) != 1:
+                fail(f"estimate: {cell} is defined in {len(found)} of the run's Liberty files")
+            cell_power[cell] = (found[0], sram_internal_power(found[0], cell))
+        path, power_pins = cell_power[cell]
+        if name not in reported:
+            fail(f"estimate: {name} has no row in the instance table")
+
+        # every pin with internal power, and every pin that a condition names
+        conditions = {}
+        named = set()
+        for pin, groups in power_pins.items():
+            for when, _ in groups:
+                if when is not None and when not in conditions:
+                    conditions[when] = parse_condition(when)
+                    named |= condition_pins(conditions[when])
+        duty, rate, signal, net_duty = {}, {}, {}, {}
+        for pin in sorted(named | set(power_pins)):
+            key = f"{name}.{pin}"
+            if key not in activity:
+                fail(f"estimate: {key} has no activity")
+            rate[pin], duty[pin] = activity[key]
+            if pin not in named:
+                continue
+            net = pins.get(pin)
+            if net is None:
+                fail(f"estimate: {key} is not connected in the netlist")
+            constant = re.fullmatch(r"\d*'[bB]([01])", net)
+            if constant or net in ties:
+                value = int(constant.group(1)) if constant else ties[net]
+                if abs(duty[pin] - value) > 1e-6:
+                    fail(f"estimate: {key} is tied to {value} but its activity is high {duty[pin]:.6f}")
+                signal[pin] = value
+                continue
+            signal[pin] = net
+            if net in net_duty and abs(net_duty[net] - duty[pin]) > 1e-6:
+                fail(f"estimate: pins on net {net} differ in activity")
+            net_duty[net] = duty[pin]
+
+        independent = occurring = 0.0
+        for pin, groups in power_pins.items():
+            for when, energy in groups:
+                if when is None:
+                    weights = (1.0, 1.0)
+                else:
+                    tree = conditions[when]
+                    weights = (independent_duty(tree, duty), occurring_duty(tree, signal, net_duty))
+                independent += energy * weights[0] * rate[pin]
+                occurring += energy * weights[1] * rate[pin]
+        row = reported[name]
+        try:
+            internal, total = float(row["internal_w"]), float(row["total_w"])
+        except ValueError:
+            fail(f"estimate: unparsed power row {name}")
+        if abs(independent - internal) > ESTIMATE_TOLERANCE * internal:
+            fail(f"estimate: {name} internal power reproduced as {independent * 1e3:.4f} mW against "
+                 f"{internal * 1e3:.4f} mW in the instance table")
+        shared = collections.defaultdict(list)
+        for pin, net in signal.items():
+            if not isinstance(net, int):
+                shared[net].append(pin)
+        joined = sorted("=".join(sorted(group)) for group in shared.values() if len(group) > 1)
+        results.append({"instance": name, "cell": cell, "liberty": path, "reported": internal,
+                        "reproduced": independent, "occurring": occurring, "total": total, "shared": joined})
+
+    # every SRAM of the instance table must have been estimated
+    listed = sorted(row["instance"] for row in rows if row["cell"].startswith("RM_IHPSG13"))
+    if not listed or listed != [result["instance"] for result in results]:
+        fail(f"estimate: SRAMs of the netlist {[result['instance'] for result in results]} against the instance table {listed}")
+    return results
+
+
+def write_estimate(args, figures, estimate, placed, partition):
+    lines = [["level", "item", "instances", "sign-off mW", "reproduced mW", "estimate mW", "difference mW"]]
+    difference = 0.0
+    for result in estimate:
+        change = result["occurring"] - result["reproduced"]
+        difference += change
+        lines.append([args.level, f"SRAM {result['instance']} internal", 1, result["reported"] * 1e3,
+                      result["reproduced"] * 1e3, result["occurring"] * 1e3, change * 1e3])
+
+    # a placed partition counts at its own run's estimate
+    if placed:
+        folder = os.path.dirname(args.partition) if args.partition.endswith(".json") else args.partition
+        try:
+            partition_rows = list(csv.DictReader(open(f"{folder}/power/instances.tsv"), delimiter="\t"))
+        except OSError as error:
+            fail(f"estimate: {error}")
+        partition_estimate = sram_estimate(folder, read_netlist(f"{folder}/layout/final.v"),
+                                           read_activity(f"{folder}/activity/activity.tcl"), partition_rows)
+        change = sum(result["occurring"] - result["reproduced"] for result in partition_estimate)
+        difference += len(placed) * change
+        lines.append([args.level, f"partitions at their own run's power ({folder})", len(placed),
+                      len(placed) * partition, "", len(placed) * (partition + change * 1e3), len(placed) * change * 1e3])
+    stated = figures["power_mw"]
+    lines.append([args.level, "level", "", stated, "", stated + difference * 1e3, difference * 1e3])
+
+    print()
+    print("SRAM internal power with the states as they occur (pins on one net taken as one signal, tied pins at their")
+    print("constant, distinct nets apart as in the sign-off)")
+    print(f"  {'instance':24s} {'cell':34s} {'sign-off':>9s} {'reproduced':>10s} {'as occurs':>9s} {'difference':>10s}  shared nets")
+    for result in estimate:
+        print(f"  {result['instance']:24s} {result['cell']:34s} {result['reported'] * 1e3:9.4f} {result['reproduced'] * 1e3:10.4f}"
+              f" {result['occurring'] * 1e3:9.4f} {(result['occurring'] - result['reproduced']) * 1e3:+10.4f}"
+              f"  {', '.join(result['shared']) or 'none'}")
+    worst = max((abs(r["reproduced"] - r["reported"]) / r["reported"] for r in estimate), default=0.0)
+    print(f"  worst reproduction error {worst * 100:.5f}% (limit {ESTIMATE_TOLERANCE * 100:.2f}%)")
+    if placed:
+        print(f"  {len(placed)} partitions at their own run's power: {lines[-2][3]:.3f} mW, estimate {lines[-2][5]:.3f} mW")
+    print(f"level {args.level}: sign-off {stated:.3f} mW, estimate {stated + difference * 1e3:.3f} mW, difference {difference * 1e3:+.3f} mW")
+    with open(args.estimate, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        for line in lines:
+            writer.writerow([f"{value:.4f}" if isinstance(value, float) else value for value in line])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="a sign-off run's folder (build/signoff/NAME)")
@@ -161,6 +589,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="the typical standard-cell Liberty file")
     parser.add_argument("--partition", help="the partition's sign-off report.json, whose power each placed partition adds")
     parser.add_argument("--csv", help="write the groups here too")
+    parser.add_argument("--estimate", help="also estimate the SRAMs with their states as they occur, and write it here")
     args = parser.parse_args()
 
     try:
@@ -178,6 +607,8 @@ def main():
     activity = read_activity(f"{args.run}/activity/activity.tcl")
     if "clk_core" not in activity:
         fail("no activity on clk_core")
+    if args.estimate:
+        estimate = sram_estimate(args.run, instances, activity, rows)
     clock_rate = activity["clk_core"][0] / 2.0
 
     # nets and their loads
@@ -373,6 +804,8 @@ def main():
             writer.writerow(["level", "group", "cells", "mW"])
             for group in sorted(groups):
                 writer.writerow([args.level, group, counts[group], f"{groups[group] * 1e3:.4f}"])
+    if args.estimate:
+        write_estimate(args, figures, estimate, placed, partition if placed else None)
     return 0
 
 

@@ -326,3 +326,138 @@ on VDD rose by 0.011 points although the power fell: the partition's drop is
 0.062% against 0.065% and the top's 0.236% against 0.222%, whose worst point
 is now a leaf buffer of the deinterleaver's clock tree
 (``clkbuf_leaf_4_u_deint__0``); the cause was not studied further.
+
+Supply estimate
+---------------
+
+The power goals are judged on the sign-off figure. For an integrator's
+supply budget, ``make power-estimate`` gives an estimate in which each SRAM
+state is counted as it occurs. It runs checks/power_breakdown.py with
+``--estimate`` on the base and ECO'd sign-off runs of both levels
+(``POWER_PARTITION_RUN``, ``POWER_TOP_RUN``, ``POWER_PARTITION_ECO_RUN`` and
+``POWER_TOP_ECO_RUN``, by default the folders that ``make signoff`` and
+``make signoff-eco`` write) and writes its tables to
+``build/checks/power_estimate``.
+
+For every SRAM instance the script reads the Liberty view that the run's power
+analysis read (the list in ``power/power.tcl``), the run's activity and the
+pin-to-net connection of ``layout/final.v``. Every internal power table of
+the SRAM views is scalar, so a pin's internal power is the mean of its rise
+and fall energy, weighted by the probability of the group's ``when``
+condition, times the pin's toggle rate. The script computes each SRAM twice:
+
+* with every pin of a condition taken as independent, as the analysis weighs
+  the states. This must reproduce the instance's ``internal_w`` in
+  ``power/instances.tsv`` within 0.1%, or the script fails, because the
+  method would then not be the analysis' own. On the 1.2 runs every SRAM
+  agrees within 0.00002%.
+* with the pins on one net taken as one signal and tied pins at their
+  constant. Distinct nets are still taken as independent.
+
+The difference between the two is added to the run's ``power_mw``. Switching
+and leakage stay as the run gives them. At the top, each placed partition
+counts at its own run's estimate, in the same way as the breakdown counts it
+at its own run's power. The script fails on a condition that it cannot parse,
+a pin without activity, a table that is not scalar, a tied pin whose activity
+disagrees with its constant, pins of one net with different activities and a
+reproduction outside the tolerance. ``make power-estimate-case`` removes the
+activity of ``u_check.u_mem.B_WEN``, and then the write state of the SRAM
+view, and both are refused.
+
+In the partition each port's memory enable shares its net with the read or
+the write enable, and the other enable is tied low (``A_MEN`` with ``A_REN``,
+``B_MEN`` with ``B_WEN``). Every state condition then rests on one net and
+tied pins, and the SRAM clocks are not gated, so the states are counted
+exactly as the activity gives them. The access is weighed by the enable's high time rather
+than its square, and the SRAMs take 5.56 mW more than the sign-off counts.
+
+The deinterleaver SRAMs at the top have three separate nets, because
+``A_WEN`` and ``A_REN`` are ``A_MEN`` gated by the bank's write select. The
+estimate keeps them as the sign-off weighs them, which is low. Their write
+state is high 34.3% of the time (the duty of ``A_WEN``) but is weighed at
+13.5%. Their clock is also gated, so the states' share of clock edges is
+higher than their share of time. Both effects are left out of the estimate.
+
+The 1.2 figures are from the clean-checkout sign-off runs of release 1.2
+(runs/make_signoff_clean_1_2.rst), the folders ``ldpc_dec``, ``bukoba_rx``,
+``ldpc_dec_eco`` and ``bukoba_rx_eco``.
+
+.. list-table:: SRAM internal power, 1.2
+   :header-rows: 1
+
+   * - Instance
+     - Base, sign-off (mW)
+     - Base, as occurs (mW)
+     - ECO'd, sign-off (mW)
+     - ECO'd, as occurs (mW)
+   * - ``u_check.u_mem``
+     - 1.907
+     - 3.895
+     - 1.831
+     - 3.808
+   * - ``u_post0.u_mem``
+     - 3.775
+     - 5.562
+     - 3.752
+     - 5.544
+   * - ``u_post1.u_mem``
+     - 3.774
+     - 5.560
+     - 3.751
+     - 5.543
+   * - ``u_deint.u_bank0.u_mem`` (top)
+     - 0.743
+     - 0.743
+     - 0.743
+     - 0.743
+   * - ``u_deint.u_bank1.u_mem`` (top)
+     - 0.743
+     - 0.743
+     - 0.743
+     - 0.743
+
+.. list-table:: Supply estimate
+   :header-rows: 1
+
+   * - Level
+     - 1.2 sign-off (mW)
+     - 1.2 estimate (mW)
+     - 1.2 difference (mW)
+     - 1.1 sign-off (mW)
+     - 1.1 estimate (mW)
+     - 1.1 difference (mW)
+   * - Partition
+     - 30.532
+     - 36.093
+     - +5.561
+     - not run
+     - not run
+     - not run
+   * - Top
+     - 136.358
+     - 158.601
+     - +22.243
+     - not run
+     - not run
+     - not run
+   * - Partition, ECO'd
+     - 30.258
+     - 35.819
+     - +5.561
+     - not run
+     - not run
+     - not run
+   * - Top, ECO'd
+     - 135.261
+     - 157.507
+     - +22.246
+     - not run
+     - not run
+     - not run
+
+The top's difference is four times the partition's, since the deinterleaver
+SRAMs add none. The estimate has not been run on release 1.1, whose runs
+were not at hand. Its columns are filled by the same target on the folder
+that holds its four runs::
+
+   make power-estimate SIGNOFF_OUT=FOLDER POWER_ESTIMATE_DIR=build/checks/power_estimate_1_1
