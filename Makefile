@@ -148,32 +148,98 @@ power-breakdown-case:
 	! $(POWER_BREAKDOWN) $(CHECKS_DIR)/power_case --level ldpc_dec > $(CHECKS_DIR)/power_case/check.log
 	grep -q '^FAIL instance table' $(CHECKS_DIR)/power_case/check.log
 
+# SRAM states at each edge of the SRAM's own clock, counted on the RTL in the
+# workload run of each level. Verilator runs the bench, because the sign-off's
+# activity run is Verilator's with these seed and plusargs, so the bench draws
+# the same stimulus. The RTL is cycle-equal to the layout netlist.
+SRAM_STATES_DIR ?= $(CHECKS_DIR)/sram_states
+SRAM_STATES_SOURCES = $(CELL_MODELS) $(BUKOBA_RX_SRAM_MODELS) $(wildcard checks/sram_states/*.sv)
+SRAM_STATES_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	--x-initial unique --x-assign unique -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SRAM_STATES_RUN = +verilator+seed+1 +period_ns=7.299
+SRAM_STATES = $(addprefix $(SRAM_STATES_DIR)/,ldpc_dec.log bukoba_rx.log ldpc_dec_eco.log bukoba_rx_eco.log)
+
+# $(call sram_states,BENCH,FILES,PLUSARGS) writes the bench's log, with the
+# counts, to the target
+sram_states = rm -rf $(basename $@) && mkdir -p $(basename $@) && \
+	$(SRAM_STATES_BUILD) --Mdir $(basename $@) -o bench --top-module $(1) $(SRAM_STATES_SOURCES) $(2) \
+	  > $(basename $@)/build.log 2>&1 || (tail -20 $(basename $@)/build.log; exit 1); \
+	$(basename $@)/bench $(SRAM_STATES_RUN) $(3) > $@.run 2>&1 && grep -q '^BENCH PASS' $@.run \
+	  || (tail -20 $@.run; exit 1); \
+	mv $@.run $@
+
+$(SRAM_STATES_DIR)/ldpc_dec.log: $(LDPC_DEC_RTL) tb/ldpc_dec_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,ldpc_dec_tb,$(LDPC_DEC_RTL) tb/ldpc_dec_tb.sv,+test=converge)
+
+$(SRAM_STATES_DIR)/bukoba_rx.log: $(BUKOBA_RX_RTL) tb/bukoba_rx_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,bukoba_rx_tb,$(BUKOBA_RX_RTL) tb/bukoba_rx_tb.sv,+test=workload)
+
+$(SRAM_STATES_DIR)/ldpc_dec_eco.log: $(ECO_RTL_STAMP) tb/ldpc_dec_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,ldpc_dec_tb,$(LDPC_DEC_ECO_RTL) tb/ldpc_dec_tb.sv,+test=converge +cases=tests/cases/offset/ldpc_dec)
+
+$(SRAM_STATES_DIR)/bukoba_rx_eco.log: $(ECO_RTL_STAMP) tb/bukoba_rx_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,bukoba_rx_tb,$(BUKOBA_RX_ECO_KNOWN_RTL) tb/bukoba_rx_tb.sv,+test=workload +cases=tests/cases/offset/bukoba_rx)
+
+.PHONY: sram-states
+sram-states: $(SRAM_STATES)
+
 # supply estimate with every SRAM state counted as it occurs, base and ECO'd
-power-estimate:
+power-estimate: $(SRAM_STATES)
 	mkdir -p $(POWER_ESTIMATE_DIR)
-	$(POWER_BREAKDOWN) $(POWER_PARTITION_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec.csv > $(POWER_ESTIMATE_DIR)/ldpc_dec.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec.txt; false)
-	$(POWER_BREAKDOWN) $(POWER_TOP_RUN) --level bukoba_rx --partition $(POWER_PARTITION_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx.csv > $(POWER_ESTIMATE_DIR)/bukoba_rx.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx.txt; false)
-	$(POWER_BREAKDOWN) $(POWER_PARTITION_ECO_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.csv > $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt; false)
-	$(POWER_BREAKDOWN) $(POWER_TOP_ECO_RUN) --level bukoba_rx --partition $(POWER_PARTITION_ECO_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.csv > $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt; false)
-	grep -A 8 '^SRAM internal' $(POWER_ESTIMATE_DIR)/ldpc_dec.txt $(POWER_ESTIMATE_DIR)/bukoba_rx.txt $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt
+	$(POWER_BREAKDOWN) $(POWER_PARTITION_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec.csv \
+	  --sram-states $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_DIR)/ldpc_dec.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_TOP_RUN) --level bukoba_rx --partition $(POWER_PARTITION_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx.csv \
+	  --sram-states $(SRAM_STATES_DIR)/bukoba_rx.log --partition-sram-states $(SRAM_STATES_DIR)/ldpc_dec.log \
+	  > $(POWER_ESTIMATE_DIR)/bukoba_rx.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_PARTITION_ECO_RUN) --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.csv \
+	  --sram-states $(SRAM_STATES_DIR)/ldpc_dec_eco.log > $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt; false)
+	$(POWER_BREAKDOWN) $(POWER_TOP_ECO_RUN) --level bukoba_rx --partition $(POWER_PARTITION_ECO_RUN)/report.json --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.csv \
+	  --sram-states $(SRAM_STATES_DIR)/bukoba_rx_eco.log --partition-sram-states $(SRAM_STATES_DIR)/ldpc_dec_eco.log \
+	  > $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt; false)
+	sed -n '/^SRAM internal/,$$p' $(POWER_ESTIMATE_DIR)/ldpc_dec.txt $(POWER_ESTIMATE_DIR)/bukoba_rx.txt $(POWER_ESTIMATE_DIR)/ldpc_dec_eco.txt $(POWER_ESTIMATE_DIR)/bukoba_rx_eco.txt
 
-# the estimate must refuse an activity that lost an SRAM enable, and an SRAM
-# view that lost the write state, which it can no longer reproduce
+# The estimate must refuse an activity that lost an SRAM enable, an SRAM view
+# that lost the write state, which it can no longer reproduce, counts that
+# lost an SRAM, counts whose edges at one clock pin fall short of the
+# activity's, counts with edges in an unknown state, and counts that move
+# three idle edges of an ungated port to reads, one more than the agreement
+# with the shared-net figure allows.
 POWER_ESTIMATE_CASE = $(CHECKS_DIR)/power_estimate_case
+POWER_ESTIMATE_CASE_RUN = $(POWER_BREAKDOWN) $(POWER_ESTIMATE_CASE) --level ldpc_dec --estimate $(POWER_ESTIMATE_CASE)/estimate.csv
 
-power-estimate-case:
+power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	rm -rf $(POWER_ESTIMATE_CASE) && mkdir -p $(POWER_ESTIMATE_CASE)/power $(POWER_ESTIMATE_CASE)/activity $(POWER_ESTIMATE_CASE)/layout
 	cp $(POWER_PARTITION_RUN)/report.json $(POWER_ESTIMATE_CASE)/
 	cp $(POWER_PARTITION_RUN)/power/power.tcl $(POWER_PARTITION_RUN)/power/instances.tsv $(POWER_PARTITION_RUN)/power/macro*.lib $(POWER_ESTIMATE_CASE)/power/
 	cp $(POWER_PARTITION_RUN)/layout/final.v $(POWER_ESTIMATE_CASE)/layout/
 	sed '/^set "::so::activity(u_check\.u_mem\.B_WEN)"/d' $(POWER_PARTITION_RUN)/activity/activity.tcl > $(POWER_ESTIMATE_CASE)/activity/activity.tcl
-	! $(POWER_BREAKDOWN) $(POWER_ESTIMATE_CASE) --level ldpc_dec --estimate $(POWER_ESTIMATE_CASE)/estimate.csv > $(POWER_ESTIMATE_CASE)/activity.log
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/activity.log
 	grep -q '^FAIL estimate: u_check.u_mem.B_WEN has no activity' $(POWER_ESTIMATE_CASE)/activity.log
 	cp $(POWER_PARTITION_RUN)/activity/activity.tcl $(POWER_ESTIMATE_CASE)/activity/
+	cp $(POWER_PARTITION_RUN)/power/macro0.lib $(POWER_ESTIMATE_CASE)/power/macro0.lib.kept
 	sed -i '/internal_power() {/{N;/"B_MEN  & B_WEN  & !B_REN"/{N;N;N;N;N;N;N;d}}' $(POWER_ESTIMATE_CASE)/power/macro0.lib
 	! grep -q '"B_MEN  & B_WEN  & !B_REN"' $(POWER_ESTIMATE_CASE)/power/macro0.lib
-	! $(POWER_BREAKDOWN) $(POWER_ESTIMATE_CASE) --level ldpc_dec --estimate $(POWER_ESTIMATE_CASE)/estimate.csv > $(POWER_ESTIMATE_CASE)/liberty.log
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/liberty.log
 	grep -q '^FAIL estimate: u_check.u_mem internal power reproduced' $(POWER_ESTIMATE_CASE)/liberty.log
+	mv $(POWER_ESTIMATE_CASE)/power/macro0.lib.kept $(POWER_ESTIMATE_CASE)/power/macro0.lib
+	grep -v '^sram_states ldpc_dec_tb\.dut\.u_check\.u_mem\.' $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/no_check.log
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/no_check.log > $(POWER_ESTIMATE_CASE)/no_check.txt
+	grep -q '^FAIL states: no counted states for u_check.u_mem.A_CLK' $(POWER_ESTIMATE_CASE)/no_check.txt
+	sed -E 's/^(sram_states ldpc_dec_tb\.dut\.u_check\.u_mem\.u_state_a A_CLK \S+ 000) [0-9]+$$/\1 0/' \
+	  $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/no_idle.log
+	test $$(diff $(SRAM_STATES_DIR)/ldpc_dec.log $(POWER_ESTIMATE_CASE)/no_idle.log | grep -c '^>') -eq 1
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/no_idle.log > $(POWER_ESTIMATE_CASE)/no_idle.txt
+	grep -q '^FAIL states: u_check.u_mem.A_CLK has [0-9]* counted edges against' $(POWER_ESTIMATE_CASE)/no_idle.txt
+	sed -E 's/^(sram_states ldpc_dec_tb\.dut\.u_post0\.u_mem\.u_state_b B_CLK \S+ unknown) 0$$/\1 2/' \
+	  $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/unknown.log
+	test $$(diff $(SRAM_STATES_DIR)/ldpc_dec.log $(POWER_ESTIMATE_CASE)/unknown.log | grep -c '^>') -eq 1
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/unknown.log > $(POWER_ESTIMATE_CASE)/unknown.txt
+	grep -q '^FAIL states: u_post0.u_mem.B_CLK latched an unknown state on 2 edges' $(POWER_ESTIMATE_CASE)/unknown.txt
+	awk '$$2 ~ /\.dut\.u_post0\.u_mem\.u_state_a$$/ && $$3 == "A_CLK" { if ($$5 == "000") $$6 -= 3; if ($$5 == "101") $$6 += 3 } 1' \
+	  $(SRAM_STATES_DIR)/ldpc_dec.log > $(POWER_ESTIMATE_CASE)/three_reads.log
+	test $$(diff $(SRAM_STATES_DIR)/ldpc_dec.log $(POWER_ESTIMATE_CASE)/three_reads.log | grep -c '^>') -eq 2
+	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
+	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
 CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 

@@ -47,6 +47,18 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)\w*|sg13g2_tap\w*")
 # precision, so a reproduction off by more than this did not follow its method.
 ESTIMATE_TOLERANCE = 1e-3
 
+# A counted run must be the activity's own: its end and every SRAM clock
+# pin's edges agree with the activity within this share.
+EDGE_TOLERANCE = 5e-3
+
+# On an ungated clock with every condition on one net, an enable's share of
+# edges and its share of time differ only by the part cycles before the first
+# edge and after the last, so the counted and the shared-net power may differ
+# by two edges of the costliest state that the run counts, and by the six
+# figures of the activity.
+AGREEMENT_EDGES = 2
+AGREEMENT_PRINT = 1e-5
+
 INSTANCE = re.compile(r"^\s*(?P<cell>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((?P<body>.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(?P<pin>\w+)\s*\((?P<net>[^()]*)\)")
 ACTIVITY = re.compile(r'^set "::so::activity\((?P<pin>.+)\)" \{(?P<rate>\S+) (?P<duty>\S+)\}$')
@@ -259,7 +271,7 @@ def scalar_energy(group, path, pin):
 def sram_internal_power(path, cell):
     """Per pin of one SRAM cell, its internal power groups as (condition,
     energy a transition in joules), rise and fall averaged as the power
-    analysis averages them."""
+    analysis averages them; and the cell's clock pins."""
     library = parse_liberty(open(path).read(), path)
     top = [child for child in library[3] if child[0] == "library"]
     if len(top) != 1:
@@ -275,8 +287,11 @@ def sram_internal_power(path, cell):
     if len(cells) != 1:
         fail(f"{path}: cell {cell} found {len(cells)} times")
     pins = collections.defaultdict(list)
+    clocks = set()
 
     def read_pin(group):
+        if group[2].get("clock", "").lower() == "true":
+            clocks.update(expand_pins(group[1]))
         for child in group[3]:
             if child[0] != "internal_power":
                 continue
@@ -299,7 +314,52 @@ def sram_internal_power(path, cell):
                     read_pin(grandchild)
     if not pins:
         fail(f"{path}: {cell} has no internal power")
-    return pins
+    return pins, clocks
+
+
+def read_sram_states(path):
+    """Rising edges of each SRAM clock pin by the state of its enables, from a
+    simulation log of the counting monitor, keyed by the instance below the
+    bench's dut."""
+    states = {}
+    ends = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"states: {error}")
+    for line in lines:
+        if not line.startswith("sram_states "):
+            continue
+        words = line.split()
+        scope = words[1].rsplit(".", 1)[0] if len(words) > 1 else ""
+        if ".dut." not in f".{scope}.":
+            fail(f"states: {path}: no dut in the scope of {line[:100]}")
+        instance = f".{scope}".split(".dut.", 1)[1]
+        if len(words) == 4 and words[2] == "end_ns":
+            try:
+                ends.add(float(words[3]))
+            except ValueError:
+                fail(f"states: {path}: unparsed line {line[:100]}")
+            continue
+        if len(words) != 6 or not re.fullmatch(r"\d+", words[5]):
+            fail(f"states: {path}: unparsed line {line[:100]}")
+        clock, pins, state, count = words[2], words[3].split(","), words[4], int(words[5])
+        entry = states.setdefault(instance, {}).setdefault(clock, {"pins": pins, "edges": {}, "unknown": 0})
+        if entry["pins"] != pins:
+            fail(f"states: {path}: {instance}.{clock} counted on {pins} and on {entry['pins']}")
+        if state == "unknown":
+            entry["unknown"] += count
+        elif re.fullmatch(r"[01]+", state) and len(state) == len(pins):
+            if state in entry["edges"]:
+                fail(f"states: {path}: {instance}.{clock} state {state} counted twice")
+            entry["edges"][state] = count
+        else:
+            fail(f"states: {path}: unparsed line {line[:100]}")
+    if not states:
+        fail(f"states: {path}: no SRAM states counted")
+    if len(ends) != 1:
+        fail(f"states: {path}: the monitors end at {sorted(ends) or 'no time'}")
+    return states, ends.pop()
 
 
 def parse_condition(text):
@@ -442,9 +502,10 @@ def run_libraries(run):
     return paths
 
 
-def sram_estimate(run, instances, activity, rows):
-    """Each SRAM's internal power twice: reproduced as the power analysis
-    weighs its states, and with the states as they occur."""
+def sram_estimate(run, instances, activity, rows, counts, workload_ns):
+    """Each SRAM's internal power three ways: reproduced as the power analysis
+    weighs its states, with pins on one net taken as one signal, and with the
+    clock pins' states counted at their edges in the workload run."""
     ties = {}
     for name, (cell, pins) in instances.items():
         if TIE.fullmatch(cell):
@@ -453,6 +514,9 @@ def sram_estimate(run, instances, activity, rows):
                     ties[net] = int(pin == "L_HI")
     reported = {row["instance"]: row for row in rows}
     libraries = run_libraries(run)
+    if "clk_core" not in activity or not activity["clk_core"][0]:
+        fail("estimate: no activity on clk_core")
+    free_rate = activity["clk_core"][0]
     cell_power = {}
     results = []
     for name, (cell, pins) in sorted(instances.items()):
@@ -469,8 +533,8 @@ def sram_estimate(run, instances, activity, rows):
                     found.append(path)
             if len(found) != 1:
                 fail(f"estimate: {cell} is defined in {len(found)} of the run's Liberty files")
-            cell_power[cell] = (found[0], sram_internal_power(found[0], cell))
-        path, power_pins = cell_power[cell]
+            cell_power[cell] = (found[0], *sram_internal_power(found[0], cell))
+        path, power_pins, clock_pins = cell_power[cell]
         if name not in reported:
             fail(f"estimate: {name} has no row in the instance table")
 
@@ -506,7 +570,9 @@ def sram_estimate(run, instances, activity, rows):
             net_duty[net] = duty[pin]
 
         independent = occurring = 0.0
+        pin_shared = {}
         for pin, groups in power_pins.items():
+            pin_shared[pin] = 0.0
             for when, energy in groups:
                 if when is None:
                     weights = (1.0, 1.0)
@@ -514,7 +580,8 @@ def sram_estimate(run, instances, activity, rows):
                     tree = conditions[when]
                     weights = (independent_duty(tree, duty), occurring_duty(tree, signal, net_duty))
                 independent += energy * weights[0] * rate[pin]
-                occurring += energy * weights[1] * rate[pin]
+                pin_shared[pin] += energy * weights[1] * rate[pin]
+            occurring += pin_shared[pin]
         row = reported[name]
         try:
             internal, total = float(row["internal_w"]), float(row["total_w"])
@@ -523,58 +590,160 @@ def sram_estimate(run, instances, activity, rows):
         if abs(independent - internal) > ESTIMATE_TOLERANCE * internal:
             fail(f"estimate: {name} internal power reproduced as {independent * 1e3:.4f} mW against "
                  f"{internal * 1e3:.4f} mW in the instance table")
+
+        # clock pins from their counted states, the other pins as shared-net
+        counted = 0.0
+        clocks = []
+        for pin, groups in power_pins.items():
+            if pin not in clock_pins:
+                counted += pin_shared[pin]
+                continue
+            clock = counted_clock(name, pin, groups, conditions, counts, rate[pin], workload_ns)
+            clock["shared"] = pin_shared[pin]
+            nets = {signal[named] for when, _ in groups if when is not None
+                    for named in condition_pins(conditions[when]) if not isinstance(signal[named], int)}
+            ungated = rate[pin] == 0.0 or abs(rate[pin] - free_rate) <= AGREEMENT_PRINT * free_rate
+            clock["exact"] = ungated and len(nets) <= 1
+            clock["why"] = "one net, ungated" if clock["exact"] else \
+                ", ".join(([] if ungated else [f"gated, {rate[pin] / free_rate * 100:.1f}% of cycles"]) +
+                          ([f"{len(nets)} nets"] if len(nets) > 1 else []))
+            if clock["exact"]:
+                clock["tolerance"] = (AGREEMENT_EDGES * clock["costliest"] / (workload_ns * 1e-9)
+                                      + AGREEMENT_PRINT * clock["shared"])
+                if abs(clock["power"] - clock["shared"]) > clock["tolerance"]:
+                    fail(f"states: {name}.{pin} counted {clock['power'] * 1e3:.4f} mW against "
+                         f"{clock['shared'] * 1e3:.4f} mW with pins on one net as one signal "
+                         f"(tolerance {clock['tolerance'] * 1e3:.4f} mW)")
+            counted += clock["power"]
+            clocks.append(clock)
         shared = collections.defaultdict(list)
         for pin, net in signal.items():
             if not isinstance(net, int):
                 shared[net].append(pin)
         joined = sorted("=".join(sorted(group)) for group in shared.values() if len(group) > 1)
         results.append({"instance": name, "cell": cell, "liberty": path, "reported": internal,
-                        "reproduced": independent, "occurring": occurring, "total": total, "shared": joined})
+                        "reproduced": independent, "occurring": occurring, "counted": counted,
+                        "clocks": clocks, "total": total, "shared": joined})
 
     # every SRAM of the instance table must have been estimated
     listed = sorted(row["instance"] for row in rows if row["cell"].startswith("RM_IHPSG13"))
     if not listed or listed != [result["instance"] for result in results]:
         fail(f"estimate: SRAMs of the netlist {[result['instance'] for result in results]} against the instance table {listed}")
+
+    # counted SRAMs that the level does not have, other than inside its placed partitions
+    placed = [name + "." for name, (cell, _) in instances.items() if cell == "ldpc_dec"]
+    for name in sorted(counts):
+        if name not in listed and not any(name.startswith(prefix) for prefix in placed):
+            fail(f"states: {name} is counted but is no SRAM of this level")
     return results
 
 
+def counted_clock(name, pin, groups, conditions, counts, rate, workload_ns):
+    """Internal power of one SRAM clock pin from its counted states: each
+    rising edge takes the energy of a whole clock cycle, rise and fall, in
+    the state that the edge latches."""
+    key = f"{name}.{pin}"
+    entry = counts.get(name, {}).get(pin)
+    if entry is None:
+        fail(f"states: no counted states for {key}")
+    if entry["unknown"]:
+        fail(f"states: {key} latched an unknown state on {entry['unknown']} edges")
+    named = set().union(*(condition_pins(conditions[when]) for when, _ in groups if when is not None))
+    if not named <= set(entry["pins"]):
+        fail(f"states: {key} counted on {entry['pins']} but its conditions name {sorted(named)}")
+    if len(entry["edges"]) != 2 ** len(entry["pins"]):
+        fail(f"states: {key} has {len(entry['edges'])} of {2 ** len(entry['pins'])} states")
+
+    energy = 0.0
+    edges = 0
+    costliest = 0.0
+    shares = {}
+    for state, count in sorted(entry["edges"].items()):
+        values = {pin_name: bit == "1" for pin_name, bit in zip(entry["pins"], state)}
+        if not any(when is not None and holds(conditions[when], values) for when, _ in groups):
+            if count:
+                fail(f"states: {key} state {'&'.join(('' if values[p] else '!') + p for p in entry['pins'])} "
+                     f"on {count} edges has no condition in the SRAM view")
+            continue
+        cycle = 2.0 * sum(group_energy for when, group_energy in groups if when is None or holds(conditions[when], values))
+        energy += count * cycle
+        edges += count
+        if count:
+            shares[state] = count
+            costliest = max(costliest, cycle)
+    expected = rate * workload_ns * 1e-9 / 2.0
+    if abs(edges - expected) > EDGE_TOLERANCE * max(expected, 1.0):
+        fail(f"states: {key} has {edges} counted edges against {expected:.1f} in the activity")
+    return {"pin": pin, "power": energy / (workload_ns * 1e-9), "edges": edges, "expected": expected,
+            "states": shares, "pins": entry["pins"], "costliest": costliest}
+
+
+def counted_estimate(run, instances, activity, rows, states_path, workload_ns):
+    """The SRAM estimate of one run, with the states counted in its own
+    workload run."""
+    counts, end_ns = read_sram_states(states_path)
+    if abs(end_ns - workload_ns) > EDGE_TOLERANCE * workload_ns:
+        fail(f"states: {states_path} ends at {end_ns:.3f} ns against the run's {workload_ns:.3f} ns")
+    return sram_estimate(run, instances, activity, rows, counts, workload_ns)
+
+
 def write_estimate(args, figures, estimate, placed, partition):
-    lines = [["level", "item", "instances", "sign-off mW", "reproduced mW", "estimate mW", "difference mW"]]
+    lines = [["level", "item", "instances", "sign-off mW", "reproduced mW", "shared-net mW", "counted mW",
+              "estimate mW", "difference mW"]]
     difference = 0.0
     for result in estimate:
-        change = result["occurring"] - result["reproduced"]
+        change = result["counted"] - result["reproduced"]
         difference += change
         lines.append([args.level, f"SRAM {result['instance']} internal", 1, result["reported"] * 1e3,
-                      result["reproduced"] * 1e3, result["occurring"] * 1e3, change * 1e3])
+                      result["reproduced"] * 1e3, result["occurring"] * 1e3, result["counted"] * 1e3,
+                      result["counted"] * 1e3, change * 1e3])
 
     # a placed partition counts at its own run's estimate
     if placed:
         folder = os.path.dirname(args.partition) if args.partition.endswith(".json") else args.partition
+        if not args.partition_sram_states:
+            fail(f"{len(placed)} placed partitions: give --partition-sram-states")
         try:
             partition_rows = list(csv.DictReader(open(f"{folder}/power/instances.tsv"), delimiter="\t"))
-        except OSError as error:
-            fail(f"estimate: {error}")
-        partition_estimate = sram_estimate(folder, read_netlist(f"{folder}/layout/final.v"),
-                                           read_activity(f"{folder}/activity/activity.tcl"), partition_rows)
-        change = sum(result["occurring"] - result["reproduced"] for result in partition_estimate)
+            partition_ns = json.load(open(f"{folder}/report.json"))["figures"]["workload_ns"]
+        except (OSError, ValueError, KeyError) as error:
+            fail(f"estimate: {folder}: {error}")
+        partition_estimate = counted_estimate(folder, read_netlist(f"{folder}/layout/final.v"),
+                                              read_activity(f"{folder}/activity/activity.tcl"), partition_rows,
+                                              args.partition_sram_states, partition_ns)
+        change = sum(result["counted"] - result["reproduced"] for result in partition_estimate)
         difference += len(placed) * change
         lines.append([args.level, f"partitions at their own run's power ({folder})", len(placed),
-                      len(placed) * partition, "", len(placed) * (partition + change * 1e3), len(placed) * change * 1e3])
+                      len(placed) * partition, "", "", "", len(placed) * (partition + change * 1e3),
+                      len(placed) * change * 1e3])
     stated = figures["power_mw"]
-    lines.append([args.level, "level", "", stated, "", stated + difference * 1e3, difference * 1e3])
+    lines.append([args.level, "level", "", stated, "", "", "", stated + difference * 1e3, difference * 1e3])
 
     print()
-    print("SRAM internal power with the states as they occur (pins on one net taken as one signal, tied pins at their")
-    print("constant, distinct nets apart as in the sign-off)")
-    print(f"  {'instance':24s} {'cell':34s} {'sign-off':>9s} {'reproduced':>10s} {'as occurs':>9s} {'difference':>10s}  shared nets")
+    print("SRAM internal power: as the sign-off weighs it, with pins on one net as one signal (shared-net), and with")
+    print("the clock pins' states counted at their edges in the workload run (counted, the estimate)")
+    print(f"  {'instance':24s} {'cell':34s} {'sign-off':>9s} {'reproduced':>10s} {'shared-net':>10s} {'counted':>9s}"
+          f" {'difference':>10s}  shared nets")
     for result in estimate:
         print(f"  {result['instance']:24s} {result['cell']:34s} {result['reported'] * 1e3:9.4f} {result['reproduced'] * 1e3:10.4f}"
-              f" {result['occurring'] * 1e3:9.4f} {(result['occurring'] - result['reproduced']) * 1e3:+10.4f}"
-              f"  {', '.join(result['shared']) or 'none'}")
+              f" {result['occurring'] * 1e3:10.4f} {result['counted'] * 1e3:9.4f}"
+              f" {(result['counted'] - result['reproduced']) * 1e3:+10.4f}  {', '.join(result['shared']) or 'none'}")
     worst = max((abs(r["reproduced"] - r["reported"]) / r["reported"] for r in estimate), default=0.0)
     print(f"  worst reproduction error {worst * 100:.5f}% (limit {ESTIMATE_TOLERANCE * 100:.2f}%)")
+    print()
+    print("SRAM clock pins, counted (edges by state of the pins named, against the activity's edges)")
+    for result in estimate:
+        for clock in result["clocks"]:
+            if not clock["expected"] and not clock["edges"]:
+                continue
+            shares = ", ".join(f"{state} {count / clock['edges'] * 100:.1f}%" for state, count in sorted(clock["states"].items()))
+            check = (f"agree within {clock['tolerance'] * 1e3:.4f} mW" if clock["exact"] else "counted figure stands")
+            print(f"  {result['instance'] + '.' + clock['pin']:30s} edges {clock['edges']:7d} (activity {clock['expected']:9.1f})"
+                  f"  {','.join(clock['pins'])}: {shares}")
+            print(f"  {'':30s} shared-net {clock['shared'] * 1e3:7.4f} mW, counted {clock['power'] * 1e3:7.4f} mW,"
+                  f" difference {(clock['power'] - clock['shared']) * 1e3:+.5f} mW ({clock['why']}; {check})")
     if placed:
-        print(f"  {len(placed)} partitions at their own run's power: {lines[-2][3]:.3f} mW, estimate {lines[-2][5]:.3f} mW")
+        print(f"  {len(placed)} partitions at their own run's power: {lines[-2][3]:.3f} mW, estimate {lines[-2][7]:.3f} mW")
     print(f"level {args.level}: sign-off {stated:.3f} mW, estimate {stated + difference * 1e3:.3f} mW, difference {difference * 1e3:+.3f} mW")
     with open(args.estimate, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -590,7 +759,11 @@ def main():
     parser.add_argument("--partition", help="the partition's sign-off report.json, whose power each placed partition adds")
     parser.add_argument("--csv", help="write the groups here too")
     parser.add_argument("--estimate", help="also estimate the SRAMs with their states as they occur, and write it here")
+    parser.add_argument("--sram-states", help="with --estimate: the SRAM states counted in this run's workload")
+    parser.add_argument("--partition-sram-states", help="with --estimate: the same for the partition's run")
     args = parser.parse_args()
+    if args.estimate and not args.sram_states:
+        fail("--estimate needs --sram-states")
 
     try:
         report = json.load(open(f"{args.run}/report.json"))
@@ -608,7 +781,7 @@ def main():
     if "clk_core" not in activity:
         fail("no activity on clk_core")
     if args.estimate:
-        estimate = sram_estimate(args.run, instances, activity, rows)
+        estimate = counted_estimate(args.run, instances, activity, rows, args.sram_states, figures["workload_ns"])
     clock_rate = activity["clk_core"][0] / 2.0
 
     # nets and their loads

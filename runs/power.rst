@@ -331,133 +331,211 @@ Supply estimate
 ---------------
 
 The power goals are judged on the sign-off figure. For an integrator's
-supply budget, ``make power-estimate`` gives an estimate in which each SRAM
-state is counted as it occurs. It runs checks/power_breakdown.py with
-``--estimate`` on the base and ECO'd sign-off runs of both levels
+supply budget, ``make power-estimate`` gives an estimate in which each SRAM's
+enable states are counted as they occur. It runs checks/power_breakdown.py
+with ``--estimate`` on the base and ECO'd sign-off runs of both levels
 (``POWER_PARTITION_RUN``, ``POWER_TOP_RUN``, ``POWER_PARTITION_ECO_RUN`` and
 ``POWER_TOP_ECO_RUN``, by default the folders that ``make signoff`` and
 ``make signoff-eco`` write) and writes its tables to
 ``build/checks/power_estimate``.
+
+The states are counted first (``make sram-states``, into
+``build/checks/sram_states``). Each level's workload run is repeated on the
+RTL with a monitor (checks/sram_states) bound to every SRAM macro. At each
+rising edge of each SRAM clock pin the monitor counts the state of the pins
+that the pin's internal power conditions name, which are ``MEN``, ``WEN`` and
+``REN`` of the same port or of its BIST port. The runs are those of the
+sign-off's activity, with seed 1 and ``period_ns=7.299``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench run
+     - RTL
+   * - Partition
+     - ``test=converge``
+     - rtl/
+   * - Top
+     - ``test=workload``
+     - rtl/
+   * - Partition, ECO'd
+     - ``test=converge``, the offset cases
+     - the patched copy of the ECO
+   * - Top, ECO'd
+     - ``test=workload``, the offset cases
+     - the patched copy of the ECO
+
+The RTL is cycle-equal to the layout netlist, as the equivalence checks of
+both levels prove, so the counts stand for the netlist. The bench runs in
+Verilator, in which the sign-off's activity run was made, so that it draws
+the same stimulus. The project's simulator does not repeat that run. Its
+partition run ended at 113,029.664 ns against the activity's 112,985.870 ns,
+with two edges of unknown enables after power-up.
 
 For every SRAM instance the script reads the Liberty view that the run's power
 analysis read (the list in ``power/power.tcl``), the run's activity and the
 pin-to-net connection of ``layout/final.v``. Every internal power table of
 the SRAM views is scalar, so a pin's internal power is the mean of its rise
 and fall energy, weighted by the probability of the group's ``when``
-condition, times the pin's toggle rate. The script computes each SRAM twice:
+condition, times the pin's toggle rate. The script computes each SRAM three
+ways:
 
-* with every pin of a condition taken as independent, as the analysis weighs
-  the states. This must reproduce the instance's ``internal_w`` in
-  ``power/instances.tsv`` within 0.1%, or the script fails, because the
-  method would then not be the analysis' own. On the 1.2 runs every SRAM
-  agrees within 0.00002%.
-* with the pins on one net taken as one signal and tied pins at their
-  constant. Distinct nets are still taken as independent.
+* Sign-off, with every pin of a condition taken as independent, as the
+  analysis weighs the states. This must reproduce the instance's
+  ``internal_w`` in ``power/instances.tsv`` within 0.1%, or the script fails,
+  because the method would then not be the analysis' own. On the 1.2 runs
+  every SRAM agrees within 0.00002%.
+* Shared-net, with the pins on one net taken as one signal and tied pins at
+  their constant. Distinct nets are still taken as independent.
+* Counted, in which a clock pin takes the rise and fall energy of the state
+  latched at each of its counted edges, summed and divided by the run's
+  length (``workload_ns``). The other pins keep their shared-net power.
 
-The difference between the two is added to the run's ``power_mw``. Switching
-and leakage stay as the run gives them. At the top, each placed partition
-counts at its own run's estimate, in the same way as the breakdown counts it
-at its own run's power. The script fails on a condition that it cannot parse,
-a pin without activity, a table that is not scalar, a tied pin whose activity
-disagrees with its constant, pins of one net with different activities and a
-reproduction outside the tolerance. ``make power-estimate-case`` removes the
-activity of ``u_check.u_mem.B_WEN``, and then the write state of the SRAM
-view, and both are refused.
+The counted figure is the estimate, and its difference from the sign-off
+figure is added to the run's ``power_mw``. Switching and leakage stay as the
+run gives them. At the top, each placed partition counts at its own run's
+estimate.
+
+The counts must come from the activity's own run. The script fails where
+the monitors end more than 0.5% away from ``workload_ns``, or where a clock
+pin's counted edges differ by more than 0.5% from half its toggle rate in
+the activity times the run's length. On the 1.2 runs the ends are equal and
+the edges agree within half an edge (15,480 against 15,479.5 at the
+partition, 25,605 against 25,605.0 at each deinterleaver SRAM).
+
+Where a clock is not gated and every condition of its pin rests on one net,
+the counted and shared-net figures must agree. An enable's share of edges
+and its share of time then differ only by the part cycles before the first
+edge and after the last, and the activity is printed to six figures. The
+tolerance is two edges of the costliest state that the run counts plus
+0.001% of the figure, which is 0.0005 to 0.0007 mW a port. The 1.2 runs
+agree within 0.00004 mW. The script also fails on an SRAM or clock pin
+missing from the counts, a counted SRAM that the level does not have, an
+edge in an unknown state or in a state that no condition of the view
+describes, a condition that it cannot parse, a pin without activity, a table
+that is not scalar, a tied pin whose activity disagrees with its constant,
+and pins of one net with different activities.
+
+``make power-estimate-case`` is refused on each of these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Refusal
+   * - Activity without ``u_check.u_mem.B_WEN``
+     - no activity on the pin
+   * - SRAM view without the write state of port B
+     - ``u_check.u_mem`` reproduced as 0.761 against 1.907 mW
+   * - Counts without ``u_check``
+     - no counted states for ``u_check.u_mem.A_CLK``
+   * - Counts without the idle edges of ``u_check.u_mem.A_CLK``
+     - 6,540 counted edges against 15,479.5
+   * - Counts with two unknown edges at ``u_post0.u_mem.B_CLK``
+     - unknown state on 2 edges
+   * - Counts with three idle edges of ``u_post0.u_mem.A_CLK`` moved to reads
+     - 2.3549 against 2.3542 mW shared-net, tolerance 0.0005 mW
 
 In the partition each port's memory enable shares its net with the read or
 the write enable, and the other enable is tied low (``A_MEN`` with ``A_REN``,
-``B_MEN`` with ``B_WEN``). Every state condition then rests on one net and
-tied pins, and the SRAM clocks are not gated, so the states are counted
-exactly as the activity gives them. The access is weighed by the enable's high time rather
-than its square, and the SRAMs take 5.56 mW more than the sign-off counts.
+``B_MEN`` with ``B_WEN``). The SRAM clocks are not gated, so the counted and
+shared-net figures agree. The access is weighed by the enable's high time
+rather than its square, and the SRAMs take 5.56 mW more than the sign-off
+figure.
 
 The deinterleaver SRAMs at the top have three separate nets, because
-``A_WEN`` and ``A_REN`` are ``A_MEN`` gated by the bank's write select. The
-estimate keeps them as the sign-off weighs them, which is low. Their write
-state is high 34.3% of the time (the duty of ``A_WEN``) but is weighed at
-13.5%. Their clock is also gated, so the states' share of clock edges is
-higher than their share of time. Both effects are left out of the estimate.
+``A_WEN`` and ``A_REN`` are ``A_MEN`` gated by the bank's write select, and
+their clock is gated. It runs on 76.3% of core cycles (25,605 of 33,558
+edges). Of its edges, 45.0% latch a write, 11.2% a read and 43.8% no access,
+so a write comes on 34.3% of core cycles, the high time of ``A_WEN``. The
+sign-off weighs the clock pin's write state at 13.5% and its read state at
+2.4% of the pin's own cycles (the three enables' high times 42.9%, 34.3% and
+8.6% taken apart), which gives the clock pin 0.599 mW. Counted, the clock
+pin takes 1.879 mW, and each bank 2.023 mW in place of 0.743 mW.
 
 The 1.2 figures are from the clean-checkout sign-off runs of release 1.2
 (runs/make_signoff_clean_1_2.rst), the folders ``ldpc_dec``, ``bukoba_rx``,
-``ldpc_dec_eco`` and ``bukoba_rx_eco``.
+``ldpc_dec_eco`` and ``bukoba_rx_eco``, with
+``make power-estimate SIGNOFF_OUT=FOLDER`` on the folder that holds them.
+The ECO'd runs resolve through ``ECO_OUT``, which is ``SIGNOFF_OUT``. The
+target took under two minutes with ``CHECK_THREADS=2``, the four builds of
+the benches included.
 
-.. list-table:: SRAM internal power, 1.2
+.. list-table:: SRAM internal power, 1.2 (mW)
    :header-rows: 1
 
    * - Instance
-     - Base, sign-off (mW)
-     - Base, as occurs (mW)
-     - ECO'd, sign-off (mW)
-     - ECO'd, as occurs (mW)
+     - Base, sign-off
+     - Base, shared-net
+     - Base, counted
+     - ECO'd, sign-off
+     - ECO'd, shared-net
+     - ECO'd, counted
    * - ``u_check.u_mem``
      - 1.907
      - 3.895
+     - 3.895
      - 1.831
+     - 3.808
      - 3.808
    * - ``u_post0.u_mem``
      - 3.775
      - 5.562
+     - 5.562
      - 3.752
+     - 5.544
      - 5.544
    * - ``u_post1.u_mem``
      - 3.774
      - 5.560
+     - 5.560
      - 3.751
+     - 5.543
      - 5.543
    * - ``u_deint.u_bank0.u_mem`` (top)
      - 0.743
      - 0.743
+     - 2.023
      - 0.743
      - 0.743
+     - 2.023
    * - ``u_deint.u_bank1.u_mem`` (top)
      - 0.743
      - 0.743
+     - 2.023
      - 0.743
      - 0.743
+     - 2.023
 
-.. list-table:: Supply estimate
+.. list-table:: Supply estimate, 1.2
    :header-rows: 1
 
    * - Level
-     - 1.2 sign-off (mW)
-     - 1.2 estimate (mW)
-     - 1.2 difference (mW)
-     - 1.1 sign-off (mW)
-     - 1.1 estimate (mW)
-     - 1.1 difference (mW)
+     - Sign-off (mW)
+     - Estimate (mW)
+     - Difference (mW)
    * - Partition
      - 30.532
      - 36.093
      - +5.561
-     - not run
-     - not run
-     - not run
    * - Top
      - 136.358
-     - 158.601
-     - +22.243
-     - not run
-     - not run
-     - not run
+     - 161.161
+     - +24.803
    * - Partition, ECO'd
      - 30.258
-     - 35.819
-     - +5.561
-     - not run
-     - not run
-     - not run
+     - 35.820
+     - +5.562
    * - Top, ECO'd
      - 135.261
-     - 157.507
-     - +22.246
-     - not run
-     - not run
-     - not run
+     - 160.067
+     - +24.806
 
-The top's difference is four times the partition's, since the deinterleaver
-SRAMs add none. The estimate has not been run on release 1.1, whose runs
-were not at hand. Its columns are filled by the same target on the folder
-that holds its four runs::
+The top's difference is four times the partition's and 2.560 mW for the two
+deinterleaver SRAMs. The estimate has not been run on release 1.1, whose
+runs were not at hand. The same target on the folder that holds its four
+runs gives its figures, with the counts of the checkout's own RTL, whose
+ends and edges are then held to the 1.1 activity::
 
    make power-estimate SIGNOFF_OUT=FOLDER POWER_ESTIMATE_DIR=build/checks/power_estimate_1_1
