@@ -508,34 +508,53 @@ the benches included.
      - 0.743
      - 2.023
 
-.. list-table:: Supply estimate, 1.2
+.. list-table:: Supply estimate
    :header-rows: 1
 
    * - Level
-     - Sign-off (mW)
-     - Estimate (mW)
+     - 1.1 sign-off (mW)
+     - 1.1 estimate (mW)
+     - 1.2 sign-off (mW)
+     - 1.2 estimate (mW)
      - Difference (mW)
    * - Partition
+     - 36.520
+     - 42.081
      - 30.532
      - 36.093
      - +5.561
    * - Top
+     - 161.641
+     - 186.444
      - 136.358
      - 161.161
      - +24.803
    * - Partition, ECO'd
+     - 36.180
+     - 41.741
      - 30.258
      - 35.820
      - +5.562
    * - Top, ECO'd
+     - 160.281
+     - 185.087
      - 135.261
      - 160.067
      - +24.806
 
 The top's difference is four times the partition's and 2.560 mW for the two
-deinterleaver SRAMs. The estimate has not been run on release 1.1, whose
-runs were not at hand. The same target on the folder that holds its four
-runs gives its figures, with the counts of the checkout's own RTL, whose
-ends and edges are then held to the 1.1 activity::
+deinterleaver SRAMs. The differences of 1.1 equal those of 1.2 to the
+microwatt, because the power measures of 1.2 change no SRAM access.
 
-   make power-estimate SIGNOFF_OUT=FOLDER POWER_ESTIMATE_DIR=build/checks/power_estimate_1_1
+The 1.1 runs were rebuilt for this estimate in a clone of release 1.1
+(commit 7494372): its four layouts by the steps of ``make signoff`` and
+``signoff-eco``, then ``--only power,lvs`` for each partition (the top counts
+a partition's power only from a run that has judged its GDS) and ``--only
+power`` for each top. The power figures repeat those of the 1.1 record
+exactly (36.520, 161.641, 36.180 and 160.281 mW), and the ECO repeats its
+change list (230 spares, 447 nets rerouted). The estimate ran there with
+this release's Makefile, checks/power_breakdown.py and checks/sram_states
+(with formal/equivalence.mk, which the Makefile includes), so that the counts come from the 1.1 RTL, benches and cases; their ends and
+edges agree with the 1.1 activity as they do on 1.2::
+
+   make -f PATH/Makefile power-estimate SIGNOFF_OUT=FOLDER POWER_BREAKDOWN="python3 PATH/checks/power_breakdown.py --liberty \$(STDCELL_TYP_LIB)"
