@@ -70,6 +70,70 @@ on VSS, and on the base design 0.316% and 0.246% (run record make signoff from
 a clean checkout). These figures run from the top's TopMetal2 straps down to
 the cells. The drop in the chip's own grid up to those straps is outside them.
 
+Supply power
+~~~~~~~~~~~~
+
+The power goals of the specification (31.0 mW a partition, 138.0 mW for the
+top with its four partitions) are judged on the sign-off's power analysis of
+the workload runs, at the typical corner in func mode. That analysis weighs
+each state of an SRAM's clock pin with the enables taken as independent
+signals. In the partition each port's memory enable is the same net as its
+read or write enable, and the deinterleaver SRAMs' read and write enables
+are their memory enable gated by the write select, behind a gated clock. The
+analysis therefore gives the three SRAMs of a partition 9.46 mW of internal
+power where their counted states give 15.02 mW (release 1.2), and each
+deinterleaver SRAM 0.74 mW where its states give 2.02 mW. The supply estimate
+(``make power-estimate``, method in the run record of the power breakdown)
+counts each SRAM's states at its own clock edges in a rerun of the same
+workload and puts that in place of the analysis' SRAM internal power. A
+supply budget should take the estimate. The goals stay judged like for like
+on the sign-off figure, on which they were set.
+
+.. list-table:: Power on the sign-off workloads (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Sign-off figure (goals)
+     - Supply estimate
+   * - Partition
+     - 1.1
+     - 36.520
+     - 42.081
+   * - Top with four partitions
+     - 1.1
+     - 161.641
+     - 186.444
+   * - Partition, ECO'd
+     - 1.1
+     - 36.180
+     - 41.741
+   * - Top, ECO'd
+     - 1.1
+     - 160.281
+     - 185.087
+   * - Partition
+     - 1.2 and 1.3
+     - 30.532
+     - 36.093
+   * - Top with four partitions
+     - 1.2 and 1.3
+     - 136.358
+     - 161.161
+   * - Partition, ECO'd
+     - 1.2 and 1.3
+     - 30.258
+     - 35.820
+   * - Top, ECO'd
+     - 1.2 and 1.3
+     - 135.261
+     - 160.067
+
+The hand-off is the ECO'd design, so a supply budget for it takes 160.1 mW
+for the block on the workload, of which 35.8 mW is each partition. Both
+figures are typical-corner averages over the workload run and include no
+margin for a busier traffic pattern or the slow or fast corner's leakage.
+
 Hand-off views
 --------------
 
