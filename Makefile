@@ -389,25 +389,38 @@ handoff:
 # partition mutants that change no port, each proved on a copy of its RTL file
 # with the mutated line; a sed script that no longer matches fails the target
 MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
+MUTANT_RTL = rtl
+MUTANT_OUT = build/formal
 
-.PHONY: mutant-proofs
-mutant-proofs:
+# the same proofs on the offset-patched RTL of the ECO
+mutant-proofs-eco: MUTANT_RTL = $(ECO_RTL_DIR)
+mutant-proofs-eco: MUTANT_OUT = build/formal_eco
+mutant-proofs-eco: $(ECO_RTL_STAMP)
+
+# Each run proves a copy of the job file whose RTL and mutant paths name the
+# run's own folders. The job files in formal/ keep rtl/ and build/formal/ for
+# the case targets below.
+.PHONY: mutant-proofs mutant-proofs-eco
+mutant-proofs mutant-proofs-eco:
 	@failed=0; \
 	for proof in $(MUTANT_PROOFS); do \
-	  mkdir -p build/formal/$$proof; \
+	  out=$(MUTANT_OUT)/$$proof; \
+	  mkdir -p $$out; \
 	  for script in formal/$$proof/*.sed; do \
 	    unit=$$(basename $$script .sed); \
-	    sed -f $$script rtl/$$unit.sv > build/formal/$$proof/$${unit}_mutant.sv; \
-	    test $$(diff rtl/$$unit.sv build/formal/$$proof/$${unit}_mutant.sv | grep -c '^>') -eq 2 || failed=1; \
+	    sed -f $$script $(MUTANT_RTL)/$$unit.sv > $$out/$${unit}_mutant.sv; \
+	    if test $$(diff $(MUTANT_RTL)/$$unit.sv $$out/$${unit}_mutant.sv | grep -c '^>') -ne 2; then \
+	      echo "$@: $$script does not apply to $(MUTANT_RTL)/$$unit.sv"; failed=1; \
+	    fi; \
 	  done; \
 	  if test -f formal/$$proof/schedule_states.py; then \
-	    $(PYTHON) formal/$$proof/schedule_states.py build/formal/$$proof || failed=1; \
+	    $(PYTHON) formal/$$proof/schedule_states.py $$out --rtl $(MUTANT_RTL) || failed=1; \
 	  fi; \
-	  if sby -f -d build/formal/$$proof/proof formal/$$proof/$$proof.sby > build/formal/$$proof/sby.log 2>&1 && \
-	     grep -q 'DONE (PASS' build/formal/$$proof/sby.log; then \
-	    echo "mutant-proofs: $$proof passed"; \
+	  sed -e 's|^rtl/|$(MUTANT_RTL)/|' -e 's|^build/formal/|$(MUTANT_OUT)/|' formal/$$proof/$$proof.sby > $$out/$$proof.sby; \
+	  if sby -f -d $$out/proof $$out/$$proof.sby > $$out/sby.log 2>&1 && grep -q 'DONE (PASS' $$out/sby.log; then \
+	    echo "$@: $$proof passed in $$(sed -n 's/.*Elapsed clock time.*]: \([0-9:]*\).*/\1/p' $$out/sby.log)"; \
 	  else \
-	    echo "mutant-proofs: $$proof failed, see build/formal/$$proof/sby.log"; failed=1; \
+	    echo "$@: $$proof failed, see $$out/sby.log"; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
@@ -457,3 +470,17 @@ mutant-proof-case-13:
 	! sby -f -d build/formal/case_13/proof formal/ldpc_dec_mutant_13/ldpc_dec_mutant_13.sby > build/formal/case_13/sby.log 2>&1
 	grep -Eq 'returned FAIL|Temporal induction failed' build/formal/case_13/sby.log
 	rm build/formal/ldpc_dec_mutant_13/ldpc_dec_mutant.sv
+
+# the same target must refuse patched RTL whose loader runs on the decoder
+# clock, which mutant 13 keeps running between codewords
+.PHONY: mutant-proof-case-eco
+mutant-proof-case-eco: $(ECO_RTL_STAMP)
+	rm -rf build/formal_case_eco && mkdir -p build/formal_case_eco
+	cp -rp $(ECO_RTL_DIR) build/formal_case_eco/rtl
+	sed -i -f tests/cases/formal/loader_on_decoder_clock.sed build/formal_case_eco/rtl/ldpc_dec.sv
+	test $$(diff $(ECO_RTL_DIR)/ldpc_dec.sv build/formal_case_eco/rtl/ldpc_dec.sv | grep -c '^>') -eq 1
+	! $(MAKE) --no-print-directory mutant-proofs-eco MUTANT_PROOFS=ldpc_dec_mutant_13 \
+	  MUTANT_RTL=build/formal_case_eco/rtl MUTANT_OUT=build/formal_case_eco > build/formal_case_eco/make.log 2>&1
+	! grep 'does not apply' build/formal_case_eco/make.log
+	grep 'mutant-proofs-eco: ldpc_dec_mutant_13 failed' build/formal_case_eco/make.log
+	grep -Eq 'returned FAIL|Temporal induction failed' build/formal_case_eco/ldpc_dec_mutant_13/sby.log
