@@ -268,3 +268,16 @@ top's Liberty models takes the new insertion delay from them. The power on the
 sign-off workloads is 30.5 mW a partition and 136.4 mW for the top with its
 four partitions, against 36.5 and 161.6 mW in 1.1, and the static drop falls
 with it (section Power and floorplan).
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 changes nothing that the integrator takes. The RTL, constraints
+and scripts are those of 1.2, and a clean rebuild gave byte-identical DEF
+files for the base partition, the base top and the ECO'd partition, and
+identical abstracts and timing models. Each timing model is written in a
+session that loads its own corner alone, so the fast model carries the fast
+corner's clock-to-output arcs (about 1.08 ns on the first output arc of the
+partition, against 2.62 ns in the slow model). The sign-off power figures are
+unchanged. New is the supply estimate beside them (section Supply power),
+which a supply budget should take.
