@@ -47,9 +47,9 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - the ECO'd and the base partition's LEF: outline, pin names, directions, shapes and layers
      - res_valid moved by one routing pitch
    * - Proofs of equivalent mutants
-     - ``mutant-proofs``
-     - the RTL with one survivor's change applied, the SRAMs modelled (formal/)
-     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``); cases of the proofs of 11, 13 and 28 (``mutant-proof-case-11``, ``-13``, ``-28``)
+     - ``mutant-proofs``, ``mutant-proofs-eco``
+     - the RTL with one survivor's change applied, the SRAMs modelled (formal/), on the base RTL and on the offset-patched RTL of the ECO
+     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``); cases of the proofs of 11, 13 and 28 (``mutant-proof-case-11``, ``-13``, ``-28``); patched RTL whose loader runs on the decoder clock, refused by the mutant 13 proof (``mutant-proof-case-eco``)
    * - Release 1.2 against release 1.1
      - ``rtl-equivalence``
      - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_1_1)
