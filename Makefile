@@ -93,7 +93,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case power-estimate-case
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case power-estimate-case mutant-proof-case-eco
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
