@@ -1,6 +1,53 @@
 Release runs of the ECO'd design
 ================================
 
+Release 1.3
+-----------
+
+``signoff run --release`` was run on both levels of the ECO'd design of
+release 1.3 in the clean clone of its ``make signoff``
+(runs/make_signoff_clean_1_3.rst), each into a folder of its own, with
+``patience = 100`` in the partition's configuration.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL bukoba_rx_eco (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+   fail ldpc_dec: build/signoff/ldpc_dec_eco/report.json says OPEN [open: listed at the block's level]
+
+Every other check passed at both levels, as in release 1.2. Release 1.3 is
+therefore not signed off, for the one item of every release so far, the
+partition's mutant draw, which the command cannot decide (signoff/pending).
+
+The survivor proofs ran in a second clean clone of commit 824af8d, base and
+patched RTL side by side, and all twelve passed (sby clock time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - ``make mutant-proofs`` (base)
+     - ``make mutant-proofs-eco`` (patched)
+   * - ldpc_dec_mutant_02 (lanes 0 and 1)
+     - 21:03
+     - 19:49
+   * - ldpc_dec_mutant_11
+     - 20:35
+     - 19:09
+   * - ldpc_dec_mutant_13
+     - 12:27
+     - 13:43
+   * - ldpc_dec_mutant_28
+     - 2:27
+     - 2:17
+   * - ldpc_dec_mutant_29
+     - 1:26
+     - 2:52
+   * - ldpc_dec_mutant_91
+     - 0:01
+     - 0:01
+
 Release 1.2
 -----------
 
