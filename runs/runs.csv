@@ -36,3 +36,7 @@ make_signoff_clean_1_2_ldpc_dec,2026-12-24,ldpc_dec,signoff,203eb91,0.618,0.000,
 make_signoff_clean_1_2_bukoba_rx,2026-12-24,bukoba_rx,signoff,203eb91,0.495,0.000,0.017,0,0,244387,10586
 make_signoff_clean_1_2_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,45ef7db,0.611,0.000,0.059,0,0,524367,20319
 make_signoff_clean_1_2_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,45ef7db,0.495,0.000,0.017,0,0,244387,10586
+make_signoff_clean_1_3_ldpc_dec,2026-12-25,ldpc_dec,signoff,2a7249d,0.618,0.000,0.059,0,0,524367,20398
+make_signoff_clean_1_3_bukoba_rx,2026-12-25,bukoba_rx,signoff,2a7249d,0.495,0.000,0.017,0,0,244387,10586
+make_signoff_clean_1_3_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,2a7249d,0.611,0.000,0.059,0,0,524367,20319
+make_signoff_clean_1_3_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,2a7249d,0.495,0.000,0.017,0,0,244387,10586
