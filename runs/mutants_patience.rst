@@ -84,6 +84,11 @@ therefore did not reach the limits that decide the survivors, and each
 survivor was as undecided as before. A run with no progress to read took
 115 s, so there was nothing to stop.
 
+The patched RTL that the ECO'd run reads (build/eco/rtl) was written anew,
+with the same content, while that run was going. The ECO'd run of the
+release 1.3 clean checkout (runs/make_signoff_clean_1_3.rst) repeats its
+draw and verdicts on an undisturbed folder.
+
 The item stays open (signoff/pending, a row that begins with ``tool:``). No
 mutant was proved or set aside, so the draw gained no replacement to test.
 The seed, the RTL and the ``[[mutants.keep]]`` list are unchanged.
