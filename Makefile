@@ -93,7 +93,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case power-estimate-case mutant-proof-case-eco
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -147,6 +147,30 @@ power-breakdown-case:
 	sed -i '/^u_post0\.u_mem\t/d' $(CHECKS_DIR)/power_case/power/instances.tsv
 	! $(POWER_BREAKDOWN) $(CHECKS_DIR)/power_case --level ldpc_dec > $(CHECKS_DIR)/power_case/check.log
 	grep -q '^FAIL instance table' $(CHECKS_DIR)/power_case/check.log
+
+# where the partition's area goes, placed and routed
+AREA_BREAKDOWN = $(PYTHON) checks/area_breakdown.py --netlist $(LDPC_DEC_NETLIST) $(addprefix --lef ,$(LDPC_DEC_LEFS)) \
+	$(addprefix --liberty ,$(call view_libs_typ,$(SRAM_2P))) --rc $(PLATFORM_DIR)/setRC.tcl
+AREA_CASE = $(CHECKS_DIR)/area_case
+
+.PHONY: area-breakdown area-breakdown-case
+area-breakdown:
+	mkdir -p $(CHECKS_DIR)/area
+	$(AREA_BREAKDOWN) --def $(LDPC_DEC_PLACED_DEF) --csv $(CHECKS_DIR)/area/placed.csv > $(CHECKS_DIR)/area/placed.txt || (tail -n 1 $(CHECKS_DIR)/area/placed.txt; false)
+	$(AREA_BREAKDOWN) --def $(LDPC_DEC_RESULTS)/6_final.def --csv $(CHECKS_DIR)/area/routed.csv > $(CHECKS_DIR)/area/routed.txt || (tail -n 1 $(CHECKS_DIR)/area/routed.txt; false)
+	grep -h '^used\|^utilization' $(CHECKS_DIR)/area/placed.txt $(CHECKS_DIR)/area/routed.txt
+
+# the breakdown must refuse a cell without an area and a DEF that lost a cell
+area-breakdown-case:
+	rm -rf $(AREA_CASE) && mkdir -p $(AREA_CASE)
+	sed -f tests/cases/area/unknown_master.sed $(LDPC_DEC_PLACED_DEF) > $(AREA_CASE)/unknown_master.def
+	! cmp -s $(LDPC_DEC_PLACED_DEF) $(AREA_CASE)/unknown_master.def
+	! $(AREA_BREAKDOWN) --def $(AREA_CASE)/unknown_master.def > $(AREA_CASE)/unknown_master.log
+	grep -q '^FAIL master sg13g2_slgcp_9 has no area' $(AREA_CASE)/unknown_master.log
+	sed -f tests/cases/area/lost_component.sed $(LDPC_DEC_PLACED_DEF) > $(AREA_CASE)/lost_component.def
+	! cmp -s $(LDPC_DEC_PLACED_DEF) $(AREA_CASE)/lost_component.def
+	! $(AREA_BREAKDOWN) --def $(AREA_CASE)/lost_component.def > $(AREA_CASE)/lost_component.log
+	grep -q '^FAIL groups hold [0-9]* cells against [0-9]* in the DEF' $(AREA_CASE)/lost_component.log
 
 # SRAM states at each edge of the SRAM's own clock, counted on the RTL in the
 # workload run of each level. Verilator runs the bench, because the sign-off's

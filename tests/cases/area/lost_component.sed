@@ -1,0 +1,1 @@
+/^ *- u_dec_gate\.u_cell sg13g2_slgcp_1 /d
