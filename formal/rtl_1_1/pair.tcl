@@ -1,7 +1,8 @@
 # arguments: folder with gold.il, gate.il and their register lists, a file
-# of registers to leave unpaired (may be empty), then the inputs to hold low
-lassign $argv folder free
-set low [lrange $argv 2 end]
+# of registers to leave unpaired (may be empty), the name of the release that
+# gold.il was read from, then the inputs to hold low
+lassign $argv folder free release
+set low [lrange $argv 3 end]
 
 proc registers {copy} {
   set file [open [file join $::folder $copy.clocks] r]
@@ -30,7 +31,7 @@ set gate [registers gate]
 set unpaired 0
 dict for {name clock} $gold {
   if {![dict exists $gate $name]} {
-    report "register $name is in release 1.1 only"
+    report "register $name is in release $release only"
     incr unpaired
   } elseif {[dict get $gate $name] ne $clock} {
     error "register $name moves from $clock to [dict get $gate $name]"
@@ -93,7 +94,7 @@ foreach name $names {
 }
 close $file
 
-report "[dict size $gold] registers in release 1.1, [dict size $gate] now, $unpaired unpaired"
+report "[dict size $gold] registers in release $release, [dict size $gate] now, $unpaired unpaired"
 report "[expr {$proven + $left}] bit pairs, [llength $names] signals unproven"
 foreach name $names {
   report "unproven: $name"

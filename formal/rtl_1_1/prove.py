@@ -1,4 +1,4 @@
-"""Prove one level of the current RTL equal to the release 1.1 RTL.
+"""Prove one level of the current RTL equal to the RTL of an earlier release.
 
 Both copies are read with the same SRAM and cell models, from equal register
 states and with the same inputs. Register correspondence decides when every
@@ -37,10 +37,10 @@ def finish(process, log, what):
         fail(f"{what} failed, see {log}\n" + "\n".join(tail))
 
 
-def release_rtl(root, commit, folder):
+def release_rtl(root, commit, name, folder):
     found = subprocess.run(["git", "-C", str(root), "cat-file", "-e", f"{commit}^{{commit}}"], capture_output=True)
     if found.returncode != 0:
-        fail(f"commit {commit} of release 1.1 is not in the checkout at {root}")
+        fail(f"commit {commit} of release {name} is not in the checkout at {root}")
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -51,17 +51,17 @@ def release_rtl(root, commit, folder):
     return folder / "rtl"
 
 
-def pair(folder, free, held_low):
+def pair(folder, free, release_name, held_low):
     (folder / "free.txt").write_text("".join(f"{name}\n" for name in free))
     log = folder / ("pair.log" if not free else "pair_free.log")
-    finish(yosys("pair.tcl", [folder, folder / "free.txt", *held_low], log), log, "register pairing")
+    finish(yosys("pair.tcl", [folder, folder / "free.txt", release_name, *held_low], log), log, "register pairing")
     unproven = (folder / "unproven.txt").read_text().split()
     passed = "register correspondence: PASS" in (folder / "pair.txt").read_text()
     return passed, unproven
 
 
 def write_miter(folder, free, mode, depth, timeout):
-    """Drive every shared signal from the release 1.1 copy and assert the
+    """Drive every shared signal from the release copy and assert the
     unproven pairs against the current copy. A register pair is asserted from
     the second cycle on, since the current copy's register is read by nothing
     else in the first. A free register keeps one register in each copy, equal
@@ -146,7 +146,8 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, required=True, help="folder of the current RTL")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--root", type=pathlib.Path, required=True, help="checkout that holds the release")
-    parser.add_argument("--release", required=True, help="commit of release 1.1")
+    parser.add_argument("--release", required=True, help="commit of the earlier release")
+    parser.add_argument("--release-name", required=True, help="name of that release, such as 1.3")
     parser.add_argument("--method", choices=["auto", "correspondence", "induction", "bounded"], default="auto")
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -161,26 +162,28 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    release = release_rtl(arguments.root.resolve(), arguments.release, out / "release")
+    name = arguments.release_name
+    release = release_rtl(arguments.root.resolve(), arguments.release, name, out / "release")
 
     copies = {"gold": release, "gate": rtl}
     running = {copy: yosys("prepare.tcl", [level, copy, source, out / f"{copy}.il", *LEVELS[level]], out / f"{copy}.log")
                for copy, source in copies.items()}
+    described = {"gold": f"the release {name}", "gate": "the current"}
     for copy, process in running.items():
-        finish(process, out / f"{copy}.log", f"reading the {'release 1.1' if copy == 'gold' else 'current'} RTL")
+        finish(process, out / f"{copy}.log", f"reading {described[copy]} RTL")
 
     held = f", {' and '.join(arguments.held_low)} held low" if arguments.held_low else ""
-    passed, unproven = pair(out, [], arguments.held_low)
+    passed, unproven = pair(out, [], name, arguments.held_low)
     print((out / "pair.txt").read_text(), end="")
     if arguments.method == "correspondence" or (arguments.method == "auto" and passed):
         verdict = "PASS by register correspondence" if passed else "FAIL, register correspondence leaves pairs unproven"
-        (out / "verdict.txt").write_text(f"{level}: {verdict}{held}\n")
-        print(f"rtl-equivalence {level}: {verdict}{held}")
+        (out / "verdict.txt").write_text(f"{level} against release {name}: {verdict}{held}\n")
+        print(f"rtl-equivalence {level} against release {name}: {verdict}{held}")
         sys.exit(0 if passed else 1)
 
     registers = {line.split()[0] for line in (out / "gold.clocks").read_text().splitlines()}
     free = [name for name in unproven if name in registers]
-    pair(out, free, arguments.held_low)
+    pair(out, free, name, arguments.held_low)
     mode = "bmc" if arguments.method == "bounded" else "prove"
     asserted, engine = write_miter(out, free, mode, arguments.depth, arguments.timeout)
     print(f"miter: {len(free)} registers free, {asserted} bit pairs asserted, smtbmc {engine}")
@@ -205,8 +208,8 @@ def main():
         verdict = f"FAIL, counterexample from equal states in {out / 'sby/engine_0/trace.vcd'} ({counted})"
     else:
         verdict = f"FAIL, {method} undecided ({counted})"
-    (out / "verdict.txt").write_text(f"{level}: {verdict}{held}\n")
-    print(f"rtl-equivalence {level}: {verdict}{held}")
+    (out / "verdict.txt").write_text(f"{level} against release {name}: {verdict}{held}\n")
+    print(f"rtl-equivalence {level} against release {name}: {verdict}{held}")
     sys.exit(0 if passed else 1)
 
 
