@@ -46,6 +46,7 @@ coverage:
 # of the placed netlist
 LDPC_DEC_LEFS = $(STDCELL_LEF) $(LDPC_DEC_SRAM_LEFS)
 LDPC_DEC_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --level ldpc_dec --config flow/ldpc_dec/config.mk $(addprefix --lef ,$(LDPC_DEC_LEFS))
+LDPC_DEC_FLOORPLAN_OPEN = flow/ldpc_dec/open
 
 partition-flow:
 	$(MAKE) ldpc_dec-place
@@ -53,13 +54,24 @@ partition-flow:
 	$(MAKE) ldpc_dec-equivalence
 
 floorplan-check:
-	$(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_PLACED_DEF)
+	$(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_FLOORPLAN_OPEN) --def $(LDPC_DEC_PLACED_DEF)
 
-# the same check must refuse a partition with a flipped SRAM
+# The same check must refuse a partition with a flipped SRAM, and one whose
+# utilization lies just over the plan's 56%, while it passes one just under.
+LDPC_DEC_UTILIZATION_CASE = $(PYTHON) tests/cases/floorplan/utilization_case.py --def $(LDPC_DEC_PLACED_DEF) \
+	$(addprefix --lef ,$(LDPC_DEC_LEFS)) --limit 0.56
+
 floorplan-case:
 	sed -f tests/cases/floorplan/flipped_macro.sed $(LDPC_DEC_PLACED_DEF) > $(LDPC_DEC_DIR)/placed/flipped_macro.def
 	! $(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/flipped_macro.def > $(LDPC_DEC_DIR)/placed/flipped_macro.log
 	grep -q '^FAIL orientation u_post0.u_mem' $(LDPC_DEC_DIR)/placed/flipped_macro.log
+	$(LDPC_DEC_UTILIZATION_CASE) --side above --out $(LDPC_DEC_DIR)/placed/utilization_above.def
+	! $(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/utilization_above.def > $(LDPC_DEC_DIR)/placed/utilization_above.log
+	grep '^FAIL utilization: 0.560[0-9] against at most 0.56$$' $(LDPC_DEC_DIR)/placed/utilization_above.log
+	$(LDPC_DEC_UTILIZATION_CASE) --side below --out $(LDPC_DEC_DIR)/placed/utilization_below.def
+	$(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/utilization_below.def > $(LDPC_DEC_DIR)/placed/utilization_below.log \
+	  || (grep '^FAIL' $(LDPC_DEC_DIR)/placed/utilization_below.log; false)
+	grep '^PASS utilization: 0.5599 against at most 0.56$$' $(LDPC_DEC_DIR)/placed/utilization_below.log
 
 early:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early

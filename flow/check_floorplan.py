@@ -9,7 +9,6 @@ from pathlib import Path
 TARGETS = {
     "ldpc_dec": {
         "utilization": 0.56,
-        "utilization_ceiling": 0.62,
         "core_rows": 240,
         "halo": (4.8, 3.78),
         "macros": {
@@ -125,16 +124,44 @@ def read_settings(config):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, open_items=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.open_items = dict(open_items or {})
 
     def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if ok:
-            self.passed += 1
-        else:
+        reason = self.open_items.pop(name, None)
+        if ok and reason is not None:
+            print(f"FAIL {name}: {detail}, but listed open")
             self.failed += 1
+        elif ok:
+            print(f"PASS {name}: {detail}")
+            self.passed += 1
+        elif reason is not None:
+            print(f"OPEN {name}: {detail} ({reason})")
+            self.open += 1
+        else:
+            print(f"FAIL {name}: {detail}")
+            self.failed += 1
+
+    def finish(self):
+        # an open item that names no check is a stale list
+        for name in self.open_items:
+            print(f"FAIL {name}: listed open, but no such check ran")
+            self.failed += 1
+
+
+def read_open(path):
+    items = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, reason = line.partition("  ")
+        if not reason.strip():
+            raise SystemExit(f"{path}:{number}: an open item needs a check name, two spaces and its reason")
+        items[name.strip()] = reason.strip()
+    return items
 
 
 def on_grid(value, pitch):
@@ -209,13 +236,15 @@ def check_partition(target, die, rows, components, pins, nets, sizes, settings, 
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values() if c["master"] in sizes)
     utilization = used / core_area
-    # The core stays at the rows of release 1.1, which 56% utilization of
-    # that netlist gave; a later netlist fills it up to the ceiling.
+    # the rows of release 1.1, which 56% utilization of that netlist gave
     core_rows = round((core[3] - core[1]) / 3.78)
     checks.check("core rows", core_rows == target["core_rows"], f"{core_rows} against {target['core_rows']}")
-    checks.check("utilization", not unknown and utilization <= target["utilization_ceiling"],
-                 f"{utilization:.3f} against a ceiling of {target['utilization_ceiling']} (plan {target['utilization']})"
-                 + (f", no size for {unknown[:3]}" if unknown else ""))
+    if unknown:
+        checks.failed += 1
+        print(f"FAIL utilization: no size for {unknown[:3]}")
+    else:
+        checks.check("utilization", utilization <= target["utilization"],
+                     f"{utilization:.4f} against at most {target['utilization']}")
 
     # macros: orientation, edge and halo
     halo_x, halo_y = target["halo"]
@@ -416,6 +445,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--open", help="checks that are listed open, one a line: name, two spaces, reason")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -425,7 +455,7 @@ def main():
     die, rows, components, pins, nets = read_def(args.def_file)
     sizes = lef_sizes(args.lef)
     settings = read_settings(args.config)
-    checks = Checks()
+    checks = Checks(read_open(args.open) if args.open else None)
 
     # outline on the track pitches
     width, height = die[2] - die[0], die[3] - die[1]
@@ -437,7 +467,8 @@ def main():
     else:
         check_top(target, die, rows, components, pins, nets, sizes, settings, checks)
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    checks.finish()
+    print(f"{checks.passed} passed, {checks.open} open, {checks.failed} failed")
     return 1 if checks.failed else 0
 
 
