@@ -1,9 +1,4 @@
 include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.budgets.toml"]
-# Every tool time-out times 100, so that the mutant proofs and the set-aside
-# analysis get about the 22 minutes that the slowest of the project's own
-# survivor proofs takes (formal/ldpc_dec_mutant_11), against the command's
-# 13 s and 20 s of processor time.
-patience = 100
 design = "designs/ldpc_dec.json"
 
 [files]

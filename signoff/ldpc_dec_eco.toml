@@ -1,11 +1,6 @@
 # The frozen table keeps the ports, pin shapes and order, the outline, the
 # clock tree and every kept cell's place against the signed-off base layout.
 include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.budgets.toml", "signoff/ldpc_dec_eco.frozen.toml"]
-# Every tool time-out times 100, so that the mutant proofs and the set-aside
-# analysis get about the 22 minutes that the slowest of the project's own
-# survivor proofs takes (formal/ldpc_dec_mutant_11), against the command's
-# 13 s and 20 s of processor time.
-patience = 100
 design = "build/eco/designs/ldpc_dec_eco.json"
 
 # the ECO'd partition: patched RTL and its synthesis, the layout of make eco
