@@ -16,7 +16,13 @@ changes were taken, and rows 48 and 49 from the review of the bank clock
 gates that were added to it, which worked reset, the enables' edges, scan,
 three levels of gating, the offset change and the clock tree through two
 builds with and without the gates, and found no fault in the gates
-themselves. Each row gives the
+themselves. Rows 50 to 63 come from the review of the area recovery (plan,
+section Area recovery) before its RTL and layout changes were taken, which
+worked a down-sized cell on the decoder loop, the registers that lose their
+reset gate through reset, power-up, scan and the four-state run, shift-mode
+hold at the fast corner, the offset change and one more of its size on the
+re-sized spare clusters, and static IR drop through the trial layout of that
+section. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -275,3 +281,73 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - No RTL change; the reset term keeps 1.2 equal to 1.1 register by register. The proof of 1.2 against 1.1 covers it, and its case is this enable without the reset term.
      - ``make rtl-equivalence`` and its case.
+   * - 50
+     - The section takes no down-sizing step, but the flow's own repair sizes cells down on paths that meet. In the trial layout 470 registers and 11 gates are already below the synthesized drive at placement, the repair after the clock tree takes 201 cells down and the one at global routing 21 more (1.3: 224 after the tree). Of the 136 cells that end smaller than placed, the worst path through one reaches ``g_lane[7].u_lane.running[5]`` with 1.219 ns at the slow corner with 5% OCV, and 1.460 ns with ``rebuffer7750`` back at drive 4. The worst such path in 1.3 had 1.361 ns.
+     - minor
+     - No change to the flow, since every path meets. The plan says that the repair sizes cells down on met paths, and the loop's margin is read from the routed layout.
+     - The partition's whole sign-off run (slack group, both corners with 5% OCV); ``make flat-timing``.
+   * - 51
+     - The Measures table says setup gains where the reset gate leaves the data path. In the trial the worst path into ``snapshot`` loses 0.303 ns at the slow corner (2.724 to 2.421 ns): the last gate of ``cn_scale`` now drives the three group registers itself (0.298 ns slew at D, setup 0.417 against 0.371 ns) and the launch-to-D delay grew by 0.224 ns. The offset change on this base gives 1.728 ns (1.3: 1.629), and that figure is the ECO's routed timing with extracted parasitics, not the check before the route as the section says.
+     - minor
+     - A second trial showed the cause: with ``~rst`` in the enable of ``u_closing_gate`` the worst path into the changed bits starts at the reset register and crosses its whole tree (2.4 ns), and after the offset change it kept 1.274 ns. The closing gates now take ``snap_reset``, a copy of the reset register in ``ldpc_dec`` with the lanes' eight gates as its only loads. The trial with it gives 2.317 ns into ``snapshot`` before the change and 1.676 ns after it, in the ECO's routed timing (1.3: 2.724 and 1.629 ns). The plan gives these figures and names them.
+     - The ECO's timing runs on the base and the ECO'd database (``loop max slow``); the ldpc_dec_eco sign-off slack group; ``make rtl-equivalence-1-3``, which pairs ``snap_reset`` with ``rst``.
+   * - 52
+     - A reset in mid-decode, a reset at power-up from X, scan shift and capture with the Q buffer, ``prefetch`` and ``snapshot`` loading zeros through their closed isolation gates.
+     - none
+     - Each register loads under ``rst`` or its own load the output of a gate that ``~rst`` closes, which gives 0 even with X on the data (1 or X is 1, 0 and X is 0), and ``cn_scale`` maps 0 to 0 in both functions. The decoder gate, the bank gates and the inferred gates are open in reset as in 1.3. In capture, ``rst`` is a scan flop whose value closes the gates as the old reset gate did. The trial's routed netlist holds 5,063 scan flops (5,036 and 27 spares) on 16 chains of 308 to 317, so no register lost its scan flop or chain.
+     - ``make rtl-equivalence-1-3`` and its case; ``make ldpc_dec-known`` (four-state run); ``make ldpc_dec-scan``; the gate-level runs of the whole sign-off run.
+   * - 53
+     - The change rewrites expressions that the sign-off's mutant draw reads (control mutants 93 and 108 sit on the load condition of ``prefetch`` and 107 on that of the Q buffer), so the draw on 1.4 can differ from the one that signoff/pending names. The proof of survivor 2 copies ``ldpc_dec``'s row-group gates into its miter with the 1.3 enable, while the 1.4 ``prefetch`` has no reset term of its own, so on 1.4 it proves a design that is neither release (it still passes there, in 18 minutes 33 seconds). The new reset terms (``rst |`` and ``~rst &``) show at no port after a reset in mid-decode, as in row 49, so a mutant on them can survive. The Checks list names none of these runs.
+     - major
+     - The miter's gates take the reset term. The mutants group on the 1.4 RTL draws the same six survivors of 30 (24 caught) and catches 17 of 20 control mutants, so the pending rows stand. ``make mutant-proofs`` and ``make mutant-proofs-eco`` run on 1.4.
+     - The mutants group of the partition's and the ECO's whole sign-off runs; ``make mutant-proofs``, ``make mutant-proofs-eco`` and ``make mutant-proof-case``.
+   * - 54
+     - Shift-mode hold at the fast corner after the chains are stitched again by placement, the reset gates leave the register inputs and the reset tree shrinks (``rst`` reaches 184 nets through buffers and inverters placed).
+     - none
+     - The flow repairs hold with the functional constraints, but the cells' hold check on the scan data input holds in both modes, so the restitched pairs are repaired too (0.114 ns into ``snapshot`` scan inputs in both modes). Trial, routed with SPEF, fast corner: shift 0.091 ns at ``post_capture[48]`` (1.3: 0.078), func 0.062 ns at ``u_post0.u_mem/B_DIN[28]`` (1.3: 0.075). Into the data pins of ``snapshot``, the Q buffer and ``prefetch`` hold goes from 0.281, 0.219 and 0.360 to 0.261, 0.193 and 0.303 ns. Tie nets carry no transition.
+     - The whole sign-off run (slack in both modes at the fast corner); ``make flat-timing`` in both modes; ``make ldpc_dec-scan``.
+   * - 55
+     - In the trial the offset change takes 10 gates from each snapshot cluster (160 spares, none rebuilt or outside its cluster), and each cluster keeps one more set by type, with 7 free pins on its ``sg13g2_tiehi`` for a constant 1. The gates of the first change stay wired, so each snapshot cluster has two outputs of ``u_closing_gate`` at 6 loads. The same change again adds 3 loads to each, past the fanout limit of 8 on 32 nets of the partition, and the cluster holds one ``sg13g2_buf_2`` (1.3: two).
+     - minor
+     - Two ``sg13g2_buf_2`` a cluster, as in 1.3, so a cluster has 32 cells.
+     - The fanout check of the ldpc_dec_eco sign-off covers the first change only. No test takes a second change; the ECO's spare report gives what is left by type in each lane after the first.
+   * - 56
+     - A reset now clears ``snapshot`` only because the check-node function maps 0 to 0. A later function that does not would load f(0) in reset, and a metal-only reset gate takes 10 gates with the reset a lane (5 a snapshot cluster) against the 2 ``sg13g2_nor2b_1`` that the offset change leaves, with new loads on the reset.
+     - minor
+     - The plan states the condition for every change of the check-node function, and ``make scale-zero`` proves it on the base and the offset-patched ``cn_scale``.
+     - ``make scale-zero`` (in CI and in ``make checks``) and ``make scale-zero-case``, which refuses a function that maps 0 to 1.
+   * - 57
+     - The tie merge removes 679 ties after placement repair (``sg13g2_tielo`` 102 of 662 kept, ``sg13g2_tiehi`` 700 of 819), but the clock tree step puts 659 back (``Tie cells held too many pins or too much wire: added 659``), named after the SRAM pins they serve. The routed trial holds 1,529 tie cells (11,097 um2) against 1,489 (10,807 um2) in 1.3, so the 4,930 um2 exist only in the placed DEF that the floorplan check reads, and the 58.29% placed figure and the open item of the floorplan check rest on them.
+     - major
+     - The measure is dropped. Trials with squares of 30 um and up to 6 or 4 loads a tie still had 569 to 625 buffers added behind the ties by the tree step. The section lists it among the measures tried and dropped, and gives each measure's saving routed as well as placed.
+     - ``make area-breakdown`` on the placed and routed DEF; ``make floorplan-check``.
+   * - 58
+     - Antenna on the longer tie nets, up to about 85 um.
+     - none
+     - Both tie cells' outputs carry diffusion on Metal1 in the kit's LEF (``ANTENNADIFFAREA`` 0.2992), so every layer of a tie net is protected from Metal1 up, which the strict deck also credits. The trial's router reports no antenna fault and no DRC.
+     - ``make top-antenna``; the antenna group of the partition's whole sign-off run.
+   * - 59
+     - Static IR drop with fewer cells on the same grid.
+     - none
+     - The routed trial at the typical corner with the flow's default activity gives 2.87 mV on VDD and 1.91 mV on VSS, against 1.57 and 1.67 mV for 1.3 in the same run and the partition's share of 18 mV.
+     - ``make ir-total``; the IR group of the whole sign-off runs.
+   * - 60
+     - The section claims that no power is given back but gives no power figure of the trial, while the partition has 0.47 mW to its goal. The default-activity estimate of the routed trial, with the reset held static, is 22.9 mW against 21.0 mW for 1.3 (clock 5.07 against 4.03 mW), which the bench's activity may not repeat.
+     - minor
+     - The partition's whole sign-off run on a trial build of the change gave 30.175 mW (1.3: 30.532 mW), and the section gives it; the release's figures come from its clean run.
+     - The partition's and the top's whole sign-off runs, figure ``power_mw`` against 31.0 and 138.0 mW; ``make power-breakdown``.
+   * - 61
+     - The partition's views change. The mean clock arrival at its registers moves from 1.999 to 1.905 ns at the slow corner and the tree has one level fewer, so a top built on the 1.3 views would spend 0.094 ns of the 0.15 ns cross-level bound.
+     - none
+     - The Checks list builds the top again on the new views and runs the skew check at both corners, and the outline and pins are unchanged. The integration notes give the new insertion delays.
+     - ``make clock-skew`` at both corners; ``make flat-timing``; the top's whole sign-off run; ``make handoff``.
+   * - 62
+     - With the utilization check listed open against 56%, the floorplan check has no bound left on the placed figure: the ceiling of 62% is gone, so a netlist at 61% passes as open.
+     - minor
+     - The open item carries a bound (``utilization up to 0.59``), and the check fails a figure over it.
+     - ``make floorplan-check``; ``make floorplan-case``, which refuses the placed partition against an open item bounded at 0.561.
+   * - 63
+     - The section's sums do not hold: the logic, buffers, spares and ties of 1.3 take 161,959 um2 (162,191 with the scan port buffers, 793,561 less 631,370) and not 173,959, the room at 56% is 112,145 um2 (given as 112,200 and 112,150), and the 1.4 parts add up to 142,515 against 142,535 because the 1.4 registers take 319,857 um2.
+     - minor
+     - The section's figures come from the area breakdown of each build.
+     - ``make area-breakdown``.
