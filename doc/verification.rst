@@ -54,6 +54,14 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``rtl-equivalence``
      - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_1_1)
      - Q-buffer entries 0, 3, 6 and onward written with zeros (``rtl-equivalence-case``)
+   * - Release 1.4 against release 1.3
+     - ``rtl-equivalence-1-3``
+     - the current RTL and the 1.3 RTL (commit b21901d) at each level, in the same way (formal/rtl_1_1)
+     - a reset that clears only the selected snapshot row group (``rtl-equivalence-case-1-3``)
+   * - Where the partition's area goes
+     - ``area-breakdown``
+     - the placed and routed partition DEF, the synthesized netlist and the cells' LEF and Liberty areas
+     - a cell whose master has no area, and a DEF that lost a cell (``area-breakdown-case``)
    * - Where the power goes
      - ``power-breakdown``
      - both levels' whole sign-off runs: instance power, activity and final netlist
@@ -69,7 +77,7 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
    * - Partition floorplan
      - ``floorplan-check``
      - placed DEF and flow settings of the partition
-     - u_post0 flipped
+     - u_post0 flipped; a partition just over 56% utilization refused, one just under passed (``floorplan-case``)
    * - Top floorplan
      - ``top-floorplan-check``
      - placed DEF and flow settings of the top
@@ -142,7 +150,10 @@ flow/check_floorplan.py holds each level's placed DEF and its flow settings
 to the floorplan and scan targets. For the partition these are the 56%
 utilization, the SRAM orientations and keep-outs, the pin sides and track
 offsets, the routing layers Metal1 to Metal5, supply pins on TopMetal1 and
-16 chains of at most 360 flops. For the top, each partition must stand in its
+16 chains of at most 360 flops. A check listed in flow/ldpc_dec/open, with
+its reason, is reported as open in place of failed; the utilization stands
+there, since the partition does not reach 56% (plan, section Area
+recovery). A listed check that passes, or that no longer runs, fails. For the top, each partition must stand in its
 quadrant with its orientation (u_dec0 R0, u_dec1 MY, u_dec2 MX, u_dec3 R180).
 Every top cell and SRAM must lie in the band between the partitions, and the
 band must be 250 to 350 um high. The channels between the west and east
