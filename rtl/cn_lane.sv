@@ -24,6 +24,7 @@ module cn_lane #(
   input  logic        snap_valid,
   input  logic [1:0]  snap_group,
   input  logic        snap_block,
+  input  logic        snap_reset,
   output logic        snap_parity,
 
   input  logic [1:0]  write_word,
@@ -122,15 +123,13 @@ module cn_lane #(
   );
 
   // prefetch of the next layer's row states
+  // check_words are held low in reset, so a reset loads zeros through the
+  // data path and the registers need no reset term of their own
   always_ff @(posedge prefetch_clock) begin
-    if (rst) begin
-      prefetch <= '0;
-    end else begin
-      for (int g = 0; g < 3; g++) begin
-        for (int i = 0; i < 20; i++) begin
-          if (check_load[5 * g + (20 * LANE + i) / 32]) begin
-            prefetch[20 * g + i] <= check_words[32 * g + (20 * LANE + i) % 32];
-          end
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < 20; i++) begin
+        if (rst | check_load[5 * g + (20 * LANE + i) / 32]) begin
+          prefetch[20 * g + i] <= check_words[32 * g + (20 * LANE + i) % 32];
         end
       end
     end
@@ -222,22 +221,17 @@ module cn_lane #(
     operand_gate #(
       .WIDTH (9)
     ) u_gate (
-      .enable (update_valid & (queue_write_index >= 5'(3 * k)) & (queue_write_index < 5'(3 * k + 3))),
+      .enable (~rst & update_valid & (queue_write_index >= 5'(3 * k)) & (queue_write_index < 5'(3 * k + 3))),
       .data   ({q_decision, q_value}),
       .gated  (queue_data[k])
     );
   end
 
+  // the group gates are closed in reset, so a reset loads zeros
   always_ff @(posedge update_clock) begin
-    if (rst) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue[i] <= '0;
-      end
-    end else if (update_valid) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_write_index == 5'(i)) begin
-          queue[i] <= queue_data[i / 3];
-        end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (rst | (update_valid & (queue_write_index == 5'(i)))) begin
+        queue[i] <= queue_data[i / 3];
       end
     end
   end
@@ -252,7 +246,7 @@ module cn_lane #(
   operand_gate #(
     .WIDTH (20)
   ) u_closing_gate (
-    .enable (snap_block),
+    .enable (~snap_reset & snap_block),
     .data   (group_state(running, snap_group)),
     .gated  (closing)
   );
@@ -268,14 +262,12 @@ module cn_lane #(
     .scaled    (second_scaled)
   );
 
+  // closing is held low in reset and both scalings map zero to zero, so a
+  // reset loads zeros into every group
   always_ff @(posedge snap_clock) begin
-    if (rst) begin
-      snapshot <= '0;
-    end else if (snap_valid) begin
-      for (int g = 0; g < 3; g++) begin
-        if (snap_group == 2'(g)) begin
-          snapshot[20 * g +: 20] <= {closing[19:10], second_scaled, first_scaled};
-        end
+    for (int g = 0; g < 3; g++) begin
+      if (rst | (snap_valid & (snap_group == 2'(g)))) begin
+        snapshot[20 * g +: 20] <= {closing[19:10], second_scaled, first_scaled};
       end
     end
   end

@@ -34,6 +34,15 @@ module ldpc_dec #(
     rst <= ~rst_core_n;
   end
 
+  // A copy of the reset shuts the lanes' closing gates, because their path
+  // runs into the decoder loop and would otherwise wait for the whole reset
+  // tree.
+  logic snap_reset;
+
+  always_ff @(posedge clk_core) begin
+    snap_reset <= ~rst_core_n;
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
       max_iter <= '0;
@@ -174,7 +183,7 @@ module ldpc_dec #(
     operand_gate #(
       .WIDTH (32)
     ) u_gate (
-      .enable (|check_load[5 * g +: 5]),
+      .enable (~rst & (|check_load[5 * g +: 5])),
       .data   (check_capture),
       .gated  (check_words[32 * g +: 32])
     );
@@ -324,6 +333,7 @@ module ldpc_dec #(
       .snap_valid        (snap_valid),
       .snap_group        (snap_group),
       .snap_block        (snap_block),
+      .snap_reset        (snap_reset),
       .snap_parity       (lane_parity[l]),
       .write_word        (write_word),
       .write_shift       (write_shift),
