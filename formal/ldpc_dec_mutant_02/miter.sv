@@ -124,7 +124,8 @@ module row_state_miter (
     .write_data     (mutant_check[63:33])
   );
 
-  // each row group's operand gate, driven by its own copy's check_load
+  // each row group's operand gate, driven by its own copy's check_load and
+  // closed in reset, as in ldpc_dec
   logic [95:0] original_words;
   logic [95:0] mutant_words;
 
@@ -132,7 +133,7 @@ module row_state_miter (
     operand_gate #(
       .WIDTH (32)
     ) u_original (
-      .enable (|original_check[9 + 5 * g +: 5]),
+      .enable (~rst & (|original_check[9 + 5 * g +: 5])),
       .data   (check_word),
       .gated  (original_words[32 * g +: 32])
     );
@@ -140,7 +141,7 @@ module row_state_miter (
     operand_gate #(
       .WIDTH (32)
     ) u_mutant (
-      .enable (|mutant_check[9 + 5 * g +: 5]),
+      .enable (~rst & (|mutant_check[9 + 5 * g +: 5])),
       .data   (check_word),
       .gated  (mutant_words[32 * g +: 32])
     );
