@@ -3,6 +3,16 @@
 # the controller (plan, section Spare cells).
 set level_dir [file dirname [file normalize [info script]]]
 source [file join $level_dir .. spares.tcl]
+
+# Each cluster holds twice by type what the offset change takes from one
+# snapshot cluster, and two BUF_2 for new loads on nets that a second change
+# would take past the fanout limit (plan, section Spare cells).
+set ::spare_mix {
+  sg13g2_inv_1 3 sg13g2_nor2_1 4 sg13g2_nor2b_1 4 sg13g2_a21oi_1 2
+  sg13g2_o21ai_1 2 sg13g2_a22oi_1 2 sg13g2_or3_1 2 sg13g2_xor2_1 2
+  sg13g2_nand2_1 2 sg13g2_or2_1 2 sg13g2_buf_2 2 sg13g2_nand2b_1 1
+  sg13g2_and2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1
+}
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 
