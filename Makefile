@@ -103,9 +103,9 @@ top-floorplan-case:
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
 # the project's checks beside sign-off, and the bad case that each must refuse
-checks: floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
+checks: scale-zero floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco
+check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco scale-zero-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -159,6 +159,25 @@ power-breakdown-case:
 	sed -i '/^u_post0\.u_mem\t/d' $(CHECKS_DIR)/power_case/power/instances.tsv
 	! $(POWER_BREAKDOWN) $(CHECKS_DIR)/power_case --level ldpc_dec > $(CHECKS_DIR)/power_case/check.log
 	grep -q '^FAIL instance table' $(CHECKS_DIR)/power_case/check.log
+
+# A reset loads the snapshot through cn_scale, so the base check-node
+# function and the offset change's must both map a magnitude of 0 to 0.
+scale_zero = yosys -q -p "read_verilog -sv $(1); prep -top cn_scale; sat -set magnitude 0 -prove scaled 0 -verify"
+SCALE_ZERO_CASE = $(CHECKS_DIR)/scale_zero_case
+
+.PHONY: scale-zero scale-zero-case
+scale-zero: $(ECO_RTL_STAMP)
+	$(call scale_zero,rtl/cn_scale.sv)
+	$(call scale_zero,$(ECO_RTL_DIR)/cn_scale.sv)
+	@echo "scale-zero: both check-node functions map 0 to 0"
+
+# the same proof must refuse a function that maps 0 to 1
+scale-zero-case:
+	rm -rf $(SCALE_ZERO_CASE) && mkdir -p $(SCALE_ZERO_CASE)
+	sed -f tests/cases/formal/scale_zero.sed rtl/cn_scale.sv > $(SCALE_ZERO_CASE)/cn_scale.sv
+	! cmp -s rtl/cn_scale.sv $(SCALE_ZERO_CASE)/cn_scale.sv
+	! $(call scale_zero,$(SCALE_ZERO_CASE)/cn_scale.sv) > $(SCALE_ZERO_CASE)/proof.log 2>&1
+	grep -q 'proof did fail' $(SCALE_ZERO_CASE)/proof.log
 
 # where the partition's area goes, placed and routed
 AREA_BREAKDOWN = $(PYTHON) checks/area_breakdown.py --netlist $(LDPC_DEC_NETLIST) $(addprefix --lef ,$(LDPC_DEC_LEFS)) \
@@ -277,7 +296,7 @@ power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
 	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
-CI_STEPS = model-tests lock bench coverage mutants partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench coverage mutants scale-zero scale-zero-case partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
 # each step in turn, stopping at the first that fails, with a closing count
 ci:
