@@ -57,7 +57,9 @@ floorplan-check:
 	$(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_FLOORPLAN_OPEN) --def $(LDPC_DEC_PLACED_DEF)
 
 # The same check must refuse a partition with a flipped SRAM, and one whose
-# utilization lies just over the plan's 56%, while it passes one just under.
+# utilization lies just over the plan's 56%, while it passes one just under;
+# with the utilization listed open, it must refuse a figure over the open
+# item's bound.
 LDPC_DEC_UTILIZATION_CASE = $(PYTHON) tests/cases/floorplan/utilization_case.py --def $(LDPC_DEC_PLACED_DEF) \
 	$(addprefix --lef ,$(LDPC_DEC_LEFS)) --limit 0.56
 
@@ -72,6 +74,10 @@ floorplan-case:
 	$(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/utilization_below.def > $(LDPC_DEC_DIR)/placed/utilization_below.log \
 	  || (grep '^FAIL' $(LDPC_DEC_DIR)/placed/utilization_below.log; false)
 	grep '^PASS utilization: 0.5599 against at most 0.56$$' $(LDPC_DEC_DIR)/placed/utilization_below.log
+	sed 's/^utilization up to [0-9.]*  /utilization up to 0.561  /' $(LDPC_DEC_FLOORPLAN_OPEN) > $(LDPC_DEC_DIR)/placed/open_bound
+	! cmp -s $(LDPC_DEC_FLOORPLAN_OPEN) $(LDPC_DEC_DIR)/placed/open_bound
+	! $(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_DIR)/placed/open_bound --def $(LDPC_DEC_PLACED_DEF) > $(LDPC_DEC_DIR)/placed/open_bound.log
+	grep '^FAIL utilization: 0.[0-9]* against at most 0.56, over the 0.561 that its open item allows$$' $(LDPC_DEC_DIR)/placed/open_bound.log
 
 early:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early

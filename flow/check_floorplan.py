@@ -130,14 +130,17 @@ class Checks:
         self.open = 0
         self.open_items = dict(open_items or {})
 
-    def check(self, name, ok, detail):
-        reason = self.open_items.pop(name, None)
+    def check(self, name, ok, detail, value=None):
+        bound, reason = self.open_items.pop(name, (None, None))
         if ok and reason is not None:
             print(f"FAIL {name}: {detail}, but listed open")
             self.failed += 1
         elif ok:
             print(f"PASS {name}: {detail}")
             self.passed += 1
+        elif reason is not None and bound is not None and (value is None or value > bound):
+            print(f"FAIL {name}: {detail}, over the {bound} that its open item allows")
+            self.failed += 1
         elif reason is not None:
             print(f"OPEN {name}: {detail} ({reason})")
             self.open += 1
@@ -153,14 +156,16 @@ class Checks:
 
 
 def read_open(path):
+    # name, an optional "up to" bound on the figure, two spaces, the reason
     items = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        name, _, reason = line.partition("  ")
-        if not reason.strip():
-            raise SystemExit(f"{path}:{number}: an open item needs a check name, two spaces and its reason")
-        items[name.strip()] = reason.strip()
+        head, _, reason = line.partition("  ")
+        found = re.fullmatch(r"(\S+)(?: up to (\d+(?:\.\d+)?))?", head.strip())
+        if not found or not reason.strip():
+            raise SystemExit(f"{path}:{number}: an open item needs a check name, an optional bound, two spaces and its reason")
+        items[found.group(1)] = (float(found.group(2)) if found.group(2) else None, reason.strip())
     return items
 
 
@@ -244,7 +249,7 @@ def check_partition(target, die, rows, components, pins, nets, sizes, settings, 
         print(f"FAIL utilization: no size for {unknown[:3]}")
     else:
         checks.check("utilization", utilization <= target["utilization"],
-                     f"{utilization:.4f} against at most {target['utilization']}")
+                     f"{utilization:.4f} against at most {target['utilization']}", value=utilization)
 
     # macros: orientation, edge and halo
     halo_x, halo_y = target["halo"]
