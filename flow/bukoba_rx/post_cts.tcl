@@ -19,6 +19,32 @@ foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == input
 }
 set_max_delay $top_side -to $budgeted
 
+# The same holds from each partition output: the path from the pin to its end
+# in the top may take the budget less the margin, counted as flat timing
+# counts it from the mean arrival. A clock gate at the end, whose clock comes
+# early, leaves the top less of it.
+set mean [mean_clock_arrival clk_core slow]
+foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == output"] {
+  set name [get_full_name $pin]
+  if {[regexp {/scan_out\[[0-9]+\]$} $name]} {
+    continue
+  }
+  set paths [find_timing_paths -through $pin -path_delay max]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set arrival ""
+  foreach point [get_property [lindex $paths 0] points] {
+    if {[get_full_name [get_property $point pin]] eq $name} {
+      set arrival [get_property $point arrival]
+    }
+  }
+  if {$arrival eq ""} {
+    error "post_cts: no arrival at $name"
+  }
+  set_max_delay [expr {$arrival + 3.65 - 0.4 - $mean}] -through $pin
+}
+
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
