@@ -334,7 +334,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
    * - 60
      - The section claims that no power is given back but gives no power figure of the trial, while the partition has 0.47 mW to its goal. The default-activity estimate of the routed trial, with the reset held static, is 22.9 mW against 21.0 mW for 1.3 (clock 5.07 against 4.03 mW), which the bench's activity may not repeat.
      - minor
-     - The partition's whole sign-off run on a trial build of the change gave 30.175 mW (1.3: 30.532 mW), and the section gives it; the release's figures come from its clean run.
+     - The partition's whole sign-off run on a trial build of the change gave 30.175 mW, and the release's clean run 30.143 mW in the partition and 134.607 mW in the top (1.3: 30.532 and 136.358 mW); the section gives them.
      - The partition's and the top's whole sign-off runs, figure ``power_mw`` against 31.0 and 138.0 mW; ``make power-breakdown``.
    * - 61
      - The partition's views change. The mean clock arrival at its registers moves from 1.999 to 1.905 ns at the slow corner and the tree has one level fewer, so a top built on the 1.3 views would spend 0.094 ns of the 0.15 ns cross-level bound.

@@ -128,9 +128,25 @@ on the sign-off figure, on which they were set.
      - 1.2 and 1.3
      - 135.261
      - 160.067
+   * - Partition
+     - 1.4
+     - 30.143
+     - 35.704
+   * - Top with four partitions
+     - 1.4
+     - 134.607
+     - 159.410
+   * - Partition, ECO'd
+     - 1.4
+     - 29.854
+     - 35.416
+   * - Top, ECO'd
+     - 1.4
+     - 133.451
+     - 158.258
 
-The hand-off is the ECO'd design, so a supply budget for it takes 160.1 mW
-for the block on the workload, of which 35.8 mW is each partition. Both
+The hand-off is the ECO'd design, so a supply budget for release 1.4 takes
+158.3 mW for the block on the workload, of which 35.4 mW is each partition. Both
 figures are typical-corner averages over the workload run and include no
 margin for a busier traffic pattern or the slow or fast corner's leakage.
 
@@ -216,9 +232,9 @@ netlist with the partition's in all four places and read the top's SPEF once
 and the partition's SPEF once for each copy (``read_spef -path u_decN``), with
 the top's SDC of the mode.
 
-The partition's clock pin reaches its registers in about 2.08 ns at the slow
-corner, 1.27 ns at the typical and 0.81 ns at the fast corner (mean arrival at
-its port registers, release 1.2), and its SRAMs earlier. The top's tree is built
+The partition's clock pin reaches its registers in about 1.98 ns at the slow
+corner, 1.21 ns at the typical and 0.77 ns at the fast corner (mean arrival at
+its registers, release 1.4), and its SRAMs earlier. The top's tree is built
 to the insertion delay that the models give, so that each copy's registers
 lie within 0.15 ns of the mean arrival at the top's own registers (the clock
 skew check).
@@ -281,3 +297,28 @@ corner's clock-to-output arcs (about 1.08 ns on the first output arc of the
 partition, against 2.62 ns in the slow model). The sign-off power figures are
 unchanged. New is the supply estimate beside them (section Supply power),
 which a supply budget should take.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 takes cell area out of the partition at the same function and
+pins. The ports, their order, shapes and layers, the outlines, the SRAM
+places, the clocks, the port budgets and the constraints are those of 1.3,
+and what is seen at every port in every cycle is unchanged (proved against
+the 1.3 RTL at both levels). The partition's RTL takes the reset of three
+register banks through the isolation gates in front of them, and its spare
+clusters are smaller, so the partition's layout and every view of it are
+new, and the top is built again on them. The integrator takes every view of
+1.4 together: the partition's abstract, Liberty of each corner, GDS and
+SPEF, and the top's database, GDS, abstract, Liberty and SPEF.
+
+The partition's registers are reached about 1.98 ns after its clock pin at
+the slow corner and 0.77 ns at the fast corner (2.08 and 0.81 ns in 1.3), and
+the top's clk_core registers about 3.00 ns after the top's clk_core port at
+the slow corner and 1.11 ns at the fast corner (3.18 and 1.21 ns in 1.3). A
+chip-level tree that balances against the top's Liberty models takes the new
+insertion delay from them. The power on the sign-off workloads falls to
+30.1 mW a partition and 134.6 mW for the top with its four partitions (ECO'd
+29.9 and 133.5 mW), against 30.5 and 136.4 mW in 1.3. The static drop of the
+partition rises from 0.062% to 0.087% of the supply and that of the top falls
+from 0.236% to 0.218%, 0.305% in all on VDD.

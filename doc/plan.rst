@@ -922,7 +922,9 @@ netlists. Their new input cones are built against the routed netlist: a node
 whose function already exists on a routed net takes that net, so the row-group
 select of ``closing`` and its isolation gate stay, and only the decrement and
 the final selection are new. On the release 1.2 base these are 240 gates (30
-a lane); the 1.1 base, without the isolation gate, took 230. A register that
+a lane); the 1.1 base, without the isolation gate, took 230. On the 1.4 base,
+whose snapshot takes its reset through the closing gate, the reset gates in
+front of the snapshot bits are gone, and the change is 160 gates (20 a lane). A register that
 the layout dropped because nothing reads it (four that only feed an
 assertion) may stay out of the layout, provided no new cone reads it.
 
@@ -933,11 +935,14 @@ cluster of its lane. A rebuild makes an AND2 from an AND3 with one input
 doubled or from a NAND2 and an inverter, an OR3 from two OR2, and a NOR2B
 from an inverter and a NOR2. On the 1.2 base 96 gates are rebuilt so, 304
 spares are used and no gate leaves its cluster; the spares lie a median of
-34.5 um and at most 170 um from their targets. Every existing input is taken
+34.5 um and at most 170 um from their targets. On the 1.4 base every one of
+the 160 gates takes a spare of its own type in its own cluster, none rebuilt,
+a median of 34.7 um and at most 118.5 um from its target. Every existing input is taken
 from the nearest copy of its net with room under the fanout limit of 8. The
 spares' tie pins are released by rewiring, and a tie net that would be left
 without a load takes a tied pin of an unused spare of its cluster. The gate
-that drove each changed data pin loses its output wire (80 gates), and the
+that drove each changed data pin loses its output wire (80 gates on the 1.2
+base, 64 on the 1.4 base), and the
 rest of the old cones stays placed and wired. No cell is added, removed,
 moved or resized, and the fill stays.
 
@@ -959,7 +964,10 @@ bits has 2.724 ns of setup slack in the base and 1.629 ns after the change
 took spares from the other minimum's cluster. Its hold slack at the fast
 corner goes from 0.327 to 0.263 ns. These are the layout flow's figures with
 extracted parasitics; the check before the route gives +1.450 ns. The port
-budgets are the same file (runs/ldpc_dec_eco.rst).
+budgets are the same file (runs/ldpc_dec_eco.rst). On the 1.4 base the path
+has 2.317 ns before and 1.676 ns after the change (+1.560 ns at the check
+before the route), and its hold slack goes from 0.339 to 0.373 ns, with the
+closing gates shut in reset by ``snap_reset`` (section Area recovery).
 
 The partition's timing models change with its database. The top is therefore
 timed again with the new views in its own sign-off, and flat timing and the
@@ -1267,9 +1275,10 @@ each change, placed and routed, with the layout flow's own timing report
 
 Together they give 779,116 um2, 58.68% placed, and 798,039 um2, 60.11%
 routed (1.3: 793,561 and 813,162 um2). The flow's report gives +0.835 ns of
-setup and +0.080 ns of hold slack (1.3: 0.700 and 0.075 ns), and the
-partition's whole sign-off run on a trial build of the reset change gave
-30.175 mW (1.3: 30.532 mW). The offset change on this base takes 160 gates
+setup and +0.080 ns of hold slack (1.3: 0.700 and 0.075 ns). The release's
+clean run (runs/make_signoff_clean_1_4.rst) repeats these layouts and gives
+30.143 mW in the partition and 134.607 mW in the top (1.3: 30.532 and
+136.358 mW). The offset change on this base takes 160 gates
 on 160 spares, each of its own type in the cluster of its own minimum, with
 +1.560 ns at the check before the route. As in 1.3, the flow's repair
 after the clock tree sizes some 200 cells down on paths that meet.

@@ -546,6 +546,12 @@ The top's difference is four times the partition's and 2.560 mW for the two
 deinterleaver SRAMs. The differences of 1.1 equal those of 1.2 to the
 microwatt, because the power measures of 1.2 change no SRAM access.
 
+Release 1.4 (clean clone of commit fb6a0f2, ``make power-estimate`` after its
+``make signoff``) gives 30.143 and 35.704 mW in the partition, 134.607 and
+159.410 mW at the top, 29.854 and 35.416 mW in the ECO'd partition and 133.451
+and 158.258 mW at the ECO'd top, with the same differences (+5.561, +24.803,
++5.562 and +24.806 mW), since the area recovery changes no SRAM access either.
+
 The 1.1 runs were rebuilt for this estimate in a clone of release 1.1
 (commit 7494372): its four layouts by the steps of ``make signoff`` and
 ``signoff-eco``, then ``--only power,lvs`` for each partition (the top counts

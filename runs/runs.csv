@@ -40,3 +40,7 @@ make_signoff_clean_1_3_ldpc_dec,2026-12-25,ldpc_dec,signoff,2a7249d,0.618,0.000,
 make_signoff_clean_1_3_bukoba_rx,2026-12-25,bukoba_rx,signoff,2a7249d,0.495,0.000,0.017,0,0,244387,10586
 make_signoff_clean_1_3_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,2a7249d,0.611,0.000,0.059,0,0,524367,20319
 make_signoff_clean_1_3_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,2a7249d,0.495,0.000,0.017,0,0,244387,10586
+make_signoff_clean_1_4_ldpc_dec,2026-12-25,ldpc_dec,signoff,fb6a0f2,0.772,0.000,0.067,0,0,509249,18999
+make_signoff_clean_1_4_bukoba_rx,2026-12-25,bukoba_rx,signoff,fb6a0f2,0.712,0.000,0.023,0,0,241684,10566
+make_signoff_clean_1_4_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,fb6a0f2,0.772,0.000,0.067,0,0,509249,18924
+make_signoff_clean_1_4_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,fb6a0f2,0.712,0.000,0.023,0,0,241684,10566
