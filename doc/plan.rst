@@ -1264,14 +1264,22 @@ each change, placed and routed, with the layout flow's own timing report
        ``rst`` itself in the closing gates, the loop path into the changed
        bits started at the reset register and crossed its tree: 1.274 ns
        after the offset change. With the copy, 2.317 ns before and 1.676 ns
-       after it (1.3: 2.724 and 1.629 ns)
+       after it (1.3: 2.724 and 1.629 ns). Hold on the paths into these
+       registers loses a gate in both modes and is repaired as before
+       (fast corner: func +0.067, shift +0.081 ns at sign-off). Power falls
+       with the gates; the denser placement raises the partition's static
+       drop from 0.062% to 0.087%. Scan keeps every register, and
+       ``snap_reset`` joins a chain. The offset change loses the reset gate
+       of each snapshot bit, so it takes 160 gates in place of 240
    * - Each spare cluster holds 32 cells in place of 40: twice by type what
        the offset change takes from one snapshot cluster, two BUF_2, and
        one each of a few general types (section Spare cells)
      - spare cells
      - 1,570 um2 (0.12 points), placed and routed
      - A change outside the check-node function finds 32 cells a
-       cluster. The posterior-update and control clusters stay
+       cluster. The posterior-update and control clusters stay, and so does
+       each cluster's spare flop on its chain. Spare gates sit idle, so
+       timing, hold, power and IR do not move
 
 Together they give 779,116 um2, 58.68% placed, and 798,039 um2, 60.11%
 routed (1.3: 793,561 and 813,162 um2). The flow's report gives +0.835 ns of

@@ -1,6 +1,61 @@
 Release runs of the ECO'd design
 ================================
 
+Release 1.4
+-----------
+
+``signoff run --release`` was run on both levels of the ECO'd design of
+release 1.4 in the clean clone of its ``make signoff``
+(runs/make_signoff_clean_1_4.rst), each into a folder of its own, without
+``patience`` in the partition's configuration.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL bukoba_rx_eco (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+   fail ldpc_dec: build/signoff/ldpc_dec_eco/report.json says OPEN [open: listed at the block's level]
+
+Every other check passed at both levels, as in release 1.3. Release 1.4 is
+therefore not signed off, for the partition's mutant draw, which the command
+cannot decide (signoff/pending). The partition's utilization, 58.68% placed
+against the plan's 56%, is the project's own floorplan check and stands open
+beside it (flow/ldpc_dec/open).
+
+The survivor proofs ran in a clean clone of commit 72684c5, whose RTL,
+proofs and ECO patch are those of the release, base and patched RTL side by
+side, and all twelve passed (sby clock time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - ``make mutant-proofs`` (base)
+     - ``make mutant-proofs-eco`` (patched)
+   * - ldpc_dec_mutant_02 (lanes 0 and 1)
+     - 17:09
+     - 19:21
+   * - ldpc_dec_mutant_11
+     - 14:19
+     - 17:10
+   * - ldpc_dec_mutant_13
+     - 11:34
+     - 11:44
+   * - ldpc_dec_mutant_28
+     - 2:03
+     - 2:08
+   * - ldpc_dec_mutant_29
+     - 0:45
+     - 1:41
+   * - ldpc_dec_mutant_91
+     - 0:00
+     - 0:00
+
+``make rtl-equivalence-1-3`` on the release RTL proved both levels equal to
+release 1.3 by register correspondence, and ``make
+rtl-equivalence-case-1-3`` saw the proof refuse its case with a
+counterexample at step 2.
+
 Release 1.3
 -----------
 
