@@ -100,6 +100,76 @@ cells to 452 loads, against 376 cells to 1,784 loads. The register count
 rises by one, ``snap_reset``, the copy of the reset register that shuts the
 closing gates. Synthesis gives 18,999 cells (1.3: 20,398).
 
+Figures
+-------
+
+The partition's whole sign-off runs (base and ECO'd), the tops' runs with
+them, ``make power-estimate`` and ``make ir-total`` of each clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 base
+     - 1.4 base
+     - 1.3 ECO'd
+     - 1.4 ECO'd
+   * - Partition power, sign-off (mW), goal 31.0
+     - 30.532
+     - 30.143
+     - 30.258
+     - 29.854
+   * - Partition supply estimate (mW)
+     - 36.093
+     - 35.704
+     - 35.820
+     - 35.416
+   * - Top power, sign-off (mW), goal 138.0
+     - 136.358
+     - 134.607
+     - 135.261
+     - 133.451
+   * - Top supply estimate (mW)
+     - 161.161
+     - 159.410
+     - 160.067
+     - 158.258
+   * - Partition setup, func, slow / fast (ns)
+     - +0.618 / +1.563
+     - +0.772 / +1.602
+     - +0.611 / +1.560
+     - +0.772 / +1.601
+   * - Partition setup, shift, slow / fast (ns)
+     - +16.647 / +17.980
+     - +16.506 / +17.921
+     - +16.649 / +17.981
+     - +16.505 / +17.921
+   * - Partition hold, func, slow / fast (ns)
+     - +0.179 / +0.059
+     - +0.257 / +0.067
+     - +0.179 / +0.059
+     - +0.257 / +0.067
+   * - Partition hold, shift, slow / fast (ns)
+     - +0.249 / +0.078
+     - +0.277 / +0.081
+     - +0.249 / +0.077
+     - +0.278 / +0.082
+   * - Partition static IR drop, VDD (%)
+     - 0.062
+     - 0.087
+     - 0.062
+     - 0.087
+   * - IR sum, VDD / VSS (%)
+     - 0.298 / 0.188
+     - 0.305 / 0.193
+     - 0.297 / 0.187
+     - 0.305 / 0.193
+   * - Loop path into the changed snapshot bits, slow (ns)
+     - +2.724
+     - +2.317
+     - +1.629
+     - +1.676
+
 Spares by type
 --------------
 
