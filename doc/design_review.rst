@@ -317,9 +317,9 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - The plan states the condition for every change of the check-node function, and ``make scale-zero`` proves it on the base and the offset-patched ``cn_scale``.
      - ``make scale-zero`` (in CI and in ``make checks``) and ``make scale-zero-case``, which refuses a function that maps 0 to 1.
    * - 57
-     - The tie merge removes 679 ties after placement repair (``sg13g2_tielo`` 102 of 662 kept, ``sg13g2_tiehi`` 700 of 819), but the clock tree step puts 659 back (``Tie cells held too many pins or too much wire: added 659``), named after the SRAM pins they serve. The routed trial holds 1,529 tie cells (11,097 um2) against 1,489 (10,807 um2) in 1.3, so the 4,930 um2 exist only in the placed DEF that the floorplan check reads, and the 58.29% placed figure and the open item of the floorplan check rest on them.
+     - The tie merge removes 679 ties after placement repair (``sg13g2_tielo`` 102 of 662 kept, ``sg13g2_tiehi`` 700 of 819), but the clock tree step splits 659 off again where a tie holds too many pins or too much wire, named after the SRAM pins they serve. The routed trial holds 1,529 tie cells (11,097 um2) against 1,489 (10,807 um2) in 1.3, so the 4,930 um2 exist only in the placed DEF that the floorplan check reads, and the 58.29% placed figure and the open item of the floorplan check rest on them.
      - major
-     - The measure is dropped. Trials with squares of 30 um and up to 6 or 4 loads a tie still had 569 to 625 buffers added behind the ties by the tree step. The section lists it among the measures tried and dropped, and gives each measure's saving routed as well as placed.
+     - The measure is dropped. Trials with squares of 30 um and up to 6 or 4 loads a tie still had 569 to 625 ties split off again by the tree step. The section lists it among the measures tried and dropped, and gives each measure's saving routed as well as placed.
      - ``make area-breakdown`` on the placed and routed DEF; ``make floorplan-check``.
    * - 58
      - Antenna on the longer tie nets, up to about 85 um.

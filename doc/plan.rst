@@ -1295,9 +1295,9 @@ Tried and dropped:
 
 - Tie cells merged after placement repair, up to eight loads within a
   square of 60 um, took 679 ties out of the placed partition (4,930 um2),
-  but the clock tree step then added 659 buffers behind ties that held too
+  but the clock tree step then split 659 ties off again where a tie held too
   many pins or too much wire, so the routed area did not fall. Squares of
-  30 um with up to six or four loads a tie gave 569 to 625 such buffers.
+  30 um with up to six or four loads a tie gave 569 to 625 such ties back.
 - Synthesis at high effort gave 1,357 um2 less at placement but only 423
   um2 routed, and took 65 ps of setup slack.
 - Global placement without timing-driven repair keeps the synthesized

@@ -303,7 +303,7 @@ with the one change, and ``make area-breakdown`` on its DEF files.
      - 773,905
      - 797,167
      - +0.764
-     - no: the tree step added 659 buffers behind the merged ties
+     - no: the tree step split 659 of the merged ties off again
    * - the same with high-effort synthesis
      - 772,548 (-1,357)
      - 796,750 (-417)
@@ -323,5 +323,4 @@ copy ``snap_reset`` gives 2.317 ns before the change and 1.676 ns after it
 (1.3: 2.724 and 1.629 ns).
 
 Tie merging with smaller squares or fewer loads a tie (30 um and 8, 30 um and
-6, 60 um and 4) still had 569 to 625 buffers added behind the ties by the
-tree step.
+6, 60 um and 4) still had 569 to 625 ties split off again by the tree step.

@@ -25,7 +25,7 @@ DEF with that of a rebuild of the first clone's top from the clock tree on.
    SIGNOFF OPEN ldpc_dec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
    eco: 160 spares used, 240 registers, 64 dead gates, 362 nets rerouted, 23546 held and none moved, cell count 72501 unchanged
-   Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+   ECO'd partition against the patched RTL (make eco-equivalence): equivalent, exit 0, registers free, scan_en held at 0
    lef compare ldpc_dec: PASS, outline and pins equal
    SIGNOFF OPEN ldpc_dec_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx_eco (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
