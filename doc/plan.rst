@@ -1349,6 +1349,221 @@ flat timing in both modes at both corners, the clock skew check, the IR sum
 and the scan and antenna checks. The top's RTL, constraints and scripts do
 not change; it is built again on the new partition views.
 
+Distribution networks
+---------------------
+
+Three networks of the partition reach thousands of pins with one value each:
+the scan enable, the registered reset and the tie-offs. Up to release 1.4
+the placement repair built them like any other net, at the library's
+fanout limit of 8, with buffer and inverter pairs and one tie cell for each
+pin that it did not merge. Release 1.5 builds them from their placed loads,
+as the clock tree and the grid are built, in ``flow/ldpc_dec/networks.tcl``.
+The script runs at the start of placement repair, on the globally placed
+partition with its spares and scan chains. It takes out the buffers that
+timing-driven global placement put on each net, builds the network, and
+marks every cell and net of it dont_touch.
+
+Loads
+~~~~~
+
+The loads are those of the 1.4 placement (clean build of fb6a0f2), counted
+behind the repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``scan_en``
+     - ``rst``
+     - Tie high
+     - Tie low
+   * - Each lane (8)
+     - 551
+     - 8 to 63, 296 in all
+     - 471
+     - 0
+   * - Unloader
+     - 448
+     - 39
+     - 397
+     - 6
+   * - Loader
+     - 245
+     - 58
+     - 220
+     - 0
+   * - Top level (SRAM capture and write)
+     - 184
+     - 8
+     - 184
+     - 0
+   * - Layer control, write control, check control
+     - 335
+     - 8
+     - 318
+     - 0
+   * - Shifters, stop check, controller, bank gate
+     - 154
+     - 13
+     - 150
+     - 0
+   * - Spare flops
+     - 27
+     - 0
+     - 0
+     - 0
+   * - Each SRAM (3)
+     - 0
+     - 0
+     - 34
+     - 220
+   * - All
+     - 5,801
+     - 422
+     - 5,139
+     - 666
+
+The ``scan_en`` loads are the SCE pins of 5,037 scan flops, 27 spare flops
+and 737 clock gates. The ``rst`` loads are the reset gates, the isolation
+gates and the clock-gate enables that take the registered reset. Every
+register of the partition resets synchronously, so each has its RESET_B
+pin tied high. The tied SRAM pins are the BIST inputs, the bit masks, the
+unused write data of port A and the delay selects, all on the macro's pin
+edge.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is held by case analysis in both timed modes (0 in func and
+capture, 1 in shift), so no timing check reads it. It only has to settle
+between a change and the next clock edge, and the tester gives it that time.
+The tree therefore needs no balance, only the electrical limits. It is an
+inverter tree of even depth from the port buffer: the loads are split in
+halves across the longer side of their spread until a group holds at most 8,
+each group is driven by an inverter at its middle, and the inverters are
+grouped the same way a level up. The levels are 726 ``sg13g2_inv_1``, 91
+``sg13g2_inv_2``, 12 ``sg13g2_inv_4`` and 2 ``sg13g2_inv_8``, 831 cells
+against 1,004 in 1.4. An inverter of drive 1 is 5.44 um2 against 7.26 um2
+for a buffer.
+
+In the trial layout (below), the slowest load sees scan enable 1.50 ns after
+the partition pin at the slow corner, with a slew of 0.648 ns at a leaf that
+drives 0.103 pF, against the library's limits of 8 loads and a 2.51 ns
+slew. The shift period is 40 ns. The integration notes give the tester's
+allowance.
+
+Registered reset
+~~~~~~~~~~~~~~~~
+
+Reset release is timed in func mode at 137 MHz, from the reset register
+``rst`` through its network into reset gates, isolation gates and
+clock-gate enables. Copies of the reset register per lane, as
+``snap_reset`` is for the closing gates, would each be a 63.5 um2 scan flop
+and would still need a tree of their own beyond eight loads, so the reset
+gets a planned tree instead. The repair's tree holds both polarities: 223
+loads take ``rst`` and 228 take it inverted, because the repair folded an
+inversion into some of the loads. The scan chain that shifts from the
+register stays on its output. Each polarity gets its own inverter tree
+from the register, of even depth for the first (32 inverters) and of odd
+depth for the second (34), 66 cells against 90 in 1.4. ``snap_reset``,
+nine loads on the decoder loop path of the offset change, stays with the
+repair. In the trial layout the reset release has +1.57 ns of setup slack
+at the slow corner with the constraints' OCV derates, and its hold at the
+fast corner is not near its limit, since the path crosses the whole tree.
+
+Tie-offs
+~~~~~~~~
+
+One tie cell serves up to 8 pins of one value, grouped by the same halving:
+SRAM pins along their own macro's pin edge within 40 um, with the tie placed
+2 um off the edge at the group's middle, and register RESET_B pins within
+150 um. The tie nets carry no signal, so only the fanout limit and the
+routing they take bound them. The spares keep their own ties. The
+partition then has 737 tie cells against 1,484 in 1.4: 89 low (1.4: 661)
+and 648 high (823).
+
+Release 1.4 merged ties after placement repair and lost 659 of them in the
+clock tree stage. Its timing repair after the tree applies the router's own
+rule for ties, which splits a tie that it finds to hold too many pins or
+too much wire, and gives each SRAM pin a tie of its own. It leaves only
+cells and nets under dont_touch as they are, and the 1.4 merge set none.
+The repair still reports the SRAM ties as over its rule and leaves them.
+
+Kept from the later steps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell and net of the three networks is dont_touch from the moment it
+is wired. Placement repair, the timing repair after the clock tree, hold
+repair and repair at global routing neither size, buffer nor remove them.
+Detailed placement still legalizes their cells. The clock tree step reads
+only clock nets. The offset change touches only spares and the nets of the
+changed cones, and holds every other net as before. A change that needs a
+constant cannot take it from these ties, which are full and dont_touch. The
+cone mapping refuses a constant input today, and the 1.4 change needs none.
+A later one would take a spare cluster's own low tie, which loses a load
+for each spare gate that a change uses.
+
+Expected saving and risk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial layout of the 1.4 partition with the networks (the 1.4 netlist,
+floorplan and global placement, then the flow from placement repair on)
+gave these figures, from the area breakdown and the flow's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Network
+     - 1.4, placed
+     - Trial, placed
+     - Saving
+   * - ``scan_en``
+     - 1,004 cells, 6,708 um2
+     - 831 cells, 4,779 um2
+     - 1,929 um2 (0.15 points)
+   * - ``rst``
+     - 90 cells, 677 um2
+     - 66 cells, 379 um2
+     - 298 um2 (0.02 points)
+   * - Tie cells
+     - 1,484 cells, 10,770 um2
+     - 737 cells, 5,349 um2
+     - 5,421 um2 (0.41 points)
+   * - Partition
+     - 779,116 um2 (58.68%)
+     - 771,467 um2 (58.11%)
+     - 7,649 um2 (0.58 points)
+
+Routed, the trial has 791,586 um2 (59.62%) against 798,039 um2 (60.11%).
+The risks, and what covers them:
+
+- Timing. The reset release keeps +1.57 ns at the slow corner, and the
+  flow's report gives +0.726 ns of setup and +0.070 ns of hold for the
+  whole partition (1.4: +0.835 and +0.080 ns). ``scan_en`` is held
+  constant in both modes. Sign-off times both modes at every corner, and
+  flat timing times the partition in the top.
+- Hold. The reset paths cross the tree and stay far from hold. Shift-mode
+  hold is on the scan data pins, which the networks do not touch.
+- IR drop and density. 1,430 fewer cells sit spread over the core, and the
+  new inverters are no larger than the buffers they replace. The IR sum is
+  run again.
+- Scan. Every SCE pin stays on ``scan_en`` with its polarity. The scan
+  checks trace the chains and the floorplan check counts them.
+- Spares. Their cells and ties are not touched. Their flops' SCE pins join
+  the tree like any other.
+
+Checks
+~~~~~~
+
+``make networks-check`` reads the routed partition and fails unless the
+three networks stand as built: every driver on them is a network cell under
+dont_touch, no driver holds more than 8 loads, no repair cell stands in
+them, and every scan flop, clock gate and tied pin is reached. It also
+reports the scan enable's delay and worst slew and the reset release's
+setup and hold slack at the slow and fast corners. Its case runs it on a
+layout whose ``scan_en`` tree was built by the repair and must be refused.
+
+
 Protocol models
 ---------------
 
