@@ -1154,7 +1154,7 @@ Checks
 The locked benches run unchanged at both levels, with the cycle figures of
 1.1 (decode interval 2,747, 680 cycles a codeword). ``make rtl-equivalence``
 proves the 1.2 RTL equal to the 1.1 RTL at each level with the SRAMs modelled
-(formal/rtl_1_1). That proof is the only check that sees the reset term of
+(formal/rtl_release). That proof is the only check that sees the reset term of
 each bank gate's enable: without it a reset in mid-decode leaves old values
 in ``running``, ``parity`` and the Q buffer, which no port shows, since every
 codeword starts by writing them. Scan sees no new register, and every gate keeps its test

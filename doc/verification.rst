@@ -52,11 +52,11 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``); cases of the proofs of 11, 13 and 28 (``mutant-proof-case-11``, ``-13``, ``-28``); patched RTL whose loader runs on the decoder clock, refused by the mutant 13 proof (``mutant-proof-case-eco``)
    * - Release 1.2 against release 1.1
      - ``rtl-equivalence``
-     - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_1_1)
+     - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_release)
      - Q-buffer entries 0, 3, 6 and onward written with zeros (``rtl-equivalence-case``)
    * - Release 1.4 against release 1.3
      - ``rtl-equivalence-1-3``
-     - the current RTL and the 1.3 RTL (commit b21901d) at each level, in the same way (formal/rtl_1_1)
+     - the current RTL and the 1.3 RTL (commit b21901d) at each level, in the same way (formal/rtl_release)
      - a reset that clears only the selected snapshot row group (``rtl-equivalence-case-1-3``)
    * - Where the partition's area goes
      - ``area-breakdown``

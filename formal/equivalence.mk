@@ -1,5 +1,5 @@
 # Equivalence of the current RTL with the RTL of an earlier release, at the
-# partition and at the top, by formal/rtl_1_1/prove.py. rtl-equivalence
+# partition and at the top, by formal/rtl_release/prove.py. rtl-equivalence
 # compares with release 1.1, rtl-equivalence-1-3 with release 1.3.
 # NEW_RTL_DIR selects another RTL folder, RTL_EQUIVALENCE_METHOD one of auto,
 # correspondence, induction and bounded, RTL_EQUIVALENCE_DEPTH the depth of
@@ -20,7 +20,7 @@ PYTHON ?= python3
 RTL_EQUIVALENCE_HELD_LOW ?=
 
 # arguments: release commit, release name
-rtl_equivalence = $(PYTHON) $(RTL_EQUIVALENCE_ROOT)/formal/rtl_1_1/prove.py \
+rtl_equivalence = $(PYTHON) $(RTL_EQUIVALENCE_ROOT)/formal/rtl_release/prove.py \
 	--root $(RTL_EQUIVALENCE_ROOT) --release $(1) --release-name $(2) --depth $(RTL_EQUIVALENCE_DEPTH) \
 	$(if $(RTL_EQUIVALENCE_HELD_LOW),--held-low $(RTL_EQUIVALENCE_HELD_LOW))
 
