@@ -22,7 +22,13 @@ worked a down-sized cell on the decoder loop, the registers that lose their
 reset gate through reset, power-up, scan and the four-state run, shift-mode
 hold at the fast corner, the offset change and one more of its size on the
 re-sized spare clusters, and static IR drop through the trial layout of that
-section. Each row gives the
+section. Rows 64 to 72 come from the review of the distribution networks
+(plan, section Distribution networks) before their layout changes were
+taken, which worked scan enable falling at its slowest load before the
+capture edge, reset release into a lane's gates at both corners, a merged
+tie net through the clock tree step, hold repair and the ECO, the offset
+change needing a constant, and IR drop and density where the buffers were,
+through a trial layout. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -351,3 +357,48 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - The section's figures come from the area breakdown of each build.
      - ``make area-breakdown``.
+   * - 64
+     - ``scan_en`` is held by case analysis in both modes, so no check times its change, and the integration notes gave the tester no window. With the case analysis taken off, the trial's tree takes 1.71 ns to its slowest load at the slow corner (the 1.50 ns of the section was the delay to the worst-slack load) and 0.29 ns to its fastest at the fast corner. A tester that changed ``scan_en`` with the clock edge at the pin would reach the fastest loads inside their hold window.
+     - major
+     - The constraints keep ``scan_en`` constant in both modes, because it is a static test control whose change the test protocol places, not a clock. The integration notes now give the window: ``scan_en`` changes only at the falling edge of the 25 MHz shift clock, 20 ns from either rising edge, which covers the partition's tree at both corners and the top's distribution. ``make networks-check`` reports the delay to the slowest load at the slow corner and to the fastest at the fast corner.
+     - ``make networks-check`` at both corners; the scan shift benches (``make ldpc_dec-scan``, ``make bukoba_rx-scan``).
+   * - 65
+     - The trial layout of the section was built with a version of the script that also built a tree on ``snap_reset``, which the section leaves to the repair, so its figures do not belong to the script to be committed.
+     - major
+     - The figures of the section come from a layout built with the script as committed, and the release's clean run gives them again. ``snap_reset`` is named in no network.
+     - The clean ``make signoff`` of the release; ``make area-breakdown``.
+   * - 66
+     - The ``rst`` column of the loads table adds up to 422 (the 1.4 placement after repair) while the text gives 452 (the global placement that the networks start from), and the loads are not only reset, isolation and clock-gate gates: they include seven synthesized inverters and one scan data pin.
+     - minor
+     - The column gives the 452 loads of the global placement by unit, and the text names what they are.
+     - ``make networks-check``, which counts the loads of each polarity on the routed partition.
+   * - 67
+     - The reset register's successor on its scan chain took its scan data from a leaf of the reset tree, so a shift-mode hold path ran through a dont_touch net that hold repair cannot buffer, against the section's claim that the networks do not touch scan data pins.
+     - minor
+     - A scan data pin stays on the register's own output, outside the tree.
+     - The partition's sign-off hold in shift mode at the fast corner; ``make networks-check``.
+   * - 68
+     - The tie grouping took its reach by the tie's value (40 um for low, 150 um for high), so the tie-high groups of the SRAM pins spanned up to 138 um where the section states 40 um.
+     - minor
+     - The reach follows the kind of load: 40 um for SRAM pins of either value, 150 um for register pins.
+     - The networks' log of the layout; the antenna group of the sign-off runs and ``make top-antenna``.
+   * - 69
+     - The section gave 1,430 fewer cells and no IR figure; the flow's counts give 948 fewer, and only the flow's own drop report was read (1.79 mV against 1.74 mV on VDD).
+     - minor
+     - The section takes the cell counts of the build, and the IR sum of the release's runs.
+     - ``make ir-total``; the IR group of the sign-off runs.
+   * - 70
+     - A later change that needs a constant has no way to get one: the cone mapping refuses a constant input. The section's answer named only the clusters' low ties, and a spare gate taken into use frees a place on its tie rather than costing one.
+     - minor
+     - The section states the rule: a constant 0 from a low tie of the same spare cluster with room, a constant 1 from the cluster's high tie, never from a network tie. The mapping is not extended, since the offset change needs no constant.
+     - None in this release; listed open in the plan.
+   * - 71
+     - Timing repair after the clock tree still swaps pins and rebuilds cones at the loads of dont_touch nets (18 load pins of the reset tree changed by the routed layout), so a network stands as built at its drivers, not at its loads.
+     - note
+     - The section says so, and the check counts loads on the routed layout rather than comparing them with the placed one.
+     - ``make networks-check``; the equivalence of the final netlist (eqcheck, and the sign-off equivalence group).
+   * - 72
+     - Three statements of other sections disagree: ``snap_reset`` has nine loads (the eight closing gates and its chain successor), the reset now reaches the lanes through the inverter levels of its tree, and the 1.4 ties were split by the timing repair within the clock tree step.
+     - note
+     - The sections are corrected.
+     - None; text only.

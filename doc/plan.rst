@@ -697,9 +697,10 @@ fits in every lane at once and leaves a third of each type. A cluster holds
 
 A gate of a change whose type has run out in its lane is rebuilt from the
 types that are left, two cells for one. A new load on an existing net is put
-on the nearest copy of that net with room under the fanout limit: the
-registered reset, for example, reaches the lanes through 82 buffered copies
-in the routed partition. A spare BUF_2 serves where no copy has room.
+on the nearest copy of that net of the same value with room under the
+fanout limit: the registered reset, for example, reaches the lanes through
+the inverter levels of its tree (section Distribution networks), whose nets
+alternate in value. A spare BUF_2 serves where no copy has room.
 
 Each lane gets three clusters. A change of the check-node function ends at
 the ``snapshot`` registers, whose data bits of one minimum (bits 0 to 4 of
@@ -1255,7 +1256,7 @@ each change, placed and routed, with the layout flow's own timing report
        closed in reset, and each register loads in reset (enable ``rst`` or
        its own load) the zeros that the gate gives. The closing gates take
        ``snap_reset``, a copy of the reset register in ``ldpc_dec`` whose
-       only loads are the eight lanes' gates
+       loads are the eight lanes' gates and its successor on its scan chain
      - reset gates in front of D, and the ``rst`` tree
      - 13,400 um2 (1.01 points) placed, about 13,500 um2 routed
      - Each register holds the value of release 1.3 in every cycle. A reset
@@ -1295,8 +1296,10 @@ Tried and dropped:
 
 - Tie cells merged after placement repair, up to eight loads within a
   square of 60 um, took 679 ties out of the placed partition (4,930 um2),
-  but the clock tree step then split 659 ties off again where a tie held too
-  many pins or too much wire, so the routed area did not fall. Squares of
+  but the timing repair of the clock tree step then split 659 ties off
+  again where its own rule found a tie to hold too many pins or too much
+  wire, since the merged ties were not dont_touch (section Distribution
+  networks), so the routed area did not fall. Squares of
   30 um with up to six or four loads a tie gave 569 to 625 such ties back.
 - Synthesis at high effort gave 1,357 um2 less at placement but only 423
   um2 routed, and took 65 ps of setup slack.
@@ -1366,8 +1369,9 @@ marks every cell and net of it dont_touch.
 Loads
 ~~~~~
 
-The loads are those of the 1.4 placement (clean build of fb6a0f2), counted
-behind the repair buffers.
+The loads are those of the 1.4 global placement (clean build of fb6a0f2),
+from which the networks are built, counted behind the buffers of its
+timing-driven repair.
 
 .. list-table::
    :header-rows: 1
@@ -1379,12 +1383,12 @@ behind the repair buffers.
      - Tie low
    * - Each lane (8)
      - 551
-     - 8 to 63, 296 in all
+     - 325 in all
      - 471
      - 0
    * - Unloader
      - 448
-     - 39
+     - 44
      - 397
      - 6
    * - Loader
@@ -1394,7 +1398,7 @@ behind the repair buffers.
      - 0
    * - Top level (SRAM capture and write)
      - 184
-     - 8
+     - 4
      - 184
      - 0
    * - Layer control, write control, check control
@@ -1419,13 +1423,15 @@ behind the repair buffers.
      - 220
    * - All
      - 5,801
-     - 422
+     - 452
      - 5,139
      - 666
 
 The ``scan_en`` loads are the SCE pins of 5,037 scan flops, 27 spare flops
 and 737 clock gates. The ``rst`` loads are the reset gates, the isolation
-gates and the clock-gate enables that take the registered reset. Every
+gates and the clock-gate enables that take the registered reset, seven
+synthesized inverters of it and the scan data pin of the register's
+successor on its chain. Every
 register of the partition resets synchronously, so each has its RESET_B
 pin tied high. The tied SRAM pins are the BIST inputs, the bit masks, the
 unused write data of port A and the delay selects, all on the macro's pin
@@ -1435,9 +1441,12 @@ Scan enable
 ~~~~~~~~~~~
 
 ``scan_en`` is held by case analysis in both timed modes (0 in func and
-capture, 1 in shift), so no timing check reads it. It only has to settle
-between a change and the next clock edge, and the tester gives it that time.
-The tree therefore needs no balance, only the electrical limits. It is an
+capture, 1 in shift), so no timing check reads it. That is deliberate: it is
+a static test control, and the test protocol, not a clock, places its
+change. The tester changes it only at the falling edge of the 25 MHz shift
+clock, 20 ns from either rising edge (integration notes, section Test), and
+it has to settle at every load within that time. The tree therefore needs
+no balance, only the electrical limits. It is an
 inverter tree of even depth from the port buffer: the loads are split in
 halves across the longer side of their spread until a group holds at most 8,
 each group is driven by an inverter at its middle, and the inverters are
@@ -1446,11 +1455,12 @@ grouped the same way a level up. The levels are 726 ``sg13g2_inv_1``, 91
 against 1,004 in 1.4. An inverter of drive 1 is 5.44 um2 against 7.26 um2
 for a buffer.
 
-In the trial layout (below), the slowest load sees scan enable 1.50 ns after
-the partition pin at the slow corner, with a slew of 0.648 ns at a leaf that
-drives 0.103 pF, against the library's limits of 8 loads and a 2.51 ns
-slew. The shift period is 40 ns. The integration notes give the tester's
-allowance.
+In the trial layout (below), with the case analysis taken off, the slowest
+load sees scan enable 1.71 ns after the partition pin at the slow corner and
+the fastest 0.29 ns after it at the fast corner. The worst slew is 0.648 ns,
+at a leaf that drives 0.103 pF, against the library's limits of 8 loads and
+a 2.51 ns slew. Both delays lie far inside the 20 ns that the protocol
+gives.
 
 Registered reset
 ~~~~~~~~~~~~~~~~
@@ -1462,8 +1472,9 @@ clock-gate enables. Copies of the reset register per lane, as
 and would still need a tree of their own beyond eight loads, so the reset
 gets a planned tree instead. The repair's tree holds both polarities: 223
 loads take ``rst`` and 228 take it inverted, because the repair folded an
-inversion into some of the loads. The scan chain that shifts from the
-register stays on its output. Each polarity gets its own inverter tree
+inversion into some of the loads. The scan data pin of the register's chain
+successor stays on the register's output, outside the tree, so that no
+shift path crosses a net that hold repair cannot buffer. Each polarity gets its own inverter tree
 from the register, of even depth for the first (32 inverters) and of odd
 depth for the second (34), 66 cells against 90 in 1.4. ``snap_reset``,
 nine loads on the decoder loop path of the offset change, stays with the
@@ -1475,15 +1486,15 @@ Tie-offs
 ~~~~~~~~
 
 One tie cell serves up to 8 pins of one value, grouped by the same halving:
-SRAM pins along their own macro's pin edge within 40 um, with the tie placed
-2 um off the edge at the group's middle, and register RESET_B pins within
-150 um. The tie nets carry no signal, so only the fanout limit and the
-routing they take bound them. The spares keep their own ties. The
-partition then has 737 tie cells against 1,484 in 1.4: 89 low (1.4: 661)
-and 648 high (823).
+SRAM pins of either value along their own macro's pin edge within 40 um,
+with the tie placed 2 um off the edge at the group's middle, and register
+RESET_B pins within 150 um. The tie nets carry no signal, so only the
+fanout limit and the routing they take bound them. The spares keep their
+own ties. The partition then has 772 tie cells against 1,484 in 1.4: 88
+low (1.4: 661) and 684 high (823).
 
 Release 1.4 merged ties after placement repair and lost 659 of them in the
-clock tree stage. Its timing repair after the tree applies the router's own
+clock tree stage. The timing repair of that stage applies the router's own
 rule for ties, which splits a tie that it finds to hold too many pins or
 too much wire, and gives each SRAM pin a tie of its own. It leaves only
 cells and nets under dont_touch as they are, and the 1.4 merge set none.
@@ -1495,20 +1506,25 @@ Kept from the later steps
 Every cell and net of the three networks is dont_touch from the moment it
 is wired. Placement repair, the timing repair after the clock tree, hold
 repair and repair at global routing neither size, buffer nor remove them.
-Detailed placement still legalizes their cells. The clock tree step reads
+Detailed placement still legalizes their cells, and the timing repair after
+the tree still swaps pins and rebuilds cones at their loads (18 load pins of
+the reset tree change in the trial), so a network stands as built at its
+drivers and is checked at its loads on the routed layout. The clock tree step reads
 only clock nets. The offset change touches only spares and the nets of the
 changed cones, and holds every other net as before. A change that needs a
 constant cannot take it from these ties, which are full and dont_touch. The
-cone mapping refuses a constant input today, and the 1.4 change needs none.
-A later one would take a spare cluster's own low tie, which loses a load
-for each spare gate that a change uses.
+cone mapping refuses a constant input today, and the offset change needs
+none. A later change would take a constant 0 from a low tie of the same
+spare cluster with room and a constant 1 from the cluster's high tie (a
+spare gate taken into use frees a place on its tie). The mapping does not
+do this yet.
 
 Expected saving and risk
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trial layout of the 1.4 partition with the networks (the 1.4 netlist,
-floorplan and global placement, then the flow from placement repair on)
-gave these figures, from the area breakdown and the flow's report.
+A trial layout of the 1.4 RTL with the networks, built with the flow and
+script as committed, gave these figures from the area breakdown and the
+flow's report.
 
 .. list-table::
    :header-rows: 1
@@ -1527,30 +1543,37 @@ gave these figures, from the area breakdown and the flow's report.
      - 298 um2 (0.02 points)
    * - Tie cells
      - 1,484 cells, 10,770 um2
-     - 737 cells, 5,349 um2
-     - 5,421 um2 (0.41 points)
+     - 772 cells, 5,603 um2
+     - 5,167 um2 (0.39 points)
    * - Partition
-     - 779,116 um2 (58.68%)
-     - 771,467 um2 (58.11%)
-     - 7,649 um2 (0.58 points)
+     - 22,767 cells, 779,116 um2 (58.68%)
+     - 21,853 cells, 771,713 um2 (58.12%)
+     - 7,403 um2 (0.56 points)
 
-Routed, the trial has 791,586 um2 (59.62%) against 798,039 um2 (60.11%).
+Routed, the trial has 791,329 um2 (59.60%) against 798,039 um2 (60.11%).
 The risks, and what covers them:
 
-- Timing. The reset release keeps +1.57 ns at the slow corner, and the
-  flow's report gives +0.726 ns of setup and +0.070 ns of hold for the
-  whole partition (1.4: +0.835 and +0.080 ns). ``scan_en`` is held
-  constant in both modes. Sign-off times both modes at every corner, and
-  flat timing times the partition in the top.
-- Hold. The reset paths cross the tree and stay far from hold. Shift-mode
-  hold is on the scan data pins, which the networks do not touch.
-- IR drop and density. 1,430 fewer cells sit spread over the core, and the
-  new inverters are no larger than the buffers they replace. The IR sum is
-  run again.
+- Timing. The reset release keeps +1.57 ns of setup at the slow corner
+  with the constraints' OCV derates and about +0.4 ns of hold at the fast
+  corner. The flow's report gives +0.753 ns of setup and +0.046 ns of hold
+  for the whole partition (1.4: +0.835 and +0.080 ns), the hold at an SRAM
+  data pin that the networks do not reach. ``scan_en`` is held constant in
+  both modes. Sign-off times both modes at every corner, and flat timing
+  times the partition in the top.
+- Hold. The reset paths cross the tree and stay far from hold, and no scan
+  data pin hangs on a network net.
+- IR drop and density. 914 fewer cells sit spread over the core, and the new
+  inverters are no larger than the buffers they replace. The ties gather
+  at the SRAM pin edges, where the cell density of a 15 um band still falls
+  (about 36% to 23% in the first trial). The IR sum is run again.
 - Scan. Every SCE pin stays on ``scan_en`` with its polarity. The scan
   checks trace the chains and the floorplan check counts them.
 - Spares. Their cells and ties are not touched. Their flops' SCE pins join
   the tree like any other.
+
+The partition stays over the plan's 56% after three attempts. The SRAMs,
+scan flops and clock gates alone take 47.6% of the core (section Area
+recovery, The limit).
 
 Checks
 ~~~~~~
