@@ -36,6 +36,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+# scan enable, reset and tie-offs are built from their loads before the
+# repair, which then leaves them as they are
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/networks.tcl
 export SCAN_MAX_LENGTH = 360
 
 # clock tree; the cells' fanout limit of 8 holds on clock nets too
