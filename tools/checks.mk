@@ -44,3 +44,35 @@ skew-case:
 	! cmp -s $(BUKOBA_RX_SKEW_NETLIST) $(SKEW_CASE_DIR)/bukoba_rx.v
 	! $(call skew_run,fast,$(SKEW_CASE_DIR)/bukoba_rx.v,$(BUKOBA_RX_SKEW_SPEF_FAST),$(LDPC_DEC_SKEW_SPEF_FAST),$(SKEW_CASE_DIR))
 	grep -qE '^FAIL clk_core u_dec1: offset \+(0\.[1-9]|[1-9])' $(SKEW_CASE_DIR)/fast.log
+
+# The partition's scan enable, reset and tie-off networks on the routed
+# layout, one session a corner with the sign-off extraction; the figures
+# that it prints are reported, not judged.
+NETWORKS_DIR = $(CHECKS_DIR)/networks
+NETWORKS_ODB ?= $(LDPC_DEC_RESULTS)/6_final.odb
+NETWORKS_SPEF_DIR ?= $(BUILD_DIR)/signoff/ldpc_dec/parasitics
+networks_spef_slow = $(NETWORKS_SPEF_DIR)/slow_1p08V_125C.spef
+networks_spef_fast = $(NETWORKS_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# $(call networks_run,CORNER,DIR,CASE) passes only when the session ends
+# with its own PASS line
+networks_run = ( mkdir -p $(2) && \
+	NETWORKS_CORNER=$(1) NETWORKS_LIBS="$(call view_libs_$(1),$(SRAM_2P))" NETWORKS_ODB=$(NETWORKS_ODB) \
+	NETWORKS_SPEF=$(networks_spef_$(1)) NETWORKS_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc NETWORKS_CASE=$(3) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/networks.tcl > $(2)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|case|scan_en|rst|ties|networks)' $(2)/$(1).log || tail -5 $(2)/$(1).log; \
+	test $$status -eq 0 && grep -q '^networks $(1): PASS' $(2)/$(1).log )
+
+.PHONY: networks-check networks-case
+networks-check:
+	failed=0; \
+	$(call networks_run,slow,$(NETWORKS_DIR),) || failed=1; \
+	$(call networks_run,fast,$(NETWORKS_DIR),) || failed=1; \
+	test $$failed -eq 0
+
+# The same check must refuse the layout with a repair buffer on a leaf net
+# of the scan enable tree.
+networks-case:
+	! $(call networks_run,slow,$(NETWORKS_DIR)/buffer,buffer)
+	grep -q '^FAIL rebuffer_case (sg13g2_buf_1) stands in the scan_en network' $(NETWORKS_DIR)/buffer/slow.log
