@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case floorplan-check-routed top-floorplan-check-routed floorplan-case-routed ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
 
 # reference model and its committed cases
 model-tests:
@@ -56,6 +56,30 @@ partition-flow:
 floorplan-check:
 	$(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_FLOORPLAN_OPEN) --def $(LDPC_DEC_PLACED_DEF)
 
+# The routed partition and top, fill cells and antenna diodes left out of
+# the utilization, against their own open list
+LDPC_DEC_FLOORPLAN_OPEN_ROUTED = flow/ldpc_dec/open_routed
+LDPC_DEC_FLOORPLAN_ROUTED_DEF ?= $(LDPC_DEC_RESULTS)/6_final.def
+BUKOBA_RX_FLOORPLAN_ROUTED_DEF ?= $(BUKOBA_RX_RESULTS)/6_final.def
+
+floorplan-check-routed:
+	$(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_FLOORPLAN_OPEN_ROUTED) --def $(LDPC_DEC_FLOORPLAN_ROUTED_DEF)
+
+top-floorplan-check-routed:
+	$(BUKOBA_RX_FLOORPLAN_CHECK) --def $(BUKOBA_RX_FLOORPLAN_ROUTED_DEF)
+
+# On the routed partition, the check must refuse fill cells turned into
+# logic gates of their footprint just over the open item's bound.
+LDPC_DEC_ROUTED_BOUND = $(shell sed -n 's/^utilization up to \([0-9.]*\) .*/\1/p' $(LDPC_DEC_FLOORPLAN_OPEN_ROUTED))
+
+floorplan-case-routed:
+	mkdir -p $(CHECKS_DIR)/ldpc_dec
+	$(PYTHON) tests/cases/floorplan/fill_to_logic.py --def $(LDPC_DEC_FLOORPLAN_ROUTED_DEF) $(addprefix --lef ,$(LDPC_DEC_LEFS)) \
+	  --bound $(LDPC_DEC_ROUTED_BOUND) --out $(CHECKS_DIR)/ldpc_dec/fill_to_logic.def
+	! $(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_FLOORPLAN_OPEN_ROUTED) --def $(CHECKS_DIR)/ldpc_dec/fill_to_logic.def > $(CHECKS_DIR)/ldpc_dec/fill_to_logic.log
+	grep '^FAIL utilization: [0-9.]* against at most 0.56, over the $(LDPC_DEC_ROUTED_BOUND) that its open item allows$$' $(CHECKS_DIR)/ldpc_dec/fill_to_logic.log
+	test "$$(grep -c '^FAIL' $(CHECKS_DIR)/ldpc_dec/fill_to_logic.log)" = 1
+
 # The same check must refuse a partition with a flipped SRAM, and one whose
 # utilization lies just over the plan's 56%, while it passes one just under;
 # with the utilization listed open, it must refuse a figure over the open
@@ -78,6 +102,10 @@ floorplan-case:
 	! cmp -s $(LDPC_DEC_FLOORPLAN_OPEN) $(LDPC_DEC_DIR)/placed/open_bound
 	! $(LDPC_DEC_FLOORPLAN_CHECK) --open $(LDPC_DEC_DIR)/placed/open_bound --def $(LDPC_DEC_PLACED_DEF) > $(LDPC_DEC_DIR)/placed/open_bound.log
 	grep '^FAIL utilization: 0.[0-9]* against at most 0.56, over the 0.561 that its open item allows$$' $(LDPC_DEC_DIR)/placed/open_bound.log
+	sed -f tests/cases/floorplan/inverted_chain.sed $(LDPC_DEC_PLACED_DEF) > $(LDPC_DEC_DIR)/placed/inverted_chain.def
+	! cmp -s $(LDPC_DEC_PLACED_DEF) $(LDPC_DEC_DIR)/placed/inverted_chain.def
+	! $(LDPC_DEC_FLOORPLAN_CHECK) --def $(LDPC_DEC_DIR)/placed/inverted_chain.def > $(LDPC_DEC_DIR)/placed/inverted_chain.log
+	grep '^FAIL scan chains: 16 chains against 16, scan_in\[0\] inverts$$' $(LDPC_DEC_DIR)/placed/inverted_chain.log
 
 early:
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(LDPC_DEC_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_dec.early
@@ -109,9 +137,9 @@ top-floorplan-case:
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
 # the project's checks beside sign-off, and the bad case that each must refuse
-checks: scale-zero floorplan-check top-floorplan-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
+checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
 
-check-cases: floorplan-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco scale-zero-case
+check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco scale-zero-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -366,6 +394,8 @@ ECO_CHECKS = CHECKS_DIR=$(BUILD_DIR)/checks_eco FLAT_DIR=$(BUILD_DIR)/checks_eco
 	BUKOBA_RX_SCAN_NETLIST=$(abspath $(ECO_OUT))/bukoba_rx_eco/layout/final.v \
 	LDPC_DEC_KNOWN_RTL="$(LDPC_DEC_ECO_RTL)" BUKOBA_RX_KNOWN_RTL="$(BUKOBA_RX_ECO_KNOWN_RTL)" \
 	LDPC_DEC_KNOWN_NETLIST=$(LDPC_DEC_ECO_NETLIST) \
+	NETWORKS_ODB=$(LDPC_DEC_ECO_RESULTS)/6_final.odb NETWORKS_SPEF_DIR=$(ECO_OUT)/ldpc_dec_eco/parasitics \
+	LDPC_DEC_FLOORPLAN_ROUTED_DEF=$(LDPC_DEC_ECO_RESULTS)/6_final.def BUKOBA_RX_FLOORPLAN_ROUTED_DEF=$(BUKOBA_RX_ECO_RESULTS)/6_final.def \
 	IR_PARTITION_REPORT=$(ECO_OUT)/ldpc_dec_eco/report.json IR_TOP_REPORT=$(ECO_OUT)/bukoba_rx_eco/report.json \
 	TOP_ANTENNA_GDS=$(BUKOBA_RX_ECO_RESULTS)/6_final.gds
 

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Placed DEF and flow settings against the floorplan and scan targets."""
+"""Placed or routed DEF and flow settings against the floorplan and scan targets."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+# the area breakdown's physical cells and the netlist scan trace's buffers
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from area_breakdown import PHYSICAL  # noqa: E402
+from scan_chains import BUFFER, INVERTER  # noqa: E402
 
 TARGETS = {
     "ldpc_dec": {
@@ -67,9 +72,20 @@ def lef_sizes(paths):
     return sizes
 
 
-def section(text, name):
-    match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END " + name, text, re.S | re.M)
-    return match.group(1) if match else ""
+def section(text, name, path):
+    match = re.search(r"^" + name + r"\s+(\d+)\s*;(.*?)^END " + name, text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"{path}: no {name} section")
+    entries = [entry for entry in match.group(2).split(";") if entry.strip()]
+    if len(entries) != int(match.group(1)):
+        raise SystemExit(f"{path}: {len(entries)} entries in {name} against {match.group(1)} declared")
+    return entries
+
+
+# A net's connections stand before its first option. The wiring of a routed
+# DEF follows as options and holds coordinate pairs that look like them.
+NET_HEAD = re.compile(r"\s*-\s+(\S+)\s*((?:(?:MUSTJOIN\s*)?\(\s*[^()\s]+\s+[^()\s]+(?:\s+\+\s+SYNTHESIZED)?\s*\)\s*)*)(?=\+|$)")
+CONNECTION = re.compile(r"\(\s*([^()\s]+)\s+([^()\s]+)")
 
 
 def read_def(path):
@@ -80,10 +96,10 @@ def read_def(path):
     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         rows.append((float(x) / scale, float(y) / scale, int(count) * float(step) / scale))
     components = {}
-    for entry in section(text, "COMPONENTS").split(";"):
+    for entry in section(text, "COMPONENTS", path):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
         if not match:
-            continue
+            raise SystemExit(f"{path}: unparsed component {entry.strip()[:80]}")
         name, master, rest = match.groups()
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
         halo = re.search(r"\+\s+HALO\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", rest)
@@ -94,10 +110,10 @@ def read_def(path):
             "halo": tuple(float(v) / scale for v in halo.groups()) if halo else None,
         }
     pins = {}
-    for entry in section(text, "PINS").split(";"):
+    for entry in section(text, "PINS", path):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
         if not match:
-            continue
+            raise SystemExit(f"{path}: unparsed pin {entry.strip()[:80]}")
         name = unescape(match.group(1))
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
@@ -108,11 +124,15 @@ def read_def(path):
             "location": (float(place.group(1)) / scale, float(place.group(2)) / scale) if place else None,
         }
     nets = {}
-    for entry in section(text, "NETS").split(";"):
-        match = re.search(r"-\s+(\S+)", entry)
+    for entry in section(text, "NETS", path):
+        match = NET_HEAD.match(entry)
         if not match:
-            continue
-        nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+            raise SystemExit(f"{path}: unparsed net {entry.strip()[:80]}")
+        terminals = [(unescape(owner), pin) for owner, pin in CONNECTION.findall(match.group(2))]
+        strangers = [owner for owner, _ in terminals if owner != "PIN" and owner not in components]
+        if strangers:
+            raise SystemExit(f"{path}: net {match.group(1)} connects {strangers[0]}, which is no component")
+        nets[unescape(match.group(1))] = terminals
     return die, rows, components, pins, nets
 
 
@@ -182,26 +202,29 @@ def trace_chains(components, pins, nets, partition=None):
                 continue
             loads.setdefault(net, []).append((owner, pin))
             drivers.setdefault((owner, pin), net)
-    # the scan flops, partition inputs or scan outputs that a net reaches
-    # through buffers
+    # The scan flops, partition inputs or scan outputs that a net reaches
+    # through buffers and inverters. Timing repair can leave a chain on an
+    # inverter pair of the functional logic, so the parity is carried along.
     def next_hops(net):
         found = []
-        stack = [net]
+        stack = [(net, False)]
         seen = set()
         while stack:
-            current = stack.pop()
+            current, inverted = stack.pop()
             if current is None or current in seen:
                 continue
             seen.add(current)
-            found.extend(("port", pin) for owner, pin in nets.get(current, []) if owner == "PIN" and pin.startswith("scan_out["))
+            found.extend(("port", inverted, pin) for owner, pin in nets.get(current, []) if owner == "PIN" and pin.startswith("scan_out["))
             for owner, pin in loads.get(current, []):
                 master = components[owner]["master"]
                 if pin == "SCD":
-                    found.append(("flop", owner))
+                    found.append(("flop", inverted, owner))
                 elif master == partition and pin.startswith("scan_in["):
-                    found.append(("partition", owner, pin))
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    stack.append(drivers.get((owner, "X")))
+                    found.append(("partition", inverted, owner, pin))
+                elif BUFFER.match(master) and pin == "A":
+                    stack.append((drivers.get((owner, "X")), inverted))
+                elif INVERTER.match(master) and pin == "A":
+                    stack.append((drivers.get((owner, "Y")), not inverted))
         return found
 
     chains = []
@@ -212,6 +235,7 @@ def trace_chains(components, pins, nets, partition=None):
         length = 0
         end = None
         through = []
+        inverted = False
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
@@ -219,27 +243,31 @@ def trace_chains(components, pins, nets, partition=None):
             if len(hops) != 1:
                 break
             hop = hops[0]
+            inverted ^= hop[1]
             if hop[0] == "port":
-                end = hop[1]
+                end = hop[2]
                 break
             if hop[0] == "flop":
                 length += 1
-                net = drivers.get((hop[1], "Q"))
+                net = drivers.get((hop[2], "Q"))
             else:
-                through.append(hop[1])
-                net = drivers.get((hop[1], hop[2].replace("scan_in", "scan_out")))
-        chains.append((port, end, length, through))
+                through.append(hop[2])
+                net = drivers.get((hop[2], hop[3].replace("scan_in", "scan_out")))
+        chains.append((port, end, length, through, inverted))
     return chains
 
 
 def check_partition(target, die, rows, components, pins, nets, sizes, settings, checks):
     width = die[2] - die[0]
 
-    # utilization of the core, macros included
+    # utilization of the core, macros included and physical cells left out
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values() if c["master"] in sizes)
+    areas = [(sizes[c["master"]][0] * sizes[c["master"]][1], bool(PHYSICAL.fullmatch(c["master"])))
+             for c in components.values() if c["master"] in sizes]
+    used = sum(area for area, physical in areas if not physical)
+    physical_cells = sum(1 for _, physical in areas if physical)
     utilization = used / core_area
     # the rows of release 1.1, which 56% utilization of that netlist gave
     core_rows = round((core[3] - core[1]) / 3.78)
@@ -248,6 +276,8 @@ def check_partition(target, die, rows, components, pins, nets, sizes, settings, 
         checks.failed += 1
         print(f"FAIL utilization: no size for {unknown[:3]}")
     else:
+        print(f"utilization {utilization:.4f} without physical cells ({physical_cells:,} physical cells left out"
+              + (f", {sum(area for area, _ in areas) / core_area:.4f} with them)" if physical_cells else ")"))
         checks.check("utilization", utilization <= target["utilization"],
                      f"{utilization:.4f} against at most {target['utilization']}", value=utilization)
 
@@ -310,8 +340,10 @@ def check_partition(target, die, rows, components, pins, nets, sizes, settings, 
     flops = sum(1 for c in components.values() if c["master"].startswith("sg13g2_sdf"))
     limit = min(target["scan_max_length"], int(settings.get("SCAN_MAX_LENGTH", target["scan_max_length"])))
     open_chains = [c[0] for c in chains if c[1] is None]
-    checks.check("scan chains", len(chains) == target["scan_chains"] and not open_chains,
-                 f"{len(chains)} chains against {target['scan_chains']}" + (f", {open_chains[0]} reaches no scan output" if open_chains else ""))
+    inverting = [c[0] for c in chains if c[1] is not None and c[4]]
+    checks.check("scan chains", len(chains) == target["scan_chains"] and not open_chains and not inverting,
+                 f"{len(chains)} chains against {target['scan_chains']}" + (f", {open_chains[0]} reaches no scan output" if open_chains else "")
+                 + (f", {inverting[0]} inverts" if inverting else ""))
     longest = max((c[2] for c in chains), default=0)
     checks.check("scan length", longest <= limit, f"longest {longest} flops against {limit}")
     checks.check("scan coverage", sum(c[2] for c in chains) == flops, f"{sum(c[2] for c in chains)} of {flops} scan flops on a chain")
@@ -355,8 +387,9 @@ def check_top(target, die, rows, components, pins, nets, sizes, settings, checks
         cw, ch = sizes[cell["master"]]
         if cell["location"][1] < band[0] - 1e-6 or cell["location"][1] + ch > band[1] + 1e-6:
             outside.append(name)
+    physical = sum(1 for cell in cells.values() if PHYSICAL.fullmatch(cell["master"]))
     checks.check("band cells", not outside, f"{len(cells) - len(outside)} of {len(cells)} top cells and macros in the band"
-                 + (f", not {outside[0]}" if outside else ""))
+                 + (f" ({physical:,} physical)" if physical else "") + (f", not {outside[0]}" if outside else ""))
     for row, names in (("north", ("u_dec0", "u_dec1")), ("south", ("u_dec2", "u_dec3"))):
         west, east = boxes[names[0]], boxes[names[1]]
         gap = east[0] - west[2]
@@ -431,8 +464,10 @@ def check_top(target, die, rows, components, pins, nets, sizes, settings, checks
     # scan chains: the partitions' pass through, the top's own stay short
     chains = trace_chains(components, pins, nets, target["partition"])
     open_chains = [c[0] for c in chains if c[1] is None]
-    checks.check("scan chains", len(chains) == target["scan_chains"] and not open_chains,
-                 f"{len(chains)} chains against {target['scan_chains']}" + (f", {open_chains[0]} reaches no scan output" if open_chains else ""))
+    inverting = [c[0] for c in chains if c[1] is not None and c[4]]
+    checks.check("scan chains", len(chains) == target["scan_chains"] and not open_chains and not inverting,
+                 f"{len(chains)} chains against {target['scan_chains']}" + (f", {open_chains[0]} reaches no scan output" if open_chains else "")
+                 + (f", {inverting[0]} inverts" if inverting else ""))
     own = [c for c in chains if not c[3]]
     mixed = [c[0] for c in chains if c[3] and c[2]]
     checks.check("scan own chains", len(own) == target["own_chains"] and not mixed,
