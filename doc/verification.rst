@@ -75,13 +75,17 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - both levels' whole sign-off reports
      - top's drop raised over its share
    * - Partition floorplan
-     - ``floorplan-check``
-     - placed DEF and flow settings of the partition
-     - u_post0 flipped; a partition just over 56% utilization refused, one just under passed (``floorplan-case``)
+     - ``floorplan-check``, ``floorplan-check-routed``
+     - placed and routed DEF and flow settings of the partition
+     - u_post0 flipped; a partition just over 56% utilization refused, one just under passed; a chain whose scan input buffer inverts (``floorplan-case``); fill cells of the routed partition turned into gates of their footprint just over the open item's bound (``floorplan-case-routed``)
    * - Top floorplan
-     - ``top-floorplan-check``
-     - placed DEF and flow settings of the top
+     - ``top-floorplan-check``, ``top-floorplan-check-routed``
+     - placed and routed DEF and flow settings of the top
      - u_dec1 placed in R0
+   * - Partition distribution networks
+     - ``networks-check``
+     - the routed partition's database and the sign-off extraction at the slow and fast corners, with the functional constraints
+     - a repair buffer on a leaf net of the scan enable tree (``networks-case``)
 
 Scan shift
 ~~~~~~~~~~
@@ -146,14 +150,19 @@ unreadable or missing drop item fails the check.
 Floorplans
 ~~~~~~~~~~
 
-flow/check_floorplan.py holds each level's placed DEF and its flow settings
-to the floorplan and scan targets. For the partition these are the 56%
+flow/check_floorplan.py holds each level's placed or routed DEF and its flow
+settings to the floorplan and scan targets. It reads a net's connections and
+not its wiring, and leaves physical cells (fill, decap, tap and antenna
+diodes) out of the utilization. A chain may pass through buffers and
+inverter pairs, and a chain that inverts fails. For the partition these are the 56%
 utilization, the SRAM orientations and keep-outs, the pin sides and track
 offsets, the routing layers Metal1 to Metal5, supply pins on TopMetal1 and
 16 chains of at most 360 flops. A check listed in flow/ldpc_dec/open, with
 its reason, is reported as open in place of failed; the utilization stands
-there, since the partition does not reach 56% (plan, section Area
-recovery). A listed check that passes, or that no longer runs, fails. For the top, each partition must stand in its
+there with a bound on the placed figure, and in flow/ldpc_dec/open_routed
+with a bound on the routed one, since the partition does not reach 56%
+(plan, sections Area recovery and Distribution networks). A listed check
+that passes, or that no longer runs, fails. For the top, each partition must stand in its
 quadrant with its orientation (u_dec0 R0, u_dec1 MY, u_dec2 MX, u_dec3 R180).
 Every top cell and SRAM must lie in the band between the partitions, and the
 band must be 250 to 350 um high. The channels between the west and east
@@ -165,6 +174,19 @@ its centre. The fe_* pins must lie on the west edge, and the mac_* and apb_*
 pins and clk_core on the east edge, all within the band. Routing must reach
 TopMetal1, and the supply pins must lie on TopMetal2. The top's eight own
 chains must hold at most 360 flops each.
+
+Distribution networks
+~~~~~~~~~~~~~~~~~~~~~
+
+checks/networks.tcl reads the routed partition and fails unless the scan
+enable tree, the reset tree and every tie cell outside the spares are
+dont_touch, no driver on them holds more than 8 loads, no repair buffer
+stands in the trees, every SCE pin takes ``scan_en`` with its polarity, and
+every register's RESET_B is held high by a tie. It reports, without judging
+them, the scan enable's delay from the pin to its slowest load and its
+worst slew at the slow corner, its delay to the fastest load at the fast
+corner, and the setup and hold slack of the reset release through the tree
+at each corner, since the sign-off command judges timing.
 
 Results
 -------

@@ -38,7 +38,11 @@ the used area:
 
 The floorplan check then stops on the routed DEF with a ``KeyError`` in its
 scan chain trace, because it reads the routing points of each net as
-terminals. Its utilization line is printed before that.
+terminals. Its utilization line is printed before that. From release 1.5
+the check reads only a net's connections and leaves physical cells out: on
+the routed partition of release 1.4 (clean build of fb6a0f2) it gives 0.6011
+with 48,020 physical cells left out, and the same scan verdicts as on the
+placed DEF.
 
 Breakdown
 ---------
