@@ -1571,6 +1571,19 @@ The risks, and what covers them:
 - Spares. Their cells and ties are not touched. Their flops' SCE pins join
   the tree like any other.
 
+The clock tree builder puts more leaves where rows have room, and the area
+that the networks free went that way: the trial's tree had 1,351 leaf
+buffers against 1,239 in 1.4 (1,505 clock buffers against 1,356), and the
+partition's clock power rose from 5.95 to 6.12 mW at sign-off. The tree
+therefore aims at a register clock slew of 0.1 ns in place of the
+library's 0.084 ns (flow/ldpc_dec/config.mk), well inside the 150 ps that
+sign-off allows at the typical corner. On the same placement that gives
+1,175 leaves and 1,378 clock buffers, 5.98 mW of clock power and 30.118 mW
+in all (1.4: 30.143 mW), and 790,295 um2 routed (59.52%), with +0.677 ns
+of setup and +0.052 ns of hold at sign-off (1.4: +0.772 and +0.067 ns).
+The lower slacks are on paths that the networks do not touch: an input port
+into the first flop of a chain, and the SRAM write data.
+
 The partition stays over the plan's 56% after three attempts. The SRAMs,
 scan flops and clock gates alone take 47.6% of the core (section Area
 recovery, The limit).

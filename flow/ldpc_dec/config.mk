@@ -46,6 +46,12 @@ export CTS_CLUSTER_SIZE = 8
 # The tree takes buffers of drive 1 to 4: those of drive 8 and 16 cost more
 # internal power at the leaves than their sharper edges are worth.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+# The tree builder adds leaves wherever rows have room, so the area that the
+# distribution networks free went into 112 more leaves and 0.16 mW of clock
+# power. A slew aim of 0.1 ns at the registers, against the library's
+# 0.084 ns, keeps the leaves below those of 1.4. The flags repeat the two
+# settings above, which the argument list replaces.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -buf_list {$(CTS_BUF_LIST)} -repair_clock_nets -max_slew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TIMING_SDC = $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc
