@@ -28,11 +28,13 @@ SRAM = re.compile(r"RM_\w+")
 FLOP = re.compile(r"sg13g2_s?df\w+")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d+")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
 
 SPARE_NAME = re.compile(r"spare_")
 CLOCK_TREE_NAME = re.compile(r"(clkbuf|clkload|cts)")
 HOLD_NAME = re.compile(r"hold\d")
+NETWORK_NAME = re.compile(r"(scan_en|rst)_(?:even|odd)_tree\d+_\d+")
 REPAIR_NAME = re.compile(r"(rebuffer|fanout|split|wire|max_length|input|output|load_slew)\d")
 REMAP_NAME = re.compile(r"remap\d")
 SCAN_PORT_NAME = re.compile(r"port_buffer_scan_")
@@ -302,6 +304,8 @@ def classify(layout, macros, liberty, max_fanout, wire_capacitance, synthesized,
             group_of[name] = ("spare cells", "ties" if TIE.fullmatch(master) else ("flops" if FLOP.fullmatch(master) else "gates"))
         elif CLOCK_TREE_NAME.match(name) and BUFFER.fullmatch(master):
             group_of[name] = ("clock tree buffers", "")
+        elif NETWORK_NAME.fullmatch(name) and INVERTER.fullmatch(master):
+            group_of[name] = ("distribution networks", NETWORK_NAME.fullmatch(name).group(1) + " tree")
         elif HOLD_NAME.match(name):
             group_of[name] = ("hold buffers", None)
         elif REPAIR_NAME.match(name):
@@ -503,7 +507,7 @@ def classify(layout, macros, liberty, max_fanout, wire_capacitance, synthesized,
 
 
 GROUP_ORDER = ["SRAMs", "registers", "clock gates", "enable, hold and isolation", "other logic",
-               "repair buffers", "scan port buffers", "logic rebuilt by timing repair", "clock tree buffers",
+               "distribution networks", "repair buffers", "scan port buffers", "logic rebuilt by timing repair", "clock tree buffers",
                "hold buffers", "spare cells", "tie cells"]
 
 
