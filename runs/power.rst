@@ -552,6 +552,13 @@ Release 1.4 (clean clone of commit fb6a0f2, ``make power-estimate`` after its
 and 158.258 mW at the ECO'd top, with the same differences (+5.561, +24.803,
 +5.562 and +24.806 mW), since the area recovery changes no SRAM access either.
 
+Release 1.5 (clean clone of commit 948125b, ``make power-estimate`` after its
+``make signoff``) gives 30.118 and 35.679 mW in the partition, 134.701 and
+159.504 mW at the top, 29.828 and 35.389 mW in the ECO'd partition and 133.540
+and 158.346 mW at the ECO'd top, again with the same differences (+5.561,
++24.803, +5.562 and +24.806 mW). The top's own clock trees take 0.19 mW more
+than in 1.4 (runs/distribution_networks.rst).
+
 The 1.1 runs were rebuilt for this estimate in a clone of release 1.1
 (commit 7494372): its four layouts by the steps of ``make signoff`` and
 ``signoff-eco``, then ``--only power,lvs`` for each partition (the top counts

@@ -1,6 +1,54 @@
 Release runs of the ECO'd design
 ================================
 
+Release 1.5
+-----------
+
+``signoff run --release`` was run on both levels of the ECO'd design of
+release 1.5 in the clean clone of its ``make signoff``
+(runs/make_signoff_clean_1_5.rst), each into a folder of its own.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL bukoba_rx_eco (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Every other check passed at both levels, as in release 1.4. Release 1.5 is
+therefore not signed off, for the partition's mutant draw, which the command
+cannot decide (signoff/pending). The partition's utilization, 58.12% placed
+and 59.52% routed against the plan's 56%, is the project's own floorplan
+check and stands open beside it (flow/ldpc_dec/open and open_routed).
+
+The survivor proofs ran in a clean clone of commit 0e6c764, whose RTL,
+proofs and ECO patch are those of the release, base and patched RTL one
+after the other, and all twelve passed (sby clock time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - ``make mutant-proofs`` (base)
+     - ``make mutant-proofs-eco`` (patched)
+   * - ldpc_dec_mutant_02 (lanes 0 and 1)
+     - 13:59
+     - 16:30
+   * - ldpc_dec_mutant_11
+     - 12:30
+     - 15:39
+   * - ldpc_dec_mutant_13
+     - 9:48
+     - 11:27
+   * - ldpc_dec_mutant_28
+     - 1:49
+     - 2:05
+   * - ldpc_dec_mutant_29
+     - 1:37
+     - 1:35
+   * - ldpc_dec_mutant_91
+     - 0:00
+     - 0:01
+
 Release 1.4
 -----------
 

@@ -44,3 +44,7 @@ make_signoff_clean_1_4_ldpc_dec,2026-12-25,ldpc_dec,signoff,fb6a0f2,0.772,0.000,
 make_signoff_clean_1_4_bukoba_rx,2026-12-25,bukoba_rx,signoff,fb6a0f2,0.712,0.000,0.023,0,0,241684,10566
 make_signoff_clean_1_4_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,fb6a0f2,0.772,0.000,0.067,0,0,509249,18924
 make_signoff_clean_1_4_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,fb6a0f2,0.712,0.000,0.023,0,0,241684,10566
+make_signoff_clean_1_5_ldpc_dec,2026-12-25,ldpc_dec,signoff,948125b,0.677,0.000,0.052,0,0,501500,18999
+make_signoff_clean_1_5_bukoba_rx,2026-12-25,bukoba_rx,signoff,948125b,0.213,0.000,0.016,0,0,243373,10555
+make_signoff_clean_1_5_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,948125b,0.678,0.000,0.053,0,0,501500,18924
+make_signoff_clean_1_5_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,948125b,0.213,0.000,0.016,0,0,243373,10555
