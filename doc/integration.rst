@@ -54,6 +54,16 @@ Chains 16N to 16N+15 run through partition ``u_decN`` and chains 64 to 71
 through the top's own logic, one clock domain a chain. ``test_mode`` bypasses
 the reset synchronizers and holds every SRAM idle.
 
+The constraints hold ``scan_en`` constant in both timed modes, so no check
+times its change. The tester must change it only at the falling edge of the
+shift clock, 20 ns from either rising edge, with every clock at 25 MHz. Inside
+each partition the scan enable reaches its slowest load 1.88 ns after the
+partition pin at the slow corner and its fastest 0.28 ns after it at the fast
+corner (release 1.5, ``make networks-check``). The top's own distribution
+from its ``scan_en`` port to the partitions and to its own flops comes on top
+of that. It has not been measured, and the window leaves it about 18 ns
+before the next rising edge and after the last one.
+
 Power and floorplan
 -------------------
 
@@ -144,8 +154,24 @@ on the sign-off figure, on which they were set.
      - 1.4
      - 133.451
      - 158.258
+   * - Partition
+     - 1.5
+     - 30.118
+     - 35.679
+   * - Top with four partitions
+     - 1.5
+     - 134.701
+     - 159.504
+   * - Partition, ECO'd
+     - 1.5
+     - 29.828
+     - 35.389
+   * - Top, ECO'd
+     - 1.5
+     - 133.540
+     - 158.346
 
-The hand-off is the ECO'd design, so a supply budget for release 1.4 takes
+The hand-off is the ECO'd design, so a supply budget for release 1.5 takes
 158.3 mW for the block on the workload, of which 35.4 mW is each partition. Both
 figures are typical-corner averages over the workload run and include no
 margin for a busier traffic pattern or the slow or fast corner's leakage.
@@ -232,9 +258,9 @@ netlist with the partition's in all four places and read the top's SPEF once
 and the partition's SPEF once for each copy (``read_spef -path u_decN``), with
 the top's SDC of the mode.
 
-The partition's clock pin reaches its registers in about 1.98 ns at the slow
-corner, 1.21 ns at the typical and 0.77 ns at the fast corner (mean arrival at
-its registers, release 1.4), and its SRAMs earlier. The top's tree is built
+The partition's clock pin reaches its registers in about 2.02 ns at the slow
+corner, 1.24 ns at the typical and 0.79 ns at the fast corner (mean arrival at
+its registers, release 1.5), and its SRAMs earlier. The top's tree is built
 to the insertion delay that the models give, so that each copy's registers
 lie within 0.15 ns of the mean arrival at the top's own registers (the clock
 skew check).
@@ -297,6 +323,32 @@ corner's clock-to-output arcs (about 1.08 ns on the first output arc of the
 partition, against 2.62 ns in the slow model). The sign-off power figures are
 unchanged. New is the supply estimate beside them (section Supply power),
 which a supply budget should take.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 changes nothing at the pins and nothing in function. The RTL,
+constraints, ports, their order, shapes and layers, the outlines, the SRAM
+places, the clocks and the port budgets are those of 1.4. The partition's
+scan enable and reset are now inverter trees built from their loads, its
+tie cells serve up to eight pins each, and its clock tree aims at a slower
+register slew, so the partition's layout and every view of it are new, and
+the top is built again on them with its own scripts. The integrator takes
+every view of 1.5 together: the partition's abstract, Liberty of each
+corner, GDS and SPEF, and the top's database, GDS, abstract, Liberty and
+SPEF.
+
+The partition's registers are reached about 2.02 ns after its clock pin at
+the slow corner and 0.79 ns at the fast corner (1.98 and 0.77 ns in 1.4), and
+the top's clk_core registers about 3.48 ns after the top's clk_core port at
+the slow corner and 1.36 ns at the fast corner (3.00 and 1.11 ns in 1.4). A
+chip-level tree that balances against the top's Liberty models takes the new
+insertion delay from them. The power on the sign-off workloads is 30.1 mW a
+partition and 134.7 mW for the top with its four partitions (ECO'd 29.8 and
+133.5 mW), against 30.1 and 134.6 mW in 1.4, and the supply estimates are
+35.7 and 159.5 mW (ECO'd 35.4 and 158.3 mW). The static drop is 0.058% in the
+partition and 0.183% in the top, 0.241% in all on VDD and 0.204% on VSS.
+The tester's window for ``scan_en`` is given in section Test.
 
 Changes from release 1.3
 ------------------------

@@ -1583,7 +1583,10 @@ sign-off allows at the typical corner. On the same placement that gives
 in all (1.4: 30.143 mW), and 790,295 um2 routed (59.52%), with +0.677 ns
 of setup and +0.052 ns of hold at sign-off (1.4: +0.772 and +0.067 ns).
 The lower slacks are on paths that the networks do not touch: an input port
-into the first flop of a chain, and the SRAM write data.
+into the first flop of a chain, and the SRAM write data. The release's clean
+run (runs/make_signoff_clean_1_5.rst) repeats this layout, and gives 134.701
+mW at the top (1.4: 134.607 mW), whose own trees came later when it was laid
+out again on the new views (runs/distribution_networks.rst).
 
 The partition stays over the plan's 56% after three attempts. The SRAMs,
 scan flops and clock gates alone take 47.6% of the core (section Area
