@@ -4,10 +4,10 @@
 # levels is the partition's hold uncertainty and the hold margin that its
 # repair keeps.
 SKEW_DIR = $(CHECKS_DIR)/skew
-SKEW_HOLD_UNCERTAINTY = $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc)
+SKEW_HOLD_UNCERTAINTY = $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(LDPC_DEC_FUNC_SDC))
 SKEW_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(PROJECT_ROOT)/flow/ldpc_dec/config.mk)
 SKEW_BOUND = $(shell awk "BEGIN { print $(SKEW_HOLD_UNCERTAINTY) + $(SKEW_HOLD_MARGIN) }")
-SKEW_SDC ?= $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc
+SKEW_SDC ?= $(BUKOBA_RX_FUNC_SDC)
 LDPC_DEC_SKEW_NETLIST ?= $(BUILD_DIR)/signoff/ldpc_dec/layout/final.v
 BUKOBA_RX_SKEW_NETLIST ?= $(BUILD_DIR)/signoff/bukoba_rx/layout/final.v
 LDPC_DEC_SKEW_SPEF_SLOW ?= $(BUILD_DIR)/signoff/ldpc_dec/parasitics/slow_1p08V_125C.spef
@@ -58,7 +58,7 @@ networks_spef_fast = $(NETWORKS_SPEF_DIR)/fast_1p32V_m40C.spef
 # with its own PASS line
 networks_run = ( mkdir -p $(2) && \
 	NETWORKS_CORNER=$(1) NETWORKS_LIBS="$(call view_libs_$(1),$(SRAM_2P))" NETWORKS_ODB=$(NETWORKS_ODB) \
-	NETWORKS_SPEF=$(networks_spef_$(1)) NETWORKS_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc NETWORKS_CASE=$(3) \
+	NETWORKS_SPEF=$(networks_spef_$(1)) NETWORKS_SDC=$(LDPC_DEC_FUNC_SDC) NETWORKS_CASE=$(3) \
 	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/networks.tcl > $(2)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|case|scan_en|rst|ties|networks)' $(2)/$(1).log || tail -5 $(2)/$(1).log; \

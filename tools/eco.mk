@@ -179,3 +179,13 @@ $(BUKOBA_RX_ECO_RESULTS)/6_final.gds: $(addprefix $(BUKOBA_RX_RESULTS)/6_final.,
 
 .PHONY: eco-top
 eco-top: $(BUKOBA_RX_ECO_RESULTS)/6_final.gds
+
+# the same report on the routed partition of a level laid out from the
+# patched RTL, such as the speed grades
+.PHONY: ldpc_dec-loop
+ldpc_dec-loop: $(LDPC_DEC_RESULTS)/6_final.odb
+	ECO_TIMING_ODB=$(LDPC_DEC_RESULTS)/6_final.odb ECO_TIMING_SDC=$(LDPC_DEC_RESULTS)/6_final.sdc \
+	ECO_TIMING_SPEF=$(LDPC_DEC_RESULTS)/6_final.spef \
+	$(LDPC_DEC_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/timing.tcl RUN_LOG_NAME_STEM=timing_loop > /dev/null 2>&1 \
+	  || (tail -30 $(LDPC_DEC_DIR)/logs/ihp-sg13g2/ldpc_dec/base/timing_loop.log; exit 1)
+	grep -E '^(loop|worst) ' $(LDPC_DEC_DIR)/logs/ihp-sg13g2/ldpc_dec/base/timing_loop.log

@@ -21,6 +21,21 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# constraints of each level and mode, and the partition's side of its
+# functional port budget, which the top's repair keeps to; the speed grades
+# name their own
+LDPC_DEC_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+LDPC_DEC_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/ldpc_dec.shift.sdc
+BUKOBA_RX_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc
+BUKOBA_RX_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/bukoba_rx.shift.sdc
+ldpc_dec_sdc_func = $(LDPC_DEC_FUNC_SDC)
+ldpc_dec_sdc_shift = $(LDPC_DEC_SHIFT_SDC)
+bukoba_rx_sdc_func = $(BUKOBA_RX_FUNC_SDC)
+bukoba_rx_sdc_shift = $(BUKOBA_RX_SHIFT_SDC)
+LDPC_DEC_BUDGETS ?= $(PROJECT_ROOT)/signoff/ldpc_dec.budgets.toml
+PARTITION_BUDGET = $(shell $(PYTHON) -c 'import sys, tomllib; ports = tomllib.load(open(sys.argv[1], "rb"))["timing"]["port"]; \
+	print(next(port["input_ns"][1] for port in ports if port["name"] == "llr_*" and port["modes"] == ["func"]))' $(LDPC_DEC_BUDGETS))
+
 # simulation, one command line for benches and gate netlists:
 # $(call simulate,TOP,FILES,SEED,LOG) runs the bench in four states and fails
 # on $error or a failed assertion
@@ -40,15 +55,16 @@ LDPC_DEC_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef
 
 LDPC_DEC_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ldpc_dec/config.mk \
+	FUNC_SDC=$(LDPC_DEC_FUNC_SDC) \
 	WORK_HOME=$(LDPC_DEC_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	-o $(LDPC_DEC_RESULTS)/1_2_yosys.v -o $(LDPC_DEC_RESULTS)/1_2_yosys.sdc
 
-$(LDPC_DEC_NETLIST): $(LDPC_DEC_RTL) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+$(LDPC_DEC_NETLIST): $(LDPC_DEC_RTL) $(LDPC_DEC_FUNC_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN_NAME=ldpc_dec SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) ISOLATION_MODULES=operand_gate \
 	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(LDPC_DEC_SRAM_LIBS)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(LDPC_DEC_SRAM_LEFS)" \
-	RTL_FILES="$(LDPC_DEC_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc \
+	RTL_FILES="$(LDPC_DEC_RTL)" SYNTH_SDC=$(LDPC_DEC_FUNC_SDC) \
 	$(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	|| (tail -20 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-040|^cells|^area|^worst|^total' $(@D)/synth.log
@@ -60,11 +76,11 @@ $(LDPC_DEC_DIR)/floorplan/floorplan.mk: $(LDPC_DEC_NETLIST) $(PROJECT_ROOT)/flow
 # A new netlist, constraint or outline starts the layout again from its first
 # stage; later edits of a stage's own script are taken up by cleaning that
 # stage (make ldpc_dec-layout LAYOUT_TARGET="clean_place place").
-$(LDPC_DEC_RESULTS)/1_2_yosys.v: $(LDPC_DEC_NETLIST) $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(LDPC_DEC_DIR)/floorplan/floorplan.mk
+$(LDPC_DEC_RESULTS)/1_2_yosys.v: $(LDPC_DEC_NETLIST) $(LDPC_DEC_FUNC_SDC) $(LDPC_DEC_DIR)/floorplan/floorplan.mk
 	rm -rf $(LDPC_DEC_DIR)/results $(LDPC_DEC_DIR)/logs $(LDPC_DEC_DIR)/reports $(LDPC_DEC_DIR)/objects
 	mkdir -p $(@D)
 	cp $(LDPC_DEC_NETLIST) $@
-	cp $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc $(@D)/1_2_yosys.sdc
+	cp $(LDPC_DEC_FUNC_SDC) $(@D)/1_2_yosys.sdc
 
 LAYOUT_TARGET ?= place
 
@@ -140,7 +156,7 @@ VIEW_NAMES = ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib
 
 # $(call partition_view_rules,FOLDER,ODB,SPEF)
 define partition_view_rules
-$(1)/ldpc_dec.views.sdc: $(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc
+$(1)/ldpc_dec.views.sdc: $(LDPC_DEC_FUNC_SDC)
 	mkdir -p $$(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $$< > $$@
 
@@ -196,12 +212,12 @@ $(BUKOBA_RX_VIEW_STAMP): $(LDPC_DEC_VIEW_FILES) FORCE
 	echo "folder $(BUKOBA_RX_PARTITION_VIEWS)" >> $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(BUKOBA_RX_VIEW_STAMP)
+$(BUKOBA_RX_NETLIST): $(BUKOBA_RX_RTL) $(BUKOBA_RX_FUNC_SDC) $(PROJECT_ROOT)/tools/synth.tcl $(BUKOBA_RX_VIEW_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN_NAME=bukoba_rx SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) BLACKBOXES=ldpc_dec \
 	SLOW_LIB_FILES=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(BUKOBA_RX_SRAM_LIBS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_slow.lib" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) MACRO_LEFS="$(BUKOBA_RX_SRAM_LEFS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec.lef" \
-	RTL_FILES="$(BUKOBA_RX_RTL)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc \
+	RTL_FILES="$(BUKOBA_RX_RTL)" SYNTH_SDC=$(BUKOBA_RX_FUNC_SDC) \
 	$(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	|| (tail -20 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-040|^cells|^area|^worst|^total' $(@D)/synth.log
@@ -216,6 +232,7 @@ BUKOBA_RX_MACRO_LEFS = $(BUKOBA_RX_SRAM_LEFS) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_
 
 BUKOBA_RX_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bukoba_rx/config.mk PARTITION_VIEWS=$(BUKOBA_RX_PARTITION_VIEWS) \
+	FUNC_SDC=$(BUKOBA_RX_FUNC_SDC) PARTITION_BUDGET=$(PARTITION_BUDGET) \
 	WORK_HOME=$(BUKOBA_RX_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	-o $(BUKOBA_RX_RESULTS)/1_2_yosys.v -o $(BUKOBA_RX_RESULTS)/1_2_yosys.sdc
 
@@ -223,11 +240,11 @@ $(BUKOBA_RX_DIR)/floorplan/floorplan.mk: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/fl
 	$(PYTHON) $(PROJECT_ROOT)/flow/bukoba_rx/floorplan.py --netlist $(BUKOBA_RX_NETLIST) \
 	  $(addprefix --lef ,$(BUKOBA_RX_MACRO_LEFS)) --out $(@D)
 
-$(BUKOBA_RX_RESULTS)/1_2_yosys.v: $(BUKOBA_RX_NETLIST) $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(BUKOBA_RX_DIR)/floorplan/floorplan.mk
+$(BUKOBA_RX_RESULTS)/1_2_yosys.v: $(BUKOBA_RX_NETLIST) $(BUKOBA_RX_FUNC_SDC) $(BUKOBA_RX_DIR)/floorplan/floorplan.mk
 	rm -rf $(BUKOBA_RX_DIR)/results $(BUKOBA_RX_DIR)/logs $(BUKOBA_RX_DIR)/reports $(BUKOBA_RX_DIR)/objects
 	mkdir -p $(@D)
 	cp $(BUKOBA_RX_NETLIST) $@
-	cp $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(@D)/1_2_yosys.sdc
+	cp $(BUKOBA_RX_FUNC_SDC) $(@D)/1_2_yosys.sdc
 
 .PHONY: bukoba_rx-layout bukoba_rx-place bukoba_rx-check
 bukoba_rx-layout: $(BUKOBA_RX_RESULTS)/1_2_yosys.v
@@ -270,7 +287,7 @@ BUKOBA_RX_VIEW_ODB = $(BUKOBA_RX_RESULTS)/6_final.odb
 BUKOBA_RX_VIEW_SPEF = $(BUKOBA_RX_RESULTS)/6_final.spef
 top_view_libs = $(call view_libs_$(1),$(SRAM_1P)) $(BUKOBA_RX_PARTITION_VIEWS)/ldpc_dec_$(1).lib
 
-$(BUKOBA_RX_VIEWS)/bukoba_rx.views.sdc: $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc
+$(BUKOBA_RX_VIEWS)/bukoba_rx.views.sdc: $(BUKOBA_RX_FUNC_SDC)
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
@@ -421,15 +438,15 @@ flat_run = ( mkdir -p $(4) && \
 
 .PHONY: flat-timing flat-case
 flat-timing: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
-	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner),$(PROJECT_ROOT)/constraints/bukoba_rx.$(mode).sdc,$(FLAT_DIR)) || failed=1;)) test $$failed -eq 0
+	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner),$(bukoba_rx_sdc_$(mode)),$(FLAT_DIR)) || failed=1;)) test $$failed -eq 0
 
 # the same run must fail with the core clock tightened to 5 ns
 FLAT_CASE_DIR = $(FLAT_DIR)/tight_period
 
 flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
-	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
-	! cmp -s $(PROJECT_ROOT)/constraints/bukoba_rx.func.sdc $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
+	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed $(BUKOBA_RX_FUNC_SDC) > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
+	! cmp -s $(BUKOBA_RX_FUNC_SDC) $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
 	grep -q '^FAIL setup: worst slack -[0-9]' $(FLAT_CASE_DIR)/func_slow.log
 
@@ -448,7 +465,7 @@ handoff_clocks_bukoba_rx = clk_core clk_fe clk_apb
 # $(call handoff_sdc_write,FOLDER,LEVEL,MODE,LOGS)
 handoff_sdc_write = HANDOFF_LIBS="$(call handoff_libs_$(2),$(1))" HANDOFF_ODB=$(1)/$(2)/$(2).odb \
 	HANDOFF_SPEF=$(1)/$(2)/$(2)_$(HANDOFF_SDC_CORNER).spef \
-	HANDOFF_CONSTRAINTS=$(PROJECT_ROOT)/constraints/$(2).$(3).sdc HANDOFF_SDC=$(1)/$(2)/$(2).$(3).sdc \
+	HANDOFF_CONSTRAINTS=$($(2)_sdc_$(3)) HANDOFF_SDC=$(1)/$(2)/$(2).$(3).sdc \
 	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/flow/write_handoff_sdc.tcl > $(4)/$(2).$(3).write.log 2>&1 \
 	|| (tail -20 $(4)/$(2).$(3).write.log; exit 1)
 
@@ -474,7 +491,7 @@ HANDOFF_SDC_CASE_DIR = $(CHECKS_DIR)/handoff_sdc_case
 .PHONY: handoff-sdc-case
 handoff-sdc-case:
 	rm -rf $(HANDOFF_SDC_CASE_DIR) && mkdir -p $(HANDOFF_SDC_CASE_DIR)
-	! $(call handoff_sdc_check,$(HANDOFF),ldpc_dec,$(PROJECT_ROOT)/constraints/ldpc_dec.func.sdc,$(HANDOFF_SDC_CASE_DIR)/check.log)
+	! $(call handoff_sdc_check,$(HANDOFF),ldpc_dec,$(LDPC_DEC_FUNC_SDC),$(HANDOFF_SDC_CASE_DIR)/check.log)
 	grep -q '^FAIL read: .*source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_CASE_DIR)/check.log
 
 include $(PROJECT_ROOT)/tools/checks.mk
