@@ -118,10 +118,10 @@ top-flow:
 	$(MAKE) bukoba_rx-check
 
 bukoba_rx-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_PLACED_DEF) PICTURE_PNG=doc/images/bukoba_rx_placed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_PLACED_DEF) PICTURE_PNG=doc/images/bukoba_rx$(PICTURE_GRADE)_placed.png openroad -no_splash -exit flow/picture.tcl
 
 ldpc_dec-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec_placed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_PLACED_DEF) PICTURE_PNG=doc/images/ldpc_dec$(PICTURE_GRADE)_placed.png openroad -no_splash -exit flow/picture.tcl
 
 # the top's placed design and settings against the floorplan and scan targets
 BUKOBA_RX_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --level bukoba_rx --config flow/bukoba_rx/config.mk $(addprefix --lef ,$(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS))
@@ -245,7 +245,8 @@ SRAM_STATES_DIR ?= $(CHECKS_DIR)/sram_states
 SRAM_STATES_SOURCES = $(CELL_MODELS) $(BUKOBA_RX_SRAM_MODELS) $(wildcard checks/sram_states/*.sv)
 SRAM_STATES_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	--x-initial unique --x-assign unique -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-SRAM_STATES_RUN = +verilator+seed+1 +period_ns=7.299
+SRAM_STATES_PERIOD = 7.299
+SRAM_STATES_RUN = +verilator+seed+1 +period_ns=$(SRAM_STATES_PERIOD)
 SRAM_STATES = $(addprefix $(SRAM_STATES_DIR)/,ldpc_dec.log bukoba_rx.log ldpc_dec_eco.log bukoba_rx_eco.log)
 
 # $(call sram_states,BENCH,FILES,PLUSARGS) writes the bench's log, with the
@@ -342,7 +343,7 @@ ci:
 	test $$failed -eq 0
 
 ldpc_dec-routed-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_RESULTS)/6_final.def PICTURE_PNG=doc/images/ldpc_dec_routed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(LDPC_DEC_LEFS)" PICTURE_DEF=$(LDPC_DEC_RESULTS)/6_final.def PICTURE_PNG=doc/images/ldpc_dec$(PICTURE_GRADE)_routed.png openroad -no_splash -exit flow/picture.tcl
 
 # every level from a clean checkout to GDS, the whole sign-off of each, and
 # the project's own checks; outside CI. SIGNOFF_FLAGS=--record renews
@@ -416,7 +417,7 @@ signoff-eco:
 	  BUKOBA_RX_FLAT_SPEF=$(ECO_OUT)/bukoba_rx_eco/parasitics/fast_1p32V_m40C.spef
 
 bukoba_rx-routed-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx_routed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(BUKOBA_RX_MACRO_LEFS)" PICTURE_DEF=$(BUKOBA_RX_RESULTS)/6_final.def PICTURE_PNG=doc/images/bukoba_rx$(PICTURE_GRADE)_routed.png openroad -no_splash -exit flow/picture.tcl
 
 
 # the ECO'd partition's abstract against the base's: outline and pins
@@ -461,17 +462,26 @@ HANDOFF_LOGS = $(HANDOFF).logs
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 BUKOBA_RX_ECO_VIEWS = $(BUILD_DIR)/eco/flow/bukoba_rx/views
 
+HANDOFF_PARTITION_RESULTS ?= $(LDPC_DEC_ECO_RESULTS)
+HANDOFF_PARTITION_VIEWS ?= $(LDPC_DEC_ECO_VIEW_DIR)
+HANDOFF_PARTITION_RUN ?= $(ECO_OUT)/ldpc_dec_eco
+HANDOFF_BUDGETS ?= signoff/ldpc_dec.budgets.toml
+HANDOFF_TOP_RESULTS ?= $(BUKOBA_RX_RESULTS)
+HANDOFF_TOP_GDS ?= $(BUKOBA_RX_ECO_RESULTS)/6_final.gds
+HANDOFF_TOP_VIEWS ?= $(BUKOBA_RX_ECO_VIEWS)
+HANDOFF_TOP_RUN ?= $(ECO_OUT)/bukoba_rx_eco
+
 handoff:
-	$(MAKE) bukoba_rx-views BUKOBA_RX_PARTITION_VIEWS=$(LDPC_DEC_ECO_VIEW_DIR) BUKOBA_RX_VIEWS=$(BUKOBA_RX_ECO_VIEWS)
+	$(MAKE) bukoba_rx-views BUKOBA_RX_PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) BUKOBA_RX_VIEWS=$(HANDOFF_TOP_VIEWS)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF)/ldpc_dec $(HANDOFF)/bukoba_rx $(HANDOFF_LOGS)
-	for kind in def odb gds v; do cp $(LDPC_DEC_ECO_RESULTS)/6_final.$$kind $(HANDOFF)/ldpc_dec/ldpc_dec.$$kind; done
-	cp $(addprefix $(LDPC_DEC_ECO_VIEW_DIR)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib) $(HANDOFF)/ldpc_dec/
-	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/ldpc_dec_eco/parasitics/$$corner.spef $(HANDOFF)/ldpc_dec/ldpc_dec_$$corner.spef; done
-	cp signoff/ldpc_dec.budgets.toml $(HANDOFF)/ldpc_dec/
-	for kind in def odb v; do cp $(BUKOBA_RX_RESULTS)/6_final.$$kind $(HANDOFF)/bukoba_rx/bukoba_rx.$$kind; done
-	cp $(BUKOBA_RX_ECO_RESULTS)/6_final.gds $(HANDOFF)/bukoba_rx/bukoba_rx.gds
-	cp $(addprefix $(BUKOBA_RX_ECO_VIEWS)/,bukoba_rx.lef bukoba_rx_slow.lib bukoba_rx_typ.lib bukoba_rx_fast.lib) $(HANDOFF)/bukoba_rx/
-	for corner in $(HANDOFF_CORNERS); do cp $(ECO_OUT)/bukoba_rx_eco/parasitics/$$corner.spef $(HANDOFF)/bukoba_rx/bukoba_rx_$$corner.spef; done
+	for kind in def odb gds v; do cp $(HANDOFF_PARTITION_RESULTS)/6_final.$$kind $(HANDOFF)/ldpc_dec/ldpc_dec.$$kind; done
+	cp $(addprefix $(HANDOFF_PARTITION_VIEWS)/,ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_typ.lib ldpc_dec_fast.lib) $(HANDOFF)/ldpc_dec/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARTITION_RUN)/parasitics/$$corner.spef $(HANDOFF)/ldpc_dec/ldpc_dec_$$corner.spef; done
+	cp $(HANDOFF_BUDGETS) $(HANDOFF)/ldpc_dec/
+	for kind in def odb v; do cp $(HANDOFF_TOP_RESULTS)/6_final.$$kind $(HANDOFF)/bukoba_rx/bukoba_rx.$$kind; done
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/bukoba_rx/bukoba_rx.gds
+	cp $(addprefix $(HANDOFF_TOP_VIEWS)/,bukoba_rx.lef bukoba_rx_slow.lib bukoba_rx_typ.lib bukoba_rx_fast.lib) $(HANDOFF)/bukoba_rx/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef $(HANDOFF)/bukoba_rx/bukoba_rx_$$corner.spef; done
 	$(call handoff_sdc,$(HANDOFF),$(HANDOFF_LOGS))
 	cd $(HANDOFF) && find . -type f ! -path ./SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && sha256sum --check --strict --quiet SHA256SUMS
@@ -575,3 +585,102 @@ mutant-proof-case-eco: $(ECO_RTL_STAMP)
 	! grep 'does not apply' build/formal_case_eco/make.log
 	grep 'mutant-proofs-eco: ldpc_dec_mutant_13 failed' build/formal_case_eco/make.log
 	grep -Eq 'returned FAIL|Temporal induction failed' build/formal_case_eco/ldpc_dec_mutant_13/sby.log
+
+
+# The 150 MHz grade: the offset min-sum RTL laid out anew at a core period of
+# 6.666 ns, in a build folder of its own, by the scripts of the 137 MHz
+# product with the grade's constraints, budgets and open lists.
+GRADE_150_PERIOD = 6.666
+GRADE_150_DIR = build/grade_150
+GRADE_150_OUT = $(GRADE_150_DIR)/signoff
+GRADE_150_RTL_DIR = $(GRADE_150_DIR)/eco/rtl
+GRADE_150_RTL_STAMP = $(GRADE_150_RTL_DIR)/.patched
+GRADE_150_LDPC_DEC_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/$(GRADE_150_RTL_DIR)/%,$(LDPC_DEC_RTL))
+GRADE_150_BUKOBA_RX_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/$(GRADE_150_RTL_DIR)/%,$(BUKOBA_RX_RTL))
+GRADE_150_PARTITION_RESULTS = $(GRADE_150_DIR)/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base
+GRADE_150_TOP_RESULTS = $(GRADE_150_DIR)/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base
+GRADE_150 = BUILD_DIR=$(PROJECT_ROOT)/$(GRADE_150_DIR) \
+	LDPC_DEC_RTL="$(GRADE_150_LDPC_DEC_RTL)" BUKOBA_RX_RTL="$(GRADE_150_BUKOBA_RX_RTL)" \
+	LDPC_DEC_FUNC_SDC=$(PROJECT_ROOT)/constraints/ldpc_dec_150.func.sdc \
+	BUKOBA_RX_FUNC_SDC=$(PROJECT_ROOT)/constraints/bukoba_rx_150.func.sdc \
+	LDPC_DEC_BUDGETS=$(PROJECT_ROOT)/signoff/ldpc_dec_150.budgets.toml \
+	LDPC_DEC_FLOORPLAN_OPEN=flow/ldpc_dec/open_150 LDPC_DEC_FLOORPLAN_OPEN_ROUTED=flow/ldpc_dec/open_routed_150 \
+	PICTURE_GRADE=_150
+GRADE_150_CHECKS = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
+	LDPC_DEC_FLAT_NETLIST=$(GRADE_150_OUT)/ldpc_dec_150/layout/final.v \
+	BUKOBA_RX_FLAT_NETLIST=$(GRADE_150_OUT)/bukoba_rx_150/layout/final.v \
+	LDPC_DEC_SKEW_NETLIST=$(GRADE_150_OUT)/ldpc_dec_150/layout/final.v \
+	BUKOBA_RX_SKEW_NETLIST=$(GRADE_150_OUT)/bukoba_rx_150/layout/final.v \
+	LDPC_DEC_SKEW_SPEF_SLOW=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
+	LDPC_DEC_SKEW_SPEF_FAST=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/fast_1p32V_m40C.spef \
+	BUKOBA_RX_SKEW_SPEF_SLOW=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef \
+	BUKOBA_RX_SKEW_SPEF_FAST=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/fast_1p32V_m40C.spef \
+	LDPC_DEC_SCAN_NETLIST=$(abspath $(GRADE_150_OUT))/ldpc_dec_150/layout/final.v \
+	BUKOBA_RX_SCAN_NETLIST=$(abspath $(GRADE_150_OUT))/bukoba_rx_150/layout/final.v \
+	NETWORKS_SPEF_DIR=$(GRADE_150_OUT)/ldpc_dec_150/parasitics \
+	IR_PARTITION_REPORT=$(GRADE_150_OUT)/ldpc_dec_150/report.json IR_TOP_REPORT=$(GRADE_150_OUT)/bukoba_rx_150/report.json
+
+.PHONY: grade-150-rtl grade-150-designs signoff-150 handoff-150 power-estimate-150 grade-150-pictures
+grade-150-rtl:
+	mkdir -p $(GRADE_150_DIR)
+	$(MAKE) eco-rtl BUILD_DIR=$(PROJECT_ROOT)/$(GRADE_150_DIR)
+
+$(GRADE_150_RTL_STAMP):
+	$(MAKE) grade-150-rtl
+
+grade-150-designs: grade-150-rtl
+	$(PYTHON) eco/design_json.py --base designs/ldpc_dec.json --rtl $(GRADE_150_RTL_DIR) \
+	  --cases tests/cases/offset/ldpc_dec --clock clk_core=$(GRADE_150_PERIOD) --sdc constraints/ldpc_dec_150.func.sdc \
+	  --out $(GRADE_150_DIR)/designs/ldpc_dec_150.json
+	$(PYTHON) eco/design_json.py --base design.json --rtl $(GRADE_150_RTL_DIR) \
+	  --cases tests/cases/offset/bukoba_rx --clock clk_core=$(GRADE_150_PERIOD) --sdc constraints/bukoba_rx_150.func.sdc \
+	  --out $(GRADE_150_DIR)/designs/bukoba_rx_150.json
+
+signoff-150: grade-150-designs
+	$(MAKE) partition-flow $(GRADE_150)
+	$(MAKE) ldpc_dec-route ldpc_dec-routed-views ldpc_dec-loop $(GRADE_150)
+	$(SIGNOFF) run signoff/ldpc_dec_150.toml -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_150_OUT)/ldpc_dec_150
+	$(MAKE) top-flow $(GRADE_150)
+	$(MAKE) bukoba_rx-route bukoba_rx-views $(GRADE_150)
+	$(SIGNOFF) run signoff/bukoba_rx_150.toml -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_150_OUT)/bukoba_rx_150
+	$(MAKE) checks FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
+	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
+	$(MAKE) flat-timing FLAT_CORNERS=fast $(GRADE_150) $(GRADE_150_CHECKS) \
+	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/fast_1p32V_m40C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/fast_1p32V_m40C.spef
+
+# the grade's hand-off views, the same file set as the 137 MHz product's
+handoff-150:
+	$(MAKE) handoff $(GRADE_150) HANDOFF=$(PROJECT_ROOT)/$(GRADE_150_DIR)/handoff \
+	  HANDOFF_PARTITION_RESULTS=$(GRADE_150_PARTITION_RESULTS) HANDOFF_PARTITION_VIEWS=$(GRADE_150_DIR)/flow/ldpc_dec/views \
+	  HANDOFF_PARTITION_RUN=$(GRADE_150_OUT)/ldpc_dec_150 HANDOFF_BUDGETS=signoff/ldpc_dec_150.budgets.toml \
+	  HANDOFF_TOP_RESULTS=$(GRADE_150_TOP_RESULTS) HANDOFF_TOP_GDS=$(GRADE_150_TOP_RESULTS)/6_final.gds \
+	  HANDOFF_TOP_VIEWS=$(GRADE_150_DIR)/flow/bukoba_rx/views HANDOFF_TOP_RUN=$(GRADE_150_OUT)/bukoba_rx_150
+
+# supply estimate of the grade, with the SRAM states of the offset RTL counted
+# at the grade's period
+$(SRAM_STATES_DIR)/ldpc_dec_150.log $(SRAM_STATES_DIR)/bukoba_rx_150.log: SRAM_STATES_PERIOD = $(GRADE_150_PERIOD)
+
+$(SRAM_STATES_DIR)/ldpc_dec_150.log: $(GRADE_150_RTL_STAMP) tb/ldpc_dec_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,ldpc_dec_tb,$(GRADE_150_LDPC_DEC_RTL) tb/ldpc_dec_tb.sv,+test=converge +cases=tests/cases/offset/ldpc_dec)
+
+$(SRAM_STATES_DIR)/bukoba_rx_150.log: $(GRADE_150_RTL_STAMP) tb/bukoba_rx_tb.sv $(SRAM_STATES_SOURCES)
+	$(call sram_states,bukoba_rx_tb,$(GRADE_150_BUKOBA_RX_RTL) tb/bukoba_rx_tb.sv,+test=workload +cases=tests/cases/offset/bukoba_rx)
+
+power-estimate-150: $(SRAM_STATES_DIR)/ldpc_dec_150.log $(SRAM_STATES_DIR)/bukoba_rx_150.log
+	mkdir -p $(POWER_ESTIMATE_DIR)
+	$(POWER_BREAKDOWN) $(GRADE_150_OUT)/ldpc_dec_150 --level ldpc_dec --estimate $(POWER_ESTIMATE_DIR)/ldpc_dec_150.csv \
+	  --sram-states $(SRAM_STATES_DIR)/ldpc_dec_150.log > $(POWER_ESTIMATE_DIR)/ldpc_dec_150.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/ldpc_dec_150.txt; false)
+	$(POWER_BREAKDOWN) $(GRADE_150_OUT)/bukoba_rx_150 --level bukoba_rx --partition $(GRADE_150_OUT)/ldpc_dec_150/report.json \
+	  --estimate $(POWER_ESTIMATE_DIR)/bukoba_rx_150.csv --sram-states $(SRAM_STATES_DIR)/bukoba_rx_150.log \
+	  --partition-sram-states $(SRAM_STATES_DIR)/ldpc_dec_150.log > $(POWER_ESTIMATE_DIR)/bukoba_rx_150.txt || (tail -n 1 $(POWER_ESTIMATE_DIR)/bukoba_rx_150.txt; false)
+	sed -n '/^SRAM internal/,$$p' $(POWER_ESTIMATE_DIR)/ldpc_dec_150.txt $(POWER_ESTIMATE_DIR)/bukoba_rx_150.txt
+
+# layout pictures of the grade
+grade-150-pictures:
+	$(MAKE) ldpc_dec-picture ldpc_dec-routed-picture bukoba_rx-picture bukoba_rx-routed-picture $(GRADE_150)
+
+# any other target on the grade's folder and settings: make ldpc_dec-place-150
+%-150:
+	$(MAKE) $* $(GRADE_150)

@@ -44,14 +44,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bukoba_rx.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bukoba_rx.shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

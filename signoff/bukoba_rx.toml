@@ -1,5 +1,6 @@
-# The top's settings that the base and the ECO'd design share are in the
-# common file; this file names the base design and its layout.
+# The top's settings that the base, the ECO'd design and the 150 MHz grade
+# share are in the common file; this file names the base design, its
+# constraints and its layout.
 include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.common.toml"]
 design = "design.json"
 
@@ -11,6 +12,14 @@ partition_views = "views"
 synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
 def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
 gds = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bukoba_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bukoba_rx.shift.sdc"]
 
 [[macro]]
 name = "ldpc_dec"

@@ -10,6 +10,14 @@ synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
 def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
 gds = "build/eco/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/eco/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/bukoba_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bukoba_rx.shift.sdc"]
+
 [[macro]]
 name = "ldpc_dec"
 lef = "build/eco/flow/ldpc_dec/views/ldpc_dec.lef"

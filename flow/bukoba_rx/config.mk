@@ -11,7 +11,8 @@ PARTITION_VIEWS ?= $(abspath $(WORK_HOME)/../ldpc_dec/views)
 # design
 export VERILOG_FILES = $(WORK_HOME)/synth/bukoba_rx.v
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/bukoba_rx.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
+FUNC_SDC ?= $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
+export SDC_FILE = $(FUNC_SDC)
 
 # memories, partitions and corners
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/ldpc_dec.lef
@@ -50,7 +51,9 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export PRE_CTS_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-export TIMING_SDC = $(PROJECT_DIR)/constraints/bukoba_rx.func.sdc
+export TIMING_SDC = $(FUNC_SDC)
+# the partition's side of its functional port budgets
+export PARTITION_BUDGET ?= 3.65
 
 # Hold repair keeps 0.1 ns in hand, because extraction takes some of the
 # estimated hold slack away at the fast corner.

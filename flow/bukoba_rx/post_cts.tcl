@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # the top may use only its side of each port budget. Repair aims 0.4 ns
 # inside it, because extraction at the slow corner adds about 0.3 ns over
 # these estimates on the long reset wire to the west partitions.
-set top_side [expr {[mean_clock_arrival clk_core slow] + 3.65 - 0.4}]
+set top_side [expr {[mean_clock_arrival clk_core slow] + $::env(PARTITION_BUDGET) - 0.4}]
 set budgeted {}
 foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == input"] {
   if {![regexp {/(clk_core|scan_en|test_mode|scan_in\[[0-9]+\])$} [get_full_name $pin]]} {
@@ -42,7 +42,7 @@ foreach pin [get_pins -of_objects [get_cells u_dec*] -filter "direction == outpu
   if {$arrival eq ""} {
     error "post_cts: no arrival at $name"
   }
-  set_max_delay [expr {$arrival + 3.65 - 0.4 - $mean}] -through $pin
+  set_max_delay [expr {$arrival + $::env(PARTITION_BUDGET) - 0.4 - $mean}] -through $pin
 }
 
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose

@@ -10,7 +10,8 @@ SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 # design
 export VERILOG_FILES = $(WORK_HOME)/synth/ldpc_dec.v
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ldpc_dec.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc
+FUNC_SDC ?= $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc
+export SDC_FILE = $(FUNC_SDC)
 
 # memories and corners
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
@@ -54,7 +55,7 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -buf_list {$(CTS_BUF_LIST)} -repair_clock_nets -max_slew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export TIMING_SDC = $(PROJECT_DIR)/constraints/ldpc_dec.func.sdc
+export TIMING_SDC = $(FUNC_SDC)
 
 # routing; spare outputs are kept clear for a metal-only change
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/spare_pins.tcl
