@@ -48,7 +48,14 @@ export CTS_CLUSTER_SIZE = 8
 # The tree takes buffers of drive 1 to 4: those of drive 8 and 16 cost more
 # internal power at the leaves than their sharper edges are worth.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+# The 150 MHz grade plans the clk_core trunk to the partitions before the
+# tree step.
+CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+else
 export PRE_CTS_TCL = $(LEVEL_DIR)/port_buffers.tcl
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export TIMING_SDC = $(FUNC_SDC)
