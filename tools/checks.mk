@@ -76,3 +76,25 @@ networks-check:
 networks-case:
 	! $(call networks_run,slow,$(NETWORKS_DIR)/buffer,buffer)
 	grep -q '^FAIL rebuffer_case (sg13g2_buf_1) stands in the scan_en network' $(NETWORKS_DIR)/buffer/slow.log
+
+# The top's planned clk_core trunk on the routed layout, where the top takes
+# one; its case puts a buffer between a leaf and its partition pin.
+TRUNK_ODB ?= $(BUKOBA_RX_RESULTS)/6_final.odb
+TRUNK_DIR = $(CHECKS_DIR)/trunk
+
+# $(call trunk_run,DIR,CASE) passes only when the session ends with its own
+# PASS line
+trunk_run = ( mkdir -p $(1) && \
+	TRUNK_ODB=$(TRUNK_ODB) TRUNK_CASE=$(2) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/clock_trunk.tcl > $(1)/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|PASS|case|clock trunk)' $(1)/check.log || tail -5 $(1)/check.log; \
+	test $$status -eq 0 && grep -q '^clock trunk: PASS' $(1)/check.log )
+
+.PHONY: clock-trunk-check clock-trunk-case
+clock-trunk-check:
+	$(call trunk_run,$(TRUNK_DIR),)
+
+clock-trunk-case:
+	! $(call trunk_run,$(TRUNK_DIR)/buffer,buffer)
+	grep -q '^FAIL trunk: u_dec1/clk_core behind 1 cells outside the trunk, such as trunk_case' $(TRUNK_DIR)/buffer/check.log
