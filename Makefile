@@ -643,7 +643,7 @@ signoff-150: grade-150-designs
 	$(MAKE) top-flow $(GRADE_150)
 	$(MAKE) bukoba_rx-route bukoba_rx-views $(GRADE_150)
 	$(SIGNOFF) run signoff/bukoba_rx_150.toml -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_150_OUT)/bukoba_rx_150
-	$(MAKE) checks FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
+	$(MAKE) checks clock-trunk-check clock-trunk-case FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(GRADE_150) $(GRADE_150_CHECKS) \
