@@ -331,7 +331,7 @@ power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
 	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
-CI_STEPS = model-tests lock bench coverage mutants scale-zero scale-zero-case partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench bench-150 coverage mutants scale-zero scale-zero-case partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
 # each step in turn, stopping at the first that fails, with a closing count
 ci:
@@ -620,7 +620,7 @@ GRADE_150_CHECKS = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
 	NETWORKS_SPEF_DIR=$(GRADE_150_OUT)/ldpc_dec_150/parasitics \
 	IR_PARTITION_REPORT=$(GRADE_150_OUT)/ldpc_dec_150/report.json IR_TOP_REPORT=$(GRADE_150_OUT)/bukoba_rx_150/report.json
 
-.PHONY: grade-150-rtl grade-150-designs signoff-150 handoff-150 power-estimate-150 grade-150-pictures
+.PHONY: grade-150-rtl grade-150-designs bench-150 signoff-150 lef-compare-150 handoff-150 power-estimate-150 grade-150-pictures
 grade-150-rtl:
 	mkdir -p $(GRADE_150_DIR)
 	$(MAKE) eco-rtl BUILD_DIR=$(PROJECT_ROOT)/$(GRADE_150_DIR)
@@ -636,6 +636,11 @@ grade-150-designs: grade-150-rtl
 	  --cases tests/cases/offset/bukoba_rx --clock clk_core=$(GRADE_150_PERIOD) --sdc constraints/bukoba_rx_150.func.sdc \
 	  --out $(GRADE_150_DIR)/designs/bukoba_rx_150.json
 
+# the grade's benches on the offset RTL at its period, in CI
+bench-150: grade-150-designs
+	$(SIGNOFF) run signoff/ldpc_dec_150.toml --only lock,design,bench --out $(GRADE_150_OUT)/ldpc_dec_150.bench
+	$(SIGNOFF) run signoff/bukoba_rx_150.toml --only lock,design,bench --out $(GRADE_150_OUT)/bukoba_rx_150.bench
+
 signoff-150: grade-150-designs
 	$(MAKE) partition-flow $(GRADE_150)
 	$(MAKE) ldpc_dec-route ldpc_dec-routed-views ldpc_dec-loop $(GRADE_150)
@@ -649,6 +654,11 @@ signoff-150: grade-150-designs
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(GRADE_150) $(GRADE_150_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/fast_1p32V_m40C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/fast_1p32V_m40C.spef
+
+# the grade's partition abstract against the 137 MHz one: outline and pins;
+# it needs the routed views of both
+lef-compare-150:
+	$(LEF_COMPARE) --changed $(GRADE_150_DIR)/flow/ldpc_dec/views/ldpc_dec.lef
 
 # the grade's hand-off views, the same file set as the 137 MHz product's
 handoff-150:

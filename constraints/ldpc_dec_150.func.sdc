@@ -41,10 +41,10 @@ set_input_delay {*}$outside -max $budget [get_ports res_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 
 # The scan ports carry nothing in this mode but stay timed. The top's side is
-# a wire to the die edge and a buffer behind its own port budget, and the
-# partition's side one flop and a buffer, so the top keeps the 5.0 ns that it
-# has at 137 MHz and the partition takes the 1.666 ns left.
-set scan_budget 5.0
+# a wire to the die edge and a buffer behind its own port budget, at most
+# 3.66 ns at 137 MHz, and the partition's side one flop and a buffer, so the
+# top takes 4.3 ns and the partition the 2.366 ns left.
+set scan_budget 4.3
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs

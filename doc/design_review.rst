@@ -28,7 +28,13 @@ taken, which worked scan enable falling at its slowest load before the
 capture edge, reset release into a lane's gates at both corners, a merged
 tie net through the clock tree step, hold repair and the ECO, the offset
 change needing a constant, and IR drop and density where the buffers were,
-through a trial layout. Each row gives the
+through a trial layout. Rows 73 to 86 come from the review of the 150 MHz
+grade (plan, section 150 MHz grade) before any layout of the grade, which
+worked a posterior SRAM read at the slow corner, the write-back loop with
+the offset logic, a partition output into the top across the channel in
+flat timing, the LLR FIFO's Gray pointers under the 6.666 ns bound and hold
+at the fast corner after upsizing in both modes, on the 1.5 layouts timed
+with the grade's constraints. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -402,3 +408,73 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - note
      - The sections are corrected.
      - None; text only.
+   * - 73
+     - The scan ports' functional budget gave the top 5.0 ns and the partition 1.666 ns. With the grade's constraints the partition's ten worst endpoints on the 1.5 layout are scan ports, from +0.065 ns (``scan_in[2]`` into ``check_capture[10]``), while the top's side of these ports used at most 3.66 ns. The repair keeps no setup margin and the flow read this path 0.055 ns optimistic.
+     - major
+     - The grade's budget file and partition constraints give the top 4.3 ns and the partition 2.366 ns, about +0.77 ns on the same path.
+     - The grade's partition sign-off (slack and budgets); flat timing of the grade in both modes at both corners.
+   * - 74
+     - ``signoff/pending`` had no row for the grade's partition, whose mutant draw is that of the ECO'd partition on the same RTL, so its run would fail and ``make signoff-150`` would stop before the top.
+     - major
+     - A row for ``ldpc_dec_150:mutants:all``, with the reason of the ECO'd partition's row and the grade's own figures, and the survivor proofs on the offset RTL standing in. The mutants group of both grade levels ran before the layout.
+     - ``signoff run signoff/ldpc_dec_150.toml --only mutants`` and the same for the top; ``make mutant-proofs-eco``.
+   * - 75
+     - The grade's open lists of the floorplan check were named but not written, so ``make checks`` would stop at the floorplan check and run none of the checks after it.
+     - major
+     - flow/ldpc_dec/open_150 and open_routed_150 are committed before the layout, bounded at 58.7% placed and 60.2% routed (1.5 plus 0.3 points), and brought to the grade's own figures rounded up by at most 0.3 points once the layout has them.
+     - ``make floorplan-check-150``, ``make floorplan-check-routed-150``, inside ``make signoff-150``.
+   * - 76
+     - The repair keeps no setup margin, while the flow's estimates read up to 0.2 ns more optimistic than the sign-off extraction on the paths near the limit.
+     - minor
+     - The plan gives the acceptance figure for going on to detailed routing (+0.2 ns of setup in the flow's report after the tree, no global routing overflow) and adds a setup margin as a named setting of the grade if it is missed.
+     - The grade's layout logs after placement and after the tree; the grade's sign-off slack.
+   * - 77
+     - The section gave 0.47 ns for wire and skew on an SRAM read with the datasheet's worst clock-to-output; with the measured 0.32 ns setup it is 0.30 ns, and the 0.6 ns that the read gains comes from the capture registers sitting behind the decoder's clock gate.
+     - minor
+     - The section gives both figures and names the structural early SRAM clock.
+     - The grade's partition sign-off setup at the slow corner.
+   * - 78
+     - The top's power arithmetic summed to 145.80 mW, not 145.7 mW, and left out the clock trunk's buffers.
+     - minor
+     - Corrected, and the trunk named among what takes the margin.
+     - The grade's top sign-off power; ``make power-estimate-150``.
+   * - 79
+     - Shift mode alone times the resets as inputs of their domain (1.5: ``rst_apb_n`` +0.118 ns hold at the fast corner), and the flow's hold repair reads only the functional constraints.
+     - minor
+     - The section says so, and the grade's record gives the figures of these paths.
+     - The grade's top sign-off hold in shift mode at the fast corner; flat timing at the fast corner.
+   * - 80
+     - Neither ``make signoff`` nor CI touched the grade.
+     - minor
+     - CI runs the grade's benches on the offset RTL at 6.666 ns (``make bench-150``). ``make signoff`` stays the 137 MHz product's, and ``make signoff-150`` the grade's.
+     - ``make ci``.
+   * - 81
+     - Nothing checked that the grade's partition abstract keeps the 137 MHz outline, pins and pin order.
+     - minor
+     - ``make lef-compare-150`` compares the grade's abstract with the 137 MHz one, as the ECO's comparison does.
+     - ``make lef-compare-150`` after both products' routed views.
+   * - 82
+     - The cases of the flat timing and clock skew checks cannot run on the grade's files: one rewrites the 7.299 ns period, the other a leaf net that the trunk renames.
+     - minor
+     - Not changed. The checks are the same scripts as the 137 MHz product's, whose cases run on the 137 MHz files (``make check-cases``); the trunk check has a case of its own.
+     - ``make check-cases``; ``make clock-trunk-case-150``.
+   * - 83
+     - The integrator's documents covered 137 MHz only.
+     - minor
+     - The integration notes get a section on the grade and the README a targets table for it.
+     - None; text only.
+   * - 84
+     - The trunk's text claimed a skew target set in the flow and a trunk check that reports arrivals; the skew bound is only judged afterwards, and the arrivals are the clock skew check's.
+     - minor
+     - Reworded.
+     - ``make clock-skew`` and ``make clock-trunk-check`` on the grade.
+   * - 85
+     - The third finding's cause was misstated: in the 1.5 functional constraints the scan input into a clk_fe chain was a clk_core to clk_fe crossing, whose hold is not checked, not a path counted from a later arrival.
+     - minor
+     - Reworded.
+     - The grade's top sign-off hold in both modes at the fast corner.
+   * - 86
+     - The 137 MHz product keeps the +0.016 ns shift hold path that its own flow never repairs, so a rebuild of it could go below zero.
+     - minor
+     - Left for a later release of the 137 MHz product, which would take the grade's form of the scan port constraints; the README says so.
+     - The 137 MHz product's sign-off hold in shift mode at the fast corner.

@@ -2320,14 +2320,18 @@ fast corner.
      - untimed / +0.016
 
 The partition's worst path at 6.666 ns is the scan input into the first flop
-of a chain, at +0.065 ns. Its port buffer is a ``sg13g2_buf_1`` that drives
-111 fF of wire with a 0.7 ns slew, so the capture flop's setup is 0.51 ns;
-the repair had no reason to size it at 137 MHz. The next paths have about
-0.5 ns. An SRAM read leaves 0.58 ns for wire and skew at 6.666 ns (1.20 ns at
-7.299 ns), more than the 0.47 ns that the datasheet's worst clock-to-output
-gives, since the measured clock-to-output with derate is 5.56 ns and the
-capture setup 0.32 ns. The SRAM clocks already arrive 0.6 ns ahead of their
-capture registers, which the read uses. The loop with the offset logic in
+of a chain, at +0.065 ns with the scan ports' 137 MHz split. Its port buffer
+is a ``sg13g2_buf_1`` that drives 111 fF of wire with a 0.7 ns slew, so the
+capture flop's setup is 0.51 ns, and the repair had no reason to size it at
+137 MHz. The grade gives the partition more of the scan budget (section Port
+budgets below), which puts the path at about +0.77 ns. The next paths have
+about 0.5 ns. An SRAM read leaves 0.58 ns for wire and skew at 6.666 ns
+(1.20 ns at 7.299 ns): the measured clock-to-output with derate is 5.56 ns
+and the capture setup 0.32 ns. With the datasheet's worst clock-to-output
+(5.85 ns with derate) it would leave 0.30 ns. The capture registers sit
+behind the decoder's clock gate ``u_dec_gate`` and the SRAM clocks do not,
+so the SRAM clocks arrive 0.6 ns ahead of their capture registers, and the
+read gains that by the tree's structure. The loop with the offset logic in
 place keeps +0.870 ns by the sign-off extraction (+1.07 ns by the flow's own
 extraction, which reads about 0.2 ns more optimistic on this path).
 
@@ -2354,17 +2358,24 @@ cycle.
 Synthesis at 6.666 ns estimates the partition at 18,953 cells with 0.33 ns
 to spare (0.58 ns at 7.299 ns). The layout is judged after placement and
 after the clock tree, before any detailed route, and a run that does not
-converge is stopped and its paths read.
+converge is stopped and its paths read. The flow's estimates read up to
+0.2 ns more optimistic than the sign-off extraction on these paths (0.732
+against 0.677 ns on the scan input of 1.5, 1.684 against 1.484 ns on the
+loop), while the repair keeps no setup margin. A level goes on to detailed
+routing only with at least +0.2 ns of setup in the flow's report after the
+tree and no global routing overflow; otherwise the repair is given a setup
+margin, as a named difference of the grade's settings.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Every functional port of the partition takes half of the 6.666 ns period,
 3.333 ns, on each side of the boundary, counted from the mean clock arrival
-at each level's registers as before. The top keeps the 5.0 ns of the scan
-ports that it has at 137 MHz, because its side is the same die-edge wire and
-buffer, and the partition takes the 1.666 ns left. Shift mode keeps 20 ns on
-each side. The grade's budget file holds these figures, and the top's repair
+at each level's registers as before. Of the scan ports' functional budget
+the top took 5.0 ns at 137 MHz, but its side (the die-edge wire and a
+buffer) used at most 3.66 ns there, while the partition's side left only
++0.065 ns at 6.666 ns. The grade gives the top 4.3 ns and the partition
+2.366 ns. Shift mode keeps 20 ns on each side. The grade's budget file holds these figures, and the top's repair
 keeps its side of each partition port to the partition's budget less 0.4 ns,
 read from that file. Flat timing of both levels in both modes at both
 corners shows that the sides add up.
@@ -2379,8 +2390,9 @@ counts each partition with the partition's own run (4 x 32.66 = 130.64 mW).
 Of the top's own 14.23 mW, the front end (4.12 mW) and the APB registers
 (0.35 mW) run on clk_fe and clk_apb, and the other 9.76 mW are scaled as a
 whole, though the crossings and the LLR FIFO are partly on the other clocks.
-That gives at most 145.7 mW against the goal of 151.0 mW. The repair at the
-shorter period adds cells and some of this margin.
+That gives at most 145.8 mW against the goal of 151.0 mW. The repair at the
+shorter period and the top's clock trunk (section Review findings of release
+1.5) add cells and take some of this margin.
 
 The 1.5 partition is 58.12% placed and 59.52% routed, and the metal-only
 change left both figures. The grade is expected a few tenths of a point
@@ -2429,15 +2441,16 @@ pins, a hub for each column and a leaf buffer at each pin. Its cells are
 dont_touch, and the tree builder keeps its nets and builds the rest. The
 insertion delay target of the top's registers is then the trunk's arrival at
 the pins plus the partition's insertion delay, which the builder takes from
-the grade's own partition model, and the skew target is the clock skew
-check's bound: the mean arrival at each partition's registers within 0.15 ns
-(the hold uncertainty and the repair's hold margin) of that at the top's.
+the grade's own partition model. The skew target is the clock skew check's
+bound, which judges the result rather than steering the builder: the mean
+arrival at each partition's registers within 0.15 ns (the hold uncertainty
+and the repair's hold margin) of that at the top's.
 On the 1.5 top and views, a trial with this trunk reached the pins at 1.23 to
 1.24 ns and the top's registers at 3.11 ns (slow) and 1.23 ns (fast), with
 the partitions 0.02 to 0.04 ns after them, in place of 3.48 and 1.36 ns. It
 took 371 clock buffers against 324. A check of the routed top fails unless
-each partition pin is fed by the trunk alone, and reports the trunk's arrival
-and the insertion delay at both levels. A global skew target is not set,
+each partition pin is fed by the trunk alone, and the clock skew check
+reports the insertion delay of every group of sinks at both levels. A global skew target is not set,
 because it moves no latency and would pull the top's SRAM clocks, which
 arrive 0.7 ns ahead of their capture registers, level with the registers.
 The 137 MHz top keeps the tree of release 1.5.
@@ -2447,10 +2460,14 @@ The top's shift hold at the fast corner was +0.016 ns in 1.5 (+0.023 ns in
 port buffer and 0.052 ns of delay from the input's zero minimum delay at
 clk_fe's early arrival, and the capture clock comes late behind the clock
 gate ``u_fe_rx.u_gate``. The flow's hold repair reads only the functional
-constraints, which counted every scan input from clk_core's much later
-arrival, so it never saw the path. With the scan inputs counted against their
-chain's clock, the functional constraints give these paths the same hold
-check as shift mode, and the repair keeps its 0.1 ns margin on them. The
+constraints, and there the input counted from clk_core, so the path was a
+clk_core to clk_fe crossing, whose hold is not checked. The repair never saw
+it. With the scan inputs counted against their chain's clock, the
+functional constraints give these paths the same hold check as shift mode,
+and the repair keeps its 0.1 ns margin on them. Shift mode alone still
+times the resets as inputs of their own domain (1.5: ``rst_apb_n`` +0.118
+ns, ``rst_core_n`` +0.219 ns, ``rst_fe_n`` +0.437 ns), which the repair does
+not see; the grade's record gives their figures. The
 grade's figure is recorded beside those of 1.4 and 1.5, and a path under
 +0.020 ns is named with its cause.
 
@@ -2496,9 +2513,11 @@ a clean checkout to GDS and runs the whole sign-off of each
 grade's locked limits). It also runs the partition's networks check, the
 floorplan checks placed and routed against the grade's own open lists, the
 scan shift and four-state checks, flat timing of both levels in both modes
-at both corners, the clock skew check, the IR sum and the strict antenna
-deck on the top's GDS, and it reports the loop's slack on the routed
-partition. The placed netlist is proved equal to the offset RTL, and the
+at both corners, the clock skew check, the clock trunk check and its case,
+the IR sum and the strict antenna deck on the top's GDS, and it reports the
+loop's slack on the routed partition. ``make lef-compare-150`` compares the
+grade's partition abstract with the 137 MHz one, and CI runs the grade's
+benches on the offset RTL at 6.666 ns (``make bench-150``). The placed netlist is proved equal to the offset RTL, and the
 sign-off proves the routed netlists. ``make handoff-150`` and ``make
 power-estimate-150`` write the grade's hand-off views and supply estimate.
 The partition's mutant draw is that of the ECO'd partition on the same RTL,

@@ -40,21 +40,21 @@ load_ff = 10
 
 # The scan ports carry nothing in functional mode but stay timed. Their top
 # side is a die-edge wire and a buffer behind the top's own 2.9 ns port
-# budget, and their partition side is one flop and a buffer at the pin, so
-# the top keeps the 5.0 ns that it has at 137 MHz and the partition takes the
-# other 1.666 ns.
+# budget, and their partition side is one flop and a buffer at the pin. The
+# top's side took at most 3.66 ns at 137 MHz, so the top takes 4.3 ns and the
+# partition the other 2.366 ns.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
