@@ -146,14 +146,6 @@ sources.VSS = [
   ["TopMetal2", 15.0, 2123.78], ["TopMetal2", 3002.0, 2123.78]
 ]
 
-# scan outputs
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "a scan output carries its chain's last flop, which only the tester reads and only in shift mode, where one clock drives every chain"
-
 # synchronizers
 
 [[crossing]]
