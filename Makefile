@@ -693,4 +693,5 @@ grade-150-pictures:
 
 # any other target on the grade's folder and settings: make ldpc_dec-place-150
 %-150:
-	$(MAKE) $* $(GRADE_150)
+	@echo "make $* on the 150 MHz grade"
+	@$(MAKE) --no-print-directory $* $(GRADE_150)
