@@ -620,7 +620,7 @@ GRADE_150_CHECKS = FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
 	NETWORKS_SPEF_DIR=$(GRADE_150_OUT)/ldpc_dec_150/parasitics \
 	IR_PARTITION_REPORT=$(GRADE_150_OUT)/ldpc_dec_150/report.json IR_TOP_REPORT=$(GRADE_150_OUT)/bukoba_rx_150/report.json
 
-.PHONY: grade-150-rtl grade-150-designs bench-150 signoff-150 lef-compare-150 handoff-150 power-estimate-150 grade-150-pictures
+.PHONY: grade-150-rtl grade-150-designs bench-150 signoff-150 checks-150 lef-compare-150 handoff-150 power-estimate-150 grade-150-pictures
 grade-150-rtl:
 	mkdir -p $(GRADE_150_DIR)
 	$(MAKE) eco-rtl BUILD_DIR=$(PROJECT_ROOT)/$(GRADE_150_DIR)
@@ -648,6 +648,10 @@ signoff-150: grade-150-designs
 	$(MAKE) top-flow $(GRADE_150)
 	$(MAKE) bukoba_rx-route bukoba_rx-views $(GRADE_150)
 	$(SIGNOFF) run signoff/bukoba_rx_150.toml -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_150_OUT)/bukoba_rx_150
+	$(MAKE) checks-150
+
+# the project's checks on the grade's routed files and sign-off runs
+checks-150:
 	$(MAKE) checks clock-trunk-check clock-trunk-case FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
