@@ -1,6 +1,10 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set budget_file [file normalize [file join [file dirname [info script]] .. signoff ldpc_dec.budgets.toml]]
+if {![info exists ::env(FLAT_BUDGETS)] || ![file isfile $::env(FLAT_BUDGETS)]} {
+  puts "FAIL budgets: no budget file given"
+  exit 1
+}
+set budget_file [file normalize $::env(FLAT_BUDGETS)]
 puts "flat timing: mode $mode, corner $corner, port budgets $budget_file"
 
 # The partition's budgets of this mode, in the order of the file, as the
