@@ -22,7 +22,7 @@ Top-level ports
    * - ``clk_core``
      - in
      - 
-     - core clock, 137 MHz (7.299 ns)
+     - core clock, 137 MHz (7.299 ns); 150 MHz (6.666 ns) in the 150 MHz grade
    * - ``clk_fe``
      - in
      - 

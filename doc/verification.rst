@@ -86,6 +86,10 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``networks-check``
      - the routed partition's database and the sign-off extraction at the slow and fast corners, with the functional constraints
      - a repair buffer on a leaf net of the scan enable tree (``networks-case``)
+   * - Top clock trunk (150 MHz grade)
+     - ``clock-trunk-check``
+     - the routed top's database
+     - a buffer put between a trunk leaf and ``u_dec1``'s clock pin (``clock-trunk-case``); the 1.5 top, whose pins hang in its tree, is refused too
 
 Scan shift
 ~~~~~~~~~~
@@ -187,6 +191,23 @@ them, the scan enable's delay from the pin to its slowest load and its
 worst slew at the slow corner, its delay to the fastest load at the fast
 corner, and the setup and hold slack of the reset release through the tree
 at each corner, since the sign-off command judges timing.
+
+Clock trunk
+~~~~~~~~~~~
+
+checks/clock_trunk.tcl reads the routed top and follows each partition's
+clock pin back to the clk_core port. It fails unless every cell on the way
+is one of the planned trunk cells (``clock_trunk_*``) under dont_touch, and
+unless all four pins are reached. The arrivals are the clock skew check's.
+
+The 150 MHz grade
+~~~~~~~~~~~~~~~~~
+
+``make checks-150`` runs every check above on the grade's routed files and
+sign-off runs, with the grade's constraints, budget file and open lists,
+and adds the clock trunk check and its case. Flat timing reads the budget
+file of the level that it is given. The cases of the other checks run on
+the 137 MHz files only.
 
 Results
 -------
