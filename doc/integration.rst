@@ -273,6 +273,80 @@ top's own pins are its TopMetal2 straps, fed from both the west and east die
 edges. The static drop of each level and of the block is given in section
 Power and floorplan.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade (levels ``ldpc_dec_150`` and ``bukoba_rx_150``) runs
+clk_core at 6.666 ns and is built from the offset min-sum RTL, so its
+function is that of the ECO'd 137 MHz design, with its own layouts of both
+levels. Its pins, their order, shapes and layers, the outlines, the SRAM
+places, the partition places and channels, clk_fe, clk_apb, the shift clock
+and the top's port budgets are those of the 137 MHz product, and the
+crossings are bounded to one core period of 6.666 ns. The two products are
+not mixed: a top of one grade takes only the partition views of the same
+grade. ``make handoff-150`` writes the same file set as ``make handoff``,
+from the grade's own databases and sign-off runs, into build/grade_150/handoff
+with its own SHA256SUMS. The partition's budget file of the grade is
+``ldpc_dec_150.budgets.toml``.
+
+What differs from 137 MHz:
+
+- Each functional partition port takes 3.333 ns on each side of the
+  boundary. The scan ports take 4.3 ns on the top's side and 2.366 ns on the
+  partition's in functional mode (5.0 and 2.299 ns at 137 MHz), and 20 ns on
+  each side in shift mode as before.
+- The top's functional constraints count each scan input and output against
+  the clock of its chain, as shift mode does. At 137 MHz they count every
+  scan port against clk_core.
+- The top's clk_core trunk to the four partition clock pins is planned: from
+  the clk_core port, ``sg13g2_buf_8`` repeaters to a hub between the columns
+  of partitions and a leaf at each pin (cells ``clock_trunk_*``). The tree
+  below is built against it.
+
+Insertion delays of the grade (mean arrival at the registers, release 1.6,
+clean run of ``make signoff-150``; the clock skew check gives them by group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - 137 MHz, release 1.5 (slow / fast)
+   * - clk_core, partition pin to its registers
+     - 2.01
+     - 0.78
+     - 2.02 / 0.79
+   * - clk_core, top port to the top's registers
+     - 3.09
+     - 1.22
+     - 3.48 / 1.36
+   * - clk_core, top port to the partitions' registers
+     - 3.04 to 3.05
+     - 1.22
+     - 3.43 to 3.45 / 1.35 to 1.36
+   * - clk_fe, top port to its registers
+     - 1.75
+     - 0.68
+     - 2.08 / 0.81
+   * - clk_apb, top port to its registers
+     - 0.69
+     - 0.27
+     - 0.79 / 0.31
+
+The tester's window for ``scan_en`` is that of section Test: it changes only
+at the falling edge of the 25 MHz shift clock. Inside each partition of the
+grade it reaches its slowest load 2.12 ns after the pin at the slow corner
+and its fastest 0.37 ns after it at the fast corner (``make
+networks-check-150``), well inside the 20 ns half period.
+
+The power on the sign-off workloads at 150 MHz is 32.6 mW a partition
+(goal 33.9 mW) and 145.6 mW for the top with its four partitions (goal
+151.0 mW). A supply budget should take the estimate, 38.7 mW a
+partition and 172.7 mW for the top (``make power-estimate-150``). The static
+drop is 0.066% in the partition and 0.244% in the top, 0.310% in all on VDD
+and 0.215% on VSS, against 3%.
+
 Changes from release 1.0
 ------------------------
 
@@ -349,6 +423,14 @@ partition and 134.7 mW for the top with its four partitions (ECO'd 29.8 and
 35.7 and 159.5 mW (ECO'd 35.4 and 158.3 mW). The static drop is 0.058% in the
 partition and 0.183% in the top, 0.241% in all on VDD and 0.204% on VSS.
 The tester's window for ``scan_en`` is given in section Test.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 changes nothing of the 137 MHz product: its RTL, constraints,
+layouts and views are those of 1.5, rebuilt by the same scripts (section
+150 MHz grade gives what the scripts now also build). It adds the 150 MHz
+grade, whose views are a set of their own (section 150 MHz grade).
 
 Changes from release 1.3
 ------------------------

@@ -1,6 +1,28 @@
 Release runs of the ECO'd design
 ================================
 
+Release 1.6
+-----------
+
+``signoff run --release`` was run on both levels of the 150 MHz grade in
+the clean clone of its ``make signoff-150`` (runs/make_signoff_clean_1_6.rst),
+each into a folder of its own.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec_150 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL bukoba_rx_150 (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Every other check passed at both levels. The grade is therefore not signed
+off, for the partition's mutant draw, the draw of the ECO'd 1.5 partition on
+the same RTL, which the command cannot decide (signoff/pending). The
+partition's utilization, 58.09% placed and 59.73% routed against the plan's
+56%, is the project's own floorplan check and stands open beside it
+(flow/ldpc_dec/open_150 and open_routed_150). The release runs of the
+137 MHz product were not run again: its RTL, layouts and figures are those
+of 1.5, whose runs are below.
+
 Release 1.5
 -----------
 

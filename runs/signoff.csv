@@ -13,6 +13,20 @@ bukoba_rx,setup_slack_ns,0.213073
 bukoba_rx,synth_cells,10555
 bukoba_rx,timed_endpoints,9777
 bukoba_rx,wire_length_um,1.07787e+06
+bukoba_rx_150,bench_cycles_per_codeword,692
+bukoba_rx_150,cell_area_um2,245133
+bukoba_rx_150,core_area_um2,883671
+bukoba_rx_150,die_area_um2,6.54665e+06
+bukoba_rx_150,excepted_endpoints,636
+bukoba_rx_150,exceptions,14
+bukoba_rx_150,hold_slack_ns,0.079437
+bukoba_rx_150,max_delays_ns,6.666
+bukoba_rx_150,period_ns,6.666
+bukoba_rx_150,power_mw,145.633
+bukoba_rx_150,setup_slack_ns,0.641328
+bukoba_rx_150,synth_cells,10655
+bukoba_rx_150,timed_endpoints,9777
+bukoba_rx_150,wire_length_um,1.05406e+06
 bukoba_rx_eco,bench_cycles_per_codeword,680
 bukoba_rx_eco,cell_area_um2,243373
 bukoba_rx_eco,core_area_um2,883671
@@ -40,6 +54,19 @@ ldpc_dec,setup_slack_ns,0.677084
 ldpc_dec,synth_cells,18999
 ldpc_dec,timed_endpoints,21932
 ldpc_dec,wire_length_um,1.33296e+06
+ldpc_dec_150,bench_decode_interval_cycles,2747
+ldpc_dec_150,cell_area_um2,504207
+ldpc_dec_150,core_area_um2,1.32771e+06
+ldpc_dec_150,die_area_um2,1.34755e+06
+ldpc_dec_150,excepted_endpoints,0
+ldpc_dec_150,exceptions,2
+ldpc_dec_150,hold_slack_ns,0.064723
+ldpc_dec_150,period_ns,6.666
+ldpc_dec_150,power_mw,32.5808
+ldpc_dec_150,setup_slack_ns,0.617024
+ldpc_dec_150,synth_cells,18950
+ldpc_dec_150,timed_endpoints,21932
+ldpc_dec_150,wire_length_um,1.34986e+06
 ldpc_dec_eco,bench_decode_interval_cycles,2747
 ldpc_dec_eco,cell_area_um2,501500
 ldpc_dec_eco,core_area_um2,1.32771e+06
