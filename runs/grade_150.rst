@@ -62,7 +62,11 @@ of each build (the ECO adds, removes and moves no cell, so the ECO'd 1.5
 partition has the base's areas), power and slack from the whole sign-off
 runs, insertion delay and skew from ``make clock-skew`` (mean arrival at the
 registers; the partition's own from its pin, in a session of the partition
-alone), and the IR sum from ``make ir-total``.
+alone), and the IR sum from ``make ir-total``. The area breakdown covers the
+partition; the top is given by its cells and cell area from its sign-off
+run. The spare clusters of both levels come from the same scripts as in 1.5
+and hold the same cells (the spare group of the breakdown is 1,134 cells and
+11,659 um2 in both builds).
 
 .. list-table:: Partition area, routed, in um2 (percent of the core of 1,327,705 um2)
    :header-rows: 1
