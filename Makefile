@@ -137,7 +137,7 @@ top-floorplan-case:
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
 # the project's checks beside sign-off, and the bad case that each must refuse
-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna
+checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case
 
 check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco scale-zero-case
 
@@ -652,7 +652,7 @@ signoff-150: grade-150-designs
 
 # the project's checks on the grade's routed files and sign-off runs
 checks-150:
-	$(MAKE) checks clock-trunk-check clock-trunk-case FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
+	$(MAKE) checks FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(GRADE_150) $(GRADE_150_CHECKS) \

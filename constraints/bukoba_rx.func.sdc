@@ -45,12 +45,45 @@ set_input_delay {*}$bus -min 0.0 $apb_inputs
 set_output_delay {*}$bus -max 8.0 $apb_outputs
 set_output_delay {*}$bus -min 0.0 $apb_outputs
 
-# scan, counted against the core clock
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 2.9 $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 2.9 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports. Each scan input and output is counted against the clock of its
+# chain, as in shift mode: the partitions' chains 0 to 63 and the top's 67 to
+# 69 on clk_core, 64 to 66 on clk_fe, and 70 and 71 on clk_apb. Counted
+# against clk_core, an input into a clk_fe or clk_apb chain was timed as a
+# crossing under the one-period bound, a path that cannot occur with scan_en
+# held low, and its hold was left unchecked.
+set test_budget 2.9
+set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+
+# clk_fe chains
+set fe_scan_in [get_ports {scan_in[64] scan_in[65] scan_in[66]}]
+set fe_scan_out [get_ports {scan_out[64] scan_out[65] scan_out[66]}]
+set_input_delay {*}$front_end -max $test_budget $fe_scan_in
+set_input_delay {*}$front_end -min 0.0 $fe_scan_in
+set_output_delay {*}$front_end -max $test_budget $fe_scan_out
+set_output_delay {*}$front_end -min 0.0 $fe_scan_out
+
+# clk_apb chains
+set apb_scan_in [get_ports {scan_in[70] scan_in[71]}]
+set apb_scan_out [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$bus -max $test_budget $apb_scan_in
+set_input_delay {*}$bus -min 0.0 $apb_scan_in
+set_output_delay {*}$bus -max $test_budget $apb_scan_out
+set_output_delay {*}$bus -min 0.0 $apb_scan_out
+
+# clk_core chains, the rest
+set core_chains {}
+for {set index 0} {$index < 72} {incr index} {
+  if {$index ni {64 65 66 70 71}} {
+    lappend core_chains $index
+  }
+}
+set core_scan_in [get_ports [lmap index $core_chains { format {scan_in[%d]} $index }]]
+set core_scan_out [get_ports [lmap index $core_chains { format {scan_out[%d]} $index }]]
+set_input_delay {*}$core -max $test_budget $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $test_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
 
 # The reset inputs are asynchronous and pass a two-flop synchronizer in their
 # own domain, so they are bounded to one core period and have no hold check.

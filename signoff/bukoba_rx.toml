@@ -1,7 +1,7 @@
 # The top's settings that the base, the ECO'd design and the 150 MHz grade
 # share are in the common file; this file names the base design, its
 # constraints and its layout.
-include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.scan_out.toml", "signoff/bukoba_rx.common.toml"]
+include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.common.toml"]
 design = "design.json"
 
 # the partition's routed views; CI's early run takes the placed ones

@@ -2,7 +2,7 @@
 # database itself (not a copy, so its layout cannot differ), and the GDS
 # merged again with the ECO'd partition. A frozen table cannot stand here,
 # because the final layout is its own start.
-include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.scan_out.toml", "signoff/bukoba_rx.common.toml"]
+include = ["signoff/bukoba_rx.limits.toml", "signoff/bukoba_rx.common.toml"]
 design = "build/eco/designs/bukoba_rx_eco.json"
 
 [files]

@@ -48,9 +48,9 @@ export CTS_CLUSTER_SIZE = 8
 # The tree takes buffers of drive 1 to 4: those of drive 8 and 16 cost more
 # internal power at the leaves than their sharper edges are worth.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
-# The 150 MHz grade plans the clk_core trunk to the partitions before the
-# tree step.
-CLOCK_TRUNK ?= 0
+# The clk_core trunk to the partitions is planned before the tree step;
+# CLOCK_TRUNK=0 gives the tree of release 1.5 and earlier.
+CLOCK_TRUNK ?= 1
 ifeq ($(CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 else
