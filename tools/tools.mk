@@ -194,7 +194,7 @@ SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
 BUKOBA_RX_SRAM_LIBS = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 BUKOBA_RX_SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
 BUKOBA_RX_PARTITION_VIEWS ?= $(LDPC_DEC_VIEWS)
-BUKOBA_RX_CLOCK_TRUNK ?= 0
+BUKOBA_RX_CLOCK_TRUNK ?= 1
 LDPC_DEC_VIEW_FILES = $(addprefix $(BUKOBA_RX_PARTITION_VIEWS)/,$(VIEW_NAMES))
 
 # The top follows the partition views by content: the stamp is rewritten only
