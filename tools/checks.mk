@@ -98,3 +98,51 @@ clock-trunk-check:
 clock-trunk-case:
 	! $(call trunk_run,$(TRUNK_DIR)/buffer,buffer)
 	grep -q '^FAIL trunk: u_dec1/clk_core behind 1 cells outside the trunk, such as trunk_case' $(TRUNK_DIR)/buffer/check.log
+
+# Arrival of scan_en and test_mode from their ports at every load of the
+# flat design, read as the clock skew check reads it, one layout-tool
+# session a corner. The enable changes at the falling edge of the clocks of
+# the shift constraints.
+SCAN_WINDOW_DIR = $(CHECKS_DIR)/scan_enable
+SCAN_WINDOW_SDC ?= $(BUKOBA_RX_SHIFT_SDC)
+SCAN_WINDOW_PARTITION_NETLIST ?= $(LDPC_DEC_SKEW_NETLIST)
+SCAN_WINDOW_TOP_NETLIST ?= $(BUKOBA_RX_SKEW_NETLIST)
+SCAN_WINDOW_PARTITION_SPEF_SLOW ?= $(LDPC_DEC_SKEW_SPEF_SLOW)
+SCAN_WINDOW_PARTITION_SPEF_FAST ?= $(LDPC_DEC_SKEW_SPEF_FAST)
+SCAN_WINDOW_TOP_SPEF_SLOW ?= $(BUKOBA_RX_SKEW_SPEF_SLOW)
+SCAN_WINDOW_TOP_SPEF_FAST ?= $(BUKOBA_RX_SKEW_SPEF_FAST)
+scan_window_partition_spef_slow = $(SCAN_WINDOW_PARTITION_SPEF_SLOW)
+scan_window_partition_spef_fast = $(SCAN_WINDOW_PARTITION_SPEF_FAST)
+scan_window_top_spef_slow = $(SCAN_WINDOW_TOP_SPEF_SLOW)
+scan_window_top_spef_fast = $(SCAN_WINDOW_TOP_SPEF_FAST)
+
+# $(call scan_window_run,CORNER,SDC,DIR) passes only when the session ends
+# with its own PASS line
+scan_window_run = ( mkdir -p $(3) && \
+	WINDOW_CORNER=$(1) WINDOW_LIBS="$(call flat_libs,$(1))" WINDOW_SDC=$(2) WINDOW_DIR=$(3) \
+	WINDOW_TOP_NETLIST=$(SCAN_WINDOW_TOP_NETLIST) WINDOW_PARTITION_NETLIST=$(SCAN_WINDOW_PARTITION_NETLIST) \
+	WINDOW_TOP_SPEF=$(scan_window_top_spef_$(1)) WINDOW_PARTITION_SPEF=$(scan_window_partition_spef_$(1)) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/checks/scan_enable_window.tcl > $(3)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|PASS|scan_en|test_mode|port|scan enable window)' $(3)/$(1).log || tail -5 $(3)/$(1).log; \
+	test $$status -eq 0 && grep -q '^scan enable window $(1): PASS' $(3)/$(1).log )
+
+.PHONY: scan-enable-window scan-enable-window-case
+scan-enable-window:
+	failed=0; \
+	$(call scan_window_run,slow,$(SCAN_WINDOW_SDC),$(SCAN_WINDOW_DIR)) || failed=1; \
+	$(call scan_window_run,fast,$(SCAN_WINDOW_SDC),$(SCAN_WINDOW_DIR)) || failed=1; \
+	test $$failed -eq 0
+
+# The same check must refuse shift clocks at 4 ns, whose falling edge comes
+# 2 ns after the rising edge, before the enable reaches its slowest loads at
+# the slow corner.
+SCAN_WINDOW_CASE_DIR = $(SCAN_WINDOW_DIR)/short_window
+
+scan-enable-window-case:
+	rm -rf $(SCAN_WINDOW_CASE_DIR) && mkdir -p $(SCAN_WINDOW_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/scan_enable/short_window.sed $(SCAN_WINDOW_SDC) > $(SCAN_WINDOW_CASE_DIR)/shift.sdc
+	! cmp -s $(SCAN_WINDOW_SDC) $(SCAN_WINDOW_CASE_DIR)/shift.sdc
+	! $(call scan_window_run,slow,$(SCAN_WINDOW_CASE_DIR)/shift.sdc,$(SCAN_WINDOW_CASE_DIR))
+	grep -q '^FAIL scan_en: [0-9]* loads, least setup slack -[0-9]' $(SCAN_WINDOW_CASE_DIR)/slow.log
+	grep -q '^scan enable window slow: FAIL' $(SCAN_WINDOW_CASE_DIR)/slow.log
