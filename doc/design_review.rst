@@ -34,7 +34,15 @@ worked a posterior SRAM read at the slow corner, the write-back loop with
 the offset logic, a partition output into the top across the channel in
 flat timing, the LLR FIFO's Gray pointers under the 6.666 ns bound and hold
 at the fast corner after upsizing in both modes, on the 1.5 layouts timed
-with the grade's constraints. Each row gives the
+with the grade's constraints. Rows 87 to 90 come from the review of release
+1.7 (plan, section Release 1.7) before its layout, which worked the scan
+inputs of the clk_fe chains in both modes at both corners, hold at the fast
+corner in shift mode between a partition fed by the clock trunk and the
+top's registers that exchange data with it, the result data into the
+collector against the port budgets with the trunk's insertion delays, and
+the ECO'd top on an unchanged trunk, on the 1.5 and 150 MHz layouts timed
+flat and with the partition's timing model, and found no fault in the
+first, second and fourth. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -478,3 +486,23 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - Left for a later release of the 137 MHz product, which would take the grade's form of the scan port constraints; the README says so.
      - The 137 MHz product's sign-off hold in shift mode at the fast corner.
+   * - 87
+     - The top's repair is to hold its side of every partition port to the budget less 0.4 ns, but the maximum delay that flow/bukoba_rx/post_cts.tcl sets on a partition input ends at the timing model's setup check, so the timer adds the clock arrival at the partition's clock pin and takes off the model's setup arc, which is negative. Timed with the 1.5 partition model at the slow corner, the repair holds the 224 inputs only to 4.06 to 5.50 ns of top side against the 3.25 ns aimed at, and on the 150 MHz top, which has the trunk, to 3.69 to 4.74 ns against 2.933 ns, where ``u_dec0`` ``llr_data[39]`` used 3.115 ns in flat timing. The outputs are held as planned, to 3.25 ns plus the partitions' offset from the top's registers (at most 3.40 ns inside the skew bound). The 1.5 inputs used at most 2.771 ns of 3.65 ns, so nothing fails at 137 MHz.
+     - minor
+     - Not changed in release 1.7, because the 150 MHz grade's top runs the same script and its layout would change with it. The plan and the script's comment say that the repair holds the outputs only and flat timing holds the inputs, and the README lists the repair's bound on the inputs for the next layout of both tops.
+     - Flat timing of the 1.7 top in both modes at both corners (least input margin on 1.5: 0.879 ns at ``u_dec2`` ``cfg_max_iter[2]``); the repair's path groups in the layout log after the tree.
+   * - 88
+     - The section derives the trunk's arrival at the partition pins, about 1.1 ns (slow) and 0.43 ns (fast), from the partition's insertion delay in a session of its own (2.02 and 0.79 ns). In the top the 1.5 partition's registers sit 1.928 and 0.761 ns behind its pin, so with the trial's 3.11 and 1.23 ns the pins are reached at about 1.2 and 0.47 ns. The trial reached them at 1.23 to 1.24 ns at the slow corner, and the 150 MHz top at 1.183 to 1.189 and 0.487 to 0.489 ns. A layout that repeats the trial would read more than 0.1 ns from the section's figure.
+     - minor
+     - The section gives the insertion delay behind the pin in the top and pin arrivals of about 1.2 and 0.47 ns.
+     - ``make clock-skew`` on the 1.7 top before its route; the tree step's log.
+   * - 89
+     - The section expects flat timing to name ``u_fe_rx.phase[8]`` to ``u_fe_rx.yr[1][13]`` or a clk_core path of about +0.5 ns, which is the 150 MHz grade's figure at 6.666 ns. With the new functional constraints on the 1.5 layouts, flat timing names that clk_fe path at +0.249 ns, and its worst clk_core path has +1.123 ns (``g_lane[4].u_lane.new_message[4]`` in each partition).
+     - minor
+     - Reworded to a clk_core path of about +1.1 ns.
+     - Flat timing of the 1.7 top in functional mode at the slow corner.
+   * - 90
+     - The section says that ``make signoff`` runs the clock trunk check and its case for both products. It runs them on the 137 MHz top alone, once for the base and once in the ECO'd run, which reads the same database because the ECO'd top is a copy of it. The 150 MHz grade's top is checked by ``make signoff-150``, whose ``checks-150`` calls ``checks``.
+     - minor
+     - Reworded.
+     - ``make signoff`` and ``make signoff-150``.

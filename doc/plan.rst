@@ -2376,9 +2376,11 @@ the top took 5.0 ns at 137 MHz, but its side (the die-edge wire and a
 buffer) used at most 3.66 ns there, while the partition's side left only
 +0.065 ns at 6.666 ns. The grade gives the top 4.3 ns and the partition
 2.366 ns. Shift mode keeps 20 ns on each side. The grade's budget file holds these figures, and the top's repair
-keeps its side of each partition port to the partition's budget less 0.4 ns,
-read from that file. Flat timing of both levels in both modes at both
-corners shows that the sides add up.
+keeps its side of each partition output to the partition's budget less 0.4
+ns, read from that file. Its bound on the partition inputs ends at the
+model's setup check and leaves the top more than its side, so flat timing
+alone holds the inputs to their budget. Flat timing of both levels in both
+modes at both corners shows that the sides add up.
 
 Power and area
 ~~~~~~~~~~~~~~
@@ -2487,7 +2489,7 @@ These cases were worked through this plan before the grade's layout.
 - A partition output into the top across the channel. ``llr_ready`` of
   ``u_dec0`` into the dealer's clock gate has +3.45 ns at 6.666 ns flat, and
   ``res_data`` into the collector +4.45 ns. The top's repair keeps its side
-  of each partition pin within 2.933 ns of the mean arrival (the 3.333 ns
+  of each partition output within 2.933 ns of the mean arrival (the 3.333 ns
   budget less 0.4 ns), and flat timing checks the whole path in both modes
   at both corners.
 - The LLR FIFO across clk_fe to clk_core. The worst path under the bound, a
@@ -2552,7 +2554,7 @@ on clk_fe at +0.249 ns, behind the false ``scan_in[66]`` crossing at
 +0.213 ns; the new layout is repaired against the new constraints and
 gives its own figure, which the record names. Flat timing reads the same
 constraints and should name the same path or a clk_core path of about
-+0.5 ns.
++1.1 ns, the worst that it finds on the 1.5 layouts with these constraints.
 
 With every scan output counted against its chain's clock, no scan port
 crosses between clocks in functional mode. The crossings entry of the clk_fe
@@ -2580,9 +2582,10 @@ for the grade's review) and from the grade itself:
 - Insertion delay. The top's clk_core registers at 3.11 ns (slow) and 1.23
   ns (fast), the trial's figures, against 3.00 and 1.11 ns in 1.4 and 3.48
   and 1.36 ns in 1.5. The grade, with its own partition model and
-  extraction, came to 3.09 and 1.22 ns. The 1.5 partition reaches its
-  registers 2.02 ns (slow) and 0.79 ns (fast) after its pin, so the trunk
-  should reach the pins at about 1.1 ns and 0.43 ns. A result more than
+  extraction, came to 3.09 and 1.22 ns. In the top the 1.5 partition's
+  registers sit 1.93 ns (slow) and 0.76 ns (fast) behind its pin (2.02 and
+  0.79 ns in a session of the partition alone), so the trunk should reach
+  the pins at about 1.2 ns and 0.47 ns. A result more than
   0.1 ns from the trial's figures is read before the route.
 - Skew. The bound is that of the clock skew check: the mean arrival at each
   partition's registers within 0.15 ns of that at the top's registers at
@@ -2603,8 +2606,18 @@ for the grade's review) and from the grade itself:
   be near the grade's +0.079 ns, against +0.016 ns in 1.5. Any path under
   +0.020 ns is named with its cause.
 
-``make clock-trunk-check`` and its case run on the 137 MHz top in ``make
-checks``, so ``make signoff`` runs them for both products.
+The tree builder keeps its own cells within the cells' fanout limit of 8
+but not the clock port. On the first layout of the top with the trunk the
+clk_apb port drove nine cells, which the sign-off's fanout limit refuses, so
+the step after the tree puts the surplus of any clock port behind one buffer
+at the loads that lie closest together (flow/bukoba_rx/post_cts.tcl). The
+1.5 top drives at most three cells from a clock port and the grade's top at
+most seven, so the step leaves both as they were.
+
+``make clock-trunk-check`` and its case run in ``make checks``, so ``make
+signoff`` runs them on the 137 MHz top (once for the base and once in the
+ECO'd run, which reads the same database) and ``make signoff-150`` on the
+grade's top.
 
 Scan enable window
 ~~~~~~~~~~~~~~~~~~
@@ -2637,6 +2650,38 @@ level in the tree and not by their load. Release 1.7 reports whether the
 1.5 partition has the same leaf, with its load and slew at the slow corner,
 and lists it for the partition's next layout; the hook is not changed,
 since a change would lay out both products' partitions anew.
+
+Review cases
+~~~~~~~~~~~~
+
+These cases were worked through this section before the layout, on the 1.5
+and 150 MHz layouts timed flat and with the partition's timing model (design
+review, rows 87 to 90):
+
+- ``scan_in[64]`` into the top's clk_fe chain. On the 1.5 layout with the new
+  constraints it has +4.162 ns of setup (slow) and +0.126 and +0.016 ns of
+  hold (slow and fast) in functional mode, which shift mode already gave.
+  The functional constraints timed it before as a crossing under the
+  one-period bound, with no hold check, and the setup repair sized its port
+  buffer up. The flow's hold repair now sees it.
+- A partition clock pin at the end of the trunk against a top register
+  beside it, for hold at the fast corner in shift mode. The registers next to
+  the west pins are clk_fe front-end registers that exchange nothing with the
+  partitions, and those on the data links lie 460 to 700 um from the pins. No
+  scan stitch crosses the boundary. The trunk takes away the clock path that
+  top and partition registers shared (0.021 to 0.051 ns of pessimism credit
+  in 1.5), and the functional repair sees that loss as flat timing does. The
+  grade's worst boundary hold in shift mode at the fast corner is +0.188 ns.
+- ``res_data`` into the collector in flat timing at the slow corner. On 1.5
+  the top's side takes at most 1.375 ns of 3.65 ns, and the trunk adds about
+  0.07 ns to it (0.19 ns with the partitions at the skew bound). The repair's
+  bound on the partition inputs is looser than its aim (row 87), and the 1.5
+  inputs use at most 2.771 ns.
+- The ECO'd top on the unchanged trunk. The ECO'd partition model's clock
+  insertion is 2.0 ps (slow) and 1.25 ps (fast) later than the base's, and
+  its changed arcs take 6 to 8 ps of hold near the partition pins at the
+  fast corner. The trunk check reads the base top's database, which the
+  ECO'd top copies.
 
 Checks
 ~~~~~~
