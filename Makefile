@@ -375,6 +375,26 @@ signoff:
 	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) signoff-eco
 
+# Worst slack of each path group of the top, base and ECO'd, in both modes
+# at both corners, from the sign-off runs' databases and extraction with the
+# partition's timing models. It is a report for the run record, not a check.
+GROUP_DIR = $(CHECKS_DIR)/groups
+group_spef_slow = slow_1p08V_125C
+group_spef_fast = fast_1p32V_m40C
+group_views_bukoba_rx = $(BUKOBA_RX_PARTITION_VIEWS)
+group_views_bukoba_rx_eco = $(LDPC_DEC_ECO_VIEW_DIR)
+group_run = GROUP_LIBS="$(call view_libs_$(3),$(SRAM_1P)) $(group_views_$(1))/ldpc_dec_$(3).lib" \
+	GROUP_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb GROUP_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(group_spef_$(3)).spef \
+	GROUP_SDC=$(bukoba_rx_sdc_$(2)) GROUP_LABEL="$(1) $(2) $(3)" \
+	openroad -no_splash -threads $(CHECK_THREADS) -exit checks/group_slack.tcl > $(GROUP_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	|| (tail -5 $(GROUP_DIR)/$(1)_$(2)_$(3).log; exit 1)
+
+.PHONY: group-slack
+group-slack:
+	mkdir -p $(GROUP_DIR)
+	$(foreach level,bukoba_rx bukoba_rx_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(call group_run,$(level),$(mode),$(corner)) &&))) true
+	grep -h '^group' $(GROUP_DIR)/*.log | grep -v untimed
+
 # The ECO'd design on the signed-off base: the ECO, its proof and views, the
 # LEF comparison, the top's GDS with the new partition, the whole sign-off of
 # both levels and the own checks on the ECO'd files, in their own folder.
