@@ -395,6 +395,21 @@ group-slack:
 	$(foreach level,bukoba_rx bukoba_rx_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(call group_run,$(level),$(mode),$(corner)) &&))) true
 	grep -h '^group' $(GROUP_DIR)/*.log | grep -v untimed
 
+# The ten cells of the partition's reset trees with the largest load, with
+# their output slew, from the sign-off netlist and slow extraction. It is a
+# report for the run record, not a check.
+LEAVES_OUT ?= $(SIGNOFF_OUT)/ldpc_dec
+LEAVES_SDC ?= $(LDPC_DEC_FUNC_SDC)
+
+.PHONY: reset-leaves
+reset-leaves:
+	mkdir -p $(CHECKS_DIR)
+	LEAVES_LIBS="$(call view_libs_slow,$(SRAM_2P))" LEAVES_NETLIST=$(LEAVES_OUT)/layout/final.v \
+	LEAVES_SPEF=$(LEAVES_OUT)/parasitics/slow_1p08V_125C.spef LEAVES_SDC=$(LEAVES_SDC) \
+	sta -no_splash -exit checks/reset_leaves.tcl > $(CHECKS_DIR)/reset_leaves.log 2>&1 \
+	|| (tail -5 $(CHECKS_DIR)/reset_leaves.log; exit 1)
+	grep '^reset tree' $(CHECKS_DIR)/reset_leaves.log
+
 # The ECO'd design on the signed-off base: the ECO, its proof and views, the
 # LEF comparison, the top's GDS with the new partition, the whole sign-off of
 # both levels and the own checks on the ECO'd files, in their own folder.
