@@ -379,13 +379,14 @@ signoff:
 # at both corners, from the sign-off runs' databases and extraction with the
 # partition's timing models. It is a report for the run record, not a check.
 GROUP_DIR = $(CHECKS_DIR)/groups
+GROUP_PORTS = scan_in[64] scan_in[65] scan_in[66] scan_in[70] scan_in[71]
 group_spef_slow = slow_1p08V_125C
 group_spef_fast = fast_1p32V_m40C
 group_views_bukoba_rx = $(BUKOBA_RX_PARTITION_VIEWS)
 group_views_bukoba_rx_eco = $(LDPC_DEC_ECO_VIEW_DIR)
 group_run = GROUP_LIBS="$(call view_libs_$(3),$(SRAM_1P)) $(group_views_$(1))/ldpc_dec_$(3).lib" \
 	GROUP_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb GROUP_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(group_spef_$(3)).spef \
-	GROUP_SDC=$(bukoba_rx_sdc_$(2)) GROUP_LABEL="$(1) $(2) $(3)" \
+	GROUP_SDC=$(bukoba_rx_sdc_$(2)) GROUP_LABEL="$(1) $(2) $(3)" GROUP_PORTS="$(GROUP_PORTS)" \
 	openroad -no_splash -threads $(CHECK_THREADS) -exit checks/group_slack.tcl > $(GROUP_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 	|| (tail -5 $(GROUP_DIR)/$(1)_$(2)_$(3).log; exit 1)
 
@@ -393,7 +394,7 @@ group_run = GROUP_LIBS="$(call view_libs_$(3),$(SRAM_1P)) $(group_views_$(1))/ld
 group-slack:
 	mkdir -p $(GROUP_DIR)
 	$(foreach level,bukoba_rx bukoba_rx_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(call group_run,$(level),$(mode),$(corner)) &&))) true
-	grep -h '^group' $(GROUP_DIR)/*.log | grep -v untimed
+	grep -h '^group\|^port' $(GROUP_DIR)/*.log | grep -v untimed
 
 # The ten cells of the partition's reset trees with the largest load, with
 # their output slew, from the sign-off netlist and slow extraction. It is a

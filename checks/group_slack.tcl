@@ -42,3 +42,19 @@ foreach group $groups {
       [clean [get_full_name [get_property $path startpoint]]] [clean [get_full_name [get_property $path endpoint]]]]
   }
 }
+
+# worst path from each named port
+if {[info exists ::env(GROUP_PORTS)]} {
+  foreach port $::env(GROUP_PORTS) {
+    foreach side {max min} check {setup hold} {
+      set paths [find_timing_paths -from [get_ports $port] -path_delay $side]
+      if {[llength $paths] == 0} {
+        puts [format "port %s %s %-12s %8s" $::env(GROUP_LABEL) $check $port untimed]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "port %s %s %-12s %+8.3f to %s" $::env(GROUP_LABEL) $check $port [get_property $path slack] \
+        [clean [get_full_name [get_property $path endpoint]]]]
+    }
+  }
+}
