@@ -15,3 +15,6 @@
   s/^\( *\)sg13g2_inv_[0-9]*\( clkbuf_\([^ ]*\) (.*\)\n\3$/\1sg13g2_inv_1\2/
   s/\n.*$//
 }
+# With the planned trunk the pin is driven by the trunk's own leaf buffer,
+# which becomes a delay cell.
+/^ *sg13g2_buf_[0-9]* clock_trunk_u_dec1 (/ s/sg13g2_buf_[0-9]*/sg13g2_dlygate4sd3_1/
