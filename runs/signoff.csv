@@ -1,18 +1,18 @@
 name,figure,value
 bukoba_rx,bench_cycles_per_codeword,680
-bukoba_rx,cell_area_um2,243373
+bukoba_rx,cell_area_um2,244394
 bukoba_rx,core_area_um2,883671
 bukoba_rx,die_area_um2,6.54665e+06
-bukoba_rx,excepted_endpoints,656
+bukoba_rx,excepted_endpoints,636
 bukoba_rx,exceptions,14
-bukoba_rx,hold_slack_ns,0.016094
+bukoba_rx,hold_slack_ns,0.082877
 bukoba_rx,max_delays_ns,7.299
 bukoba_rx,period_ns,7.299
-bukoba_rx,power_mw,134.701
-bukoba_rx,setup_slack_ns,0.213073
+bukoba_rx,power_mw,134.635
+bukoba_rx,setup_slack_ns,0.476065
 bukoba_rx,synth_cells,10555
 bukoba_rx,timed_endpoints,9777
-bukoba_rx,wire_length_um,1.07787e+06
+bukoba_rx,wire_length_um,1.07317e+06
 bukoba_rx_150,bench_cycles_per_codeword,692
 bukoba_rx_150,cell_area_um2,245133
 bukoba_rx_150,core_area_um2,883671
@@ -28,19 +28,19 @@ bukoba_rx_150,synth_cells,10655
 bukoba_rx_150,timed_endpoints,9777
 bukoba_rx_150,wire_length_um,1.05406e+06
 bukoba_rx_eco,bench_cycles_per_codeword,680
-bukoba_rx_eco,cell_area_um2,243373
+bukoba_rx_eco,cell_area_um2,244394
 bukoba_rx_eco,core_area_um2,883671
 bukoba_rx_eco,die_area_um2,6.54665e+06
-bukoba_rx_eco,excepted_endpoints,656
+bukoba_rx_eco,excepted_endpoints,636
 bukoba_rx_eco,exceptions,14
-bukoba_rx_eco,hold_slack_ns,0.016094
+bukoba_rx_eco,hold_slack_ns,0.082877
 bukoba_rx_eco,max_delays_ns,7.299
 bukoba_rx_eco,period_ns,7.299
-bukoba_rx_eco,power_mw,133.54
-bukoba_rx_eco,setup_slack_ns,0.213073
+bukoba_rx_eco,power_mw,133.474
+bukoba_rx_eco,setup_slack_ns,0.476065
 bukoba_rx_eco,synth_cells,10555
 bukoba_rx_eco,timed_endpoints,9777
-bukoba_rx_eco,wire_length_um,1.07787e+06
+bukoba_rx_eco,wire_length_um,1.07317e+06
 ldpc_dec,bench_decode_interval_cycles,2747
 ldpc_dec,cell_area_um2,501500
 ldpc_dec,core_area_um2,1.32771e+06
