@@ -54,15 +54,56 @@ Chains 16N to 16N+15 run through partition ``u_decN`` and chains 64 to 71
 through the top's own logic, one clock domain a chain. ``test_mode`` bypasses
 the reset synchronizers and holds every SRAM idle.
 
-The constraints hold ``scan_en`` constant in both timed modes, so no check
-times its change. The tester must change it only at the falling edge of the
-shift clock, 20 ns from either rising edge, with every clock at 25 MHz. Inside
-each partition the scan enable reaches its slowest load 1.88 ns after the
-partition pin at the slow corner and its fastest 0.28 ns after it at the fast
-corner (release 1.5, ``make networks-check``). The top's own distribution
-from its ``scan_en`` port to the partitions and to its own flops comes on top
-of that. It has not been measured, and the window leaves it about 18 ns
-before the next rising edge and after the last one.
+The constraints hold ``scan_en`` and ``test_mode`` constant in both timed
+modes. The tester must change ``scan_en`` only at the falling edge of the
+shift clock, 20 ns from either rising edge, with every clock at 25 MHz, and
+``test_mode`` likewise. ``make scan-enable-window`` times that change on the
+whole block, from the port through the top's distribution and each
+partition's network to every scan flop and scan clock gate (25,459 loads),
+and ``test_mode`` to its 663 loads, with sign-off's netlists and extraction
+(release 1.7, clean run of ``make signoff``; 150 MHz grade, release 1.6
+files).
+
+.. list-table:: Arrival after the falling edge and slack against the window (ns)
+   :header-rows: 1
+
+   * - Port, corner
+     - Latest arrival
+     - Earliest arrival
+     - Least setup slack
+     - Least hold slack
+     - 150 MHz grade, latest / least setup slack
+   * - ``scan_en``, slow
+     - 9.25 (``u_dec3`` clock gate)
+     - 0.71
+     - 10.67
+     - 18.23
+     - 7.49 / 12.10
+   * - ``scan_en``, fast
+     - 3.43
+     - 0.17
+     - 15.86
+     - 19.29
+     - 2.68 / 16.48
+   * - ``test_mode``, slow
+     - 8.87
+     - 0.77
+     - 10.24
+     - 18.02
+     - 6.68 / 12.43
+   * - ``test_mode``, fast
+     - 3.53
+     - 0.32
+     - 15.39
+     - 19.19
+     - 2.45 / 16.47
+
+The partition pins of ``u_dec1`` and ``u_dec3`` are reached 7.2 and 7.4 ns
+after the edge at the slow corner, and those of ``u_dec0`` and ``u_dec2``
+3.8 and 3.6 ns, since the top's distribution is the timing repair's buffers
+behind a ``sg13g2_buf_2`` port buffer; each partition's network then takes
+up to 1.9 ns. The window holds by more than 10 ns at every load, so the
+enable's change needs no timed mode of its own.
 
 Power and floorplan
 -------------------
@@ -170,8 +211,16 @@ on the sign-off figure, on which they were set.
      - 1.5
      - 133.540
      - 158.346
+   * - Top with four partitions
+     - 1.7 (partitions of 1.5)
+     - 134.635
+     - 159.438
+   * - Top, ECO'd
+     - 1.7
+     - 133.474
+     - 158.280
 
-The hand-off is the ECO'd design, so a supply budget for release 1.5 takes
+The hand-off is the ECO'd design, so a supply budget for release 1.7 takes
 158.3 mW for the block on the workload, of which 35.4 mW is each partition. Both
 figures are typical-corner averages over the workload run and include no
 margin for a busier traffic pattern or the slow or fast corner's leakage.
@@ -260,10 +309,18 @@ the top's SDC of the mode.
 
 The partition's clock pin reaches its registers in about 2.02 ns at the slow
 corner, 1.24 ns at the typical and 0.79 ns at the fast corner (mean arrival at
-its registers, release 1.5), and its SRAMs earlier. The top's tree is built
-to the insertion delay that the models give, so that each copy's registers
-lie within 0.15 ns of the mean arrival at the top's own registers (the clock
-skew check).
+its registers, release 1.5), and its SRAMs earlier. The top's clk_core trunk
+to the four partition clock pins is planned: from the clk_core port,
+``sg13g2_buf_8`` repeaters to a hub between the columns of partitions and a
+leaf at each pin (cells ``clock_trunk_*``). The tree below is built against
+the pins' arrival plus the insertion delay that the models give, so that each
+copy's registers lie within 0.15 ns of the mean arrival at the top's own
+registers (the clock skew check).
+
+The top's functional constraints count each scan input and output against
+the clock of its chain, as shift mode does: chains 64 to 66 on clk_fe, 70
+and 71 on clk_apb and the rest on clk_core, each with 2.9 ns. ``scan_en``
+and ``test_mode`` are counted against clk_core and held by case analysis.
 
 Resets enter each partition at ``rst_core_n``, which is registered at the pin
 and synchronized in the top. The scan ports of each partition are chains 16N
@@ -289,19 +346,12 @@ from the grade's own databases and sign-off runs, into build/grade_150/handoff
 with its own SHA256SUMS. The partition's budget file of the grade is
 ``ldpc_dec_150.budgets.toml``.
 
-What differs from 137 MHz:
-
-- Each functional partition port takes 3.333 ns on each side of the
-  boundary. The scan ports take 4.3 ns on the top's side and 2.366 ns on the
-  partition's in functional mode (5.0 and 2.299 ns at 137 MHz), and 20 ns on
-  each side in shift mode as before.
-- The top's functional constraints count each scan input and output against
-  the clock of its chain, as shift mode does. At 137 MHz they count every
-  scan port against clk_core.
-- The top's clk_core trunk to the four partition clock pins is planned: from
-  the clk_core port, ``sg13g2_buf_8`` repeaters to a hub between the columns
-  of partitions and a leaf at each pin (cells ``clock_trunk_*``). The tree
-  below is built against it.
+At 150 MHz each functional partition port takes 3.333 ns on each side of
+the boundary. The scan ports take 4.3 ns on the top's side and 2.366 ns on
+the partition's in functional mode (5.0 and 2.299 ns at 137 MHz), and 20 ns
+on each side in shift mode as before. The scan port constraints and the
+planned clk_core trunk are those of the 137 MHz top since release 1.7
+(section Assembly and timing).
 
 Insertion delays of the grade (mean arrival at the registers, release 1.6,
 clean run of ``make signoff-150``; the clock skew check gives them by group):
@@ -431,6 +481,50 @@ Release 1.6 changes nothing of the 137 MHz product: its RTL, constraints,
 layouts and views are those of 1.5, rebuilt by the same scripts (section
 150 MHz grade gives what the scripts now also build). It adds the 150 MHz
 grade, whose views are a set of their own (section 150 MHz grade).
+
+Changes from release 1.6
+------------------------
+
+Release 1.7 lays out the 137 MHz top again on the partitions of 1.5, whose
+layouts, views and ECO are unchanged (rebuilt byte for byte). The top's
+pins, their order, shapes and layers, its outline, SRAM and partition
+places, clocks and port budgets are those of 1.5, and so is its synthesized
+netlist. Its functional constraints count each scan port against its
+chain's clock, and its clk_core trunk to the partitions is planned (section
+Assembly and timing). The integrator takes the top's new database, GDS,
+abstract, Liberty and SPEF together, with the 1.5 partition views.
+
+.. list-table:: Mean arrival at the registers (ns), slow / fast corner
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Release 1.7
+     - Release 1.5
+     - Release 1.4
+   * - clk_core, top port to the top's registers
+     - 3.12 / 1.24
+     - 3.48 / 1.36
+     - 3.00 / 1.11
+   * - clk_core, top port to the partitions' registers
+     - 3.04 to 3.05 / 1.22
+     - 3.42 to 3.45 / 1.35 to 1.36
+     -
+   * - clk_fe, top port to its registers
+     - 1.87 / 0.72
+     - 2.08 / 0.81
+     -
+   * - clk_apb, top port to its registers
+     - 0.75 / 0.29
+     - 0.79 / 0.31
+     -
+
+A chip-level tree that balances against the top's Liberty models takes the
+new insertion delay from them. The scan enable's window is given in section
+Test. The power on the sign-off workloads is 134.6 mW for the top with its
+four partitions (ECO'd 133.5 mW), against 134.7 and 133.5 mW in 1.5, and the
+supply estimates are 159.4 and 158.3 mW. The static drop is 0.058% in the
+partition and 0.208% in the top, 0.266% in all on VDD and 0.197% on VSS
+(ECO'd 0.265% and 0.196%).
 
 Changes from release 1.3
 ------------------------

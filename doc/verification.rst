@@ -37,7 +37,7 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
    * - Clock skew across levels
      - ``clock-skew``
      - both levels' routed netlists and SPEF at slow and fast, the top's functional constraints
-     - leaf buffer of the u_dec1 clock pin replaced by a delay cell
+     - the driver of the u_dec1 clock pin (the tree's leaf buffer, or the trunk's since release 1.7) replaced by a delay cell
    * - Antennas of the merged top
      - ``top-antenna``
      - the top's merged GDS, with the kit's antenna deck changed to credit no diode that only a higher metal joins
@@ -86,10 +86,14 @@ finish, and ``make check-cases`` shows each one refusing a bad input.
      - ``networks-check``
      - the routed partition's database and the sign-off extraction at the slow and fast corners, with the functional constraints
      - a repair buffer on a leaf net of the scan enable tree (``networks-case``)
-   * - Top clock trunk (150 MHz grade)
+   * - Top clock trunk
      - ``clock-trunk-check``
      - the routed top's database
      - a buffer put between a trunk leaf and ``u_dec1``'s clock pin (``clock-trunk-case``); the 1.5 top, whose pins hang in its tree, is refused too
+   * - Scan enable and test mode window
+     - ``scan-enable-window``
+     - both levels' routed netlists and sign-off extraction at the slow and fast corners, flat, with the clocks, uncertainty, port driver and derates of the shift constraints
+     - shift clocks of 4 ns, whose falling edge comes before the enable reaches its slowest loads (``scan-enable-window-case``)
 
 Scan shift
 ~~~~~~~~~~
@@ -200,12 +204,32 @@ clock pin back to the clk_core port. It fails unless every cell on the way
 is one of the planned trunk cells (``clock_trunk_*``) under dont_touch, and
 unless all four pins are reached. The arrivals are the clock skew check's.
 
+Scan enable window
+~~~~~~~~~~~~~~~~~~
+
+Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so
+checks/scan_enable_window.tcl times their change on its own. It links the
+top's routed netlist with the partition's in all four places, reads each
+level's extraction, and takes the clocks, their uncertainty, the port driver
+and the derates of the shift constraints, with propagated clocks. Each port
+changes at the falling edge of the shift clocks, 20 ns from either rising
+edge, and every load gets a setup check at the next rising edge of its own
+clock and a hold check at the last one. ``scan_en`` is timed with
+``test_mode`` high, and ``test_mode`` with ``scan_en`` free. The expected
+``scan_en`` loads are every instance of a cell with a scan enable pin in
+both netlists (scan flops and scan clock gates). The check fails if one of
+them has no timed path from the port, if a clock captures no load, if a
+level or a partition pin has no arrival, if ``test_mode`` reaches no load,
+if a driver with loads has no parasitics, if an input cannot be read, or if
+any slack is negative. It reports the latest and earliest arrival after the
+falling edge by level (the top and each partition, with the arrival at the
+partition pin) and names the slowest load.
+
 The 150 MHz grade
 ~~~~~~~~~~~~~~~~~
 
 ``make checks-150`` runs every check above on the grade's routed files and
-sign-off runs, with the grade's constraints, budget file and open lists,
-and adds the clock trunk check and its case. Flat timing reads the budget
+sign-off runs, with the grade's constraints, budget file and open lists. Flat timing reads the budget
 file of the level that it is given. The cases of the other checks run on
 the 137 MHz files only.
 
