@@ -50,10 +50,10 @@ The hold buffers rose from 292 to 394. Of the new ones, 32 sit in front of
 partitions. The trunk gives each partition pin a branch of its own, so the
 top's hold paths from the partitions no longer share clock cells with their
 capture registers and lose the common path credit (0.021 to 0.051 ns at the
-fast corner in 1.5; design review, case 2 of rows 87 to 90). The rest are on
-clk_fe, whose tree the new placement spread from 0.10 to 0.25 ns at the slow
-corner, and on the scan inputs of the clk_fe and clk_apb chains, which the
-repair now sees.
+fast corner in 1.5; plan, section Release 1.7, Review cases). Four sit on the
+scan inputs that the repair now sees, three on ``scan_in[64]`` and one on
+``scan_in[70]``. Most of the rest are on clk_fe paths, whose tree the new
+placement spread from 0.10 to 0.25 ns at the slow corner.
 
 .. image:: ../doc/images/bukoba_rx_routed.png
    :width: 480
