@@ -43,8 +43,8 @@ rounded half away from zero. For each position
     Yr_p = (Re S_p x C + Im S_p x S) >>> 7
     Yi_p = (Im S_p x C - Re S_p x S) >>> 7
 
-The stronger position is 0 if |Yr_0| >= |Yr_1|, else 1. The two LLRs of the
-symbol are
+The stronger position is 0 if ``|Yr_0| >= |Yr_1|``, else 1. The two LLRs of the
+symbol are::
 
     position LLR = sat((|Yr_0| - |Yr_1|) >>> LLR_SHIFT, 31)
     polarity LLR = sat(Yr_strong >>> LLR_SHIFT, 31)
@@ -103,7 +103,7 @@ is zero there. The message of edge e of a row is
     R_e       = -magnitude if sign, else magnitude
 
 For each row of a layer, for each edge e in schedule order, with v the bit on
-that edge:
+that edge::
 
     Q_e = sat(P_v - R_old_e, 127)
     a_e = min(|Q_e|, 31)
