@@ -495,7 +495,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - The section derives the trunk's arrival at the partition pins, about 1.1 ns (slow) and 0.43 ns (fast), from the partition's insertion delay in a session of its own (2.02 and 0.79 ns). In the top the 1.5 partition's registers sit 1.928 and 0.761 ns behind its pin, so with the trial's 3.11 and 1.23 ns the pins are reached at about 1.2 and 0.47 ns. The trial reached them at 1.23 to 1.24 ns at the slow corner, and the 150 MHz top at 1.183 to 1.189 and 0.487 to 0.489 ns. A layout that repeats the trial would read more than 0.1 ns from the section's figure.
      - minor
      - The section gives the insertion delay behind the pin in the top and pin arrivals of about 1.2 and 0.47 ns.
-     - ``make clock-skew`` on the 1.7 top before its route; the tree step's log.
+     - ``make clock-skew`` on the routed 1.7 top (runs/top_1_7.rst); the tree step's log.
    * - 89
      - The section expects flat timing to name ``u_fe_rx.phase[8]`` to ``u_fe_rx.yr[1][13]`` or a clk_core path of about +0.5 ns, which is the 150 MHz grade's figure at 6.666 ns. With the new functional constraints on the 1.5 layouts, flat timing names that clk_fe path at +0.249 ns, and its worst clk_core path has +1.123 ns (``g_lane[4].u_lane.new_message[4]`` in each partition).
      - minor
