@@ -92,3 +92,23 @@ draw and verdicts on an undisturbed folder.
 The item stays open (signoff/pending, a row that begins with ``tool:``). No
 mutant was proved or set aside, so the draw gained no replacement to test.
 The seed, the RTL and the ``[[mutants.keep]]`` list are unchanged.
+
+Run again in release 1.8
+------------------------
+
+The mutants group of the partition was run again with the sign-off command
+of release 1.8 (signoff 1.6d), on the unchanged RTL and configuration of
+release 1.7 and without ``patience``.
+
+.. code-block:: text
+
+   signoff run signoff/ldpc_dec.toml --only mutants --out build/s18/mut -j 4
+   OPEN  mutants      1 of 2 items passed, 181 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+The draw, the verdicts and the six survivors are those of the table above.
+The command files still give each proof 20 s and each set-aside analysis
+13 s of processor time. Proofs 2, 11 and 13 again find a difference at an
+output of the command's own model, in which the SRAM outputs are free, and
+12, 28 and 29 again end at the limit of 8 frames. Every set-aside analysis stops
+undecided at 9 to 10 s. The item stays open.
