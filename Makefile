@@ -139,7 +139,7 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco scale-zero-case scan-enable-window-case
+check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes scale-zero-case scan-enable-window-case
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -524,8 +524,9 @@ handoff:
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # partition mutants that change no port, each proved on a copy of its RTL file
-# with the mutated line; a sed script that no longer matches fails the target
-MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
+# with the mutated line; a sed script that no longer matches fails the target.
+# The lanes check of mutant 2 has no mutated line and reads the RTL as it is.
+MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_02_lanes ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
 MUTANT_RTL = rtl
 MUTANT_OUT = build/formal
 
@@ -543,7 +544,9 @@ mutant-proofs mutant-proofs-eco:
 	for proof in $(MUTANT_PROOFS); do \
 	  out=$(MUTANT_OUT)/$$proof; \
 	  mkdir -p $$out; \
+	  rm -f $$out/*_mutant.sv; \
 	  for script in formal/$$proof/*.sed; do \
+	    test -e $$script || continue; \
 	    unit=$$(basename $$script .sed); \
 	    sed -f $$script $(MUTANT_RTL)/$$unit.sv > $$out/$${unit}_mutant.sv; \
 	    if test $$(diff $(MUTANT_RTL)/$$unit.sv $$out/$${unit}_mutant.sv | grep -c '^>') -ne 2; then \
@@ -570,6 +573,21 @@ mutant-proof-case:
 	! sby -f -d build/formal/case/proof formal/ldpc_dec_mutant_02/ldpc_dec_mutant_02.sby > build/formal/case/sby.log 2>&1
 	grep -q 'DONE (FAIL' build/formal/case/sby.log
 	rm build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv
+
+# the lanes check of mutant 2 must refuse a lane 2 prefetch bit that loads
+# under check_load word 0
+MUTANT_CASE_LANES = build/formal_case_lanes
+
+.PHONY: mutant-proof-case-lanes
+mutant-proof-case-lanes:
+	rm -rf $(MUTANT_CASE_LANES) && mkdir -p $(MUTANT_CASE_LANES)
+	cp -rp rtl $(MUTANT_CASE_LANES)/rtl
+	sed -i -f tests/cases/formal/lane_word_zero.sed $(MUTANT_CASE_LANES)/rtl/cn_lane.sv
+	test $$(diff rtl/cn_lane.sv $(MUTANT_CASE_LANES)/rtl/cn_lane.sv | grep -c '^>') -eq 1
+	! $(MAKE) --no-print-directory mutant-proofs MUTANT_PROOFS=ldpc_dec_mutant_02_lanes \
+	  MUTANT_RTL=$(MUTANT_CASE_LANES)/rtl MUTANT_OUT=$(MUTANT_CASE_LANES) > $(MUTANT_CASE_LANES)/make.log 2>&1
+	grep 'mutant-proofs: ldpc_dec_mutant_02_lanes failed' $(MUTANT_CASE_LANES)/make.log
+	grep -q 'returned FAIL' $(MUTANT_CASE_LANES)/ldpc_dec_mutant_02_lanes/sby.log
 
 # the mutant 11 proof must refuse a dec_ctrl that stops the decoder clock
 # while a result is unloaded; its base case is only two cycles deep, so the
