@@ -2,114 +2,145 @@ Bukoba-RX verification
 ======================
 
 The design is verified against the specification (Bukoba-RX plan and
-Bukoba-RX interface) by two self-checking testbenches, the reference model's
-cases, the protocol models, the sign-off command and the project's own checks
-below. The testbenches and their runs are described in the testbench notes (tb/README.rst).
+Bukoba-RX interface) in four ways. Two self-checking testbenches run the
+reference model's cases on the RTL and on the netlists of the partition and
+the top (Testbenches, in tb/). The protocol models check the codeword
+protocol and the decoder's posterior loop exhaustively (document Protocol
+models). The sign-off command judges each level as a whole and gives the
+project's sign-off. The project's own checks, which this document describes,
+cover what the sign-off command does not look at.
 
 Checks beside sign-off
 ----------------------
 
-The sign-off command does not trace scan chains, run the design in four
-states, time both levels flat or measure the floorplan targets below. The
-project's own checks cover them, and ``make checks`` runs them all. Each
-check fails on any miss, on a missing input and on a run that does not
-finish, and ``make check-cases`` shows each one refusing a bad input.
+The sign-off command does not trace scan chains, run the design from an
+unknown state, time the two levels flat or measure the floorplan targets.
+These and the other checks below are the project's own, in checks/, flow/ and
+formal/. A check passes only when it runs to its end and reports a pass. A
+timing session must end with its own PASS line, a proof with a pass, and a
+script or simulation without an error. A missing or empty input, an unparsed
+line, a session that stops early and a proof that is not decided therefore
+fail the check, as any miss does.
+
+Each check in the table below has a case, a bad input made from the real
+files by a script in tests/cases, which the check must refuse. A case passes
+only when the check fails with the message that its bad input calls for. An
+edit that no longer matches the design therefore fails the case too.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Make target
-     - Reads
-     - Bad case
+     - Target
+     - Case
+     - Run by
    * - Scan shift
      - ``ldpc_dec-scan``, ``bukoba_rx-scan``
-     - placed netlists, later the routed ones
-     - partition with scan_in[0] and scan_in[1] swapped
+     - ``scan-case``
+     - ``make ci`` (placed), ``make checks``
    * - Four-state run
      - ``ldpc_dec-known``, ``bukoba_rx-known``
-     - RTL and synthesized netlists
-     - dec_unload.sv without the reset of res_valid
-   * - Flat timing
-     - ``flat-timing``
-     - both levels' netlists and SPEF, the top's constraints of each mode
-     - core clock tightened to 5 ns
-   * - Clock skew across levels
-     - ``clock-skew``
-     - both levels' routed netlists and SPEF at slow and fast, the top's functional constraints
-     - the driver of the u_dec1 clock pin (the tree's leaf buffer, or the trunk's since release 1.7) replaced by a delay cell
-   * - Antennas of the merged top
-     - ``top-antenna``
-     - the top's merged GDS, with the kit's antenna deck changed to credit no diode that only a higher metal joins
-     - one gate under 10,000 um2 of Metal1 with no diode
-   * - Abstract of the ECO'd partition
-     - ``eco-lef-compare``
-     - the ECO'd and the base partition's LEF: outline, pin names, directions, shapes and layers
-     - res_valid moved by one routing pitch
-   * - Proofs of equivalent mutants
-     - ``mutant-proofs``, ``mutant-proofs-eco``
-     - the RTL with one survivor's change applied, the SRAMs modelled (formal/), on the base RTL and on the offset-patched RTL of the ECO
-     - a check_ctrl that fetches every other row-state word, refused by the mutant 2 proof (``mutant-proof-case``); cases of the proofs of 11, 13 and 28 (``mutant-proof-case-11``, ``-13``, ``-28``); patched RTL whose loader runs on the decoder clock, refused by the mutant 13 proof (``mutant-proof-case-eco``)
-   * - Release 1.2 against release 1.1
-     - ``rtl-equivalence``
-     - the current RTL and the 1.1 RTL (commit 7494372) at each level, registers paired by name, the SRAMs modelled, the partitions black boxes at the top (formal/rtl_release)
-     - Q-buffer entries 0, 3, 6 and onward written with zeros (``rtl-equivalence-case``)
-   * - Release 1.4 against release 1.3
-     - ``rtl-equivalence-1-3``
-     - the current RTL and the 1.3 RTL (commit b21901d) at each level, in the same way (formal/rtl_release)
-     - a reset that clears only the selected snapshot row group (``rtl-equivalence-case-1-3``)
-   * - Where the partition's area goes
-     - ``area-breakdown``
-     - the placed and routed partition DEF, the synthesized netlist and the cells' LEF and Liberty areas
-     - a cell whose master has no area, and a DEF that lost a cell (``area-breakdown-case``)
-   * - Where the power goes
-     - ``power-breakdown``
-     - both levels' whole sign-off runs: instance power, activity and final netlist
-     - an instance table that lost the row of one SRAM (``power-breakdown-case``)
-   * - Spare outputs kept clear, new paths of the ECO
-     - ``eco-pin-case``, ``eco-path-case``
-     - the ECO's checks in its session on the routed base
-     - a wire laid over a spare output; half the period taken as setup uncertainty
-   * - IR drop across levels
-     - ``ir-total``
-     - both levels' whole sign-off reports
-     - top's drop raised over its share
+     - ``known-case``
+     - ``make ci``, ``make checks``
+   * - Check-node function at zero
+     - ``scale-zero``
+     - ``scale-zero-case``
+     - ``make ci``, ``make checks``
    * - Partition floorplan
      - ``floorplan-check``, ``floorplan-check-routed``
-     - placed and routed DEF and flow settings of the partition
-     - u_post0 flipped; a partition just over 56% utilization refused, one just under passed; a chain whose scan input buffer inverts (``floorplan-case``); fill cells of the routed partition turned into gates of their footprint just over the open item's bound (``floorplan-case-routed``)
+     - ``floorplan-case``, ``floorplan-case-routed``
+     - ``make ci`` (placed), ``make checks``
    * - Top floorplan
      - ``top-floorplan-check``, ``top-floorplan-check-routed``
-     - placed and routed DEF and flow settings of the top
-     - u_dec1 placed in R0
+     - ``top-floorplan-case``
+     - ``make ci`` (placed), ``make checks``
    * - Partition distribution networks
      - ``networks-check``
-     - the routed partition's database and the sign-off extraction at the slow and fast corners, with the functional constraints
-     - a repair buffer on a leaf net of the scan enable tree (``networks-case``)
+     - ``networks-case``
+     - ``make checks``
+   * - Flat timing
+     - ``flat-timing``
+     - ``flat-case``
+     - ``make checks``
+   * - Clock skew across levels
+     - ``clock-skew``
+     - ``skew-case``
+     - ``make checks``
    * - Top clock trunk
      - ``clock-trunk-check``
-     - the routed top's database
-     - a buffer put between a trunk leaf and ``u_dec1``'s clock pin (``clock-trunk-case``); the 1.5 top, whose pins hang in its tree, is refused too
+     - ``clock-trunk-case``
+     - ``make checks``, case included
    * - Scan enable and test mode window
      - ``scan-enable-window``
-     - both levels' routed netlists and sign-off extraction at the slow and fast corners, flat, with the clocks, uncertainty, port driver and derates of the shift constraints
-     - shift clocks of 4 ns, whose falling edge comes before the enable reaches its slowest loads (``scan-enable-window-case``)
+     - ``scan-enable-window-case``
+     - ``make checks``
+   * - IR drop across levels
+     - ``ir-total``
+     - ``ir-case``
+     - ``make checks``
+   * - Antennas of the merged top
+     - ``top-antenna``
+     - ``antenna-case``
+     - ``make checks``
+   * - The ECO's own checks
+     - ``eco`` (inside the ECO session)
+     - ``eco-wire-case``, ``eco-pin-case``, ``eco-path-case``
+     - ``make signoff``
+   * - Abstract of the ECO'd partition
+     - ``eco-lef-compare``
+     - ``lef-case``
+     - ``make signoff``
+   * - Hand-off constraints
+     - ``handoff``
+     - ``handoff-sdc-case``
+     - ``make handoff``
+   * - Where the partition's area goes
+     - ``area-breakdown``
+     - ``area-breakdown-case``
+     - alone
+   * - Where the power goes
+     - ``power-breakdown``
+     - ``power-breakdown-case``
+     - alone
+   * - Supply estimate
+     - ``power-estimate``
+     - ``power-estimate-case``
+     - alone
+   * - Proofs of equivalent mutants
+     - ``mutant-proofs``, ``mutant-proofs-eco``
+     - ``mutant-proof-case``, ``mutant-proof-case-lanes``, ``mutant-proof-case-11``, ``mutant-proof-case-13``, ``mutant-proof-case-28``, ``mutant-proof-case-eco``
+     - alone
+   * - Release 1.2 against release 1.1
+     - ``rtl-equivalence``
+     - ``rtl-equivalence-case``
+     - alone
+   * - Release 1.4 against release 1.3
+     - ``rtl-equivalence-1-3``
+     - ``rtl-equivalence-case-1-3``
+     - alone
 
 Scan shift
 ~~~~~~~~~~
 
-The chains are traced in the netlist from each scan input through buffers
-and scan flops. Every chain must end at the scan output of its own index
-without a fork or an inversion, every scan flop must lie on exactly one
-chain, and no chain may hold more than 360 flops. At the top the trace
-enters a partition at its scan input pin and continues from the matching
-scan output pin, so chains 0 to 63 must hold only that partition's flops and
-chains 64 to 71 only the top's. The netlist is then simulated in shift mode,
-with test_mode and scan_en high and every clock at 40 ns, and a random
-pattern on every chain must come out after exactly the traced length. At the
-top the partition's own netlist stands in all four places. The kit's models
-run without their specify blocks, so the check covers connection and
-clocking, not timing.
+The chains are traced in the netlist from each scan input through buffers and
+scan flops. Every chain must end at the scan output of its own index without
+a fork or an inversion, every scan flop must lie on exactly one chain, and no
+chain may hold more than 360 flops. At the top the trace enters a partition
+at its scan input pin and continues from the matching scan output pin. Chains
+0 to 15 must then hold only the flops of ``u_dec0``, chains 16 to 31 only
+those of ``u_dec1``, and so on to chain 63, and chains 64 to 71 only the
+top's. The netlist is then simulated in shift mode, with test_mode and
+scan_en high and every clock at 40 ns, and a random pattern on every chain
+must come out after exactly the traced length. At the top the partition's own
+netlist stands in all four places. The kit's models run without their specify
+blocks, so the check covers connection and clocking, not timing.
+
+The check reads the placed netlists unless ``LDPC_DEC_SCAN_NETLIST`` and
+``BUKOBA_RX_SCAN_NETLIST`` name others, and ``make signoff`` names the final
+netlists of the sign-off runs. Both the trace and the simulation must end
+without an error. The case swaps scan_in[0] and scan_in[1] of the partition
+(tests/cases/scan). The trace must then find chain 0 ending at scan_out[1],
+and the simulation must find that the pattern of chain 0 never comes back.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -123,7 +154,84 @@ beats, and the top's is an APB write of CTRL, a read of ID and 64 front-end
 beats from a frame start. llr_ready, res_valid and res_last at the partition
 and mac_valid, mac_last, apb_pready, apb_pslverr and apb_irq at the top must
 be 0 or 1 at every falling edge of their clock once their domain's reset is
-released.
+released. A transfer that times out, a wrong ID or a failed assertion fails
+the run as well.
+
+The case removes the reset of res_valid from dec_unload.sv
+(tests/cases/known), and the partition's RTL run must report res_valid
+unknown.
+
+Check-node function at zero
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset loads zeros into the snapshot registers through ``cn_scale``, so
+every check-node function must map a magnitude of 0 to 0 (plan, section Area
+recovery). ``make scale-zero`` proves this by SAT on the base ``cn_scale``
+and on the offset-patched one of the ECO. The case gives a function that maps
+0 to 1 (tests/cases/formal), and the proof must fail.
+
+Floorplans
+~~~~~~~~~~
+
+flow/check_floorplan.py holds each level's placed or routed DEF and its flow
+settings to the floorplan and scan targets. It reads a net's connections and
+not its wiring, and leaves physical cells (fill, decap, tap and antenna
+diodes) out of the utilization. A chain may pass through buffers and inverter
+pairs, and a chain that inverts fails.
+
+For the partition these are the 56% utilization, the SRAM orientations, edges
+and keep-outs, the pins on the south edge with the LLR and result pins in the
+east half, pin offsets on the 0.48 um track, signal pins and routing from
+Metal1 to Metal5, supply pins on TopMetal1, and 16 chains of at most 360
+flops that hold every scan flop (plan, section Partition). A check listed in
+flow/ldpc_dec/open, with its reason, is reported as open in place of failed.
+The utilization stands there with a bound on the placed figure, and in
+flow/ldpc_dec/open_routed with a bound on the routed one, since the partition
+does not reach 56% (plan, sections Area recovery and Distribution networks).
+A figure over its bound fails, and so does a listed check that passes or that
+no longer runs.
+
+For the top, each partition must stand in its quadrant with its orientation
+(u_dec0 R0, u_dec1 MY, u_dec2 MX, u_dec3 R180). Every top cell and SRAM must
+lie in the band between the partitions, and the band must be 250 to 350 um
+high. The channels between the west and east partitions must be at most 50 um
+wide and hold no cell. The centres of the units must follow the data flow
+from west to east (fe_rx and the FIFO, then the deinterleaver and dealer,
+then the collector, registers and synchronizers), with the deinterleaver
+banks within 10% of the die width of its centre. The fe_* pins must lie on
+the west edge, and the mac_* and apb_* pins and clk_core on the east edge,
+all within the band. Routing must reach TopMetal1, and the supply pins must
+lie on TopMetal2. The top's eight own chains must hold at most 360 flops
+each.
+
+The cases of the placed partition (``floorplan-case``) turn ``u_post0``'s
+SRAM over, which the check must refuse by its orientation, and make an
+inverting chain from scan_in[0]. They also fill the partition to just over
+56%, which must fail, and to just under, which must pass, and lower the open
+item's bound below the placed figure, which must fail. The case of the routed
+partition (``floorplan-case-routed``) turns fill cells into logic gates of
+their footprint until the routed figure lies just over the open item's bound,
+and the utilization must be the one failure. The top's case
+(``top-floorplan-case``) places u_dec1 in R0.
+
+Distribution networks
+~~~~~~~~~~~~~~~~~~~~~
+
+checks/networks.tcl reads the routed partition with the functional
+constraints and the sign-off extraction, in one session at the slow corner
+and one at the fast corner. It fails unless the scan enable tree, the reset
+tree and every tie cell outside the spares are dont_touch, no driver on them
+holds more than 8 loads, no repair buffer stands in the trees, every SCE pin
+takes ``scan_en`` with its polarity, and every register's RESET_B is held
+high by a tie. A reset tree that reaches no load, or a reset register with no
+setup or hold path through the tree, fails it too. It reports, without
+judging them, the scan enable's delay from the pin to its slowest load and
+its worst slew at the slow corner, its delay to the fastest load at the fast
+corner, and the setup and hold slack of the reset release through the tree at
+each corner, since the sign-off command judges timing.
+
+The case (``networks-case``) puts a repair buffer on a leaf net of the scan
+enable tree in the session, and the check must name it.
 
 Flat timing
 ~~~~~~~~~~~
@@ -132,77 +240,66 @@ The timer links the top's netlist with the partition's netlist in each of
 u_dec0 to u_dec3. It reads the top's parasitics and the partition's once for
 each copy, and then the top's committed constraints of the mode. Each mode
 and each corner (slow and fast) runs in a session of its own. The run fails
-on negative setup or hold slack, on a loaded net without parasitics, and on
-an overrun budget. For each partition pin the worst setup path through it is
-split at the boundary. The launching side runs from its clock edge to the
-first cell inside the partition (an input) or to the last cell inside it (an
-output). The capturing side runs from there to the capture edge or to the
-end of its set_max_delay, setup and uncertainty included. The top's side must
-fit the port's budget for the mode from the partition's budget file, and the
-partition's side the rest of the period, so the budgets of the two levels add
-up to the period. The wire between a partition pin and the top's logic
-counts to the top. test_mode and scan_en are constant in both modes and are
-reported as such. Until both levels are extracted, placement estimates of
-each placed DEF stand in for the SPEF and the clocks stay ideal. Every
-report names the parasitics that were read.
+on negative setup or hold slack, on a loaded driver without parasitics, on a
+partition pin without a budget in the mode or without a path through it
+(test_mode and scan_en aside), and on an overrun budget. For each partition
+pin the worst setup path through it is split at the boundary. The launching
+side runs from its clock edge to the first cell inside the partition (an
+input) or to the last cell inside it (an output). The capturing side runs
+from there to the capture edge or to the end of its set_max_delay, setup and
+uncertainty included. The top's side must fit the port's budget for the mode
+from the partition's budget file, and the partition's side the rest of the
+period, so the budgets of the two levels add up to the period (plan, section
+Port budgets). With propagated clocks both sides count from the mean clk_core
+arrival. The wire between a partition pin and the top's logic counts to the
+top. test_mode and scan_en are constant in both modes and are reported as
+such.
 
-IR drop across levels
-~~~~~~~~~~~~~~~~~~~~~
+Until both levels are extracted, placement estimates of each placed DEF stand
+in for the SPEF and the clocks stay ideal. ``make signoff`` gives the final
+netlists and the slow extraction of both sign-off runs with propagated
+clocks, and then runs the fast corner with the fast extraction. Every report
+names the parasitics that were read.
 
-The sign-off command holds each level's static drop to its share of 1.5%.
-The drops of the two levels add on every rail, because the partition is fed
-at its TopMetal1 pins through the top's grid, so checks/ir_total.py reads both
-levels' sign-off reports and holds each rail's sum to 3% of the supply. An
-unreadable or missing drop item fails the check.
+The case (``flat-case``) tightens the core clock to 5 ns (tests/cases/flat),
+and functional mode at the slow corner must fail on setup.
 
-Floorplans
-~~~~~~~~~~
+Clock skew across levels
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-flow/check_floorplan.py holds each level's placed or routed DEF and its flow
-settings to the floorplan and scan targets. It reads a net's connections and
-not its wiring, and leaves physical cells (fill, decap, tap and antenna
-diodes) out of the utilization. A chain may pass through buffers and
-inverter pairs, and a chain that inverts fails. For the partition these are the 56%
-utilization, the SRAM orientations and keep-outs, the pin sides and track
-offsets, the routing layers Metal1 to Metal5, supply pins on TopMetal1 and
-16 chains of at most 360 flops. A check listed in flow/ldpc_dec/open, with
-its reason, is reported as open in place of failed; the utilization stands
-there with a bound on the placed figure, and in flow/ldpc_dec/open_routed
-with a bound on the routed one, since the partition does not reach 56%
-(plan, sections Area recovery and Distribution networks). A listed check
-that passes, or that no longer runs, fails. For the top, each partition must stand in its
-quadrant with its orientation (u_dec0 R0, u_dec1 MY, u_dec2 MX, u_dec3 R180).
-Every top cell and SRAM must lie in the band between the partitions, and the
-band must be 250 to 350 um high. The channels between the west and east
-partitions must be at most 50 um wide and hold no cell. The centres of the
-units must follow the data flow from west to east (fe_rx and the FIFO, then
-the deinterleaver and dealer, then the collector, registers and
-synchronizers), with the deinterleaver banks within 10% of the die width of
-its centre. The fe_* pins must lie on the west edge, and the mac_* and apb_*
-pins and clk_core on the east edge, all within the band. Routing must reach
-TopMetal1, and the supply pins must lie on TopMetal2. The top's eight own
-chains must hold at most 360 flops each.
+checks/clock_skew.tcl links and annotates the design as flat timing does,
+with the top's functional constraints and propagated clocks, at the slow and
+the fast corner. Its inputs default to the final netlists and extraction of
+both levels' sign-off runs. It takes each clock sink's arrival midway between
+its early and late arrival and groups the sinks by level and kind (registers
+and SRAMs). The mean register arrival of each partition copy must lie within
+0.15 ns of the mean of the top's registers. The bound is the partition's hold
+uncertainty (0.05 ns) and the hold margin that its repair keeps (0.1 ns),
+both read from the partition's constraints and flow settings (plan, section
+Clocks and crossings). The check also fails on an unreadable input, a loaded
+driver without parasitics, a clock with no sink, a sink on a falling edge or
+a latch, a sink without a single arrival of its clock, and a partition copy
+without clocked registers or SRAMs.
 
-Distribution networks
-~~~~~~~~~~~~~~~~~~~~~
-
-checks/networks.tcl reads the routed partition and fails unless the scan
-enable tree, the reset tree and every tie cell outside the spares are
-dont_touch, no driver on them holds more than 8 loads, no repair buffer
-stands in the trees, every SCE pin takes ``scan_en`` with its polarity, and
-every register's RESET_B is held high by a tie. It reports, without judging
-them, the scan enable's delay from the pin to its slowest load and its
-worst slew at the slow corner, its delay to the fastest load at the fast
-corner, and the setup and hold slack of the reset release through the tree
-at each corner, since the sign-off command judges timing.
+The case (``skew-case``) makes the driver of u_dec1's clock pin slower. It
+turns the trunk's leaf buffer into a delay cell, or, on a top built with a
+clock tree, the tree's leaf buffer into a delay cell and a leaf inverter into
+the smallest inverter. At the fast corner the check must then report u_dec1
+at least 0.1 ns late.
 
 Clock trunk
 ~~~~~~~~~~~
 
 checks/clock_trunk.tcl reads the routed top and follows each partition's
-clock pin back to the clk_core port. It fails unless every cell on the way
-is one of the planned trunk cells (``clock_trunk_*``) under dont_touch, and
-unless all four pins are reached. The arrivals are the clock skew check's.
+clock pin back to the clk_core port. It fails unless every cell on the way is
+one of the planned trunk cells (``clock_trunk_*``) under dont_touch, and
+unless all four pins are reached. An undriven net on the way fails it as
+well. A top built with the clock tree of release 1.5
+(``BUKOBA_RX_CLOCK_TRUNK=0``) has no trunk and fails. The arrivals are the
+clock skew check's. The case (``clock-trunk-case``) puts a buffer between the
+trunk's leaf and u_dec1's clock pin in the session, and the check must find
+u_dec1 behind one cell outside the trunk. ``make checks`` runs the case after
+the check.
 
 Scan enable window
 ~~~~~~~~~~~~~~~~~~
@@ -210,103 +307,261 @@ Scan enable window
 Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so
 checks/scan_enable_window.tcl times their change on its own. It links the
 top's routed netlist with the partition's in all four places, reads each
-level's extraction, and takes the clocks, their uncertainty, the port driver
-and the derates of the shift constraints, with propagated clocks. Each port
-changes at the falling edge of the shift clocks, 20 ns from either rising
-edge, and every load gets a setup check at the next rising edge of its own
-clock and a hold check at the last one. ``scan_en`` is timed with
-``test_mode`` high, and ``test_mode`` with ``scan_en`` free. The expected
-``scan_en`` loads are every instance of a cell with a scan enable pin in
-both netlists (scan flops and scan clock gates). The check fails if one of
-them has no timed path from the port, if a clock captures no load, if a
-level or a partition pin has no arrival, if ``test_mode`` reaches no load,
-if a driver with loads has no parasitics, if an input cannot be read, or if
-any slack is negative. It reports the latest and earliest arrival after the
-falling edge by level (the top and each partition, with the arrival at the
-partition pin) and names the slowest load.
+level's extraction (the clock skew check's inputs), and takes only the
+clocks, their uncertainty, the port driver and the derates of the shift
+constraints, with propagated clocks. All three clocks must run there at one
+period and phase. Each port changes at the falling edge of the shift clocks,
+20 ns from either rising edge, and every load gets a setup check at the next
+rising edge of its own clock and a hold check at the last one. ``scan_en`` is
+timed with ``test_mode`` high, and ``test_mode`` with ``scan_en`` free. The
+expected ``scan_en`` loads are every instance of a cell with a scan enable
+pin in both netlists (scan flops and scan clock gates).
+
+The check fails if one of them has no timed path from the port, if a clock
+captures no load, if a level or a partition pin has no arrival, if
+``test_mode`` reaches no load, if a driver with loads has no parasitics, if
+an input cannot be read, or if any slack is negative. It reports the latest
+and earliest arrival after the falling edge by level (the top and each
+partition, with the arrival at the partition pin) and names the slowest load.
+
+The case (``scan-enable-window-case``) sets the shift clocks to 4 ns, whose
+falling edge comes 2 ns after the rising edge, before the enable reaches its
+slowest loads. At the slow corner ``scan_en`` must fail on setup slack.
+
+IR drop across levels
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command holds each level's static drop to its share of 1.5%. The
+partition is fed at its TopMetal1 pins through the top's grid, and the drops
+of the two levels add on every rail. checks/ir_total.py therefore reads both
+levels' sign-off reports and holds each rail's sum to 3% of the supply and
+each level to its share. A report without the IR check, a rail given for one
+level only and an unparsed drop item fail the check. The case (``ir-case``)
+raises the top's drop to 1.62%, and the check must fail VDD.
+
+Antennas of the merged top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck lets a net pass once any diode touches it, even where
+the diode is joined only through a metal above the layer being judged. Across
+the partition's edge this hides real faults. checks/antenna_strict.py
+therefore runs a copy of the kit's deck, written beside the report at run
+time, that credits no such diode, on the top's merged GDS. Any violation
+fails it, and so does a deck edit that does not match the kit's deck exactly
+once, a run that ends without its report, or a report without antenna rules.
+The case (``antenna-case``) draws one gate under 10,000 um2 of Metal1 with no
+diode, and the check must report the Metal1 ratio.
+
+The ECO's checks
+~~~~~~~~~~~~~~~~
+
+The metal-only ECO on the routed partition checks itself in its session.
+Every net that it does not touch keeps its wire shape for shape, no kept wire
+lies over the output of a spare that it uses, and the new paths into the
+loop's snapshot registers must meet setup and hold before the detailed route.
+Each of these stops the ECO. Their cases run on the routed base partition.
+``eco-wire-case`` moves one fixed wire by a Metal2 pitch, and the wire check
+must name that net alone. ``eco-pin-case`` lays a wire over an open spare
+output, which the spare check must find. ``eco-path-case`` takes half the
+period as setup uncertainty, and the timing check must stop the ECO.
+
+``make eco-lef-compare`` holds the ECO'd partition's abstract to the base one
+(checks/lef_compare.py). Outline, class, origin, symmetry, and every pin's
+direction, use and port shapes with their layers must be equal. Obstructions
+and antenna figures may change. A port line that it cannot read fails it. The
+case (``lef-case``) moves ``res_valid`` by one routing pitch.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the constraints of each level and mode for the
+integrator and reads each file back alone, with only the hand-off netlist and
+Liberty and the kit's cell and SRAM Liberty (checks/handoff_sdc.tcl). A file
+that reads another file, a helper that is already defined, a read error, a
+set of clocks other than the level's own, and any warning or error of the
+timer fail it. The hand-off then checks its checksum list. The case
+(``handoff-sdc-case``) reads the committed partition constraints, which
+source the sign-off command's helper procedures, and must be refused at the
+read. It needs the hand-off folder.
+
+Area, power and supply estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three break figures down for the run records and fail when their own
+sums do not close. checks/area_breakdown.py reads the partition's placed or
+routed DEF, its synthesized netlist and the cells' LEF and Liberty areas. It
+fails on a cell master without an area, a LEF and Liberty area that differ
+(two known cells aside), groups that do not hold every cell of the DEF or do
+not add up to its area, an unplaced cell and an unparsed component. Its case
+(``area-breakdown-case``) gives a master with no area and a DEF that lost a
+cell.
+
+checks/power_breakdown.py reads each level's whole sign-off run (instance
+power, activity and final netlist), with the partition's run for the top's
+four copies. The instance table and the partitions must add up to the run's
+power figure within 0.1%. Its case (``power-breakdown-case``) removes the row
+of one SRAM from the instance table.
+
+``make power-estimate`` counts the state of each SRAM at its own clock edges
+in a rerun of the sign-off's workload and puts that in place of the SRAM
+internal power of the sign-off's analysis. It fails if an SRAM pin lacks
+activity, if the analysis' SRAM power cannot be reproduced from the SRAM's
+Liberty view, if an SRAM has no counts, if the counted edges at a clock pin
+fall short of the activity's, if an edge latched an unknown state, or if the
+counted power disagrees with the shared-net figure by more than two edges.
+Its case (``power-estimate-case``) gives one bad input for each of these.
+
+Proofs of equivalent mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six mutants of the partition's sign-off draws change no output, and formal/
+proves each of them equal to the design: survivors 2, 11, 13, 28 and 29 of
+the ``all`` draw and mutant 91 of the ``control`` draw. Each proof applies
+the survivor's change to a copy of its RTL file and compares the copy with
+the original in a miter, with the SRAMs and clock gates modelled as the notes
+beside each proof in formal/ describe. ``make mutant-proofs`` proves them on
+the base RTL and ``make mutant-proofs-eco`` on the offset-patched RTL of the
+ECO. A change script that no longer applies to the RTL, a schedule table that
+cannot be written, and a proof that fails, times out or stays undecided fail
+the target.
+
+The proof of survivor 2 holds lanes 0 and 1 only. A second proof in the same
+target, ``ldpc_dec_mutant_02_lanes``, shows why the other lanes may be left
+out. It takes two copies of all eight lanes and the three row group operand
+gates, with words 1 to 14 of ``check_load`` common and word 0 free in each
+copy. Every prefetch bit must be equal in both copies, except the 32 bits of
+lanes 0 and 1 that must load under word 0, and those must load the captured
+word. It takes about 10 seconds. Its miter repeats the partition's wiring of
+``check_load`` and the operand gates, so a change of that wiring in
+``ldpc_dec`` must be made there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Refused by
+   * - ``mutant-proof-case``
+     - a check_ctrl that fetches every other row-state word
+     - the proof of mutant 2
+   * - ``mutant-proof-case-lanes``
+     - a cn_lane whose lane 2 loads prefetch bit 0 of row group 0 under word 0
+     - the lanes proof of mutant 2
+   * - ``mutant-proof-case-11``
+     - a dec_ctrl whose decoder clock stops when the decode ends
+     - the induction step of mutant 11
+   * - ``mutant-proof-case-13``
+     - a mutant that also opens the loader's clock gate
+     - the induction step of mutant 13
+   * - ``mutant-proof-case-28``
+     - a layer_ctrl copy that samples a layer's first read three edges early
+     - the proof of mutant 28
+   * - ``mutant-proof-case-eco``
+     - patched RTL whose loader runs on the decoder clock
+     - the proof of mutant 13 through ``mutant-proofs-eco``
+
+Equivalence with earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rtl-equivalence`` proves the current RTL equal to that of release 1.1
+(commit 7494372) at each level, and ``make rtl-equivalence-1-3`` to that of
+release 1.3 (commit b21901d). Registers are paired by name, the SRAMs are
+modelled so that every access is compared, and the partitions are black boxes
+at the top (formal/rtl_release). A difference at a port or an SRAM access, a
+proof that is not decided and a release commit missing from the checkout fail
+the target. Each case changes one line of cn_lane.sv in a copy of the RTL,
+and the partition proof must find the counterexample.
+``rtl-equivalence-case`` writes zeros to Q-buffer entries 0, 3, 6 and onward,
+and ``rtl-equivalence-case-1-3`` gives a reset that clears only the selected
+snapshot row group.
+
+Checks in the flow
+~~~~~~~~~~~~~~~~~~
+
+The layout of each level stops at two checks of its own. After placement the
+placed design is read with its committed constraints. It must be legally
+placed on a connected grid, and the constraints must time every port and
+endpoint and match something. Any warning of the timer fails it
+(``ldpc_dec-check``, ``bukoba_rx-check``). The placed partition netlist, and
+later the ECO'd one, must be equivalent to the RTL with scan_en held low
+(``ldpc_dec-equivalence``, ``eco-equivalence``). ``make signoff-eco`` also
+compares the ECO'd partition's frozen table with the one that the ECO's
+change list gives and stops on a difference.
+
+Where the checks run
+--------------------
+
+``make ci`` runs at every landing on the placed levels alone. It runs the
+checks and cases that need no routed file: the check-node proof, the placed
+floorplan checks of both levels, the scan shift on the placed netlists and
+the four-state runs, each with its case. The checks of both placed designs
+and the equivalence of the placed partition run within the layout steps that
+CI takes. Beside them CI runs the reference model's tests and the sign-off
+command's lock, bench (both products), coverage and mutant groups and its
+early run.
+
+``make checks`` runs every check in its list on the files that its variables
+name, and ``make signoff`` runs it on the routed levels and their sign-off
+runs. ``make signoff-eco``, the last step of ``make signoff``, runs it again
+on the ECO'd files (build/checks_eco) with the ECO's cases and the abstract
+comparison. ``make check-cases`` runs every case of the table but two groups.
+``lef-case``, ``handoff-sdc-case``, the four mutant proof cases of the base
+RTL other than the lanes case, and the two equivalence cases run alone, and ``make checks`` holds the
+clock trunk case. ``make check-cases`` needs the routed files and sign-off
+runs of the 137 MHz product and follows ``make signoff``.
+
+The area and power breakdowns, the supply estimate, the mutant proofs and the
+equivalence with earlier releases run alone. ``make group-slack`` and ``make
+reset-leaves`` print figures for the run records and judge nothing.
 
 The 150 MHz grade
 ~~~~~~~~~~~~~~~~~
 
-``make checks-150`` runs every check above on the grade's routed files and
-sign-off runs, with the grade's constraints, budget file and open lists. Flat timing reads the budget
-file of the level that it is given. The cases of the other checks run on
-the 137 MHz files only.
+``make checks-150`` runs every check of ``make checks`` on the grade's routed
+files and sign-off runs, with the grade's constraints, budget file and open
+lists, and ``make signoff-150`` ends with it. Flat timing reads the budget
+file of the level that it is given. ``make lef-compare-150`` holds the
+grade's partition abstract to the 137 MHz one. The cases of the other checks
+run on the 137 MHz files only, and only the clock trunk case, which ``make
+checks`` holds, runs on the grade's top.
+
+Not checked
+~~~~~~~~~~~
+
+Flat timing, the clock skew and the scan enable window run at the slow and
+fast corners only, not at the typical corner. The partition's extraction is
+read once for all four copies, so coupling between the top's wires and the
+partition's wires below them is left out. The distribution networks are
+checked in the partition alone. The top's scan enable and test mode
+distribution is checked only through the scan enable window. The strict
+antenna deck is run on the merged top, not on the partition alone.
+
+The proofs of mutants 29 and 91 have no case of their own. Neither have the
+checks in the flow (the placed design, the equivalence of the placed and the
+ECO'd partition netlists and the frozen table of ``make signoff-eco``) or the
+grade's abstract comparison.
 
 Results
 -------
 
-Flat timing first ran on placement estimates and failed: at commit d142391
-functional mode at the slow corner had setup -0.079 ns inside ``fe_rx``, hold
--0.652 ns into the SRAM write pins before hold repair, and 119 partition pins
-over a side, among them ``u_dec2``'s ``res_valid`` and ``res_last`` on the
-top's side. The collector's input registers and the despreader's weight stage
-(commits 00446c9 and 33072e4), the scan and reset budgets by mode (commits
-45c0f06 and 6e19b82) and hold repair in both layouts followed. With extracted
-parasitics of both routed levels, the third top layout (commit d51f0fe) still
-had the core reset to the west partitions 0.103 ns over the top's side, and
-the repair after the top's clock tree now holds every partition input to that
-side. On the fourth layout (commit b18cc95) every mode and corner passes
-(run record bukoba_rx flat timing):
+Each run of the checks is recorded with the run that made it, in runs/. The
+layouts handed over were checked by these runs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
-     - Setup slack (ns)
-     - Hold slack (ns)
-     - Least budget margin (ns)
-   * - func, slow
-     - 0.711
-     - 0.168
-     - 0.095 (``u_dec2/llr_ready``, partition side)
-   * - shift, slow
-     - 0.127
-     - 0.227
-     -
-   * - func, fast
-     - 3.027
-     - 0.079
-     -
-   * - shift, fast
-     - 1.927
-     - 0.079
-     -
+   * - Product
+     - Run
+     - Run record
+   * - 137 MHz (release 1.7)
+     - clean ``make signoff`` of commit 01f69d4
+     - runs/make_signoff_clean_1_7.rst
+   * - 150 MHz grade (release 1.6)
+     - clean ``make signoff-150`` of commit 60a73af
+     - runs/make_signoff_clean_1_6.rst
 
-After the partition gained its Metal5 straps and spare cells and the top's
-shift constraints were timed by chain clock, ``make signoff`` from a clean
-checkout (run record make_signoff_clean, commit ac9d7cf) gave, for the base
-and the ECO'd design alike within 1 ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - Setup slack (ns)
-     - Hold slack (ns)
-     - Least budget margin (ns)
-   * - func, slow
-     - 0.726
-     - 0.207
-     - 0.168 base, 0.167 ECO (``u_dec0/llr_ready``)
-   * - shift, slow
-     - 25.426
-     - 0.249
-     - 13.038
-   * - func, fast
-     - 3.047
-     - 0.065
-     - 1.488 base, 1.480 ECO
-   * - shift, fast
-     - 26.302
-     - 0.056
-     - 14.407 base, 14.399 ECO
-
-The scan shift passes through all 16 chains of the partition and all 72 of
-the top on the routed netlists of both designs (longest chain 347 flops). The
-four-state runs pass on the RTL and synthesized netlists of both levels, the
-ECO'd design on its patched RTL. The static drops of both levels add to
-0.316% on VDD and 0.246% on VSS, the clock skew check places every partition
-copy within 0.080 ns of the top's registers, the strict antenna deck finds
-nothing on either merged top, and the ECO'd abstract equals the base one in
-outline and pins. Not run: flat timing at the typical corner.
+Earlier releases are recorded in runs/make_signoff_clean.rst (releases 1.0
+and 1.1) and runs/make_signoff_clean_1_2.rst to
+runs/make_signoff_clean_1_5.rst. The first runs of flat timing and the clock
+skew check, with their causes and fixes, are in
+runs/bukoba_rx_flat_timing.rst and runs/clock_skew.rst.

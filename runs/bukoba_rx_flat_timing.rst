@@ -93,3 +93,17 @@ crossing bound.
 Not checked here: the typical corner, and crosstalk. The partition's SPEF is
 one extraction for all four copies, so coupling between the top's wires and
 the partitions' wires below them is left out.
+
+Runs on placement estimates
+---------------------------
+
+Flat timing first ran on placement estimates of the placed levels, and it
+failed. At commit d142391 functional mode at the slow corner had setup -0.079
+ns inside ``fe_rx``, hold -0.652 ns into the SRAM write pins before hold
+repair, and 119 partition pins over a side, among them ``u_dec2``'s
+``res_valid`` and ``res_last`` on the top's side. The collector's input
+registers and the despreader's weight stage followed (commits 00446c9 and
+33072e4, runs/bukoba_rx_rtl_timing.rst), then the scan and reset budgets by
+mode (commits 45c0f06 and 6e19b82) and hold repair in both layouts. The runs
+on extracted parasitics above begin with the third top layout (commit
+d51f0fe).

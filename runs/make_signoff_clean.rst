@@ -153,3 +153,45 @@ inverter); the case was widened (commit 3bf8fb9) and the check refuses it at
 
 Not run here: the stricter antenna deck on the partition alone, DRC density
 (the release runs' notes) and flat timing at the typical corner.
+
+Release 1.0
+-----------
+
+The same command ran for release 1.0 in a fresh clone of commit ac9d7cf,
+once the partition had its Metal5 straps and spare cells and the top's shift
+constraints were timed by chain clock. The full record of that run is this
+record as it stood at commit 97018d9. Flat timing gave these figures, for the base
+and the ECO'd design alike within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Least budget margin (ns)
+   * - func, slow
+     - 0.726
+     - 0.207
+     - 0.168 base, 0.167 ECO (``u_dec0/llr_ready``)
+   * - shift, slow
+     - 25.426
+     - 0.249
+     - 13.038
+   * - func, fast
+     - 3.047
+     - 0.065
+     - 1.488 base, 1.480 ECO
+   * - shift, fast
+     - 26.302
+     - 0.056
+     - 14.407 base, 14.399 ECO
+
+The scan shift passed through all 16 chains of the partition and all 72 of
+the top on the routed netlists of both designs (longest chain 347 flops). The
+four-state runs passed on the RTL and synthesized netlists of both levels,
+the ECO'd design on its patched RTL. The static drops of both levels added
+to 0.316% on VDD and 0.246% on VSS, and the clock skew check placed every
+partition copy within 0.080 ns of the top's registers. The strict antenna
+deck found nothing on either merged top, and the ECO'd abstract equalled the
+base one in outline and pins. Flat timing at the typical corner was not run.
