@@ -11,31 +11,34 @@ rows 26 to 31 from the review of the offset min-sum change (plan, section
 Offset min-sum change) before its edits were taken. Rows 32 to 40 come from
 the review of the spare-cell plan (plan, section Spare cells) before the
 layouts that carry it were built. Rows 41 to 47 come from the review of the
-power recovery (plan, section Power recovery) before its RTL and layout
-changes were taken, and rows 48 and 49 from the review of the bank clock
-gates that were added to it, which worked reset, the enables' edges, scan,
+power recovery (runs/power.rst, section Plan of release 1.2) before its
+RTL and layout changes were taken, and rows 48 and 49 from the review of
+the bank clock gates that were added to it, which worked reset, the enables' edges, scan,
 three levels of gating, the offset change and the clock tree through two
 builds with and without the gates, and found no fault in the gates
-themselves. Rows 50 to 63 come from the review of the area recovery (plan,
-section Area recovery) before its RTL and layout changes were taken, which
+themselves. Rows 50 to 63 come from the review of the area recovery
+(runs/area_recovery.rst, section Plan of the release) before its RTL and
+layout changes were taken, which
 worked a down-sized cell on the decoder loop, the registers that lose their
 reset gate through reset, power-up, scan and the four-state run, shift-mode
 hold at the fast corner, the offset change and one more of its size on the
 re-sized spare clusters, and static IR drop through the trial layout of that
 section. Rows 64 to 72 come from the review of the distribution networks
-(plan, section Distribution networks) before their layout changes were
-taken, which worked scan enable falling at its slowest load before the
-capture edge, reset release into a lane's gates at both corners, a merged
+(runs/distribution_networks.rst, sections Plan of the release and
+Registers) before their layout changes were taken, which worked scan enable
+falling at its slowest load before the capture edge, reset release into a lane's gates at both corners, a merged
 tie net through the clock tree step, hold repair and the ECO, the offset
 change needing a constant, and IR drop and density where the buffers were,
 through a trial layout. Rows 73 to 86 come from the review of the 150 MHz
-grade (plan, section 150 MHz grade) before any layout of the grade, which
+grade (runs/grade_150.rst, section Plan of the release) before any layout
+of the grade, which
 worked a posterior SRAM read at the slow corner, the write-back loop with
 the offset logic, a partition output into the top across the channel in
 flat timing, the LLR FIFO's Gray pointers under the 6.666 ns bound and hold
 at the fast corner after upsizing in both modes, on the 1.5 layouts timed
 with the grade's constraints. Rows 87 to 90 come from the review of release
-1.7 (plan, section Release 1.7) before its layout, which worked the scan
+1.7 (runs/top_1_7.rst, section Plan of the release) before its layout,
+which worked the scan
 inputs of the clk_fe chains in both modes at both corners, hold at the fast
 corner in shift mode between a partition fed by the clock trunk and the
 top's registers that exchange data with it, the result data into the

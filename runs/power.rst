@@ -128,10 +128,11 @@ others' under 6%.
 Release 1.2
 -----------
 
-The measures of the plan (section Power recovery) on the clean-checkout
-sign-off runs of release 1.2 (runs/make_signoff_clean.rst): partition
-30.532 mW on ``test=converge``, top 136.358 mW on ``test=workload``, the same
-runs, mode and corner as for 1.1. Both goals are met (31.0 and 138.0 mW).
+The measures of the power recovery (section Plan of release 1.2) on the
+clean-checkout sign-off runs of release 1.2 (runs/make_signoff_clean.rst):
+partition 30.532 mW on ``test=converge``, top 136.358 mW on ``test=workload``,
+the same runs, mode and corner as for 1.1. Both goals are met (31.0 and
+138.0 mW).
 
 .. list-table:: Partition, 1.1 against 1.2
    :header-rows: 1
@@ -246,8 +247,8 @@ the synthesis setting and the tree alone.
 
 Both from their clean-checkout ``make signoff`` runs (runs/make_signoff_clean.rst
 for 1.1, runs/make_signoff_clean_1_2.rst for 1.2). The measures' own savings,
-as measured step by step in trial runs, are in the plan (section Power
-recovery, Measures).
+as measured step by step in trial runs, are in section Plan of release 1.2,
+Measures.
 
 .. list-table::
    :header-rows: 1
@@ -571,3 +572,179 @@ this release's Makefile, checks/power_breakdown.py and checks/sram_states
 edges agree with the 1.1 activity as they do on 1.2::
 
    make -f PATH/Makefile power-estimate SIGNOFF_OUT=FOLDER POWER_BREAKDOWN="python3 PATH/checks/power_breakdown.py --liberty \$(STDCELL_TYP_LIB)"
+
+Plan of release 1.2
+-------------------
+
+The power recovery of release 1.2 was planned as follows, with the figures of
+the trial runs that chose its measures, before its RTL and layout changes
+were taken (design review, rows 41 to 49). The design as built is described
+in the plan, section Power recovery, and the release's measured figures are
+in the sections above.
+
+Release 1.1 took 36.52 mW in the partition on its sign-off power run (the
+bench's ``test=converge``, func mode, typical corner) and 161.64 mW in the
+top with its four partitions (``test=workload``). The goals are 31.0 and
+138.0 mW at the same period, outline, pins, SRAM places, port budgets, clock
+plan and spare plan, with nothing changed at any port in any cycle. The top
+counts each partition at its own run's power, so the top's goal is met when
+four times the partition's power and the top's own logic (15.56 mW in 1.1)
+stay within 138.0 mW. At a partition of 31.0 mW the top's own logic has
+14.0 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``checks/power_breakdown.py`` reads a sign-off run's power figures, its
+instance table, its activity and its layout netlist, and splits the power
+into the clock tree, register clock pins, the rest of the registers,
+combinational logic by unit, SRAMs by port, spare and tie cells and
+leakage. It also gives the share of cycles in which each clock gate is open.
+For release 1.1 (section Release 1.1) the partition splits into these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - What the activity shows
+   * - Clock buffers and inverters
+     - 6.85
+     - 1,349 buffers; the open part of the tree ends in 257 leaf buffers of
+       drive 8 and 16 at an aimed slew of 84 ps
+   * - Clock gates
+     - 2.28
+     - 900 gates, each with 4 or 5 registers, each clocked on every cycle
+       of the decoder clock (open 96.6%)
+   * - Lane registers other than clock pins
+     - 6.76
+     - the Q buffer's 1,512 registers take 3.38 mW with their clocks open
+       3% of cycles, because their common data input toggles 0.36 times a
+       cycle; ``prefetch`` (480, 0.66 mW) and ``snapshot`` (480, 0.70 mW)
+       likewise, at 3 and 4% open
+   * - SRAMs
+     - 9.47
+     - reads and writes on 66% of cycles in each posterior SRAM, 42 and 50%
+       in the row-state SRAM
+   * - Combinational logic
+     - 4.05
+     - 3.06 mW in the lanes
+   * - Register clock pins
+     - 4.41
+     - 536 pipeline registers behind the decoder gate are clocked on 97% of
+       cycles
+
+No SRAM access is dropped. The row-state SRAM is already left unread in the
+first iteration, but for the prefetch of layer 0 for the second iteration.
+The writes after every layer of the last iteration, and that iteration's
+prefetch, are never read, since the stop flushes the decoder and the next
+codeword clears its row states. In the ``converge`` case nearly every
+codeword stops by convergence, which is known only at the end of its last
+iteration, so holding these accesses low would save little there. It would
+also change what the SRAM holds, and the proof against 1.1 below compares
+register states.
+
+Measures
+~~~~~~~~
+
+Each measure acts on one line of the table. None changes a register's value
+in any cycle, so the registers of 1.2 pair one to one with those of 1.1. The
+figures are those of trial runs that took the layout flow and the sign-off's
+power, slack and clocks checks after each step, on the partition alone, with
+the outline sized by each netlist as in 1.1 (up to 248 rows). The outline is
+then held at the 240 rows of 1.1 (plan, section Partition), where the last step
+gives 30.53 mW and a clock latency of 2.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Acts on
+     - Partition after it
+     - Risk
+   * - None (release 1.1)
+     -
+     - 36.52 mW
+     -
+   * - Clock gates of up to eight registers, set in synthesis (eight is the
+       cells' fanout limit)
+     - clock gates, clock buffers
+     - 35.20 mW (900 to 713 gates, and fewer sinks for the tree)
+     - 8 clock pins on a gate's output, about 0.11 ns of slew at the
+       typical corner against 0.150
+   * - Q-buffer write data held low outside its group of three entries
+       (``cn_lane``, seven ``operand_gate`` instances of 9 bits a lane) and
+       prefetch data held low outside the row group being loaded
+       (``ldpc_dec``, three ``operand_gate`` instances of 32 bits shared by
+       the lanes)
+     - Q buffer, ``prefetch``
+     - 32.60 mW
+     - 504 and 96 AND gates on register-to-register paths with a cycle to
+       spare
+   * - Closing row state held low outside a layer's last block
+       (``cn_lane``, ``operand_gate`` on ``closing``, enabled by the new
+       ``snap_block`` of ``layer_ctrl``), and a clock tree of buffers of
+       drive 1 to 4 only (``CTS_BUF_LIST``)
+     - ``snapshot``, clock buffers
+     - 30.91 mW (the tree alone 1.0 mW)
+     - one AND gate on the path from ``running`` into ``snapshot``, which
+       the offset change also lengthens; a clock latency of about 1.9 in
+       place of 1.43 ns at the slow corner
+   * - Bank clock gates in each lane: ``u_update_gate`` (Q buffer,
+       ``running``, ``parity``, enabled by ``update_valid``),
+       ``u_snap_gate`` (``snapshot``, by ``snap_valid``) and
+       ``u_prefetch_gate`` (``prefetch``, by any ``check_load``), each also
+       open in reset, in front of the registers' own gates
+     - clock gates
+     - 30.61 mW
+     - 24 gates and a third level of gating under the decoder gate; the
+       registers' own enables stay, so nothing loads in another cycle; the
+       clock latency grows to about 2.05 ns
+
+``operand_gate`` is an AND of a bus with an enable. Synthesis keeps each
+instance as a module of its own, because an isolation term that the
+register's own enable implies would otherwise be taken out again as a
+don't-care (the first trial lost the ``closing`` gate so). The enables are
+supersets of the registers' load enables: a group of three entries for the Q
+buffer, any word of a row group for ``prefetch``, and the whole last block of
+a layer for ``snapshot``. On a cycle in which a register loads, its gate is
+therefore open and it loads the same value as in 1.1; on every other cycle
+its input is not sampled. The new gates' own power is in the figures above.
+
+The same synthesis setting and tree take the top's own logic from 15.56 to
+13.99 mW in the trial, against the partition at 30.61 mW, so the top would
+take about 136.4 mW. The top's RTL does not change. Without the bank gates
+the partition's tree is shallower than the top's by about 0.3 ns and the
+cross-level skew check fails at the slow corner, so they are needed for the
+clock plan as well as for power. The top's worst setup path, from the scan
+inputs of the clk_fe and clk_apb chains, has about 0.5 ns of slack, which a
+deeper top tree would take away.
+
+Measures that were tried and dropped: splitting ``running`` by row group
+gave no saving (32.61 against 32.60 mW), because each group's input then
+toggles on every change of the update group; a tree without non-default
+rules gave none either (32.61); a tree of buffers of drive 1 and 2 only gave
+30.53 against 30.91 mW, but a clock latency of 2.24 ns, a skew of 0.44 ns
+and a clock slew of 94 ps, too much for the top's tree to follow.
+
+Checks
+~~~~~~
+
+The locked benches run unchanged at both levels, with the cycle figures of 1.1
+(decode interval 2,747, 680 cycles a codeword). ``make rtl-equivalence``
+proves the 1.2 RTL equal to the 1.1 RTL at each level with the SRAMs modelled
+(formal/rtl_release). That proof is the only check that sees the reset term of
+each bank gate's enable: without it a reset in mid-decode leaves old values in
+``running``, ``parity`` and the Q buffer, which no port shows, since every
+codeword starts by writing them. Scan sees no new register, and every gate
+keeps its test enable on ``scan_en``. The spare plan, counts and places, is
+unchanged, and the offset change is taken again on the new base with the same
+scripts.
+
+The partition's deeper tree moves the mean clock arrival at its registers by
+about half a nanosecond. The top is therefore built again on the new
+partition views: its tree balances its own registers against the views'
+insertion delay, and its sign-off, flat timing in both modes at both
+corners, the clock skew check across the levels at both corners and the
+hand-off views are all run again. The integration notes give the new
+insertion delays.

@@ -3,7 +3,7 @@
 
 Release 1.7 lays out the 137 MHz top again on the unchanged 1.5 partitions,
 with the scan ports counted against their chain's clock in the functional
-constraints and the planned clk_core trunk (plan, section Release 1.7). The
+constraints and the planned clk_core trunk (section Plan of the release). The
 figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
 of commit 01f69d4 (runs/make_signoff_clean_1_7.rst). The 1.5 figures are
 those of the clean clone of 6d04b60, which rebuilt the 1.5 product with the
@@ -50,7 +50,7 @@ The hold buffers rose from 292 to 394. Of the new ones, 32 sit in front of
 partitions. The trunk gives each partition pin a branch of its own, so the
 top's hold paths from the partitions no longer share clock cells with their
 capture registers and lose the common path credit (0.021 to 0.051 ns at the
-fast corner in 1.5; plan, section Release 1.7, Review cases). Four sit on the
+fast corner in 1.5; section Plan of the release, Review cases). Four sit on the
 scan inputs that the repair now sees, three on ``scan_in[64]`` and one on
 ``scan_in[70]``. Most of the rest are on clk_fe paths, whose tree the new
 placement spread from 0.10 to 0.25 ns at the slow corner.
@@ -297,11 +297,11 @@ modes count them from their chain's clock.
      - 0.241% / 0.204% (ECO'd 0.240% / 0.203%)
      - 0.266% / 0.197% (ECO'd 0.265% / 0.196%)
 
-The figures are those that the plan expected, but for two. The hold
-buffers are 394 against about 300 to 380 (cause above). The partitions'
-registers come 0.07 to 0.08 ns before the top's at the slow corner, where
-the trial had them 0.02 to 0.04 ns after, inside the bound either way; the
-pins are reached at about 1.11 ns (3.04 ns less the 1.93 ns behind the pin),
+The figures are those that the plan of the release expected, but for two. The
+hold buffers are 394 against about 300 to 380 (cause above). The partitions'
+registers come 0.07 to 0.08 ns before the top's at the slow corner, where the
+trial had them 0.02 to 0.04 ns after, inside the bound either way; the pins
+are reached at about 1.11 ns (3.04 ns less the 1.93 ns behind the pin),
 against the plan's 1.2 ns. The top's own drop rose from 0.183% to 0.208% of
 VDD, with the same grid and about the same power; its worst point moved with
 the new placement.
@@ -446,3 +446,176 @@ Not run
   flat timing, clock skew, top floorplan, clock trunk and scan enable window
   cases.
 - The typical corner is given by sign-off only.
+
+Plan of the release
+-------------------
+
+The release was planned as follows before its layout, from the layouts of
+release 1.5 and of the 150 MHz grade (design review, rows 87 to 90). The
+design as built is described in the plan, sections Clocks and crossings and
+Port budgets, and the release's measured figures are in the sections above.
+
+Release 1.7 lays out the 137 MHz top again on the unchanged partitions of
+release 1.5, base and ECO'd, and gives it the two changes that the 150 MHz
+grade made to its top (runs/grade_150.rst, section Review findings of
+release 1.5). The partitions' RTL, constraints, scripts, layouts and views, the
+metal-only ECO with its patch and frozen table, the port budgets with the
+137 MHz scan split (5.0 ns top, 2.299 ns partition), the locked limits and
+the grade's files stay as they are. The ECO'd top is, as before, the new top
+database with the ECO'd partition's view merged.
+
+Constraints
+~~~~~~~~~~~
+
+constraints/bukoba_rx.func.sdc counts each scan input and output against
+the clock of its chain, as shift mode and the grade do: chains 0 to 63 (the
+partitions') and 67 to 69 on clk_core, 64 to 66 on clk_fe, 70 and 71 on
+clk_apb, with the same 2.9 ns on each side and ``scan_en`` and
+``test_mode`` still counted against clk_core. No port budget changes.
+
+The top's worst functional setup path is then one that functional operation
+can exercise. In 1.5 that was ``u_fe_rx.phase[8]`` to ``u_fe_rx.yr[1][13]``
+on clk_fe at +0.249 ns, behind the false ``scan_in[66]`` crossing at
++0.213 ns; the new layout is repaired against the new constraints and
+gives its own figure, which the record names. Flat timing reads the same
+constraints and should name the same path or a clk_core path of about
++1.1 ns, the worst that it finds on the 1.5 layouts with these constraints.
+
+With every scan output counted against its chain's clock, no scan port
+crosses between clocks in functional mode. The crossings entry of the clk_fe
+and clk_apb chains' outputs (signoff/bukoba_rx.scan_out.toml) would then
+match nothing, which fails the crossings check, so the file goes and
+``bukoba_rx`` and ``bukoba_rx_eco`` include only the limits and the common
+file, as the grade's top does. No scan input had an entry: the inputs into
+the clk_fe and clk_apb chains were timed under the one-period crossing bound.
+
+Clock trunk
+~~~~~~~~~~~
+
+The top plans its clk_core trunk to the four partition clock pins before
+the tree step (flow/bukoba_rx/clock_trunk.tcl), which becomes the default of
+both products. The trunk is that of the grade, unchanged: a ``sg13g2_buf_8``
+every 500 um from the clk_core port to a hub between the two columns of
+partition pins, a hub for each column and a leaf at each pin, dont_touch,
+with the tree builder building the rest of the tree and balancing the top's
+registers against the pins' arrival plus the partition model's insertion
+delay.
+
+Expected figures, from the trial of this trunk on the 1.5 top and views (run
+for the grade's review) and from the grade itself:
+
+- Insertion delay. The top's clk_core registers at 3.11 ns (slow) and 1.23
+  ns (fast), the trial's figures, against 3.00 and 1.11 ns in 1.4 and 3.48
+  and 1.36 ns in 1.5. The grade, with its own partition model and
+  extraction, came to 3.09 and 1.22 ns. In the top the 1.5 partition's
+  registers sit 1.93 ns (slow) and 0.76 ns (fast) behind its pin (2.02 and
+  0.79 ns in a session of the partition alone), so the trunk should reach
+  the pins at about 1.2 ns and 0.47 ns. A result more than
+  0.1 ns from the trial's figures is read before the route.
+- Skew. The bound is that of the clock skew check: the mean arrival at each
+  partition's registers within 0.15 ns of that at the top's registers at
+  both corners. The trial gave 0.02 to 0.04 ns, the grade -0.044 to
+  -0.037 ns (slow) and 0.000 to +0.002 ns (fast).
+- Clock buffers and clock power. The trial's tree step built 371 clock
+  buffers against 324 in 1.5, and the grade 293 clk_core buffers and the
+  ten trunk cells. The sign-off's clock power of the 1.5 ECO'd top is
+  3.636 mW; the grade's 3.859 mW at 150 MHz is 3.52 mW at 137 MHz. The new
+  top is expected between 3.5 and 3.8 mW, and its total within 0.5 mW of
+  1.5's 133.540 mW, under the goal of 138.0 mW.
+- Hold buffers. The 1.5 top has 292 in its routed layout and the grade's
+  top 371. The scan inputs into the clk_fe and clk_apb chains now get a
+  hold check in the functional constraints, so the repair sees them and a
+  few more buffers are expected, about 300 to 380.
+- Shift hold. The repair keeps its 0.1 ns margin on the scan inputs in the
+  functional constraints, so the top's shift hold at the fast corner should
+  be near the grade's +0.079 ns, against +0.016 ns in 1.5. Any path under
+  +0.020 ns is named with its cause.
+
+The tree builder keeps its own cells within the cells' fanout limit of 8
+but not the clock port. On the first layout of the top with the trunk the
+clk_apb port drove nine cells, which the sign-off's fanout limit refuses, so
+the step after the tree puts the surplus of any clock port behind one buffer
+at the loads that lie closest together (flow/bukoba_rx/post_cts.tcl). The
+1.5 top drives at most three cells from a clock port and the grade's top at
+most seven, so the step leaves both as they were.
+
+``make clock-trunk-check`` and its case run in ``make checks``, so ``make
+signoff`` runs them on the 137 MHz top (once for the base and once in the
+ECO'd run, which reads the same database) and ``make signoff-150`` on the
+grade's top.
+
+Scan enable window check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold ``scan_en`` and ``test_mode`` constant in both timed
+modes, and the interface leaves the top's share of the enable's arrival
+unmeasured. A project check, ``make scan-enable-window``, times the enable
+on the flat design of both levels, from sign-off's netlists and extraction,
+at the slow and the fast corner, for both products. It reports the latest
+and earliest arrival from the ``scan_en`` port at every scan flop's enable
+pin and every clock gate's test enable, for the top's own loads and for each
+partition, and does the same for ``test_mode`` at its loads. It judges the
+arrivals against the tester's window of the interface's Test section: the
+enable changes at the falling edge of the 25 MHz shift clock, 20 ns from
+either rising edge, so the latest arrival with the capture flop's setup and
+the clock's insertion delay must come before the next rising edge, and the
+earliest after the hold time past the last one. It fails if a load is not
+reached, if a report cannot be read or if an arrival leaves the window, and
+its case gives it a window too short for the measured arrival. In 1.5 the
+partition's own network took 1.88 ns to its slowest load at the slow corner,
+so the whole block is expected at a few nanoseconds, well inside the
+window, and the enable's change then needs no timed mode of its own.
+
+Reset tree leaf report
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition showed a reset tree leaf, an ``sg13g2_inv_1``
+driving 0.20 pF, because the partition's network hook sizes leaves by their
+level in the tree and not by their load. Release 1.7 reports whether the
+1.5 partition has the same leaf, with its load and slew at the slow corner,
+and lists it for the partition's next layout; the hook is not changed,
+since a change would lay out both products' partitions anew.
+
+Review cases
+~~~~~~~~~~~~
+
+These cases were worked through this plan before the layout, on the 1.5
+and 150 MHz layouts timed flat and with the partition's timing model (design
+review, rows 87 to 90):
+
+- ``scan_in[64]`` into the top's clk_fe chain. On the 1.5 layout with the new
+  constraints it has +4.162 ns of setup (slow) and +0.126 and +0.016 ns of
+  hold (slow and fast) in functional mode, which shift mode already gave.
+  The functional constraints timed it before as a crossing under the
+  one-period bound, with no hold check, and the setup repair sized its port
+  buffer up. The flow's hold repair now sees it.
+- A partition clock pin at the end of the trunk against a top register
+  beside it, for hold at the fast corner in shift mode. The registers next to
+  the west pins are clk_fe front-end registers that exchange nothing with the
+  partitions, and those on the data links lie 460 to 700 um from the pins. No
+  scan stitch crosses the boundary. The trunk takes away the clock path that
+  top and partition registers shared (0.021 to 0.051 ns of pessimism credit
+  in 1.5), and the functional repair sees that loss as flat timing does. The
+  grade's worst boundary hold in shift mode at the fast corner is +0.188 ns.
+- ``res_data`` into the collector in flat timing at the slow corner. On 1.5
+  the top's side takes at most 1.375 ns of 3.65 ns, and the trunk adds about
+  0.07 ns to it (0.19 ns with the partitions at the skew bound). The repair's
+  bound on the partition inputs is looser than its aim (row 87), and the 1.5
+  inputs use at most 2.771 ns.
+- The ECO'd top on the unchanged trunk. The ECO'd partition model's clock
+  insertion is 2.0 ps (slow) and 1.25 ps (fast) later than the base's, and
+  its changed arcs take 6 to 8 ps of hold near the partition pins at the
+  fast corner. The trunk check reads the base top's database, which the
+  ECO'd top copies.
+
+Checks
+~~~~~~
+
+``make signoff`` from a clean checkout rebuilds both levels, and the
+partition DEFs and GDS are compared byte for byte with 1.5's. The top is
+judged after placement and after the tree before its route. The whole
+sign-off of all four levels runs with ``--record``, then the release runs
+of both ECO'd levels, ``make handoff`` and ``make power-estimate``. The
+grade's scripts change only where its settings were already explicit: the
+trunk is the grade's and the grade passes its own constraints and trunk
+setting, so its effective settings stay those of 1.6.
