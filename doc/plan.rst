@@ -804,7 +804,10 @@ that is every 632 clk_core cycles. Four decoders at about 2,750 cycles a
 codeword at 8 iterations take one codeword per about 690 cycles, so the
 deinterleaver drops a codeword that starts while both banks are full. The
 sustained workload measures the mean MAC interval, against the bound of 850
-cycles.
+cycles. It gives 680 cycles at 137 MHz (clean run of 01f69d4) and 692 at
+150 MHz (clean run of 60a73af). With 288 information bits a codeword, that
+is 58.0 and 62.4 Mb/s of information bits, or 116.1 and 124.9 Mb/s of code
+bits.
 
 Offset min-sum change
 ---------------------

@@ -52,6 +52,14 @@ Own checks, base and ECO'd:
    scan enable window slow and fast: PASS (scan_en least setup slack 10.669 ns, test_mode 10.240 ns)
    scale-zero: both check-node functions map 0 to 0
 
+The mutant draws of the four runs (report.json of each):
+
+.. code-block:: text
+
+   ldpc_dec, ldpc_dec_eco: all 24 of 30 caught, control 17 of 20 caught
+   bukoba_rx:              all 27 of 30 caught, control 19 of 20 caught
+   bukoba_rx_eco:          all 28 of 30 caught, control 19 of 20 caught
+
 The same clone then ran the release runs of both ECO'd levels
 (runs/release.rst), ``make handoff`` (27 files, checksums verified), ``make
 power-estimate`` (159.438 mW, ECO'd 158.280 mW for the top; the partition's
