@@ -7,7 +7,73 @@ Release 1.8
 Release 1.8 rewrites the plan, the integration notes, the verification notes
 and the README as a reference for the design of release 1.7 and the 150 MHz
 grade of release 1.6. The design, its build and its figures are those of
-release 1.7.
+release 1.7. The figures come from the clean run of commit 01f69d4 for the
+137 MHz product and from the clean run of commit 60a73af for the grade.
+
+The plan's history of releases 1.2 to 1.7 (plans, expected figures, the
+registers study, review findings and review cases) moves to the run record
+of each release: runs/power.rst, runs/area_recovery.rst,
+runs/distribution_networks.rst, runs/grade_150.rst and runs/top_1_7.rst, each
+under the heading Plan of the release (Plan of release 1.2 in runs/power.rst).
+The integration notes' change sections move into these release notes, and
+the results of the verification notes to the run records that made them.
+
+The release adds one check. ``ldpc_dec_mutant_02_lanes`` in ``make
+mutant-proofs`` proves that only prefetch bits of lanes 0 and 1 load under
+word 0 of ``check_load``, which the proof of survivor 2 had argued in its
+notes, and ``make mutant-proof-case-lanes`` shows it refusing a lane 2 bit
+moved under word 0. The partition's mutants group was run again with the
+sign-off command of this release and gave the same draw
+(runs/mutants_patience.rst).
+
+The README's targets table and open list are shorter. Each figure that left
+them stands in the place below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - README figure of release 1.7
+     - Where it stands now
+   * - Comparisons with releases 1.1 to 1.5 in every row
+     - runs/top_1_7.rst, runs/make_signoff_clean_1_4.rst, runs/make_signoff_clean_1_5.rst, runs/distribution_networks.rst, runs/area_recovery.rst and runs/power.rst
+   * - Supply estimates of both designs (35.68 and 159.44 mW, ECO'd 35.39 and 158.28 mW)
+     - integration notes, section Supply power (the README keeps 159.44 mW)
+   * - Partition shift hold (+0.075 ns), reset release (+1.368 and +0.456 ns), ECO'd slack (+0.678 and +0.053 ns), loop into the snapshot bits (+1.684 ns, base +2.337 ns)
+     - runs/make_signoff_clean_1_5.rst and runs/make_signoff_clean_1_7.rst, plan sections Distribution networks and Offset min-sum change
+   * - The top's worst paths by name
+     - runs/top_1_7.rst
+   * - Flat timing in shift mode (+0.078 ns) and on the ECO'd design
+     - runs/make_signoff_clean_1_7.rst
+   * - clk_core at the top's registers (3.12 and 1.24 ns) and the trunk check
+     - plan, section Clock trees, and integration notes, section Assembly and timing
+   * - Scan enable window detail (25,459 loads, 9.25 ns latest arrival, 18.23 ns hold slack, ``test_mode`` at 663 loads by 8.87 ns with 10.24 ns of slack)
+     - integration notes, section Test
+   * - Own checks row (chains, networks at 1.88 ns and 0.68 ns slew, floorplan checks)
+     - runs/make_signoff_clean_1_7.rst, and runs/make_signoff_clean_1_5.rst for the slew
+   * - Sizes of 1.1 and 1.3, the ECO'd synthesis (18,924 cells), 394 hold buffers and 10 trunk cells
+     - runs/make_signoff_clean_1_5.rst, runs/area_recovery.rst, runs/power.rst, runs/top_1_7.rst
+   * - Spare cells in detail (obstructions, 234 top spares in 6 clusters, 20 a lane taken by the ECO)
+     - plan, section Spare cells
+   * - Utilization of 1.3 and 1.4
+     - runs/area_recovery.rst
+   * - IR drop by level (0.058% and 0.208%) and of the ECO'd design
+     - integration notes, section Power and floorplan
+   * - Frozen table and fixed wires of the ECO
+     - runs/ldpc_dec_eco.rst and runs/release.rst
+   * - Mutants of the ECO'd top (28 of 30)
+     - runs/make_signoff_clean_1_7.rst
+   * - Grade rows in detail (path names, loop +1.508 ns, reset release +0.884 and +0.503 ns, insertion delays, own checks, sizes 18,950, 21,812 and 10,655 cells, spares, IR 0.310% and 0.215%, decode interval)
+     - runs/grade_150.rst, runs/make_signoff_clean_1_6.rst and integration notes, sections Test, Power and floorplan, Assembly and timing
+   * - Grade throughput (62.4 and 124.9 Mb/s)
+     - plan, section Throughput
+   * - The grade's flow-report path group (-0.084 ns)
+     - runs/grade_150.rst
+   * - Release paragraphs (which clean run gave which figure)
+     - these release notes, sections Release 1.6 and Release 1.7
+   * - Open list in full (the utilization's attempts, the mutant draw's reasons, the top's ``scan_en`` distribution, the repair's bound, the reset leaves)
+     - runs/distribution_networks.rst, signoff/pending and runs/mutants_patience.rst, runs/top_1_7.rst, design review row 87
+   * - Hand-off file table and the description of every make target
+     - integration notes, section Hand-off views, and Bukoba-RX verification, section Where the checks run
 
 Release 1.7
 -----------
