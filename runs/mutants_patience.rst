@@ -105,8 +105,17 @@ release 1.7 and without ``patience``.
    signoff run signoff/ldpc_dec.toml --only mutants --out build/s18/mut -j 4
    OPEN  mutants      1 of 2 items passed, 181 s
          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   signoff run signoff/ldpc_dec_eco.toml --only mutants --out build/s18/mut_eco -j 4
+   OPEN  mutants      1 of 2 items passed, 181 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   signoff run signoff/ldpc_dec_150.toml --only mutants --out build/s18/mut_150 -j 4
+   OPEN  mutants      1 of 2 items passed, 184 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
 
-The draw, the verdicts and the six survivors are those of the table above.
+The ECO'd run read the offset-patched RTL written anew for it from the
+committed RTL and patch, and the grade's run the grade's patched RTL. In all
+three runs the draw, the verdicts and the six survivors are those of the
+table above, and the control draws leave 91, 104 and 106.
 The command files still give each proof 20 s and each set-aside analysis
 13 s of processor time. Proofs 2, 11 and 13 again find a difference at an
 output of the command's own model, in which the SRAM outputs are free, and
