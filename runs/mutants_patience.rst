@@ -119,5 +119,6 @@ table above, and the control draws leave 91, 104 and 106.
 The command files still give each proof 20 s and each set-aside analysis
 13 s of processor time. Proofs 2, 11 and 13 again find a difference at an
 output of the command's own model, in which the SRAM outputs are free, and
-12, 28 and 29 again end at the limit of 8 frames. Every set-aside analysis stops
-undecided at 9 to 10 s. The item stays open.
+12, 28 and 29 again end at the limit of 8 frames. The set-aside analyses of
+2, 11, 12, 13 and 28 stop undecided after 8 to 10 s, and that of 29 leaves an
+empty log in all three runs. The item stays open.
