@@ -26,6 +26,44 @@ moved under word 0. The partition's mutants group was run again with the
 sign-off command of this release and gave the same draw
 (runs/mutants_patience.rst).
 
+The survivor proofs, last run in release 1.5, were run again on the
+unchanged RTL with the lanes proof among them. Every proof passed.
+
+.. list-table:: ``make mutant-proofs`` and ``make mutant-proofs-eco`` (minutes)
+   :header-rows: 1
+
+   * - Proof
+     - Base RTL
+     - Offset-patched RTL
+   * - ``ldpc_dec_mutant_02``
+     - 16.1
+     - 16.7
+   * - ``ldpc_dec_mutant_02_lanes``
+     - 0.2
+     - 0.2
+   * - ``ldpc_dec_mutant_11``
+     - 13.6
+     - 16.5
+   * - ``ldpc_dec_mutant_13``
+     - 11.1
+     - 11.4
+   * - ``ldpc_dec_mutant_28``
+     - 1.9
+     - 2.0
+   * - ``ldpc_dec_mutant_29``
+     - 1.6
+     - 1.5
+   * - ``ldpc_dec_mutant_91``
+     - under 0.1
+     - under 0.1
+
+Both targets ran side by side with the sign-off's mutant runs on the same
+machine, so the times are longer than alone. The cases of the proofs of 2,
+11, 13 and 28 (``make mutant-proof-case``, ``mutant-proof-case-11``,
+``mutant-proof-case-13`` and ``mutant-proof-case-28``), of the lanes proof
+and of the patched RTL (``mutant-proof-case-eco``) were run again as well,
+and each proof refused its bad input.
+
 The README's targets table and open list are shorter. Each figure that left
 them stands in the place below.
 
