@@ -4,8 +4,8 @@ Bukoba-RX release notes
 Release 1.8
 -----------
 
-Release 1.8 rewrites the plan, the integration notes, the verification notes
-and the README as a reference for the design of release 1.7 and the 150 MHz
+Release 1.8 is commit 075e8dc. It rewrites the plan, the integration
+notes, the verification notes and the README as a reference for the design of release 1.7 and the 150 MHz
 grade of release 1.6. The design, its build and its figures are those of
 release 1.7. The figures come from the clean run of commit 01f69d4 for the
 137 MHz product and from the clean run of commit 60a73af for the grade.
