@@ -44,9 +44,9 @@ close $handle
 set gaps {}
 set kind ""
 foreach line $lines {
-  if {[regexp {input ports missing set_input_delay} $line]} {
+  if {[regexp {input ports? missing set_input_delay} $line]} {
     set kind ports
-  } elseif {[regexp {unconstrained endpoints} $line]} {
+  } elseif {[regexp {unconstrained endpoints?} $line]} {
     set kind pins
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $kind ne ""} {
     if {![bounded $kind $name]} {

@@ -1,0 +1,2 @@
+# res_ready loses its input delays, both bounds
+/^set_input_delay .* \[get_ports res_ready\]$/d
