@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case floorplan-check-routed top-floorplan-check-routed floorplan-case-routed ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case floorplan-check-routed top-floorplan-check-routed floorplan-case-routed ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases check-cases-long ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
 
 # reference model and its committed cases
 model-tests:
@@ -139,7 +139,11 @@ top-floorplan-case:
 # the project's checks beside sign-off, and the bad case that each must refuse
 checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case flat-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes scale-zero-case scan-enable-window-case
+check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 mutant-proof-case-91 scale-zero-case scan-enable-window-case
+
+# the cases that take minutes, in turn; the mutant cases share the proof
+# folders of make mutant-proofs and must not run beside it
+check-cases-long: mutant-proof-case mutant-proof-case-11 mutant-proof-case-13 mutant-proof-case-28 rtl-equivalence-case rtl-equivalence-case-1-3
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -331,7 +335,7 @@ power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
 	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
-CI_STEPS = model-tests lock bench bench-150 coverage mutants scale-zero scale-zero-case partition-flow top-flow floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench bench-150 coverage mutants scale-zero scale-zero-case partition-flow ldpc_dec-check-case ldpc_dec-equivalence-case top-flow bukoba_rx-check-case floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
 # each step in turn, stopping at the first that fails, with a closing count
 ci:
@@ -415,7 +419,6 @@ reset-leaves:
 # LEF comparison, the top's GDS with the new partition, the whole sign-off of
 # both levels and the own checks on the ECO'd files, in their own folder.
 ECO_OUT = $(SIGNOFF_OUT)
-ECO_FROZEN_NEW = $(BUILD_DIR)/eco/ldpc_dec_eco.frozen.toml
 BUKOBA_RX_ECO_KNOWN_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(BUKOBA_RX_RTL))
 ECO_CHECKS = CHECKS_DIR=$(BUILD_DIR)/checks_eco FLAT_DIR=$(BUILD_DIR)/checks_eco/flat \
 	FLAT_PARASITICS=extracted FLAT_PROPAGATED=1 \
@@ -440,9 +443,7 @@ signoff-eco:
 	$(MAKE) eco eco-equivalence eco-views eco-wire-case eco-pin-case eco-path-case
 	$(MAKE) eco-lef-compare
 	$(MAKE) eco-top eco-designs
-	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
-	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out $(ECO_FROZEN_NEW)
-	cmp $(ECO_FROZEN_NEW) signoff/ldpc_dec_eco.frozen.toml || (echo "signoff-eco: the ECO removed other cells; run make eco-frozen"; exit 1)
+	$(MAKE) eco-frozen-compare
 	$(SIGNOFF) run signoff/ldpc_dec_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/ldpc_dec_eco
 	$(SIGNOFF) run signoff/bukoba_rx_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/bukoba_rx_eco
 	$(MAKE) checks FLAT_CORNERS=slow $(ECO_CHECKS) \
@@ -481,10 +482,46 @@ eco-designs: eco-rtl
 	  --cases tests/cases/offset/bukoba_rx --out $(ECO_DESIGNS)/bukoba_rx_eco.json
 
 
-# the ECO'd partition's frozen table, from the ECO's list of removed cells
+# the ECO'd partition's frozen table, from the ECO's change list
 eco-frozen:
 	$(PYTHON) eco/frozen_except.py --changes $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt \
 	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out signoff/ldpc_dec_eco.frozen.toml
+
+# the table that a change list gives against the committed one
+ECO_FROZEN_CHANGES ?= $(LDPC_DEC_ECO_REPORTS)/eco_changes.txt
+ECO_FROZEN_DIR ?= $(BUILD_DIR)/eco
+
+.PHONY: eco-frozen-compare eco-frozen-case
+eco-frozen-compare:
+	mkdir -p $(ECO_FROZEN_DIR)
+	$(PYTHON) eco/frozen_except.py --changes $(ECO_FROZEN_CHANGES) \
+	  --start build/flow/ldpc_dec/results/ihp-sg13g2/ldpc_dec/base/6_final.def --out $(ECO_FROZEN_DIR)/ldpc_dec_eco.frozen.toml
+	cmp $(ECO_FROZEN_DIR)/ldpc_dec_eco.frozen.toml signoff/ldpc_dec_eco.frozen.toml || (echo "signoff-eco: the ECO removed other cells; run make eco-frozen"; exit 1)
+
+# The comparison must pass the ECO's own change list. It must refuse a list
+# that lost a spare cell, one that names a spare cell missing from the base
+# layout, and one that adds a spare cell which the ECO left unused.
+ECO_FROZEN_CASE = $(BUILD_DIR)/cases_frozen
+eco_frozen_case = $(MAKE) --no-print-directory eco-frozen-compare ECO_FROZEN_CHANGES=$(ECO_FROZEN_CASE)/$(1).txt \
+	  ECO_FROZEN_DIR=$(ECO_FROZEN_CASE)/$(1) > $(ECO_FROZEN_CASE)/$(1).log 2>&1
+
+eco-frozen-case:
+	rm -rf $(ECO_FROZEN_CASE) && mkdir -p $(ECO_FROZEN_CASE)
+	$(MAKE) --no-print-directory eco-frozen-compare ECO_FROZEN_DIR=$(ECO_FROZEN_CASE)/own > $(ECO_FROZEN_CASE)/own.log 2>&1 \
+	  || (tail -3 $(ECO_FROZEN_CASE)/own.log; false)
+	sed -f tests/cases/eco/dropped_spare.sed $(ECO_FROZEN_CHANGES) > $(ECO_FROZEN_CASE)/dropped_spare.txt
+	test $$(diff $(ECO_FROZEN_CHANGES) $(ECO_FROZEN_CASE)/dropped_spare.txt | grep -c '^[<>]') -eq 1
+	! $(call eco_frozen_case,dropped_spare)
+	grep '^frozen_except: summary gives gates [0-9]* against [0-9]*$$' $(ECO_FROZEN_CASE)/dropped_spare.log
+	sed -f tests/cases/eco/unknown_spare.sed $(ECO_FROZEN_CHANGES) > $(ECO_FROZEN_CASE)/unknown_spare.txt
+	test $$(diff $(ECO_FROZEN_CHANGES) $(ECO_FROZEN_CASE)/unknown_spare.txt | grep -c '^>') -eq 1
+	! $(call eco_frozen_case,unknown_spare)
+	grep "^frozen_except: 'spare spare_lane[0-9]*_[0-9]*_99 .*' names no .* of " $(ECO_FROZEN_CASE)/unknown_spare.log
+	$(PYTHON) tests/cases/eco/unused_spare.py --changes $(ECO_FROZEN_CHANGES) --def $(LDPC_DEC_RESULTS)/6_final.def \
+	  > $(ECO_FROZEN_CASE)/unused_spare.txt
+	test $$(diff $(ECO_FROZEN_CHANGES) $(ECO_FROZEN_CASE)/unused_spare.txt | grep -c '^>') -eq 2
+	! $(call eco_frozen_case,unused_spare)
+	grep '^signoff-eco: the ECO removed other cells; run make eco-frozen$$' $(ECO_FROZEN_CASE)/unused_spare.log
 
 
 # Hand-off views of the ECO'd design, one folder a level under build/handoff:
@@ -640,6 +677,28 @@ mutant-proof-case-eco: $(ECO_RTL_STAMP)
 	grep 'mutant-proofs-eco: ldpc_dec_mutant_13 failed' build/formal_case_eco/make.log
 	grep -Eq 'returned FAIL|Temporal induction failed' build/formal_case_eco/ldpc_dec_mutant_13/sby.log
 
+# the mutant 29 proof must refuse a mutant that also loads memory_last_block
+# with 1 on every read, so the flag reaches snap_valid with a valid read
+.PHONY: mutant-proof-case-29
+mutant-proof-case-29:
+	rm -rf build/formal_case_29 && mkdir -p build/formal_case_29/ldpc_dec_mutant_29
+	sed -f formal/ldpc_dec_mutant_29/layer_ctrl.sed -f tests/cases/formal/last_block_always_set.sed rtl/layer_ctrl.sv > build/formal_case_29/ldpc_dec_mutant_29/layer_ctrl_mutant.sv
+	test $$(diff rtl/layer_ctrl.sv build/formal_case_29/ldpc_dec_mutant_29/layer_ctrl_mutant.sv | grep -c '^>') -eq 3
+	sed 's|^build/formal/|build/formal_case_29/|' formal/ldpc_dec_mutant_29/ldpc_dec_mutant_29.sby > build/formal_case_29/ldpc_dec_mutant_29.sby
+	! sby -f -d build/formal_case_29/proof build/formal_case_29/ldpc_dec_mutant_29.sby > build/formal_case_29/sby.log 2>&1
+	grep 'DONE (FAIL' build/formal_case_29/sby.log
+
+# the mutant 91 proof must refuse a mutant whose start keeps failed, so the
+# flag set by its reset fails the first iteration
+.PHONY: mutant-proof-case-91
+mutant-proof-case-91:
+	rm -rf build/formal_case_91 && mkdir -p build/formal_case_91/ldpc_dec_mutant_91
+	sed -f formal/ldpc_dec_mutant_91/stop_check.sed -f tests/cases/formal/start_keeps_failed.sed rtl/stop_check.sv > build/formal_case_91/ldpc_dec_mutant_91/stop_check_mutant.sv
+	test $$(diff rtl/stop_check.sv build/formal_case_91/ldpc_dec_mutant_91/stop_check_mutant.sv | grep -c '^>') -eq 3
+	sed 's|^build/formal/|build/formal_case_91/|' formal/ldpc_dec_mutant_91/ldpc_dec_mutant_91.sby > build/formal_case_91/ldpc_dec_mutant_91.sby
+	! sby -f -d build/formal_case_91/proof build/formal_case_91/ldpc_dec_mutant_91.sby > build/formal_case_91/sby.log 2>&1
+	grep 'DONE (FAIL' build/formal_case_91/sby.log
+
 
 # The 150 MHz grade: the offset min-sum RTL laid out anew at a core period of
 # 6.666 ns, in a build folder of its own, by the scripts of the 137 MHz
@@ -715,8 +774,42 @@ checks-150:
 
 # the grade's partition abstract against the 137 MHz one: outline and pins;
 # it needs the routed views of both
+GRADE_150_LEF = $(GRADE_150_DIR)/flow/ldpc_dec/views/ldpc_dec.lef
+
 lef-compare-150:
-	$(LEF_COMPARE) --changed $(GRADE_150_DIR)/flow/ldpc_dec/views/ldpc_dec.lef
+	$(LEF_COMPARE) --changed $(GRADE_150_LEF)
+
+# The cases of the checks that read the grade's own constraints, budget file
+# or open lists, and of the scan enable window, on the grade's routed files
+# and sign-off runs, with their outputs under build/grade_150/cases. The
+# placed partition's case writes into the partition's folder, so it runs
+# with that folder moved there and the grade's placed DEF named. The period
+# case takes an edit of its own, since the 137 MHz one matches 7.299 ns only.
+GRADE_150_CASES = $(GRADE_150_DIR)/cases
+GRADE_150_CASE_RUN = $(MAKE) --no-print-directory $(GRADE_150) $(GRADE_150_CHECKS) CHECKS_DIR=$(PROJECT_ROOT)/$(GRADE_150_CASES) \
+	LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
+	BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
+
+.PHONY: check-cases-150 lef-case-150
+check-cases-150:
+	mkdir -p $(GRADE_150_CASES)/ldpc_dec/placed
+	$(GRADE_150_CASE_RUN) floorplan-case LDPC_DEC_DIR=$(PROJECT_ROOT)/$(GRADE_150_CASES)/ldpc_dec \
+	  LDPC_DEC_PLACED_DEF=$(PROJECT_ROOT)/$(GRADE_150_DIR)/flow/ldpc_dec/placed/ldpc_dec.def
+	$(GRADE_150_CASE_RUN) floorplan-case-routed networks-case skew-case scan-enable-window-case flat-budget-case
+	$(MAKE) --no-print-directory lef-case-150
+	$(GRADE_150_CASE_RUN) flat-case FLAT_CASE_SED=$(PROJECT_ROOT)/tests/cases/flat/tight_period_150.sed
+
+# the grade's abstract comparison must refuse the abstract with one pin moved
+# by a pitch
+LEF_CASE_150 = $(GRADE_150_CASES)/lef
+
+lef-case-150:
+	mkdir -p $(LEF_CASE_150)
+	sed -f tests/cases/lef/moved_pin.sed $(GRADE_150_LEF) > $(LEF_CASE_150)/moved_pin.lef
+	! cmp -s $(GRADE_150_LEF) $(LEF_CASE_150)/moved_pin.lef
+	! $(LEF_COMPARE) --changed $(LEF_CASE_150)/moved_pin.lef > $(LEF_CASE_150)/check.log
+	grep '^FAIL pin res_valid shapes differ' $(LEF_CASE_150)/check.log
+	test "$$(grep -c '^FAIL' $(LEF_CASE_150)/check.log)" = 1
 
 # the grade's hand-off views, the same file set as the 137 MHz product's
 handoff-150:
