@@ -146,3 +146,24 @@ scan-enable-window-case:
 	! $(call scan_window_run,slow,$(SCAN_WINDOW_CASE_DIR)/shift.sdc,$(SCAN_WINDOW_CASE_DIR))
 	grep -q '^FAIL scan_en: [0-9]* loads, least setup slack -[0-9]' $(SCAN_WINDOW_CASE_DIR)/slow.log
 	grep -q '^scan enable window slow: FAIL' $(SCAN_WINDOW_CASE_DIR)/slow.log
+
+# Flat timing must refuse the llr inputs with a budget below their top side.
+# The check runs on the files that its variables name, functional mode at the
+# slow corner, once with the committed budget file and once with the edited
+# one. Only the budget verdict is compared, since placement estimates with
+# ideal clocks leave hold open.
+FLAT_BUDGET_CASE_DIR = $(FLAT_DIR)/tight_budget
+flat_budget_run = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(FLAT_BUDGET_CASE_DIR)/$(1) \
+	  LDPC_DEC_BUDGETS=$(2) LDPC_DEC_FLAT_SPEF=$(LDPC_DEC_FLAT_SPEF) BUKOBA_RX_FLAT_SPEF=$(BUKOBA_RX_FLAT_SPEF) \
+	  > $(FLAT_BUDGET_CASE_DIR)/$(1).log 2>&1
+
+.PHONY: flat-budget-case
+flat-budget-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
+	rm -rf $(FLAT_BUDGET_CASE_DIR) && mkdir -p $(FLAT_BUDGET_CASE_DIR)
+	$(call flat_budget_run,own,$(LDPC_DEC_BUDGETS)) || true
+	grep '^PASS budgets: ' $(FLAT_BUDGET_CASE_DIR)/own/func_slow.log
+	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_budget.sed $(LDPC_DEC_BUDGETS) > $(FLAT_BUDGET_CASE_DIR)/budgets.toml
+	test $$(diff $(LDPC_DEC_BUDGETS) $(FLAT_BUDGET_CASE_DIR)/budgets.toml | grep -c '^>') -eq 1
+	! $(call flat_budget_run,tight,$(FLAT_BUDGET_CASE_DIR)/budgets.toml)
+	grep '^FAIL budgets: [0-9]* partition pins, [1-9][0-9]* over a side, 0 untimed, 0 without a budget, least margin -[0-9.]* ns at u_dec[0-3]/llr_' \
+	  $(FLAT_BUDGET_CASE_DIR)/tight/func_slow.log

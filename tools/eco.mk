@@ -133,15 +133,16 @@ LDPC_DEC_ECO_EQUIV_DIR = $(realpath $(BUILD_DIR))/eco/flow/ldpc_dec/eqcheck
 
 .PHONY: eco-equivalence
 eco-equivalence: $(LDPC_DEC_ECO_RESULTS)/6_final.v $(ECO_RTL_STAMP)
-	rm -rf $(LDPC_DEC_ECO_EQUIV_DIR) && mkdir -p $(LDPC_DEC_ECO_EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
-	  -o $(LDPC_DEC_ECO_EQUIV_DIR)/in/ref.v --findings $(LDPC_DEC_ECO_EQUIV_DIR)/in/findings.txt $(LDPC_DEC_ECO_RTL) \
-	  > $(LDPC_DEC_ECO_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(LDPC_DEC_ECO_EQUIV_DIR)/ref.log; exit 1)
-	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --netlist $(LDPC_DEC_ECO_RESULTS)/6_final.v --top ldpc_dec \
-	  --work $(LDPC_DEC_ECO_EQUIV_DIR) $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) \
-	  --hints $(realpath $(LDPC_DEC_ECO_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(ECO_THREADS)
-	cd $(LDPC_DEC_ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep Verdict eqcheck.log; exit $$status
+	$(call equivalence_job,$(LDPC_DEC_ECO_EQUIV_DIR),$(LDPC_DEC_ECO_RTL),$(LDPC_DEC_ECO_RESULTS)/6_final.v,$(realpath $(LDPC_DEC_ECO_DIR))/synth/hints,$(ECO_THREADS))
+	$(call equivalence,$(LDPC_DEC_ECO_EQUIV_DIR))
+
+# the same check must refuse the ECO'd netlist with one gate changed; it
+# rebuilds neither the patched RTL nor the ECO
+LDPC_DEC_ECO_EQUIV_CASE_DIR = $(realpath $(BUILD_DIR))/cases_equiv/ldpc_dec_eco
+
+.PHONY: eco-equivalence-case
+eco-equivalence-case:
+	$(call equivalence_case,$(LDPC_DEC_ECO_EQUIV_CASE_DIR),$(LDPC_DEC_ECO_RTL),$(LDPC_DEC_ECO_RESULTS)/6_final.v,$(realpath $(LDPC_DEC_ECO_DIR))/synth/hints)
 
 # The ECO'd partition's views for the top, as the base's routed views are
 # written: the abstract and one timing model a corner, each in a session of

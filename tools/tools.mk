@@ -102,13 +102,59 @@ ldpc_dec-place: $(LDPC_DEC_RESULTS)/1_2_yosys.v
 # The placed design with its committed constraints: legal placement, a
 # connected grid, no gap in the constraints and no constraint that matches
 # nothing. The timer only warns of the last, so its warnings fail the check.
+# $(call check_placed,LAYOUT,LOG,ALLOWED) runs it in the layout's work
+# folder, ALLOWED naming the one warning that the level may give.
+check_placed = ( $(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed > /dev/null 2>&1 \
+	  || (tail -30 $(2); exit 1) ) && \
+	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(2) $(if $(3),| grep -v '$(3)') && \
+	grep -E '^(worst slack|tns) ' $(2)
+
+# $(call check_placed_folder,FOLDER,LEVEL DIR,ODB,SDC) gives the check a work
+# folder of its own with the level's floorplan settings
+check_placed_results = $(1)/results/ihp-sg13g2/$(notdir $(2))/base
+check_placed_folder = rm -rf $(1) && mkdir -p $(1)/floorplan $(call check_placed_results,$(1),$(2)) && \
+	cp $(2)/floorplan/floorplan.mk $(1)/floorplan/ && \
+	cp $(3) $(call check_placed_results,$(1),$(2))/3_place.odb && \
+	cp $(4) $(call check_placed_results,$(1),$(2))/1_2_yosys.sdc
+
+# $(call off_row,ODB,PREFIX,OUT) moves the first cell under PREFIX half its
+# height up, and $(call off_row_cell,OUT) names it
+off_row = CASE_ODB=$(1) CASE_PREFIX='$(2)' CASE_MOVED_ODB=$(3) \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/tests/cases/placed/off_row.tcl > $(3).log 2>&1 \
+	|| (tail -5 $(3).log; exit 1)
+off_row_cell = $$(sed -n 's/^off-row case: \(.*\) moved from .*/\1/p' $(1).log)
+
 LDPC_DEC_CHECK_LOG = $(LDPC_DEC_DIR)/logs/ihp-sg13g2/ldpc_dec/base/check_placed.log
 
 ldpc_dec-check:
-	$(LDPC_DEC_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed > /dev/null 2>&1 \
-	  || (tail -30 $(LDPC_DEC_CHECK_LOG); exit 1)
-	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(LDPC_DEC_CHECK_LOG)
-	grep -E '^(worst slack|tns) ' $(LDPC_DEC_CHECK_LOG)
+	$(call check_placed,$(LDPC_DEC_LAYOUT),$(LDPC_DEC_CHECK_LOG))
+
+# the same check must refuse res_ready untimed, a load on a missing port and
+# a lane cell off its row
+LDPC_DEC_CHECK_CASE_DIR = $(BUILD_DIR)/cases_placed/ldpc_dec
+ldpc_dec_check_case = $(call check_placed,$(LDPC_DEC_LAYOUT) WORK_HOME=$(LDPC_DEC_CHECK_CASE_DIR)/$(1),$(call ldpc_dec_check_case_log,$(1)))
+ldpc_dec_check_case_log = $(LDPC_DEC_CHECK_CASE_DIR)/$(1)/logs/ihp-sg13g2/ldpc_dec/base/check_placed.log
+LDPC_DEC_OFF_ROW_PREFIX = g_lane[0].u_lane.
+
+.PHONY: ldpc_dec-check-case
+ldpc_dec-check-case:
+	rm -rf $(LDPC_DEC_CHECK_CASE_DIR) && mkdir -p $(LDPC_DEC_CHECK_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/placed/unmatched_port.sed $(LDPC_DEC_FUNC_SDC) > $(LDPC_DEC_CHECK_CASE_DIR)/unmatched_port.sdc
+	test "$$(diff $(LDPC_DEC_FUNC_SDC) $(LDPC_DEC_CHECK_CASE_DIR)/unmatched_port.sdc | grep -c '^[<>]')" = 1
+	$(call check_placed_folder,$(LDPC_DEC_CHECK_CASE_DIR)/unmatched_port,$(LDPC_DEC_DIR),$(LDPC_DEC_RESULTS)/3_place.odb,$(LDPC_DEC_CHECK_CASE_DIR)/unmatched_port.sdc)
+	! ( $(call ldpc_dec_check_case,unmatched_port) )
+	grep "^\[WARNING STA-0366\] port 'llr_first' not found" $(call ldpc_dec_check_case_log,unmatched_port)
+	! grep '^Error: ' $(call ldpc_dec_check_case_log,unmatched_port)
+	$(call off_row,$(LDPC_DEC_RESULTS)/3_place.odb,$(LDPC_DEC_OFF_ROW_PREFIX),$(LDPC_DEC_CHECK_CASE_DIR)/off_row.odb)
+	$(call check_placed_folder,$(LDPC_DEC_CHECK_CASE_DIR)/off_row,$(LDPC_DEC_DIR),$(LDPC_DEC_CHECK_CASE_DIR)/off_row.odb,$(LDPC_DEC_FUNC_SDC))
+	! ( $(call ldpc_dec_check_case,off_row) )
+	cell=$(call off_row_cell,$(LDPC_DEC_CHECK_CASE_DIR)/off_row.odb); test -n "$$cell" && \
+	  grep -A1 '^\[WARNING DPL-0006\] Site aligned check failed (1)\.$$' $(call ldpc_dec_check_case_log,off_row) | grep -F "$$cell"
+	sed -f $(PROJECT_ROOT)/tests/cases/placed/untimed_res_ready.sed $(LDPC_DEC_FUNC_SDC) > $(LDPC_DEC_CHECK_CASE_DIR)/untimed_port.sdc
+	test "$$(diff $(LDPC_DEC_FUNC_SDC) $(LDPC_DEC_CHECK_CASE_DIR)/untimed_port.sdc | grep -c '^[<>]')" = 2
+	$(call check_placed_folder,$(LDPC_DEC_CHECK_CASE_DIR)/untimed_port,$(LDPC_DEC_DIR),$(LDPC_DEC_RESULTS)/3_place.odb,$(LDPC_DEC_CHECK_CASE_DIR)/untimed_port.sdc)
+	! ( $(call ldpc_dec_check_case,untimed_port) )
+	grep 'check_setup: the constraints leave gaps, such as res_ready$$' $(call ldpc_dec_check_case_log,untimed_port)
 
 # The placed netlist against the RTL, scan_en held low and the scan outputs
 # off both sides. The checker refuses paths through links, so it runs in the
@@ -116,16 +162,39 @@ ldpc_dec-check:
 LDPC_DEC_EQUIV_DIR = $(realpath $(BUILD_DIR))/flow/ldpc_dec/eqcheck
 LDPC_DEC_EQUIV_LIBS = $(STDCELL_SLOW_LIB) $(LDPC_DEC_SRAM_LIBS)
 
-ldpc_dec-equivalence:
-	rm -rf $(LDPC_DEC_EQUIV_DIR) && mkdir -p $(LDPC_DEC_EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
-	  -o $(LDPC_DEC_EQUIV_DIR)/in/ref.v --findings $(LDPC_DEC_EQUIV_DIR)/in/findings.txt $(LDPC_DEC_RTL) \
-	  > $(LDPC_DEC_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(LDPC_DEC_EQUIV_DIR)/ref.log; exit 1)
-	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --netlist $(LDPC_DEC_PLACED_NETLIST) --top ldpc_dec \
-	  --work $(LDPC_DEC_EQUIV_DIR) $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) \
-	  --hints $(realpath $(LDPC_DEC_DIR))/synth/hints --clock clk_core --remove-port scan_out --threads $(THREADS)
-	cd $(LDPC_DEC_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+# $(call equivalence_job,FOLDER,RTL,NETLIST,HINTS,THREADS) writes the RTL
+# reference and the job into a cleared folder, and $(call equivalence,FOLDER)
+# runs it, with the checker's exit status
+equivalence_job = rm -rf $(1) && mkdir -p $(1)/in && \
+	( $(SYNTH_TOOL) ref --top ldpc_dec $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(2) \
+	  > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1) ) && \
+	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --netlist $(3) --top ldpc_dec \
+	  --work $(1) $(addprefix --lib ,$(LDPC_DEC_EQUIV_LIBS)) \
+	  --hints $(4) --clock clk_core --remove-port scan_out --threads $(5)
+equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep Verdict eqcheck.log; exit $$status
+
+ldpc_dec-equivalence:
+	$(call equivalence_job,$(LDPC_DEC_EQUIV_DIR),$(LDPC_DEC_RTL),$(LDPC_DEC_PLACED_NETLIST),$(realpath $(LDPC_DEC_DIR))/synth/hints,$(THREADS))
+	$(call equivalence,$(LDPC_DEC_EQUIV_DIR))
+
+# $(call equivalence_case,FOLDER,RTL,NETLIST,HINTS) runs the same job on the
+# netlist with one lane's NAND2 made a NOR2, which the checker must find not
+# equivalent (exit 1) rather than give any other answer
+equivalence_case = rm -rf $(1) && mkdir -p $(1) && \
+	sed -f $(PROJECT_ROOT)/tests/cases/equivalence/lane_nand_to_nor.sed $(3) > $(1)/changed.v && \
+	test "$$(diff $(3) $(1)/changed.v | grep -c '^>')" = 1 && \
+	$(call equivalence_job,$(1)/run,$(2),$(1)/changed.v,$(4),$(CHECK_THREADS)) && \
+	{ ( $(call equivalence,$(1)/run) ); test $$? -eq 1; } && \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)$$' $(1)/run/eqcheck.log
+
+# the same check must refuse the placed netlist with one gate changed
+LDPC_DEC_EQUIV_CASE_DIR = $(realpath $(BUILD_DIR))/cases_equiv/ldpc_dec
+
+.PHONY: ldpc_dec-equivalence-case
+ldpc_dec-equivalence-case:
+	$(call equivalence_case,$(LDPC_DEC_EQUIV_CASE_DIR),$(LDPC_DEC_RTL),$(LDPC_DEC_PLACED_NETLIST),$(realpath $(LDPC_DEC_DIR))/synth/hints)
 
 # The partition's layout after placement: clock tree, global and detailed
 # routing, fill cells, the final report and the GDS, each stage saved to its
@@ -262,10 +331,34 @@ bukoba_rx-place: $(BUKOBA_RX_RESULTS)/1_2_yosys.v
 BUKOBA_RX_CHECK_LOG = $(BUKOBA_RX_DIR)/logs/ihp-sg13g2/bukoba_rx/base/check_placed.log
 
 bukoba_rx-check:
-	$(BUKOBA_RX_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed > /dev/null 2>&1 \
-	  || (tail -30 $(BUKOBA_RX_CHECK_LOG); exit 1)
-	! grep -E '\[(WARNING|ERROR) (STA|ORD|DPL|PSM)-' $(BUKOBA_RX_CHECK_LOG) | grep -v 'STA-3793'
-	grep -E '^(worst slack|tns) ' $(BUKOBA_RX_CHECK_LOG)
+	$(call check_placed,$(BUKOBA_RX_LAYOUT),$(BUKOBA_RX_CHECK_LOG),STA-3793)
+
+# the same check, on the partition views that the top was placed with, must
+# refuse mac_ready untimed, a load on a missing port and a cell off its row
+BUKOBA_RX_CHECK_CASE_DIR = $(BUILD_DIR)/cases_placed/bukoba_rx
+bukoba_rx_check_case = $(call check_placed,$(BUKOBA_RX_LAYOUT) WORK_HOME=$(BUKOBA_RX_CHECK_CASE_DIR)/$(1),$(call bukoba_rx_check_case_log,$(1)),STA-3793)
+bukoba_rx_check_case_log = $(BUKOBA_RX_CHECK_CASE_DIR)/$(1)/logs/ihp-sg13g2/bukoba_rx/base/check_placed.log
+BUKOBA_RX_OFF_ROW_PREFIX = u_deal.
+
+.PHONY: bukoba_rx-check-case
+bukoba_rx-check-case:
+	rm -rf $(BUKOBA_RX_CHECK_CASE_DIR) && mkdir -p $(BUKOBA_RX_CHECK_CASE_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/placed/unmatched_port.sed $(BUKOBA_RX_FUNC_SDC) > $(BUKOBA_RX_CHECK_CASE_DIR)/unmatched_port.sdc
+	test "$$(diff $(BUKOBA_RX_FUNC_SDC) $(BUKOBA_RX_CHECK_CASE_DIR)/unmatched_port.sdc | grep -c '^[<>]')" = 1
+	$(call check_placed_folder,$(BUKOBA_RX_CHECK_CASE_DIR)/unmatched_port,$(BUKOBA_RX_DIR),$(BUKOBA_RX_RESULTS)/3_place.odb,$(BUKOBA_RX_CHECK_CASE_DIR)/unmatched_port.sdc)
+	! ( $(call bukoba_rx_check_case,unmatched_port) )
+	grep "^\[WARNING STA-0366\] port 'llr_first' not found" $(call bukoba_rx_check_case_log,unmatched_port)
+	! grep '^Error: ' $(call bukoba_rx_check_case_log,unmatched_port)
+	$(call off_row,$(BUKOBA_RX_RESULTS)/3_place.odb,$(BUKOBA_RX_OFF_ROW_PREFIX),$(BUKOBA_RX_CHECK_CASE_DIR)/off_row.odb)
+	$(call check_placed_folder,$(BUKOBA_RX_CHECK_CASE_DIR)/off_row,$(BUKOBA_RX_DIR),$(BUKOBA_RX_CHECK_CASE_DIR)/off_row.odb,$(BUKOBA_RX_FUNC_SDC))
+	! ( $(call bukoba_rx_check_case,off_row) )
+	cell=$(call off_row_cell,$(BUKOBA_RX_CHECK_CASE_DIR)/off_row.odb); test -n "$$cell" && \
+	  grep -A1 '^\[WARNING DPL-0006\] Site aligned check failed (1)\.$$' $(call bukoba_rx_check_case_log,off_row) | grep -F "$$cell"
+	sed -f $(PROJECT_ROOT)/tests/cases/placed/untimed_mac_ready.sed $(BUKOBA_RX_FUNC_SDC) > $(BUKOBA_RX_CHECK_CASE_DIR)/untimed_port.sdc
+	test "$$(diff $(BUKOBA_RX_FUNC_SDC) $(BUKOBA_RX_CHECK_CASE_DIR)/untimed_port.sdc | grep -c '^[<>]')" = 2
+	$(call check_placed_folder,$(BUKOBA_RX_CHECK_CASE_DIR)/untimed_port,$(BUKOBA_RX_DIR),$(BUKOBA_RX_RESULTS)/3_place.odb,$(BUKOBA_RX_CHECK_CASE_DIR)/untimed_port.sdc)
+	! ( $(call bukoba_rx_check_case,untimed_port) )
+	grep 'check_setup: the constraints leave gaps, such as mac_ready$$' $(call bukoba_rx_check_case_log,untimed_port)
 
 # The top's layout after placement: clock tree, global and detailed routing,
 # fill cells, the final report and the GDS merged with the partitions' and
@@ -443,10 +536,11 @@ flat-timing: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 
 # the same run must fail with the core clock tightened to 5 ns
 FLAT_CASE_DIR = $(FLAT_DIR)/tight_period
+FLAT_CASE_SED ?= $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed
 
 flat-case: $(LDPC_DEC_FLAT_SPEF) $(BUKOBA_RX_FLAT_SPEF)
 	rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
-	sed -f $(PROJECT_ROOT)/tests/cases/flat/tight_period.sed $(BUKOBA_RX_FUNC_SDC) > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
+	sed -f $(FLAT_CASE_SED) $(BUKOBA_RX_FUNC_SDC) > $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! cmp -s $(BUKOBA_RX_FUNC_SDC) $(FLAT_CASE_DIR)/bukoba_rx.func.sdc
 	! $(call flat_run,func,slow,$(FLAT_CASE_DIR)/bukoba_rx.func.sdc,$(FLAT_CASE_DIR))
 	grep -q '^FAIL setup: worst slack -[0-9]' $(FLAT_CASE_DIR)/func_slow.log
