@@ -45,7 +45,9 @@ top's registers that exchange data with it, the result data into the
 collector against the port budgets with the trunk's insertion delays, and
 the ECO'd top on an unchanged trunk, on the 1.5 and 150 MHz layouts timed
 flat and with the partition's timing model, and found no fault in the
-first, second and fourth. Each row gives the
+first, second and fourth. Row 91 comes from reading the project's own checks
+for the verification notes of release 1.8 (Bukoba-RX verification). Each row
+gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -509,3 +511,8 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - Reworded.
      - ``make signoff`` and ``make signoff-150``.
+   * - 91
+     - Some of the project's own checks had never been seen to fail on a bad input: the proofs of mutants 29 and 91, the checks of the placed designs, the equivalence of the placed and the ECO'd partition netlists, the frozen table of ``make signoff-eco`` and the grade's abstract comparison, and no case ran on the grade's own constraints, budget file or open lists.
+     - minor
+     - Release 1.9 gives each a case, and runs the cases of the checks that read the grade's own inputs on the grade's files. The placed-design case found that the check took the timer's heading for a single port as a gap, so it named no port and would also have refused one port that a set_max_delay bounds. The frozen table's case found that the table's script did not read the base layout and took a list that named cells it does not hold. Both scripts were corrected.
+     - ``make check-cases``, ``make check-cases-150``, ``make check-cases-long`` and ``make ci`` (runs/check_cases.rst).

@@ -1,6 +1,44 @@
 Bukoba-RX release notes
 =======================
 
+Release 1.9
+-----------
+
+Release 1.9 is commit RELEASE. It gives every check that the project writes a
+case and changes no design, layout or figure. The figures are those of
+release 1.7 (clean run of commit 01f69d4) and of the grade (clean run of
+commit 60a73af).
+
+The new cases cover the proofs of mutants 29 and 91, the checks of both
+placed designs, the equivalence of the placed and the ECO'd partition
+netlists, the frozen table of ``make signoff-eco``, the budgets of flat
+timing and the grade's abstract comparison. ``make check-cases-150`` runs the
+cases of the checks that read the grade's own constraints, budget file or
+open lists on the grade's files. The cases run in ``make check-cases``,
+``make check-cases-150``, the new ``make check-cases-long`` and ``make ci``
+(Bukoba-RX verification, section Where the checks run). Each was run once
+and seen to fail its check, and the run record is runs/check_cases.rst.
+
+Two cases found a weak check, and both scripts were corrected. The
+placed-design check (flow/check_placed.tcl) now reads the timer's singular
+heading for one untimed port or endpoint, which it had taken for the gap
+itself. The frozen table's script (eco/frozen_except.py) now reads the base
+layout and checks every line of the change list and its summary, where it
+had counted spare lines alone. Neither change alters a result on the release
+files. The frozen comparison of ``make signoff-eco`` is now the target
+``eco-frozen-compare``, and flat timing's period case takes its edit from
+``FLAT_CASE_SED``.
+
+The pending row of the partition's mutant draw names the lanes proof of
+survivor 2 in place of the argument in its notes. The mutants group was run
+again with the changed row and gives the same draw (runs/mutants_patience.rst).
+
+Integration of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing handed over changes. The hand-off views, constraints and figures are
+those of release 1.8.
+
 Release 1.8
 -----------
 

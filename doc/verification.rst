@@ -33,91 +33,133 @@ edit that no longer matches the design therefore fails the case too.
    * - Check
      - Target
      - Case
-     - Run by
+     - Check run by
+     - Case run by
    * - Scan shift
      - ``ldpc_dec-scan``, ``bukoba_rx-scan``
      - ``scan-case``
      - ``make ci`` (placed), ``make checks``
+     - ``make ci``, ``make check-cases``
    * - Four-state run
      - ``ldpc_dec-known``, ``bukoba_rx-known``
      - ``known-case``
      - ``make ci``, ``make checks``
+     - ``make ci``, ``make check-cases``
    * - Check-node function at zero
      - ``scale-zero``
      - ``scale-zero-case``
      - ``make ci``, ``make checks``
+     - ``make ci``, ``make check-cases``
+   * - Placed designs
+     - ``ldpc_dec-check``, ``bukoba_rx-check``
+     - ``ldpc_dec-check-case``, ``bukoba_rx-check-case``
+     - layout after placement
+     - ``make ci``, ``make check-cases``
+   * - Placed netlist against the RTL
+     - ``ldpc_dec-equivalence``
+     - ``ldpc_dec-equivalence-case``
+     - layout after placement
+     - ``make ci``, ``make check-cases``
    * - Partition floorplan
      - ``floorplan-check``, ``floorplan-check-routed``
      - ``floorplan-case``, ``floorplan-case-routed``
      - ``make ci`` (placed), ``make checks``
+     - ``make ci`` (placed), ``make check-cases``, ``make check-cases-150``
    * - Top floorplan
      - ``top-floorplan-check``, ``top-floorplan-check-routed``
      - ``top-floorplan-case``
      - ``make ci`` (placed), ``make checks``
+     - ``make ci``, ``make check-cases``
    * - Partition distribution networks
      - ``networks-check``
      - ``networks-case``
      - ``make checks``
+     - ``make check-cases``, ``make check-cases-150``
    * - Flat timing
      - ``flat-timing``
-     - ``flat-case``
+     - ``flat-case``, ``flat-budget-case``
      - ``make checks``
+     - ``make check-cases``, ``make check-cases-150``
    * - Clock skew across levels
      - ``clock-skew``
      - ``skew-case``
      - ``make checks``
+     - ``make check-cases``, ``make check-cases-150``
    * - Top clock trunk
      - ``clock-trunk-check``
      - ``clock-trunk-case``
-     - ``make checks``, case included
+     - ``make checks``
+     - ``make checks``
    * - Scan enable and test mode window
      - ``scan-enable-window``
      - ``scan-enable-window-case``
      - ``make checks``
+     - ``make check-cases``, ``make check-cases-150``
    * - IR drop across levels
      - ``ir-total``
      - ``ir-case``
      - ``make checks``
+     - ``make check-cases``
    * - Antennas of the merged top
      - ``top-antenna``
      - ``antenna-case``
      - ``make checks``
+     - ``make check-cases``
    * - The ECO's own checks
      - ``eco`` (inside the ECO session)
      - ``eco-wire-case``, ``eco-pin-case``, ``eco-path-case``
      - ``make signoff``
-   * - Abstract of the ECO'd partition
-     - ``eco-lef-compare``
-     - ``lef-case``
+     - ``make signoff``, ``make check-cases``
+   * - ECO'd netlist against the patched RTL
+     - ``eco-equivalence``
+     - ``eco-equivalence-case``
      - ``make signoff``
+     - ``make check-cases``
+   * - Frozen table of the ECO'd partition
+     - ``eco-frozen-compare``
+     - ``eco-frozen-case``
+     - ``make signoff``
+     - ``make check-cases``
+   * - Abstract of the ECO'd partition and of the grade's
+     - ``eco-lef-compare``, ``lef-compare-150``
+     - ``lef-case``, ``lef-case-150``
+     - ``make signoff``, alone
+     - ``make check-cases``, ``make check-cases-150``
    * - Hand-off constraints
      - ``handoff``
      - ``handoff-sdc-case``
      - ``make handoff``
+     - alone, after ``make handoff``
    * - Where the partition's area goes
      - ``area-breakdown``
      - ``area-breakdown-case``
      - alone
+     - ``make check-cases``
    * - Where the power goes
      - ``power-breakdown``
      - ``power-breakdown-case``
      - alone
+     - ``make check-cases``
    * - Supply estimate
      - ``power-estimate``
      - ``power-estimate-case``
      - alone
+     - ``make check-cases``
    * - Proofs of equivalent mutants
      - ``mutant-proofs``, ``mutant-proofs-eco``
-     - ``mutant-proof-case``, ``mutant-proof-case-lanes``, ``mutant-proof-case-11``, ``mutant-proof-case-13``, ``mutant-proof-case-28``, ``mutant-proof-case-eco``
+     - ``mutant-proof-case-lanes``, ``mutant-proof-case-29``, ``mutant-proof-case-91``, ``mutant-proof-case-eco``; ``mutant-proof-case``, ``mutant-proof-case-11``, ``mutant-proof-case-13``, ``mutant-proof-case-28``
      - alone
+     - ``make check-cases``; ``make check-cases-long``
    * - Release 1.2 against release 1.1
      - ``rtl-equivalence``
      - ``rtl-equivalence-case``
      - alone
+     - ``make check-cases-long``
    * - Release 1.4 against release 1.3
      - ``rtl-equivalence-1-3``
      - ``rtl-equivalence-case-1-3``
      - alone
+     - ``make check-cases-long``
 
 Scan shift
 ~~~~~~~~~~
@@ -262,7 +304,10 @@ clocks, and then runs the fast corner with the fast extraction. Every report
 names the parasitics that were read.
 
 The case (``flat-case``) tightens the core clock to 5 ns (tests/cases/flat),
-and functional mode at the slow corner must fail on setup.
+and functional mode at the slow corner must fail on setup. The budget case
+(``flat-budget-case``) runs functional mode at the slow corner twice, with the
+committed budget file and with the llr inputs' budget cut to 0.5 ns. The
+first must pass its budgets, and the second must fail them at an llr input.
 
 Clock skew across levels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,6 +415,9 @@ period as setup uncertainty, and the timing check must stop the ECO.
 direction, use and port shapes with their layers must be equal. Obstructions
 and antenna figures may change. A port line that it cannot read fails it. The
 case (``lef-case``) moves ``res_valid`` by one routing pitch.
+``lef-compare-150`` holds the grade's abstract to the 137 MHz one with the
+same script, and its case (``lef-case-150``) moves the same pin of the
+grade's abstract.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -456,6 +504,12 @@ word. It takes about 10 seconds. Its miter repeats the partition's wiring of
    * - ``mutant-proof-case-28``
      - a layer_ctrl copy that samples a layer's first read three edges early
      - the proof of mutant 28
+   * - ``mutant-proof-case-29``
+     - a mutant 29 that also loads ``memory_last_block`` with 1 on every read
+     - the proof of mutant 29, at the outputs (``snap_valid``) at step 8
+   * - ``mutant-proof-case-91``
+     - a mutant 91 whose start keeps ``failed`` set
+     - the proof of mutant 91, at step 2 on its stated relation of the two ``failed`` flags
    * - ``mutant-proof-case-eco``
      - patched RTL whose loader runs on the decoder clock
      - the proof of mutant 13 through ``mutant-proofs-eco``
@@ -479,40 +533,107 @@ Checks in the flow
 ~~~~~~~~~~~~~~~~~~
 
 The layout of each level stops at two checks of its own. After placement the
-placed design is read with its committed constraints. It must be legally
-placed on a connected grid, and the constraints must time every port and
-endpoint and match something. Any warning of the timer fails it
-(``ldpc_dec-check``, ``bukoba_rx-check``). The placed partition netlist, and
-later the ECO'd one, must be equivalent to the RTL with scan_en held low
-(``ldpc_dec-equivalence``, ``eco-equivalence``). ``make signoff-eco`` also
-compares the ECO'd partition's frozen table with the one that the ECO's
-change list gives and stops on a difference.
+placed design is read with its committed constraints (flow/check_placed.tcl).
+It must be legally placed on a connected grid with every supply pin joined,
+and the constraints must time every port and endpoint and match something.
+The timer's lists of input ports without an input delay and of unconstrained
+endpoints are read line by line, and only a port or endpoint that a
+set_max_delay bounds is let through. Any warning of the timer fails the check
+too (``ldpc_dec-check``, ``bukoba_rx-check``). The placed partition netlist,
+and later the ECO'd one, must be equivalent to the RTL with scan_en held low
+(``ldpc_dec-equivalence``, ``eco-equivalence``).
+
+Each case of a placed design (``ldpc_dec-check-case``,
+``bukoba_rx-check-case``) runs the check on copies of the placed database and
+constraints in a folder of its own, with three bad inputs in turn. A load on
+llr_first, a port that neither level has, must give the timer's warning that
+the port is not found. The first placed cell of lane 0 (at the top, of the
+dealer) is moved up by half its height, and the placement check must find
+that cell off its site. The input delays of one port (res_ready in the
+partition, mac_ready at the top) are removed, and the check must name that
+port as a gap.
+
+The equivalence cases (``ldpc_dec-equivalence-case``,
+``eco-equivalence-case``) turn the first NAND2 of lane 0 in the placed or the
+ECO'd netlist into a NOR2 of the same drive and run the check's own steps in
+a folder of their own. The checker must find the netlists not equivalent and
+exit with its failing status, and any other answer fails the case.
+
+Frozen table
+~~~~~~~~~~~~
+
+``make signoff-eco`` writes the frozen table that the ECO's change list gives
+(eco/frozen_except.py) and compares it with the committed table of the ECO'd
+partition's sign-off configuration (``eco-frozen-compare``). The script
+refuses a list that adds, removes, moves or resizes a cell, an unknown or
+short line, a spare or dead gate that the base layout does not hold with
+that cell type, a register that it does not hold, and a summary whose counts
+differ from the lines. The case (``eco-frozen-case``) first passes the ECO's
+own list. A list that lost its first spare cell must then fail on the
+summary's gate count, and one whose first spare is renamed to a cell that the
+layout does not hold must fail on that line. A list with an unused spare gate
+added and the summary raised to match must fail the comparison.
 
 Where the checks run
 --------------------
 
 ``make ci`` runs at every landing on the placed levels alone. It runs the
-checks and cases that need no routed file: the check-node proof, the placed
-floorplan checks of both levels, the scan shift on the placed netlists and
-the four-state runs, each with its case. The checks of both placed designs
-and the equivalence of the placed partition run within the layout steps that
-CI takes. Beside them CI runs the reference model's tests and the sign-off
-command's lock, bench (both products), coverage and mutant groups and its
-early run.
+checks and cases that need no routed file: the check-node proof, the checks
+of both placed designs and the equivalence of the placed partition (within
+the layout steps), the placed floorplan checks of both levels, the scan shift
+on the placed netlists and the four-state runs, each with its case. Beside
+them CI runs the reference model's tests and the sign-off command's lock,
+bench (both products), coverage and mutant groups and its early run.
 
 ``make checks`` runs every check in its list on the files that its variables
 name, and ``make signoff`` runs it on the routed levels and their sign-off
 runs. ``make signoff-eco``, the last step of ``make signoff``, runs it again
-on the ECO'd files (build/checks_eco) with the ECO's cases and the abstract
-comparison. ``make check-cases`` runs every case of the table but two groups.
-``lef-case``, ``handoff-sdc-case``, the four mutant proof cases of the base
-RTL other than the lanes case, and the two equivalence cases run alone, and ``make checks`` holds the
-clock trunk case. ``make check-cases`` needs the routed files and sign-off
-runs of the 137 MHz product and follows ``make signoff``.
-
-The area and power breakdowns, the supply estimate, the mutant proofs and the
+on the ECO'd files (build/checks_eco) with the ECO's cases, the ECO'd
+netlist's equivalence, the frozen table and the abstract comparison. The area
+and power breakdowns, the supply estimate, the mutant proofs and the
 equivalence with earlier releases run alone. ``make group-slack`` and ``make
 reset-leaves`` print figures for the run records and judge nothing.
+
+Every case of the table runs in one of the targets below. The times are those
+of the runs of release 1.9 (runs/check_cases.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Cases
+     - Needs
+     - Time
+   * - ``make ci``
+     - scale-zero, placed designs, placed equivalence, floorplans, scan shift and four-state cases
+     - nothing; CI lays out the placed levels
+     - within CI
+   * - ``make check-cases``
+     - every other case of the 137 MHz product that takes seconds, the proof cases of mutants 29 and 91, of the lanes and of the patched RTL among them
+     - the routed files and sign-off runs of ``make signoff``
+     - about 3 minutes
+   * - ``make check-cases-150``
+     - the cases of the checks that read the grade's own inputs (below), and ``lef-case-150``
+     - the grade's routed files and sign-off runs of ``make signoff-150``
+     - under half a minute
+   * - ``make check-cases-long``
+     - the proof cases of mutants 2, 11, 13 and 28, ``rtl-equivalence-case`` and ``rtl-equivalence-case-1-3``
+     - the release commits 7494372 and b21901d in the checkout
+     - about 15 minutes
+   * - ``make checks``
+     - ``clock-trunk-case``, after the trunk check
+     - as ``make checks``
+     - seconds
+   * - ``make handoff-sdc-case``
+     - the hand-off constraints case
+     - the hand-off folder of ``make handoff``
+     - seconds
+
+The cases of flat timing in ``make check-cases`` read the placed netlists
+with placement estimates, which are the check's defaults, and ``make
+check-cases-150`` reads the grade's sign-off netlists and extraction. The
+mutant proof cases of ``make check-cases-long`` share the proof folders of
+``make mutant-proofs`` and must not run beside it.
 
 The 150 MHz grade
 ~~~~~~~~~~~~~~~~~
@@ -521,9 +642,47 @@ The 150 MHz grade
 files and sign-off runs, with the grade's constraints, budget file and open
 lists, and ``make signoff-150`` ends with it. Flat timing reads the budget
 file of the level that it is given. ``make lef-compare-150`` holds the
-grade's partition abstract to the 137 MHz one. The cases of the other checks
-run on the 137 MHz files only, and only the clock trunk case, which ``make
-checks`` holds, runs on the grade's top.
+grade's partition abstract to the 137 MHz one.
+
+``make check-cases-150`` runs a case on the grade's files for every check
+that reads an input of the grade's own, with its outputs in
+build/grade_150/cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Grade's own input
+     - Case on the grade
+   * - Partition floorplan
+     - open lists flow/ldpc_dec/open_150 and open_routed_150
+     - ``floorplan-case``, ``floorplan-case-routed``
+   * - Distribution networks
+     - the partition's constraints
+     - ``networks-case``
+   * - Flat timing
+     - constraints of both levels, the 6.666 ns period, the budget file
+     - ``flat-case`` with the grade's period edit, ``flat-budget-case``
+   * - Clock skew
+     - constraints of both levels
+     - ``skew-case``
+   * - Scan enable window
+     - none, the shift constraints are common
+     - ``scan-enable-window-case``
+   * - Abstract comparison
+     - the grade's abstract
+     - ``lef-case-150``
+   * - Clock trunk
+     - none
+     - ``clock-trunk-case``, within ``make checks-150``
+
+The other checks read no input of the grade's own. On the grade they run the
+same script on the same kind of input as their 137 MHz case, which does not
+run on the grade's files: the SAT proof on ``cn_scale`` for ``scale-zero``,
+flow/check_floorplan.py with the top's settings for the top floorplan,
+checks/scan_chains.py and checks/scan_shift.sv for the scan shift, the
+four-state testbenches in checks/ for the four-state runs, checks/ir_total.py
+for the IR drop and checks/antenna_strict.py for the antennas.
 
 Not checked
 ~~~~~~~~~~~
@@ -536,10 +695,18 @@ checked in the partition alone. The top's scan enable and test mode
 distribution is checked only through the scan enable window. The strict
 antenna deck is run on the merged top, not on the partition alone.
 
-The proofs of mutants 29 and 91 have no case of their own. Neither have the
-checks in the flow (the placed design, the equivalence of the placed and the
-ECO'd partition netlists and the frozen table of ``make signoff-eco``) or the
-grade's abstract comparison.
+Every own check has a case, but some cases show less than a trace. The
+cases of the proofs of mutants 11, 13 and 28 are refused by the induction
+step, with the base case passing to its depth, so they show that the proof
+cannot be closed on the bad input rather than a difference reached from
+reset. In the cases of 11 and 13 the proof tool then stops with an error
+while it writes the trace as a witness file, and the targets do not look at
+the final status. The case of mutant 91 is refused by the proof's stated
+relation of the two ``failed`` flags, so its output comparison has not been
+seen to fail within the target (runs/check_cases.rst). The cases of the
+scan shift, the four-state runs, the top floorplan, the IR drop and the
+antennas run on the 137 MHz files only, since these checks read no input of
+the grade's own.
 
 Results
 -------

@@ -122,3 +122,22 @@ output of the command's own model, in which the SRAM outputs are free, and
 12, 28 and 29 again end at the limit of 8 frames. The set-aside analyses of
 2, 11, 12, 13 and 28 stop undecided after 8 to 10 s, and that of 29 leaves an
 empty log in all three runs. The item stays open.
+
+Run again in release 1.9
+------------------------
+
+The pending row's sentence on survivor 2 was changed to name the lanes proof
+(formal/ldpc_dec_mutant_02_lanes), and the partition's mutants group was run
+again with the same command (signoff 1.6d) to see that the row still matches
+what stays open.
+
+.. code-block:: text
+
+   signoff run signoff/ldpc_dec.toml --only mutants --out build/s19/mut2 -j 4
+   OPEN  mutants      1 of 2 items passed, 158 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+The run quotes the changed row as the reason of the open item, and the draw,
+the verdicts and the six survivors are those of the table above, with 91, 104
+and 106 left by the control draw. The command files still give each proof
+20 s and each set-aside analysis 13 s.
