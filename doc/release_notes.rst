@@ -4,7 +4,7 @@ Bukoba-RX release notes
 Release 1.9
 -----------
 
-Release 1.9 is commit RELEASE. It gives every check that the project writes a
+Release 1.9 is commit 7a6def5. It gives every check that the project writes a
 case and changes no design, layout or figure. The figures are those of
 release 1.7 (clean run of commit 01f69d4) and of the grade (clean run of
 commit 60a73af).
