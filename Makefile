@@ -773,10 +773,11 @@ checks-150:
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/fast_1p32V_m40C.spef
 
 # the grade's partition abstract against the 137 MHz one: outline and pins;
-# it needs the routed views of both
+# it needs the routed views of both, so it builds the 137 MHz abstract where
+# a build holds the grade alone
 GRADE_150_LEF = $(GRADE_150_DIR)/flow/ldpc_dec/views/ldpc_dec.lef
 
-lef-compare-150:
+lef-compare-150: $(LDPC_DEC_VIEWS)/ldpc_dec.lef
 	$(LEF_COMPARE) --changed $(GRADE_150_LEF)
 
 # The cases of the checks that read the grade's own constraints, budget file
@@ -803,7 +804,7 @@ check-cases-150:
 # by a pitch
 LEF_CASE_150 = $(GRADE_150_CASES)/lef
 
-lef-case-150:
+lef-case-150: $(LDPC_DEC_VIEWS)/ldpc_dec.lef
 	mkdir -p $(LEF_CASE_150)
 	sed -f tests/cases/lef/moved_pin.sed $(GRADE_150_LEF) > $(LEF_CASE_150)/moved_pin.lef
 	! cmp -s $(GRADE_150_LEF) $(LEF_CASE_150)/moved_pin.lef
