@@ -415,7 +415,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - Timing repair after the clock tree still swaps pins and rebuilds cones at the loads of dont_touch nets (18 load pins of the reset tree changed by the routed layout), so a network stands as built at its drivers, not at its loads.
      - note
      - The section says so, and the check counts loads on the routed layout rather than comparing them with the placed one.
-     - ``make networks-check``; the equivalence of the final netlist (eqcheck, and the sign-off equivalence group).
+     - ``make networks-check``; the equivalence of the final netlist (the equivalence tool, and the sign-off equivalence group).
    * - 72
      - Three statements of other sections disagree: ``snap_reset`` has nine loads (the eight closing gates and its chain successor), the reset now reaches the lanes through the inverter levels of its tree, and the 1.4 ties were split by the timing repair within the clock tree step.
      - note

@@ -19,7 +19,7 @@ byte-identical to those of the working build before it.
 
 .. code-block:: text
 
-   placed partition against the offset RTL (eqcheck): EQUIVALENT (exit 0), registers free, scan_en=0
+   placed partition against the offset RTL (equivalence tool): EQUIVALENT (exit 0), registers free, scan_en=0
    loop max slow 1.5082, worst max slow 0.7269, loop min fast 0.3334, worst min fast 0.0793
    SIGNOFF OPEN ldpc_dec_150 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx_150 (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record

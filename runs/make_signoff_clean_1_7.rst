@@ -15,12 +15,12 @@ partition levels came out as release 1.5 recorded them.
 
 .. code-block:: text
 
-   placed partition against the RTL (eqcheck): EQUIVALENT (exit 0)
+   placed partition against the RTL (equivalence tool): EQUIVALENT (exit 0)
    SIGNOFF OPEN ldpc_dec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    clock port clk_apb: 2 of 9 loads behind a buffer at (2667.36 1084.86)
    SIGNOFF OPEN bukoba_rx (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
    eco: 22701 nets kept with FIXED wires, 0 over a released obstruction, 73 within a Metal2 pitch of a used spare's pin
-   ECO'd partition against the patched RTL (eqcheck): EQUIVALENT (exit 0)
+   ECO'd partition against the patched RTL (equivalence tool): EQUIVALENT (exit 0)
    SIGNOFF OPEN ldpc_dec_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF OPEN bukoba_rx_eco (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
 
