@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 LEVELS = ldpc_dec bukoba_rx
 
-.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case floorplan-check-routed top-floorplan-check-routed floorplan-case-routed ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks check-cases check-cases-long ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
+.PHONY: ci model-tests cases lock bench mutants coverage early partition-flow floorplan-check floorplan-case floorplan-check-routed top-floorplan-check-routed floorplan-case-routed ldpc_dec-picture top-flow bukoba_rx-picture top-floorplan-check top-floorplan-case checks own-checks check-cases check-cases-long ldpc_dec-routed-picture ir-total ir-case bukoba_rx-routed-picture signoff top-antenna antenna-case clock-skew skew-case eco-lef-compare lef-case eco-designs eco-frozen signoff-eco handoff mutant-proof-case power-breakdown power-breakdown-case power-estimate power-estimate-case
 
 # reference model and its committed cases
 model-tests:
@@ -136,8 +136,9 @@ top-floorplan-case:
 	! $(BUKOBA_RX_FLOORPLAN_CHECK) --def $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.def > $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 	grep -q '^FAIL orientation u_dec1' $(CHECKS_DIR)/bukoba_rx/unmirrored_partition.log
 
-# the project's checks beside sign-off, and the bad case that each must refuse
-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
+# the project's checks on the files that their variables name (placed files
+# by default); checks, signoff-eco and checks-150 name the routed ones
+own-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
 check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 mutant-proof-case-91 scale-zero-case scan-enable-window-case
 
@@ -362,14 +363,10 @@ SKEW_ROUTED = LDPC_DEC_SKEW_NETLIST=$(SIGNOFF_OUT)/ldpc_dec/layout/final.v \
 	BUKOBA_RX_SKEW_SPEF_SLOW=$(SIGNOFF_OUT)/bukoba_rx/parasitics/slow_1p08V_125C.spef \
 	BUKOBA_RX_SKEW_SPEF_FAST=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
 
-signoff:
-	$(MAKE) partition-flow
-	$(MAKE) ldpc_dec-route ldpc_dec-routed-views
-	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ldpc_dec
-	$(MAKE) top-flow
-	$(MAKE) bukoba_rx-route bukoba_rx-views
-	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bukoba_rx
-	$(MAKE) checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) $(SKEW_ROUTED) \
+# the project's checks on the routed levels and their sign-off runs: final
+# netlists, extraction and propagated clocks, flat timing at both corners
+checks:
+	$(MAKE) own-checks FLAT_CORNERS=slow $(FLAT_EXTRACTED) $(SKEW_ROUTED) \
 	  LDPC_DEC_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/ldpc_dec/layout/final.v \
 	  BUKOBA_RX_SCAN_NETLIST=$(abspath $(SIGNOFF_OUT))/bukoba_rx/layout/final.v \
 	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
@@ -377,6 +374,15 @@ signoff:
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(FLAT_EXTRACTED) \
 	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/fast_1p32V_m40C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/fast_1p32V_m40C.spef
+
+signoff:
+	$(MAKE) partition-flow
+	$(MAKE) ldpc_dec-route ldpc_dec-routed-views
+	$(SIGNOFF) run signoff/ldpc_dec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ldpc_dec
+	$(MAKE) top-flow
+	$(MAKE) bukoba_rx-route bukoba_rx-views
+	$(SIGNOFF) run signoff/bukoba_rx.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bukoba_rx
+	$(MAKE) checks
 	$(MAKE) signoff-eco
 
 # Worst slack of each path group of the top, base and ECO'd, in both modes
@@ -446,7 +452,7 @@ signoff-eco:
 	$(MAKE) eco-frozen-compare
 	$(SIGNOFF) run signoff/ldpc_dec_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/ldpc_dec_eco
 	$(SIGNOFF) run signoff/bukoba_rx_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_OUT)/bukoba_rx_eco
-	$(MAKE) checks FLAT_CORNERS=slow $(ECO_CHECKS) \
+	$(MAKE) own-checks FLAT_CORNERS=slow $(ECO_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(ECO_OUT)/ldpc_dec_eco/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(ECO_OUT)/bukoba_rx_eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(ECO_CHECKS) \
@@ -765,7 +771,7 @@ signoff-150: grade-150-designs
 
 # the project's checks on the grade's routed files and sign-off runs
 checks-150:
-	$(MAKE) checks FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
+	$(MAKE) own-checks FLAT_CORNERS=slow $(GRADE_150) $(GRADE_150_CHECKS) \
 	  LDPC_DEC_FLAT_SPEF=$(GRADE_150_OUT)/ldpc_dec_150/parasitics/slow_1p08V_125C.spef \
 	  BUKOBA_RX_FLAT_SPEF=$(GRADE_150_OUT)/bukoba_rx_150/parasitics/slow_1p08V_125C.spef
 	$(MAKE) flat-timing FLAT_CORNERS=fast $(GRADE_150) $(GRADE_150_CHECKS) \
