@@ -46,8 +46,8 @@ collector against the port budgets with the trunk's insertion delays, and
 the ECO'd top on an unchanged trunk, on the 1.5 and 150 MHz layouts timed
 flat and with the partition's timing model, and found no fault in the
 first, second and fourth. Row 91 comes from reading the project's own checks
-for the verification notes of release 1.8 (Bukoba-RX verification). Each row
-gives the
+for the verification notes of release 1.8 (Bukoba-RX verification), and
+row 92 from the clean rebuild of release 1.10. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -516,3 +516,8 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - Release 1.9 gives each a case, and runs the cases of the checks that read the grade's own inputs on the grade's files. The placed-design case found that the check took the timer's heading for a single port as a gap, so it named no port and would also have refused one port that a set_max_delay bounds. The frozen table's case found that the table's script did not read the base layout and took a list that named cells it does not hold. Both scripts were corrected.
      - ``make check-cases``, ``make check-cases-150``, ``make check-cases-long`` and ``make ci`` (runs/check_cases.rst).
+   * - 92
+     - Two targets that the README names failed when run alone from a clean clone. ``make checks`` ran flat timing on placement estimates with ideal clocks, where hold fails on any layout, since only ``make signoff`` gave it the routed files. The grade's abstract comparison and its case read the 137 MHz abstract without naming it as a prerequisite, so in a build that holds the grade alone the case stopped on a missing file.
+     - minor
+     - Release 1.10: ``make checks`` now names the routed levels and their sign-off runs itself, and ``make signoff`` calls it; the list is ``make own-checks``. ``lef-compare-150`` and ``lef-case-150`` build the 137 MHz abstract first where it is missing.
+     - ``make checks`` and ``make check-cases-150`` in the clean clones of release 1.10 (runs/make_signoff_clean_1_10.rst).

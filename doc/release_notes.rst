@@ -1,6 +1,50 @@
 Bukoba-RX release notes
 =======================
 
+Release 1.10
+------------
+
+Release 1.10 is commit RELEASE. It rebuilds release 1.9's design from
+empty and compares the result with the README. Both products were built in
+fresh clones, each with an empty build folder and its own copy of the lock:
+``make signoff`` and ``make signoff-150``, both with ``SIGNOFF_FLAGS=--record``,
+and then the checks, cases, hand-off and supply estimate. The run record is
+runs/make_signoff_clean_1_10.rst. No RTL, constraint, flow setting,
+floorplan or ECO file changed.
+
+Every figure of both README tables came out as before. The layouts equal
+those of the clean runs of 01f69d4 (137 MHz) and 60a73af (grade) byte for
+byte: netlists, DEF, extraction, abstracts and timing models of every level,
+base and ECO'd. The GDS files and the hand-off's extraction files differ
+only in the dates that they carry. The README's figures now name the runs of
+commit 249ebe8.
+
+The first clean runs, of commit 2937dd4, found two rules that failed when
+their target ran alone, and both were fixed at the cause before the runs
+were made again from empty:
+
+- ``make checks`` ran flat timing on placement estimates with ideal
+  clocks, where hold fails on any layout (``FAIL hold: worst slack -0.650
+  ns``). Only ``make signoff`` had named the routed files. ``make checks``
+  now names the routed levels and their sign-off runs itself, and ``make
+  signoff`` calls it. The list of checks is ``make own-checks``, which
+  ``make signoff-eco`` and ``make checks-150`` call with their own files.
+- ``make check-cases-150`` stopped in ``lef-case-150``, which reads the
+  137 MHz abstract but did not name it as a prerequisite. In a build that
+  holds the grade alone the file was missing. ``lef-case-150`` and
+  ``lef-compare-150`` now build it first.
+
+The pending row of the partition's mutant draw names the proof of survivor
+29 and its case (``make mutant-proof-case-29``) among the proofs that refuse
+a wrong change. The draw of the clean runs is that of release 1.9, 24 of 30,
+in all three partition levels.
+
+Integration of release 1.10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing handed over changes. The hand-off views of both products equal those
+of release 1.9, apart from the dates in the GDS and extraction files.
+
 Release 1.9
 -----------
 

@@ -585,17 +585,21 @@ on the placed netlists and the four-state runs, each with its case. Beside
 them CI runs the reference model's tests and the sign-off command's lock,
 bench (both products), coverage and mutant groups and its early run.
 
-``make checks`` runs every check in its list on the files that its variables
-name, and ``make signoff`` runs it on the routed levels and their sign-off
-runs. ``make signoff-eco``, the last step of ``make signoff``, runs it again
-on the ECO'd files (build/checks_eco) with the ECO's cases, the ECO'd
-netlist's equivalence, the frozen table and the abstract comparison. The area
+``make checks`` runs every check in its list on the routed levels and their
+sign-off runs: the final netlists, their extraction with propagated clocks,
+and flat timing at both corners. ``make signoff`` calls it after the top's
+sign-off. The list itself is ``make own-checks``, which reads the files that
+its variables name, the placed ones by default. ``make signoff-eco``, the
+last step of ``make signoff``, runs that list again on the ECO'd files
+(build/checks_eco) with the ECO's cases, the ECO'd netlist's equivalence, the
+frozen table and the abstract comparison. The area
 and power breakdowns, the supply estimate, the mutant proofs and the
 equivalence with earlier releases run alone. ``make group-slack`` and ``make
 reset-leaves`` print figures for the run records and judge nothing.
 
 Every case of the table runs in one of the targets below. The times are those
-of the runs of release 1.9 (runs/check_cases.rst).
+of the clean runs of release 1.10 (runs/make_signoff_clean_1_10.rst); the
+runs of each case are in runs/check_cases.rst.
 
 .. list-table::
    :header-rows: 1
@@ -611,18 +615,18 @@ of the runs of release 1.9 (runs/check_cases.rst).
    * - ``make check-cases``
      - every other case of the 137 MHz product that takes seconds, the proof cases of mutants 29 and 91, of the lanes and of the patched RTL among them
      - the routed files and sign-off runs of ``make signoff``
-     - about 3 minutes
+     - about 2.5 minutes
    * - ``make check-cases-150``
      - the cases of the checks that read the grade's own inputs (below), and ``lef-case-150``
-     - the grade's routed files and sign-off runs of ``make signoff-150``
-     - under half a minute
+     - the grade's routed files and sign-off runs of ``make signoff-150``, and the 137 MHz abstract, which it builds where it is missing
+     - about a minute with that abstract built
    * - ``make check-cases-long``
      - the proof cases of mutants 2, 11, 13 and 28, ``rtl-equivalence-case`` and ``rtl-equivalence-case-1-3``
      - the release commits 7494372 and b21901d in the checkout
-     - about 15 minutes
+     - about 16 minutes
    * - ``make checks``
      - ``clock-trunk-case``, after the trunk check
-     - as ``make checks``
+     - the routed files and sign-off runs of ``make signoff``
      - seconds
    * - ``make handoff-sdc-case``
      - the hand-off constraints case
@@ -720,15 +724,18 @@ layouts handed over were checked by these runs:
    * - Product
      - Run
      - Run record
-   * - 137 MHz (release 1.7)
-     - clean ``make signoff`` of commit 01f69d4
-     - runs/make_signoff_clean_1_7.rst
-   * - 150 MHz grade (release 1.6)
-     - clean ``make signoff-150`` of commit 60a73af
-     - runs/make_signoff_clean_1_6.rst
+   * - 137 MHz (release 1.10)
+     - clean ``make signoff`` of commit 249ebe8, then ``make checks``, ``make check-cases``, ``make handoff`` and ``make power-estimate``
+     - runs/make_signoff_clean_1_10.rst
+   * - 150 MHz grade (release 1.10)
+     - clean ``make signoff-150`` of commit 249ebe8, then ``make checks-150``, ``make check-cases-150``, ``make handoff-150``, ``make lef-compare-150`` and ``make check-cases-long``
+     - runs/make_signoff_clean_1_10.rst
 
-Earlier releases are recorded in runs/make_signoff_clean.rst (releases 1.0
-and 1.1) and runs/make_signoff_clean_1_2.rst to
-runs/make_signoff_clean_1_5.rst. The first runs of flat timing and the clock
+The layouts of these runs equal those of the clean runs of 01f69d4 (137 MHz,
+runs/make_signoff_clean_1_7.rst) and 60a73af (grade,
+runs/make_signoff_clean_1_6.rst) byte for byte, apart from the dates in the
+GDS and extraction files. Earlier releases are recorded in
+runs/make_signoff_clean.rst (releases 1.0 and 1.1) and
+runs/make_signoff_clean_1_2.rst to runs/make_signoff_clean_1_7.rst. The first runs of flat timing and the clock
 skew check, with their causes and fixes, are in
 runs/bukoba_rx_flat_timing.rst and runs/clock_skew.rst.

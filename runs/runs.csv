@@ -52,3 +52,9 @@ make_signoff_clean_1_6_ldpc_dec_150,2026-12-25,ldpc_dec,signoff,60a73af,0.617,0.
 make_signoff_clean_1_6_bukoba_rx_150,2026-12-25,bukoba_rx,signoff,60a73af,0.641,0.000,0.079,0,0,245133,10655
 make_signoff_clean_1_7_bukoba_rx,2026-12-25,bukoba_rx,signoff,01f69d4,0.476,0.000,0.083,0,0,244394,10555
 make_signoff_clean_1_7_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,01f69d4,0.476,0.000,0.083,0,0,244394,10555
+make_signoff_clean_1_10_ldpc_dec,2026-12-25,ldpc_dec,signoff,249ebe8,0.677,0.000,0.052,0,0,501500,18999
+make_signoff_clean_1_10_bukoba_rx,2026-12-25,bukoba_rx,signoff,249ebe8,0.476,0.000,0.083,0,0,244394,10555
+make_signoff_clean_1_10_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,249ebe8,0.678,0.000,0.053,0,0,501500,18924
+make_signoff_clean_1_10_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,249ebe8,0.476,0.000,0.083,0,0,244394,10555
+make_signoff_clean_1_10_ldpc_dec_150,2026-12-25,ldpc_dec,signoff,249ebe8,0.617,0.000,0.065,0,0,504207,18950
+make_signoff_clean_1_10_bukoba_rx_150,2026-12-25,bukoba_rx,signoff,249ebe8,0.641,0.000,0.079,0,0,245133,10655
