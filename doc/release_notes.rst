@@ -4,7 +4,7 @@ Bukoba-RX release notes
 Release 1.10
 ------------
 
-Release 1.10 is commit RELEASE. It rebuilds release 1.9's design from
+Release 1.10 is commit 41116c1. It rebuilds release 1.9's design from
 empty and compares the result with the README. Both products were built in
 fresh clones, each with an empty build folder and its own copy of the lock:
 ``make signoff`` and ``make signoff-150``, both with ``SIGNOFF_FLAGS=--record``,
