@@ -104,12 +104,13 @@ codeword on the MAC stream has exactly 9 beats, with ``mac_last`` on the ninth.
 Beats are never lost or repeated, whatever the pattern of ``mac_ready``. The
 one exception is a core reset, which can end a codeword before its
 ``mac_last``; the MAC must discard beats that no ``mac_last`` follows before
-``mac_valid`` falls for the reset.
+``mac_valid`` falls for the reset. ``mac_data``, ``mac_last`` and
+``mac_status`` are undefined while ``mac_valid`` is low.
 
 Codewords leave in the order in which they started in the deinterleaver.
 Sequence numbers are 8 bits, start at 0 after a core reset, and count every
 codeword that starts, including those dropped or truncated, so a gap in the
-sequence numbers seen by the MAC tells how many were lost.
+sequence numbers seen by the MAC tells how many were lost, modulo 256.
 
 Front-end bus
 -------------
@@ -182,8 +183,9 @@ while no slot is free. While a codeword is being loaded it can fall for up to
 writes 21 words back to back). It is high at most every other cycle while the
 next beat can be a codeword's last, and it stays low from a codeword's last
 beat until that beat is written. Results leave in the order in which
-codewords were loaded. Every input
-other than the links' ready is registered at its pin.
+codewords were loaded. At 8 iterations, with ``res_ready`` high and a
+codeword always loaded, a partition delivers a result at least every 3,400
+cycles. Every input other than the links' ready is registered at its pin.
 
 While ``res_valid`` is low, ``res_last`` is low and ``res_status`` is zero.
 ``res_data`` is zero as well, except in the three cycles before the first beat
@@ -265,7 +267,7 @@ changes nothing. Reads of unlisted addresses return zero.
      - STATUS
      - RO
      - 0
-     - 0: receiver running; 1: configuration transfer in progress
+     - 0: receiver running, high from an ``fe_start`` taken while RX_EN is set until RX_EN is cleared or an fe or APB reset; 1: configuration transfer in progress
    * - 0x020
      - CW_COUNT
      - RO
@@ -297,19 +299,23 @@ Unused fields read as zero and ignore writes.
 
 The counters count in clk_core, stop at full scale instead of wrapping, and
 are cleared only by a core reset. Every codeword that starts is counted once,
-as delivered, dropped or truncated; a dropped codeword that ``fe_start`` cuts
+as delivered, dropped or truncated, and one cut short by clearing RX_EN is
+counted when the next frame starts. A dropped codeword that ``fe_start`` cuts
 short counts as dropped only, and a codeword that starts in the cycle in which
 a bank is freed is dropped. The counters are copied to the APB side as a whole
 by the status handshake, at least once every 64 clk_apb cycles. A read returns
 the last copy, never a mix of two. IRQ_STATUS bits are set on the APB side
 when a new copy shows that the matching counter moved. The first copy after a
 core or APB reset sets no bit, so counters that restart from zero raise no
-interrupt.
+interrupt. IRQ_STATUS bits set before the first core reset after power-up are
+undefined, so software clears IRQ_STATUS once every reset has been applied.
 
 Configuration reaches the other domains through the configuration handshake.
-A transfer carries every configuration field at once and lands within 16
-clk_apb cycles. STATUS bit 1 is high from a configuration write until its
-transfer has landed.
+STATUS bit 1 is high from a configuration write until its transfer has
+landed. A transfer carries every configuration field at once and lands within
+16 clk_apb cycles while clk_fe and clk_core run and neither is in reset; a
+write made meanwhile lands with the transfer that follows, and STATUS bit 1
+stays high until then.
 
 Where requests meet
 -------------------
@@ -322,7 +328,7 @@ Where requests meet
    * - APB read of a counter in the cycle in which a new copy lands
      - the read returns the old or the new copy, each complete
    * - Two APB reads around a counter update
-     - the second value is never below the first, except across a core reset
+     - the second value is never below the first, except across a core or APB reset; after an APB reset the counters read zero until the first copy has landed
    * - Event and IRQ_STATUS write-one-to-clear in the same cycle
      - the bit stays set
    * - Configuration write while a transfer is in flight
@@ -357,7 +363,9 @@ Resets
 In functional mode each reset input is asserted and released through a
 two-flop synchronizer in its own domain, so every register of a domain enters
 and leaves reset on one clock edge and no output changes between edges. All
-clocks must run while any reset is asserted.
+clocks must run while any reset is asserted. A clock may stop outside reset
+while nothing is in flight in its domain, and transfers to that domain wait
+until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +395,14 @@ While a domain is in reset its ports accept nothing: ``mac_valid`` is low,
 deinterleaver discards LLRs until the next frame start, so the rest of an
 interrupted frame is lost, and sequence numbers restart at 0. After either half
 of a configuration handshake leaves reset, the APB side sends the whole
-configuration again, including writes made during the reset, and the receiver
-stays disabled and the dealer stopped until that transfer has landed. After an
-APB reset the registers hold their reset values, so the receiver is disabled.
+configuration again, including writes made during the reset. After the fe half
+leaves reset the receiver stays disabled, and after the core half the dealer
+stays stopped, until that half's transfer has landed. A core reset leaves the
+receiver and an open frame running. After an APB reset the registers hold
+their reset values, so the receiver is disabled.
 An APB access in the first clk_apb cycle after the release of ``rst_apb_n``
-completes normally.
+completes normally. An access under way when ``rst_apb_n`` is asserted has no
+defined outcome, and the master starts it again after the release.
 
 Test mode
 ---------
