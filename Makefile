@@ -24,7 +24,7 @@ model-tests:
 cases:
 	$(PYTHON) model/gen_cases.py ldpc_dec bukoba_rx
 	$(PYTHON) model/gen_cases.py --output tests/cases/offset --check-function offset ldpc_dec bukoba_rx
-	$(PYTHON) model/gen_sched_rom.py rtl/sched_rom.sv
+	$(PYTHON) model/gen_sched_rom.py rtl/sched_rom.sv rtl/syndrome_map.sv
 
 # sign-off groups run while working; each --only run has its own folder
 lock:

@@ -14,6 +14,7 @@
     "rtl/check_ctrl.sv",
     "rtl/dec_ctrl.sv",
     "rtl/dec_load.sv",
+    "rtl/syndrome_map.sv",
     "rtl/stop_check.sv",
     "rtl/dec_unload.sv",
     "rtl/ldpc_dec.sv"

@@ -210,8 +210,8 @@ leaves in order as nine beats under the link rules. Two properties follow:
 
 - Every beat of a result unloaded entirely in test mode is one byte repeated
   four times, and all such results of one test-mode period are the same.
-- A codeword decoded entirely in test mode stops after one iteration with
-  converged set, or at its iteration limit with converged clear.
+- A codeword decoded entirely in test mode stops after one or two iterations
+  with converged set, or at its iteration limit with converged clear.
 
 After ``test_mode`` falls, every codeword loaded from then on is decoded
 normally, with no reset in between.

@@ -125,15 +125,22 @@ minima give equal messages.
 Stop rule
 ~~~~~~~~~
 
-The hard decision of a posterior is 1 where it is negative. During an
-iteration the decoder notes whether any write changed a hard decision and
-whether any check row's parity, taken over the hard decisions of the
-posteriors read for it, was 1. After iteration k the decoder stops with
-converged = 1 if neither happened, else with converged = 0 if k has reached the
-limit latched from ``cfg_max_iter`` when the codeword started. The result is
-the hard decisions of bits 0 to 287 and the status (converged, k). Because no
-decision changed in a converged iteration, the decisions read are the ones
-returned, so the returned bits have a zero syndrome whenever converged is 1.
+The hard decision of a posterior is 1 where it is negative. After iteration k
+the decoder takes the syndrome of the hard decisions of all 576 bits as they
+stand after that iteration. It stops with converged = 1 if the syndrome is
+zero, also when k is the limit, and otherwise with converged = 0 once k has
+reached the limit latched from ``cfg_max_iter`` when the codeword started. The
+result is the hard decisions of bits 0 to 287 after iteration k and the
+status (converged, k).
+
+The syndrome is formed from the writes. Within an iteration, the last layer
+that uses a block column writes that column's decisions as the iteration
+leaves them (the ``last_use`` flag of the schedule ROM). Each such word toggles
+the parity of every check row that holds one of its eight bits, in every layer
+that holds the block column, so after the iteration's last write the 288 row
+parities are the syndrome. ``syndrome_map`` gives, for each word of a block
+column, the layers that hold it and the rotation of its eight bits into each
+layer's 24 rows. Both are generated from the code by model/gen_sched_rom.py.
 
 Codeword order and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +201,7 @@ tracker and the committed cases.
    * - Cycles per iteration
      - 336
    * - Cycles per codeword at 8 iterations
-     - 2,744 (8 x 336 + 56, an estimate)
+     - 2,745 (8 x 336 + 57, an estimate)
    * - Codeword interval over four decoders
      - 686
 
@@ -266,14 +273,15 @@ defined read then). The running-minimum update of a lane takes one cycle
 (edge 3 to edge 4).
 
 Iterations overlap, because layer 0 of the next iteration starts reading
-while the last layer of the current one is still writing. The change and
-parity flags are therefore kept for each iteration by layer: the writes of
-layer 11 count towards the iteration that read them. The stop decision is
-taken when the iteration's last write lands. Reads that were already issued
-for the next iteration are dropped together with their scoreboard entries,
-and a stop suppresses every write of the next iteration to the posteriors and
-the row states; none has been issued by then, because the next iteration's
-first write would land 10 edges later. Row states read in the first iteration
+while the last layer of the current one is still writing. The stop decision
+is registered one cycle after the iteration's last write is issued, once the
+row parities have taken that write, and the parities are cleared for the next
+iteration in the same cycle. Reads that were already issued for the next
+iteration are dropped together with their scoreboard entries, and a stop
+suppresses every write of the next iteration to the posteriors and the row
+states. None has been issued by then, because layers 0 and 11 both have
+weight 6 and the next iteration's first write comes 10 cycles after the last
+one, so the parities hold one iteration's writes alone. Row states read in the first iteration
 are forced to zero, because ``u_check`` still holds the previous codeword's
 states (or nothing defined after power-up). Each lane keeps a second set of
 row states, because the next layer's running minima start while the current
@@ -290,7 +298,7 @@ A layer of weight d takes 3d + 9 cycles from its first read to the next
 layer's first read, an iteration 76 x 3 + 12 x 9 = 336 cycles and eight
 iterations 2,688 cycles. The last layer's writes drain 16 cycles past the
 last iteration's 336, and the stop decision and the hand-over to the result
-buffer add about 40 more, so a codeword takes about 2,750 cycles against the
+buffer add about 41 more, so a codeword takes about 2,750 cycles against the
 bound of 3,400, and four decoders sustain one codeword per about 690 cycles
 against the bound of 850. Unloading the nine result beats overlaps the next
 decode. The partition bench measures the interval (run test=max_iter).
@@ -385,7 +393,9 @@ differ, are given in runs/ldpc_dec_synth.rst and runs/bukoba_rx_synth.rst.
    * - ``shift_inv``
      - inverse rotator on the write side
    * - ``stop_check``
-     - hard decisions and check parities, stop rule, iteration count
+     - syndrome of the decisions after each iteration (288 row parities), stop rule, iteration count
+   * - ``syndrome_map``
+     - rows of every layer that each written word reaches, generated from the code
    * - ``dec_unload``
      - result buffer and the 288 decoded bits in 9 beats, status on the last beat
 
@@ -952,12 +962,12 @@ its own, because it would otherwise take out an isolation term that the
 register's own enable implies as a don't-care.
 
 Each lane has three bank clock gates in front of the registers' own gates:
-``u_update_gate`` (Q buffer, ``running`` and ``parity``, enabled by
+``u_update_gate`` (Q buffer and ``running``, enabled by
 ``update_valid``), ``u_snap_gate`` (``snapshot``, by ``snap_valid``) and
 ``u_prefetch_gate`` (``prefetch``, by any ``check_load``). Each is also open
 in reset. The registers' own enables stay, so nothing loads in another cycle.
 The reset term matters although no port shows it. Without it a reset in
-mid-decode would leave old values in ``running``, ``parity`` and the Q
+mid-decode would leave old values in ``running`` and the Q
 buffer, which every codeword overwrites before use, and only the RTL proof
 sees the difference. The bank gates also deepen the partition's clock tree
 to match the top's, because without them the partition's tree is about

@@ -19,8 +19,8 @@ ADDRESS_TRACK = 0x014
 TRACK_RESET = 0x00002600
 
 # drain of the last layer's writes (16) and the stop decision and hand-over
-# to the result buffer (about 40), an estimate
-FINISH_CYCLES = 56
+# to the result buffer (about 41), an estimate
+FINISH_CYCLES = 57
 DECODERS = 4
 LOOP_EDGES_TO_FIRST_WRITE = 9
 

@@ -79,8 +79,6 @@ class Decoder:
         iteration = 0
         while True:
             iteration += 1
-            changed = False
-            parity_failed = False
 
             for layer, rows in enumerate(self.layers):
                 layer_first = first[layer]
@@ -96,11 +94,8 @@ class Decoder:
                     old_signs = layer_signs[row]
                     product = bin(old_signs).count("1") & 1
                     q = []
-                    parity = 0
                     for e, v in enumerate(variables):
                         p = posterior[v]
-                        if p < 0:
-                            parity ^= 1
                         magnitude = m2 if e == old_index else m1
                         if product ^ ((old_signs >> e) & 1):
                             magnitude = -magnitude
@@ -109,8 +104,6 @@ class Decoder:
                             q_saturated += 1
                             value = saturate(value, POSTERIOR_LIMIT)
                         q.append(value)
-                    if parity:
-                        parity_failed = True
 
                     # running minimum, first index wins a tie
                     new_first = MAGNITUDE_LIMIT + 1
@@ -147,14 +140,12 @@ class Decoder:
                         if value > POSTERIOR_LIMIT or value < -POSTERIOR_LIMIT:
                             p_saturated += 1
                             value = saturate(value, POSTERIOR_LIMIT)
-                        if (value < 0) != (posterior[v] < 0):
-                            changed = True
                         posterior[v] = value
 
                 if trace is not None:
                     trace(iteration, layer, list(posterior))
 
-            converged = not changed and not parity_failed
+            converged = syndrome([int(p < 0) for p in posterior]) == 0
             if converged or iteration >= max_iter:
                 break
 

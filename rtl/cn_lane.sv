@@ -25,14 +25,12 @@ module cn_lane #(
   input  logic [1:0]  snap_group,
   input  logic        snap_block,
   input  logic        snap_reset,
-  output logic        snap_parity,
 
   input  logic [1:0]  write_word,
   input  logic [2:0]  write_shift,
   input  logic [2:0]  write_position,
   input  logic [4:0]  queue_read_index,
   output logic [7:0]  posterior_new,
-  output logic        decision_flip,
 
   output logic [59:0] row_state
 );
@@ -84,16 +82,14 @@ module cn_lane #(
   endfunction
 
   logic [59:0]       running;
-  logic [2:0]        parity;
   logic [59:0]       snapshot;
   logic [59:0]       old_state;
   logic [59:0]       prefetch;
-  logic [8:0]        queue [QUEUE_DEPTH];
+  logic [7:0]        queue [QUEUE_DEPTH];
   logic signed [5:0] old_message;
   logic [7:0]        q_value;
-  logic              q_decision;
   logic signed [5:0] new_message;
-  logic [8:0]        queue_out;
+  logic [7:0]        queue_out;
 
   // bank clocks: each bank's own enables stay, so its registers load as
   // before, and the bank gates stop the clock of its gates in between
@@ -164,24 +160,20 @@ module cn_lane #(
   always_ff @(posedge clk) begin
     if (rst) begin
       q_value <= '0;
-      q_decision <= 1'b0;
     end else begin
       q_value <= saturate(difference);
-      q_decision <= posterior[7];
     end
   end
 
   // running minimum
   logic [1:0]  update_group;
   logic [19:0] current;
-  logic        current_parity;
   logic [7:0]  absolute;
   logic [4:0]  magnitude;
   logic [19:0] updated;
 
   assign update_group = row_group(update_word, update_shift);
   assign current = (update_position == 3'd0) ? {10'd0, LIMIT, LIMIT} : group_state(running, update_group);
-  assign current_parity = (update_position != 3'd0) & (|(parity & (3'b001 << update_group)));
   assign absolute = q_value[7] ? -q_value : q_value;
   assign magnitude = (absolute > 8'd31) ? LIMIT : absolute[4:0];
 
@@ -200,12 +192,10 @@ module cn_lane #(
   always_ff @(posedge update_clock) begin
     if (rst) begin
       running <= '0;
-      parity <= '0;
     end else if (update_valid) begin
       for (int g = 0; g < 3; g++) begin
         if (update_group == 2'(g)) begin
           running[20 * g +: 20] <= updated;
-          parity[g] <= current_parity ^ q_decision;
         end
       end
     end
@@ -215,14 +205,14 @@ module cn_lane #(
   // while another group is written, so the other entries' inputs rest
   localparam int QUEUE_GROUPS = QUEUE_DEPTH / 3;
 
-  logic [8:0] queue_data [QUEUE_GROUPS];
+  logic [7:0] queue_data [QUEUE_GROUPS];
 
   for (genvar k = 0; k < QUEUE_GROUPS; k++) begin : g_queue_gate
     operand_gate #(
-      .WIDTH (9)
+      .WIDTH (8)
     ) u_gate (
       .enable (~rst & update_valid & (queue_write_index >= 5'(3 * k)) & (queue_write_index < 5'(3 * k + 3))),
-      .data   ({q_decision, q_value}),
+      .data   (q_value),
       .gated  (queue_data[k])
     );
   end
@@ -250,7 +240,6 @@ module cn_lane #(
     .data   (group_state(running, snap_group)),
     .gated  (closing)
   );
-  assign snap_parity = |(parity & (3'b001 << snap_group));
 
   cn_scale u_scale_first (
     .magnitude (closing[4:0]),
@@ -276,7 +265,7 @@ module cn_lane #(
 
   // new message and queued Q
   logic [1:0] write_group;
-  logic [8:0] queue_entry;
+  logic [7:0] queue_entry;
 
   assign write_group = row_group(write_word, write_shift);
 
@@ -302,15 +291,13 @@ module cn_lane #(
   // updated posterior
   logic signed [8:0] sum;
 
-  assign sum = $signed({queue_out[7], queue_out[7:0]}) + $signed({{3{new_message[5]}}, new_message});
+  assign sum = $signed({queue_out[7], queue_out}) + $signed({{3{new_message[5]}}, new_message});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       posterior_new <= '0;
-      decision_flip <= 1'b0;
     end else begin
       posterior_new <= saturate(sum);
-      decision_flip <= sum[8] ^ queue_out[8];
     end
   end
 

@@ -49,7 +49,8 @@ module layer_ctrl (
     .column        (rom_column),
     .shift         (rom_shift),
     .layer_end     (rom_layer_end),
-    .iteration_end (rom_iteration_end)
+    .iteration_end (rom_iteration_end),
+    .last_use      ()
   );
 
   // current block

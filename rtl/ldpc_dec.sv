@@ -245,12 +245,14 @@ module ldpc_dec #(
   logic [2:0] write_shift;
   logic [2:0] write_position;
   logic [4:0] queue_read_index;
-  logic       flip_valid;
   logic [2:0] inverse_shift;
   logic       decoder_write;
   logic [7:0] decoder_write_address;
   logic       decoder_write_first;
   logic       iteration_done;
+  logic       final_write;
+  logic [4:0] final_column;
+  logic [1:0] final_word;
 
   write_ctrl u_write (
     .clk                (clk_core),
@@ -263,14 +265,16 @@ module ldpc_dec #(
     .write_shift        (write_shift),
     .write_position     (write_position),
     .queue_read_index   (queue_read_index),
-    .flip_valid         (flip_valid),
     .inverse_shift      (inverse_shift),
     .post_write         (decoder_write),
     .post_write_address (decoder_write_address),
     .post_write_first   (decoder_write_first),
     .column_done        (column_done),
     .column_done_index  (column_done_index),
-    .iteration_done     (iteration_done)
+    .iteration_done     (iteration_done),
+    .final_write        (final_write),
+    .final_column       (final_column),
+    .final_word         (final_word)
   );
 
   // row state prefetch and write back
@@ -298,8 +302,6 @@ module ldpc_dec #(
   // lanes and shifters
   logic [8*LANES-1:0] lane_posterior;
   logic [8*LANES-1:0] lane_posterior_new;
-  logic [LANES-1:0]   lane_parity;
-  logic [LANES-1:0]   lane_flip;
   logic [63:0]        shifted_word;
 
   shift_fwd u_shift_fwd (
@@ -334,13 +336,11 @@ module ldpc_dec #(
       .snap_group        (snap_group),
       .snap_block        (snap_block),
       .snap_reset        (snap_reset),
-      .snap_parity       (lane_parity[l]),
       .write_word        (write_word),
       .write_shift       (write_shift),
       .write_position    (write_position),
       .queue_read_index  (queue_read_index),
       .posterior_new     (lane_posterior_new[8*l +: 8]),
-      .decision_flip     (lane_flip[l]),
       .row_state         (row_states[60*l +: 60])
     );
   end
@@ -371,16 +371,24 @@ module ldpc_dec #(
   end
 
   // stop rule
-  logic converged;
+  logic       converged;
   logic [3:0] iterations;
+  logic [7:0] final_signs;
+
+  for (genvar j = 0; j < 8; j++) begin : g_final_sign
+    assign final_signs[j] = shifted_word[8 * j + 7];
+  end
 
   stop_check u_stop (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (scan_en),
     .start            (start),
     .max_iter         (max_iter),
-    .parity_failed    (snap_valid & (|lane_parity)),
-    .decision_changed (flip_valid & (|lane_flip)),
+    .final_write      (final_write),
+    .final_column     (final_column),
+    .final_word       (final_word),
+    .final_signs      (final_signs),
     .iteration_done   (iteration_done),
     .stop             (stop),
     .converged        (converged),

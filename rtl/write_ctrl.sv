@@ -11,7 +11,6 @@ module write_ctrl (
   output logic [2:0] write_position,
   output logic [4:0] queue_read_index,
 
-  output logic       flip_valid,
   output logic [2:0] inverse_shift,
 
   output logic       post_write,
@@ -19,7 +18,11 @@ module write_ctrl (
   output logic       post_write_first,
   output logic       column_done,
   output logic [4:0] column_done_index,
-  output logic       iteration_done
+  output logic       iteration_done,
+
+  output logic       final_write,
+  output logic [4:0] final_column,
+  output logic [1:0] final_word
 );
 
   localparam logic [6:0] LAST_ENTRY = 7'd75;
@@ -29,6 +32,7 @@ module write_ctrl (
   logic [4:0] rom_shift;
   logic       rom_layer_end;
   logic       rom_iteration_end;
+  logic       rom_last_use;
   logic [6:0] next_index;
 
   sched_rom u_rom (
@@ -36,7 +40,8 @@ module write_ctrl (
     .column        (rom_column),
     .shift         (rom_shift),
     .layer_end     (rom_layer_end),
-    .iteration_end (rom_iteration_end)
+    .iteration_end (rom_iteration_end),
+    .last_use      (rom_last_use)
   );
 
   function automatic logic [4:0] queue_wrap(input logic [5:0] index);
@@ -49,6 +54,7 @@ module write_ctrl (
   logic [4:0] shift;
   logic       layer_end;
   logic       iteration_end;
+  logic       last_use;
   logic [7:0] base;
   logic [1:0] word;
   logic [2:0] position;
@@ -105,6 +111,7 @@ module write_ctrl (
       shift <= '0;
       layer_end <= 1'b0;
       iteration_end <= 1'b0;
+      last_use <= 1'b0;
       base <= '0;
       word <= 2'd1;
       position <= '0;
@@ -116,6 +123,7 @@ module write_ctrl (
       shift <= rom_shift;
       layer_end <= rom_layer_end;
       iteration_end <= rom_iteration_end;
+      last_use <= rom_last_use;
       base <= rom_base;
       word <= 2'd1;
       position <= '0;
@@ -134,6 +142,7 @@ module write_ctrl (
         shift <= rom_shift;
         layer_end <= rom_layer_end;
         iteration_end <= rom_iteration_end;
+        last_use <= rom_last_use;
         base <= rom_base;
       end
     end
@@ -152,6 +161,8 @@ module write_ctrl (
   logic       message_block_done;
   logic [4:0] message_column;
   logic       message_iteration_done;
+  logic       message_last_use;
+  logic [1:0] message_word;
 
   logic       posterior_valid;
   logic [7:0] posterior_address;
@@ -159,10 +170,14 @@ module write_ctrl (
   logic       posterior_block_done;
   logic [4:0] posterior_column;
   logic       posterior_iteration_done;
+  logic       posterior_last_use;
+  logic [1:0] posterior_word;
 
   logic       shifted_block_done;
   logic [4:0] shifted_column;
   logic       shifted_iteration_done;
+  logic       shifted_last_use;
+  logic [1:0] shifted_word;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -173,6 +188,8 @@ module write_ctrl (
       message_block_done <= 1'b0;
       message_column <= '0;
       message_iteration_done <= 1'b0;
+      message_last_use <= 1'b0;
+      message_word <= '0;
       posterior_valid <= 1'b0;
       inverse_shift <= '0;
       posterior_address <= '0;
@@ -180,12 +197,16 @@ module write_ctrl (
       posterior_block_done <= 1'b0;
       posterior_column <= '0;
       posterior_iteration_done <= 1'b0;
+      posterior_last_use <= 1'b0;
+      posterior_word <= '0;
       post_write <= 1'b0;
       post_write_address <= '0;
       post_write_first <= 1'b0;
       shifted_block_done <= 1'b0;
       shifted_column <= '0;
       shifted_iteration_done <= 1'b0;
+      shifted_last_use <= 1'b0;
+      shifted_word <= '0;
     end else begin
       message_valid <= issue;
       message_shift <= shift[2:0];
@@ -194,6 +215,8 @@ module write_ctrl (
       message_block_done <= advance;
       message_column <= column;
       message_iteration_done <= advance & layer_end & iteration_end;
+      message_last_use <= last_use;
+      message_word <= word_offset;
       posterior_valid <= message_valid;
       inverse_shift <= message_shift;
       posterior_address <= message_address;
@@ -201,18 +224,24 @@ module write_ctrl (
       posterior_block_done <= message_valid & message_block_done;
       posterior_column <= message_column;
       posterior_iteration_done <= message_valid & message_iteration_done;
+      posterior_last_use <= message_valid & message_last_use;
+      posterior_word <= message_word;
       post_write <= posterior_valid;
       post_write_address <= posterior_address;
       post_write_first <= posterior_first;
       shifted_block_done <= posterior_block_done;
       shifted_column <= posterior_column;
       shifted_iteration_done <= posterior_iteration_done;
+      shifted_last_use <= posterior_last_use;
+      shifted_word <= posterior_word;
     end
   end
 
-  assign flip_valid = posterior_valid;
   assign column_done = shifted_block_done;
   assign column_done_index = shifted_column;
   assign iteration_done = shifted_iteration_done;
+  assign final_write = shifted_last_use;
+  assign final_column = shifted_column;
+  assign final_word = shifted_word;
 
 endmodule
