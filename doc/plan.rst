@@ -153,6 +153,15 @@ takes results in the same order, so codewords reach the MAC in sequence
 order. A codeword cut short by ``fe_start``, by clearing RX_EN or by a reset is
 discarded.
 
+Every ``fe_start`` taken while the receiver is enabled crosses to the core
+domain as a marker entry of the LLR FIFO, which carries no LLRs and is
+delayed as a symbol is, so it follows the previous frame's last pair. The
+deinterleaver ends an open codeword on the marker and counts it as truncated
+then, also when the new frame forms no symbol, and the next pair starts a
+codeword. A marker is taken in any core cycle, a pair in any but the one
+after a pair, so the reader keeps ahead of one-symbol frames at the fastest
+format.
+
 The deinterleaver's write pointer moves to the other bank when a codeword
 completes, not when it starts, so a codeword cut short leaves the pointer on
 its bank and the next codeword reuses it. The dealer reads the banks in strict
@@ -344,7 +353,7 @@ Units
      - input register, symbol framer, despreader at both burst positions, derotator, phase tracker, LLR mapper
    * - ``llr_fifo``
      - top, clk_fe, clk_core
-     - asynchronous FIFO of LLR pairs and frame flags, Gray pointers
+     - asynchronous FIFO of LLR pairs and frame-start markers, Gray pointers
    * - ``deint``
      - top, clk_core
      - ping-pong banks, permuted writes, code-order reads packed into 48-bit beats

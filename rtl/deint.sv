@@ -27,7 +27,9 @@ module deint (
 
   // write side
   logic       accept;
-  logic       first;
+  logic       marker;
+  logic       frame_start;
+  logic       pair_accept;
   logic       start;
   logic       extend;
   logic       truncate;
@@ -105,16 +107,19 @@ module deint (
     .gclk    (gclk)
   );
 
-  // pair acceptance, a pair every two cycles
-  assign pair_ready = !second && !rst;
+  // A pair takes two cycles, and a frame-start marker one. A marker is also
+  // taken in a pair's second cycle, to keep up with one-symbol frames.
+  assign marker = pair_data[12];
+  assign pair_ready = (!second || marker) && !rst;
   assign accept = pair_valid && pair_ready;
-  assign first = pair_data[12];
+  assign frame_start = accept && marker;
+  assign pair_accept = accept && !marker;
 
   // codeword boundaries
-  assign start = accept && (first || (synced && !active));
-  assign extend = accept && !first && active;
-  assign truncate = accept && first && active && !dropping;
-  assign bank_free = !taken[fill_ptr] || truncate;
+  assign start = pair_accept && synced && !active;
+  assign extend = pair_accept && active;
+  assign truncate = frame_start && active && !dropping && !complete;
+  assign bank_free = !taken[fill_ptr];
   assign take = start && bank_free;
   assign drop = start && !bank_free;
   assign complete = second && active && (row == LAST_ROW) && (col == LAST_COL);
@@ -130,12 +135,12 @@ module deint (
     if (rst) begin
       second <= 1'b0;
     end else begin
-      second <= accept;
+      second <= pair_accept;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (accept) begin
+    if (pair_accept) begin
       polarity <= pair_data[5:0];
     end
   end
@@ -143,7 +148,7 @@ module deint (
   always_ff @(posedge gclk) begin
     if (rst) begin
       synced <= 1'b0;
-    end else if (accept && first) begin
+    end else if (frame_start) begin
       synced <= 1'b1;
     end
   end
@@ -153,7 +158,7 @@ module deint (
       active <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-    end else if (complete) begin
+    end else if (complete || frame_start) begin
       active <= 1'b0;
     end
   end

@@ -141,6 +141,7 @@ module fe_rx (
   logic        chip_position0;
   logic        chip_symbol;
   logic        chip_first_symbol;
+  logic        chip_start;
   logic signed [8:0] chip_real [4];
   logic signed [8:0] chip_imag [4];
 
@@ -155,7 +156,7 @@ module fe_rx (
   logic [3:0]  symbol_llr_shift;
 
   logic        multiply_valid;
-  logic        multiply_first;
+  logic        multiply_start;
   logic [7:0]  angle;
   logic [6:0]  cosine;
   logic [6:0]  sine;
@@ -165,7 +166,7 @@ module fe_rx (
   logic signed [13:0] yi [2];
 
   logic        track_valid;
-  logic        track_first;
+  logic        track_start;
   logic [15:0] phase;
   logic [1:0]  negative;
   logic signed [14:0] combined;
@@ -174,7 +175,7 @@ module fe_rx (
   logic [15:0] next_phase [2];
 
   logic        map_valid;
-  logic        map_first;
+  logic        map_start;
   logic signed [14:0] map_combined;
   logic        map_negate;
   logic signed [14:0] map_difference;
@@ -296,10 +297,12 @@ module fe_rx (
       chip_valid <= 1'b0;
       chip_symbol <= 1'b0;
       chip_first_symbol <= 1'b0;
+      chip_start <= 1'b0;
     end else begin
       chip_valid <= chip_beat;
       chip_symbol <= symbol_done;
       chip_first_symbol <= symbol_done && frame_first;
+      chip_start <= start;
     end
   end
 
@@ -339,10 +342,10 @@ module fe_rx (
   always_ff @(posedge clk_fe) begin
     if (rst) begin
       multiply_valid <= 1'b0;
-      multiply_first <= 1'b0;
+      multiply_start <= 1'b0;
     end else begin
       multiply_valid <= chip_symbol;
-      multiply_first <= chip_first_symbol;
+      multiply_start <= chip_start;
     end
   end
 
@@ -381,10 +384,10 @@ module fe_rx (
   always_ff @(posedge clk_fe) begin
     if (rst) begin
       track_valid <= 1'b0;
-      track_first <= 1'b0;
+      track_start <= 1'b0;
     end else begin
       track_valid <= multiply_valid;
-      track_first <= multiply_first;
+      track_start <= multiply_start;
     end
   end
 
@@ -428,26 +431,29 @@ module fe_rx (
   always_ff @(posedge clk_fe) begin
     if (rst) begin
       map_valid <= 1'b0;
-      map_first <= 1'b0;
+      map_start <= 1'b0;
     end else begin
       map_valid <= track_valid;
-      map_first <= track_first;
+      map_start <= track_start;
     end
   end
 
   // LLR mapper
   assign map_difference = map_negate ? -map_combined : map_combined;
 
+  // A frame start is written as a marker entry of its own, with no LLRs,
+  // delayed as a symbol is so that it follows the previous frame's last pair.
+  // It reaches the deinterleaver even when the frame forms no symbol.
   always_ff @(posedge clk_fe) begin
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= map_valid;
+      pair_valid <= map_valid || map_start;
     end
   end
 
   always_ff @(posedge clk_fe) begin
-    pair_data <= {map_first, saturate(map_difference >>> map_shift), saturate(map_polarity >>> map_shift)};
+    pair_data <= {map_start, saturate(map_difference >>> map_shift), saturate(map_polarity >>> map_shift)};
   end
 
 endmodule

@@ -76,8 +76,9 @@ module llr_fifo (
     end
   end
 
-  // the reader takes a pair at least every two core cycles, faster than the
-  // front end can form them
+  // The reader takes a marker in any core cycle and a pair in any but the one
+  // after a pair. The front end writes at most one entry a clk_fe cycle and
+  // one pair every two, so the reader keeps ahead.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst && wr_run && wr_valid) begin
       assert (!full);
