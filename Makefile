@@ -140,7 +140,7 @@ top-floorplan-case:
 # by default); checks, signoff-eco and checks-150 name the routed ones
 own-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 mutant-proof-case-91 scale-zero-case scan-enable-window-case
+check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 mutant-proof-case-91 scale-zero-case scan-enable-window-case
 
 # the cases that take minutes, in turn; the mutant cases share the proof
 # folders of make mutant-proofs and must not run beside it
@@ -336,7 +336,7 @@ power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
 	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
-CI_STEPS = model-tests lock bench bench-150 coverage mutants scale-zero scale-zero-case partition-flow ldpc_dec-check-case ldpc_dec-equivalence-case top-flow bukoba_rx-check-case floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench bench-150 write-loop-case coverage mutants scale-zero scale-zero-case partition-flow ldpc_dec-check-case ldpc_dec-equivalence-case top-flow bukoba_rx-check-case floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
 # each step in turn, stopping at the first that fails, with a closing count
 ci:
@@ -565,6 +565,22 @@ handoff:
 	cd $(HANDOFF) && find . -type f ! -path ./SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && sha256sum --check --strict --quiet SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# The write-back bound must refuse a loop one stage deeper: a copy of the
+# partition with one more register on the posterior write drive and the
+# column release, which still decodes bit exact, fails test converge on the
+# assertion in layer_ctrl.
+WRITE_LOOP_CASE = $(CHECKS_DIR)/write_loop_case
+
+.PHONY: write-loop-case
+write-loop-case:
+	rm -rf $(WRITE_LOOP_CASE) && mkdir -p $(WRITE_LOOP_CASE)/rtl
+	cp $(LDPC_DEC_RTL) $(WRITE_LOOP_CASE)/rtl/
+	patch -d $(WRITE_LOOP_CASE) -p1 < tests/cases/loop/deeper_write.patch > $(WRITE_LOOP_CASE)/patch.log
+	! $(check_sim) $(LDPC_DEC_SRAM_MODELS) $(addprefix $(WRITE_LOOP_CASE)/rtl/,$(notdir $(LDPC_DEC_RTL))) tb/ldpc_dec_tb.sv \
+	  --top ldpc_dec_tb --seed 1 +test=converge > $(WRITE_LOOP_CASE)/sim.log 2>&1
+	grep -q '^BENCH PASS' $(WRITE_LOOP_CASE)/sim.log
+	grep -m 1 -E 'layer_ctrl.sv:[0-9]+.*assert' $(WRITE_LOOP_CASE)/sim.log
 
 # partition mutants that change no port, each proved on a copy of its RTL file
 # with the mutated line; a sed script that no longer matches fails the target.

@@ -272,8 +272,10 @@ The first write of a layer is sampled at edge 9, and the word is in the array
 at edge 10. Counted with the SRAM read and write, as the requirements count
 it, the bound of 10 cycles is therefore met with no cycle to spare, so no
 stage can be added to the loop. An RTL assertion counts, on every layer,
-from the cycle in which the layer's last read is issued to the cycle in which
-its first write is issued, and fails above 10. The next layer waits on that
+the edges from the layer's last read to the edge that samples its first
+write, and fails above 9. A copy of the partition with one more register on
+the write drive and the column release still decodes bit exact, and fails on
+it (make write-loop-case). The next layer waits on that
 write, as the requirements state, so its first read is sampled at edge 10 at
 the earliest. A read of a column that still has a write pending is held by
 the column scoreboard, one bit per column and shared by both slots, so no

@@ -305,7 +305,7 @@ module layer_ctrl (
 
   always_ff @(posedge clk) begin
     if (reset_seen && !rst && write_first) begin
-      assert (since_last_read <= 4'd10);
+      assert (since_last_read <= 4'd9);
     end
   end
 
