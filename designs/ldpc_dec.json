@@ -48,6 +48,7 @@
       "+test=limit4",
       "+test=limit1",
       "+test=saturate",
+      "+test=syndrome",
       "+test=backpressure",
       "+test=reset",
       "+test=iter_change",

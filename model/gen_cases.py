@@ -43,6 +43,37 @@ def channel_llrs(codewords, config, link):
     return [front_end.deinterleave(c.llrs) for c in received]
 
 
+def hard_decisions(values):
+    return [int(value < 0) for value in values]
+
+
+def first_zero_syndrome(llrs, max_iter=ldpc_decoder.MAX_ITERATIONS):
+    """Iteration after which the hard decisions of all 576 code bits first
+    have a zero syndrome, or None.  Taken from the posteriors that the trace
+    gives after the last layer, not from the decoder's own stop."""
+    decoder = ldpc_decoder.Decoder()
+    last_layer = len(decoder.layers) - 1
+    found = []
+
+    def after_layer(iteration, layer, posterior):
+        if layer == last_layer and not found and ldpc_decoder.syndrome(hard_decisions(posterior)) == 0:
+            found.append(iteration)
+
+    decoder.decode(llrs, max_iter, trace=after_layer)
+    return found[0] if found else None
+
+
+def require_first_zero(llrs, iteration):
+    """Refuses LLRs whose channel decisions are a codeword already or whose
+    decisions first have a zero syndrome after another iteration."""
+    if ldpc_decoder.syndrome(hard_decisions(llrs)) == 0:
+        raise ValueError("channel decisions form a codeword")
+    found = first_zero_syndrome(llrs)
+    if found != iteration:
+        raise ValueError(f"first zero syndrome after iteration {found}, expected {iteration}")
+    return llrs
+
+
 # partition cases
 
 def partition_case(cases, name, max_iter, llr_sets, summary, check_function="normalized"):
@@ -101,27 +132,47 @@ def saturating_llrs(seed):
     return sets
 
 
+# (iteration of the first zero syndrome, noise, seed), the first seeds from
+# 100 that give each iteration, noise 7.5 on odd seeds and 10 on even ones
+PARTITION_FIRST_ZERO = [
+    (1, 7.5, 103), (2, 7.5, 101), (8, 10.0, 110), (3, 7.5, 107), (2, 10.0, 102),
+    (5, 10.0, 100), (1, 7.5, 105), (7, 10.0, 174), (4, 10.0, 106), (6, 10.0, 112),
+]
+
+
+def first_zero_llrs():
+    return [require_first_zero(noisy_llrs(1, noise, seed)[0], iteration)
+            for iteration, noise, seed in PARTITION_FIRST_ZERO]
+
+
 def partition_cases(cases=CASES, check_function="normalized"):
     summary = []
     rule = check_function
     partition_case(cases, "converge", 8, noisy_llrs(8, 10.0, 11), summary, rule)
     partition_case(cases, "max_iter", 8, noisy_llrs(12, 16.0, 12), summary, rule)
-    partition_case(cases, "limit4", 4, noisy_llrs(8, 9.5, 13), summary, rule)
+
+    # three of the last four stop at the limit, and would converge after 6
+    # iterations at 8
+    limit4 = noisy_llrs(8, 9.5, 13) + noisy_llrs(4, 10.5, 17)
+    partition_case(cases, "limit4", 4, limit4, summary, rule)
     partition_case(cases, "saturate", 8, saturating_llrs(14), summary, rule)
 
     limit1 = noisy_llrs(3, 3.0, 15) + noisy_llrs(3, 10.0, 16)
     partition_case(cases, "limit1", 1, limit1, summary, rule)
+
+    partition_case(cases, "syndrome", 8, first_zero_llrs(), summary, rule)
     return summary
 
 
 # top-level cases
 
 class Frame:
-    def __init__(self, count, link, symbols=None, extra_beats=0):
+    def __init__(self, count, link, symbols=None, extra_beats=0, codewords=None):
         self.count = count
         self.link = link
         self.symbols = symbols
         self.extra_beats = extra_beats
+        self.codewords = codewords
 
 
 def top_case(cases, name, config, frames, seed, summary, max_iter=None, check_function="normalized"):
@@ -129,7 +180,7 @@ def top_case(cases, name, config, frames, seed, summary, max_iter=None, check_fu
     beats = []
     sent = []
     for frame in frames:
-        codewords = [random_codeword(rng) for _ in range(frame.count)]
+        codewords = frame.codewords or [random_codeword(rng) for _ in range(frame.count)]
         beats += channel.frame(codewords, config, frame.link, frame.symbols, frame.extra_beats)
         sent += codewords
 
@@ -166,6 +217,23 @@ def top_case(cases, name, config, frames, seed, summary, max_iter=None, check_fu
     write_lines(folder / "kind.hex", [int(d.truncated) for d in deliveries], 1)
     write_lines(folder / "llr.hex", llr_lines, 12)
     summary.append((name, len(beats), deliveries, correct, fe_counters[0], dec_counters))
+
+
+# (iteration of the first zero syndrome, amplitude, seed), the first seeds
+# from 200 that give each iteration, amplitude 22 + 2 (seed mod 5)
+TOP_FIRST_ZERO = [(2, 26, 202), (1, 24, 211), (3, 24, 221), (2, 22, 205), (4, 26, 402), (1, 28, 213)]
+TOP_NOISE = 16.0
+
+
+def first_zero_frames(config):
+    """Frames of one codeword each, phase aligned."""
+    frames = []
+    for iteration, amplitude, seed in TOP_FIRST_ZERO:
+        codeword = random_codeword(random.Random(seed))
+        llrs = channel_llrs([codeword], config, channel.Channel(amplitude, TOP_NOISE, seed=seed))[0]
+        require_first_zero(llrs, iteration)
+        frames.append(Frame(1, channel.Channel(amplitude, TOP_NOISE, seed=seed), codewords=[codeword]))
+    return frames
 
 
 def top_cases(cases=CASES, check_function="normalized"):
@@ -206,6 +274,11 @@ def top_cases(cases=CASES, check_function="normalized"):
     strong = front_end.Config(burst_beats=8, spread=0xA5A5F00F, gain_shift=4, llr_shift=0)
     top_case(cases, "saturate", strong, [Frame(2, channel.Channel(127, 30.0, phase=-2.0, seed=31))],
              26, summary,
+             check_function=check_function)
+
+    unshifted = front_end.Config(llr_shift=0)
+    top_case(cases, "syndrome", unshifted, first_zero_frames(unshifted),
+             27, summary,
              check_function=check_function)
     return summary
 

@@ -2,7 +2,7 @@
 
 module bukoba_rx_tb;
 
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int MAX_CODEWORDS = 40;
   localparam int MAX_FE_LINES = 49152;
   localparam int MAX_REGS = 16;
@@ -15,6 +15,7 @@ module bukoba_rx_tb;
   localparam int PHASE45 = 3;
   localparam int TRUNCATE = 4;
   localparam int SATURATE = 5;
+  localparam int SYNDROME = 6;
 
   // registers
   localparam logic [11:0] ID = 12'h000;
@@ -212,7 +213,8 @@ module bukoba_rx_tb;
       FORMAT:   return "format";
       PHASE45:  return "phase45";
       TRUNCATE: return "truncate";
-      default:  return "saturate";
+      SATURATE: return "saturate";
+      default:  return "syndrome";
     endcase
   endfunction
 
@@ -854,11 +856,66 @@ module bukoba_rx_tb;
     $display("FIGURE cycles_per_codeword %0d", (span + (last - first) / 2) / (last - first));
   endtask
 
+  // A status copy comes at least every 64 clk_apb cycles, so the cut must
+  // show within 96 of the frame start, and the copy that shows it sets
+  // IRQ_STATUS bit 1.
+  task automatic expect_truncations(input int count);
+    logic [31:0] drops;
+    logic [31:0] irq_status;
+    longint deadline;
+    deadline = apb_cycle + 96;
+    apb_read(DROP_COUNT, drops);
+    while (drops[31:16] != count && apb_cycle < deadline)
+      apb_read(DROP_COUNT, drops);
+    assert (drops === {16'(count), 16'd0})
+      else fail($sformatf("DROP_COUNT %08x 96 APB cycles after a frame start, expected %0d truncations", drops, count));
+    apb_read(IRQ_STATUS, irq_status);
+    assert (irq_status[1] === 1'b1)
+      else fail($sformatf("IRQ_STATUS %08x with the truncation counted", irq_status));
+    apb_write(IRQ_STATUS, 32'h2);
+  endtask
+
+  // a frame start that forms no symbol, with fe_valid low after it, still
+  // ends the open codeword
+  task automatic truncate_at_lone_start();
+    int lengths [2] = '{287, 1};
+    logic [31:0] drops;
+
+    load_case(BASIC);
+    configure(BASIC);
+    fe_gap_percent = 0;
+    foreach (lengths[n]) begin
+      plan_codeword(BASIC, 0, NEVER);
+      send_fe(BASIC, 0, 2 * lengths[n]);
+      send_fe(BASIC, 0, 1);
+      wait_fe_done();
+      expect_truncations(n + 1);
+    end
+
+    // disabled in mid-codeword, the cut is counted at the next frame start
+    plan_codeword(BASIC, 0, NEVER);
+    send_fe(BASIC, 0, 300);
+    wait_fe_done();
+    apb_write(CTRL, 32'h0);
+    wait_configuration();
+    apb_write(CTRL, 32'h1);
+    wait_configuration();
+    repeat (96) @(posedge clk_apb);
+    apb_read(DROP_COUNT, drops);
+    assert (drops === 32'h00020000)
+      else fail($sformatf("DROP_COUNT %08x after the receiver was disabled, before the next frame start", drops));
+    send_fe(BASIC, 0, 1);
+    wait_fe_done();
+    expect_truncations(3);
+  endtask
+
   task automatic test_truncate();
     int partial;
 
-    // the case's own frame starts in mid-codeword
     start_up();
+    truncate_at_lone_start();
+
+    // the case's own frame starts in mid-codeword
     run_case(TRUNCATE, 40, 1'b0);
 
     // RX_EN cleared in mid-frame, at a different beat each time
@@ -1286,6 +1343,37 @@ module bukoba_rx_tb;
     plan_codeword(WORKLOAD, 1, MUST, 8);
     send_fe(WORKLOAD, 0, 2 * beats_per_codeword[WORKLOAD]);
     drain();
+    stop_at_first_zero();
+    drain();
+  endtask
+
+  // each frame of the syndrome case holds one codeword. All are sent at the
+  // limit of 8, then each alone at the limit that its status gives, which
+  // for a converged one is the iteration of its first zero syndrome; none may
+  // count as failed.
+  task automatic stop_at_first_zero();
+    logic [31:0] status;
+    load_case(SYNDROME);
+    apb_write(IRQ_STATUS, 32'h7);
+    irq_expected = '0;
+    irq_base = last_counters;
+    configure(SYNDROME);
+    apb_write(MAX_ITER, 32'd8);
+    wait_configuration();
+    plan_case(SYNDROME, 1'b0);
+    send_fe(SYNDROME, 0, fe_lines[SYNDROME]);
+    while (delivered < plan.size())
+      @(posedge clk_core);
+
+    for (int index = 0; index < case_count[SYNDROME]; index++) begin
+      status = expected_beat(SYNDROME, index, 9);
+      apb_write(MAX_ITER, {28'd0, status[3:0]});
+      wait_configuration();
+      plan_codeword(SYNDROME, index, MUST, int'(status[3:0]));
+      send_fe(SYNDROME, codeword_line[SYNDROME][index], beats_per_codeword[SYNDROME]);
+      while (delivered < plan.size())
+        @(posedge clk_core);
+    end
   endtask
 
   // the MAC takes nothing until 24 codewords have started. Two banks and a

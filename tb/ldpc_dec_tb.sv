@@ -2,7 +2,7 @@
 
 module ldpc_dec_tb;
 
-  localparam int CASES = 5;
+  localparam int CASES = 6;
   localparam int MAX_CODEWORDS = 16;
   localparam int LLR_BEATS = 72;
   localparam int RESULT_BEATS = 9;
@@ -14,6 +14,7 @@ module ldpc_dec_tb;
   localparam int LIMIT4 = 2;
   localparam int SATURATE = 3;
   localparam int LIMIT1 = 4;
+  localparam int SYNDROME = 5;
 
   // res_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -117,7 +118,8 @@ module ldpc_dec_tb;
       MAX_ITER: return "max_iter";
       LIMIT4:   return "limit4";
       SATURATE: return "saturate";
-      default:  return "limit1";
+      LIMIT1:   return "limit1";
+      default:  return "syndrome";
     endcase
   endfunction
 
@@ -585,7 +587,7 @@ module ldpc_dec_tb;
     cfg_max_iter <= 4'd8;
     wait_results(results_done + 1);
     cfg_max_iter <= 4'd4;
-    send(LIMIT4, 1);
+    send(LIMIT4, 8);
     wait_jobs(jobs_done + 1);
     wait_cycles(200);
     cfg_max_iter <= 4'd8;
@@ -593,17 +595,31 @@ module ldpc_dec_tb;
 
     // change while one decodes and the next waits loaded
     send(MAX_ITER, 1);
-    send(LIMIT4, 2);
+    send(LIMIT4, 10);
     wait_jobs(jobs_done + 2);
     wait_cycles(100);
     cfg_max_iter <= 4'd4;
     wait_results(results_done + 2);
-    send(LIMIT4, 5);
+    send(LIMIT4, 11);
     send(MAX_ITER, 2);
     wait_jobs(jobs_done + 2);
     wait_cycles(100);
     cfg_max_iter <= 4'd8;
     wait_results(results_done + 2);
+  endtask
+
+  // every codeword of the case at its limit, then each alone at the limit
+  // that its status gives, which for a converged one is the iteration of its
+  // first zero syndrome
+  task automatic test_syndrome();
+    logic [7:0] status;
+    run_case(SYNDROME, 30, READY_RANDOM);
+    for (int index = 0; index < case_count[SYNDROME]; index++) begin
+      status = status_table[SYNDROME * MAX_CODEWORDS + index];
+      cfg_max_iter <= status[3:0];
+      send(SYNDROME, index);
+      wait_results(results_done + 1);
+    end
   endtask
 
   // two codewords that converge after one iteration, back to back, then a
@@ -666,6 +682,7 @@ module ldpc_dec_tb;
       "limit4": load_case(LIMIT4);
       "limit1": load_case(LIMIT1);
       "saturate": load_case(SATURATE);
+      "syndrome": load_case(SYNDROME);
       "iter_change": begin
         load_case(MAX_ITER);
         load_case(LIMIT4);
@@ -694,6 +711,7 @@ module ldpc_dec_tb;
       "limit4": run_case(LIMIT4, 30, READY_RANDOM);
       "limit1": run_case(LIMIT1, 30, READY_RANDOM);
       "saturate": run_case(SATURATE, 30, READY_RANDOM);
+      "syndrome": test_syndrome();
       "backpressure": run_case(CONVERGE, 0, READY_STALLS);
       "reset": begin
         wait_results(1);

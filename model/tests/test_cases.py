@@ -22,6 +22,7 @@ def test_partition_cases_match_the_model(tmp_path):
     assert 0x08 in statuses["converge"] and len(set(statuses["converge"])) >= 4
     assert {0x04, 0x13, 0x14} <= set(statuses["limit4"])
     assert set(statuses["limit1"]) == {0x01, 0x11}
+    assert statuses["syndrome"] == [0x10 | k for k, _, _ in gen_cases.PARTITION_FIRST_ZERO]
 
 
 def test_top_cases_match_the_model(tmp_path):
@@ -37,6 +38,8 @@ def test_top_cases_match_the_model(tmp_path):
             assert all(d.result.converged for d in complete)
         if name == "truncate":
             assert [d.truncated for d in deliveries] == [False, True, False, True, False, False]
+        if name == "syndrome":
+            assert [d.result.status for d in deliveries] == [0x10 | k for k, _, _ in gen_cases.TOP_FIRST_ZERO]
         if name == "saturate":
             assert min(fe.position_saturated + fe.polarity_saturated) > 100
             assert fe.phase_wrapped
