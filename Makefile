@@ -140,11 +140,11 @@ top-floorplan-case:
 # by default); checks, signoff-eco and checks-150 name the routed ones
 own-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 mutant-proof-case-91 scale-zero-case scan-enable-window-case
+check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 scale-zero-case scan-enable-window-case
 
 # the cases that take minutes, in turn; the mutant cases share the proof
 # folders of make mutant-proofs and must not run beside it
-check-cases-long: mutant-proof-case mutant-proof-case-11 mutant-proof-case-13 mutant-proof-case-28 rtl-equivalence-case rtl-equivalence-case-1-3
+check-cases-long: mutant-proof-case mutant-proof-case-11 mutant-proof-case-13 mutant-proof-case-28
 
 # antenna ratios of the merged top GDS, counting no diode that only a higher
 # metal joins, which the sign-off deck does
@@ -585,7 +585,7 @@ write-loop-case:
 # partition mutants that change no port, each proved on a copy of its RTL file
 # with the mutated line; a sed script that no longer matches fails the target.
 # The lanes check of mutant 2 has no mutated line and reads the RTL as it is.
-MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_02_lanes ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29 ldpc_dec_mutant_91
+MUTANT_PROOFS = ldpc_dec_mutant_02 ldpc_dec_mutant_02_lanes ldpc_dec_mutant_11 ldpc_dec_mutant_13 ldpc_dec_mutant_28 ldpc_dec_mutant_29
 MUTANT_RTL = rtl
 MUTANT_OUT = build/formal
 
@@ -711,7 +711,9 @@ mutant-proof-case-29:
 	grep 'DONE (FAIL' build/formal_case_29/sby.log
 
 # the mutant 91 proof must refuse a mutant whose start keeps failed, so the
-# flag set by its reset fails the first iteration
+# flag set by its reset fails the first iteration. The proof and this case
+# run at commit d5c870a, the last whose stop_check has that flag, and are in
+# no target list.
 .PHONY: mutant-proof-case-91
 mutant-proof-case-91:
 	rm -rf build/formal_case_91 && mkdir -p build/formal_case_91/ldpc_dec_mutant_91

@@ -1,6 +1,9 @@
 # Equivalence of the current RTL with the RTL of an earlier release, at the
 # partition and at the top, by formal/rtl_release/prove.py. rtl-equivalence
-# compares with release 1.1, rtl-equivalence-1-3 with release 1.3.
+# compares with release 1.1, rtl-equivalence-1-3 with release 1.3. Both, and
+# their cases, hold at commit d5c870a (release 1.10): the stop rule and the
+# frame-start marker of release 1.11 change what the ports show, so they are
+# in no target list after it.
 # NEW_RTL_DIR selects another RTL folder, RTL_EQUIVALENCE_METHOD one of auto,
 # correspondence, induction and bounded, RTL_EQUIVALENCE_DEPTH the depth of
 # the last two.
