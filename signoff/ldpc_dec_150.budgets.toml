@@ -40,21 +40,22 @@ load_ff = 10
 
 # The scan ports carry nothing in functional mode but stay timed. Their top
 # side is a die-edge wire and a buffer behind the top's own 2.9 ns port
-# budget, and their partition side is one flop and a buffer at the pin. The
-# top's side took at most 3.66 ns at 137 MHz, so the top takes 4.3 ns and the
-# partition the other 2.366 ns.
+# budget, which the top's repair does not bound, and their partition side is
+# one flop and a buffer at the pin. In the grade's top the top's side took up
+# to 4.43 ns and the partition's up to 1.65 ns, so the top takes 4.6 ns and
+# the partition the other 2.066 ns.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.3]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
