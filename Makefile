@@ -624,7 +624,7 @@ mutant-proofs mutant-proofs-eco:
 	done; \
 	test $$failed -eq 0
 
-# the mutant 2 proof must refuse a check_ctrl that fetches every other word
+# the ldpc_dec_mutant_02 proof must refuse a check_ctrl that fetches every other word
 mutant-proof-case:
 	mkdir -p build/formal/ldpc_dec_mutant_02 build/formal/case
 	sed -f tests/cases/formal/wrong_step.sed rtl/check_ctrl.sv > build/formal/ldpc_dec_mutant_02/check_ctrl_mutant.sv
@@ -648,7 +648,7 @@ mutant-proof-case-lanes:
 	grep 'mutant-proofs: ldpc_dec_mutant_02_lanes failed' $(MUTANT_CASE_LANES)/make.log
 	grep -q 'returned FAIL' $(MUTANT_CASE_LANES)/ldpc_dec_mutant_02_lanes/sby.log
 
-# the mutant 11 proof must refuse a dec_ctrl that stops the decoder clock
+# the ldpc_dec_mutant_11 proof must refuse a dec_ctrl that stops the decoder clock
 # while a result is unloaded; its base case is only two cycles deep, so the
 # refusal is expected from the induction step
 .PHONY: mutant-proof-case-11
@@ -661,7 +661,7 @@ mutant-proof-case-11:
 	grep -Eq 'returned FAIL|Temporal induction failed' build/formal/case_11/sby.log
 	rm build/formal/ldpc_dec_mutant_11/dec_ctrl_mutant.sv
 
-# the mutant 28 proof must refuse a layer_ctrl copy that also lets a layer
+# the ldpc_dec_mutant_28 proof must refuse a layer_ctrl copy that also lets a layer
 # read a column before the previous layer has written it back
 .PHONY: mutant-proof-case-28
 mutant-proof-case-28:
@@ -673,7 +673,7 @@ mutant-proof-case-28:
 	grep -Eq 'returned FAIL' build/formal/case_28/sby.log
 	rm build/formal/ldpc_dec_mutant_28/layer_ctrl_mutant.sv
 
-# the mutant 13 proof must refuse a mutant that also opens the loader's clock
+# the ldpc_dec_mutant_13 proof must refuse a mutant that also opens the loader's clock
 # gate, behind which the beat buffer has no load condition of its own
 .PHONY: mutant-proof-case-13
 mutant-proof-case-13:
@@ -686,7 +686,7 @@ mutant-proof-case-13:
 	rm build/formal/ldpc_dec_mutant_13/ldpc_dec_mutant.sv
 
 # the same target must refuse patched RTL whose loader runs on the decoder
-# clock, which mutant 13 keeps running between codewords
+# clock, which the mutant of ldpc_dec_mutant_13 keeps running between codewords
 .PHONY: mutant-proof-case-eco
 mutant-proof-case-eco: $(ECO_RTL_STAMP)
 	rm -rf build/formal_case_eco && mkdir -p build/formal_case_eco
@@ -699,7 +699,7 @@ mutant-proof-case-eco: $(ECO_RTL_STAMP)
 	grep 'mutant-proofs-eco: ldpc_dec_mutant_13 failed' build/formal_case_eco/make.log
 	grep -Eq 'returned FAIL|Temporal induction failed' build/formal_case_eco/ldpc_dec_mutant_13/sby.log
 
-# the mutant 29 proof must refuse a mutant that also loads memory_last_block
+# the ldpc_dec_mutant_29 proof must refuse a mutant that also loads memory_last_block
 # with 1 on every read, so the flag reaches snap_valid with a valid read
 .PHONY: mutant-proof-case-29
 mutant-proof-case-29:

@@ -173,13 +173,11 @@ module row_state_miter (
       .snap_valid        (1'b0),
       .snap_group        (2'd0),
       .snap_block        (1'b0),
-      .snap_parity       (),
       .write_word        (2'd0),
       .write_shift       (3'd0),
       .write_position    (3'd0),
       .queue_read_index  (5'd0),
       .posterior_new     (),
-      .decision_flip     (),
       .row_state         ()
     );
 
@@ -205,13 +203,11 @@ module row_state_miter (
       .snap_valid        (1'b0),
       .snap_group        (2'd0),
       .snap_block        (1'b0),
-      .snap_parity       (),
       .write_word        (2'd0),
       .write_shift       (3'd0),
       .write_position    (3'd0),
       .queue_read_index  (5'd0),
       .posterior_new     (),
-      .decision_flip     (),
       .row_state         ()
     );
 

@@ -135,20 +135,29 @@ module ldpc_dec_miter (
   assign write_idle = !original.u_write.active && !original.u_write.message_valid
                     && !original.u_write.posterior_valid && !original.u_write.post_write
                     && !original.u_write.message_iteration_done && !original.u_write.posterior_iteration_done
-                    && !original.u_write.shifted_iteration_done && !original.u_stop.stop
+                    && !original.u_write.shifted_iteration_done && !original.u_stop.closing
+                    && !original.u_stop.stop
                     && !original.u_write.message_block_done && !original.u_write.posterior_block_done
-                    && !original.u_write.shifted_block_done;
+                    && !original.u_write.shifted_block_done
+                    && !original.u_write.posterior_last_use && !original.u_write.shifted_last_use;
   assign unload_idle = !original.u_unload.reading && !original.u_unload.read_valid
                      && !original.u_unload.memory_valid && !original.u_unload.capture_valid;
 
 `define SAME(path) assert (original.path == mutant.path);
 
   always_comb begin
-    // controller; iteration ends are at least three cycles apart
-    assert (!original.u_write.message_iteration_done || original.u_write.word != 2'd2);
-    assert (!original.u_write.posterior_iteration_done || !original.u_write.message_iteration_done);
-    assert (!original.u_write.shifted_iteration_done || !original.u_write.posterior_iteration_done);
-    assert (!original.u_stop.stop || !original.u_write.shifted_iteration_done);
+    // controller; iteration ends are at least three cycles apart, and the
+    // stop rule closes an iteration in the cycle after its end and decides in
+    // the next
+    assert (!original.u_write.message_iteration_done
+            || (original.u_write.word == 2'd1 && original.u_write.position == 3'd0));
+    assert (!original.u_write.posterior_iteration_done
+            || (original.u_write.word != 2'd2 && !original.u_write.message_iteration_done));
+    assert (!original.u_write.shifted_iteration_done
+            || (!original.u_write.posterior_iteration_done && !original.u_write.message_iteration_done));
+    assert (!original.u_stop.closing
+            || (!original.u_write.shifted_iteration_done && !original.u_write.posterior_iteration_done));
+    assert (!original.u_stop.stop || (!original.u_stop.closing && !original.u_write.shifted_iteration_done));
     if (original.u_ctrl.state != DECODE) begin
       assert (layer_idle && fetch_idle && write_idle);
     end
@@ -303,12 +312,12 @@ module ldpc_dec_miter (
     `SAME(u_load.valid_pin)
     `SAME(u_post0.u_mem.data)
     `SAME(u_post1.u_mem.data)
-    `SAME(u_stop.changed)
+    `SAME(u_stop.closing)
     `SAME(u_stop.converged)
     `SAME(u_stop.count)
-    `SAME(u_stop.failed)
     `SAME(u_stop.iterations)
     `SAME(u_stop.limit)
+    `SAME(u_stop.rows)
     `SAME(u_stop.stop)
     `SAME(u_unload.base)
     `SAME(u_unload.beat)
@@ -337,13 +346,16 @@ module ldpc_dec_miter (
     `SAME(u_write.column)
     `SAME(u_write.inverse_shift)
     `SAME(u_write.iteration_end)
+    `SAME(u_write.last_use)
     `SAME(u_write.layer_end)
     `SAME(u_write.message_address)
     `SAME(u_write.message_block_done)
     `SAME(u_write.message_column)
     `SAME(u_write.message_iteration_done)
+    `SAME(u_write.message_last_use)
     `SAME(u_write.message_shift)
     `SAME(u_write.message_valid)
+    `SAME(u_write.message_word)
     `SAME(u_write.next_index)
     `SAME(u_write.position)
     `SAME(u_write.post_write)
@@ -352,13 +364,17 @@ module ldpc_dec_miter (
     `SAME(u_write.posterior_block_done)
     `SAME(u_write.posterior_column)
     `SAME(u_write.posterior_iteration_done)
+    `SAME(u_write.posterior_last_use)
     `SAME(u_write.posterior_valid)
+    `SAME(u_write.posterior_word)
     `SAME(u_write.queue_base)
     `SAME(u_write.queue_index)
     `SAME(u_write.shift)
     `SAME(u_write.shifted_block_done)
     `SAME(u_write.shifted_column)
     `SAME(u_write.shifted_iteration_done)
+    `SAME(u_write.shifted_last_use)
+    `SAME(u_write.shifted_word)
     `SAME(u_write.word)
   end
 
@@ -367,7 +383,6 @@ module ldpc_dec_miter (
       `SAME(g_lane[l].u_lane.prefetch)
       `SAME(g_lane[l].u_lane.old_state)
       `SAME(g_lane[l].u_lane.running)
-      `SAME(g_lane[l].u_lane.parity)
       `SAME(g_lane[l].u_lane.queue)
       `SAME(g_lane[l].u_lane.snapshot)
       if (since_start >= 3'd2) begin
@@ -377,11 +392,9 @@ module ldpc_dec_miter (
       end
       if (since_start >= 3'd3) begin
         `SAME(g_lane[l].u_lane.posterior_new)
-        `SAME(g_lane[l].u_lane.decision_flip)
       end
       if (since_start >= 3'd4) begin
         `SAME(g_lane[l].u_lane.q_value)
-        `SAME(g_lane[l].u_lane.q_decision)
       end
     end
   end

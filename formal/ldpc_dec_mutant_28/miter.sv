@@ -103,14 +103,16 @@ module decoder_control_miter (
     .write_shift        (),
     .write_position     (),
     .queue_read_index   (),
-    .flip_valid         (),
     .inverse_shift      (),
     .post_write         (),
     .post_write_address (),
     .post_write_first   (),
     .column_done        (column_done),
     .column_done_index  (column_done_index),
-    .iteration_done     ()
+    .iteration_done     (),
+    .final_write        (),
+    .final_column       (),
+    .final_word         ()
   );
 
   // The decoder control runs the same schedule after every start until a

@@ -23,18 +23,19 @@ LAYER_REGISTERS = [
 LAYER_UNTABLED = ["queue_write_index"]
 
 WRITE_REGISTERS = [
-    "active", "next_index", "column", "shift", "layer_end", "iteration_end", "base", "word", "position",
+    "active", "next_index", "column", "shift", "layer_end", "iteration_end", "last_use", "base", "word",
+    "position",
     "message_valid", "message_shift", "message_first", "message_block_done",
-    "message_column", "message_iteration_done",
+    "message_column", "message_iteration_done", "message_last_use",
     "posterior_valid", "inverse_shift", "posterior_first", "posterior_block_done",
-    "posterior_column", "posterior_iteration_done",
+    "posterior_column", "posterior_iteration_done", "posterior_last_use",
     "post_write", "post_write_first",
-    "shifted_block_done", "shifted_column", "shifted_iteration_done",
+    "shifted_block_done", "shifted_column", "shifted_iteration_done", "shifted_last_use",
 ]
 
-# the write addresses follow the write side's base also while idle and settle
-# only three cycles after a flush; they steer no read, write or scoreboard bit
-# and are left out too
+# the write addresses and the stop rule's word tags follow the write side's
+# base and word also while idle and settle only three cycles after a flush;
+# they steer no read, write or scoreboard bit and are left out too
 
 START_CYCLE = 4
 CYCLES = 2000
