@@ -140,7 +140,16 @@ top-floorplan-case:
 # by default); checks, signoff-eco and checks-150 name the routed ones
 own-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 scale-zero-case scan-enable-window-case
+check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case-routed ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 scale-zero-case scan-enable-window-case
+
+# The budget case needs a layout on which the committed budgets hold, which
+# the routed levels' extraction is. On placement estimates with ideal clocks
+# the placed top can read a partition input over its side.
+.PHONY: flat-budget-case-routed
+flat-budget-case-routed:
+	$(MAKE) --no-print-directory flat-budget-case $(FLAT_EXTRACTED) \
+	  LDPC_DEC_FLAT_SPEF=$(SIGNOFF_OUT)/ldpc_dec/parasitics/slow_1p08V_125C.spef \
+	  BUKOBA_RX_FLAT_SPEF=$(SIGNOFF_OUT)/bukoba_rx/parasitics/slow_1p08V_125C.spef
 
 # the cases that take minutes, in turn; the mutant cases share the proof
 # folders of make mutant-proofs and must not run beside it
