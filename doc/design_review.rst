@@ -47,7 +47,9 @@ the ECO'd top on an unchanged trunk, on the 1.5 and 150 MHz layouts timed
 flat and with the partition's timing model, and found no fault in the
 first, second and fourth. Row 91 comes from reading the project's own checks
 for the verification notes of release 1.8 (Bukoba-RX verification), and
-row 92 from the clean rebuild of release 1.10. Each row gives the
+row 92 from the clean rebuild of release 1.10. Rows 93 to 95 are faults of
+the RTL of release 1.10, mended in release 1.11, and row 96 comes from the
+first clean run of the grade in that release. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named as ``bench:test=NAME`` of the
 partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
@@ -65,7 +67,7 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - A layer that ends on a block whose shift is not a multiple of 8 (row 0, column 12, shift 1): its last word completes two sub-blocks, so the last row group closes at edge 5, the first write lands at edge 10 and the next read at 11.
      - major
      - Three-word read window; every layer ends on a block whose shift is a multiple of 8; the write side writes first the word whose row groups close first.
-     - The schedule script checks the rule and reports zero stalls (plan, Decoder schedule and loop); the RTL assertion on the 10-edge bound in every bench run; the decoder-loop protocol model.
+     - The schedule script checks the rule and reports zero stalls (plan, Decoder schedule and loop); the RTL assertion on the bound in every bench run (row 95); the decoder-loop protocol model.
    * - 2
      - With 6 lanes a block is four row groups, the Q buffer needs 28 entries, a word needs three sub-blocks and 8 iterations take about 3,437 cycles, over the bound.
      - major
@@ -140,11 +142,11 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - The plan claimed a spare cycle in the 10-cycle bound, but counted with the SRAM write the first write completes exactly 10 cycles after the last read.
      - minor
      - The plan states the bound as met with no cycle to spare and says what the RTL assertion compares.
-     - RTL assertion in every bench run.
+     - RTL assertion in every bench run, bounded at 9 edges to the sampled first write (row 95); ``make write-loop-case``.
    * - 17
      - The finishing cycles after the last iteration were quoted as 45, 60 and implied 56 in different places.
      - minor
-     - One derivation (16-cycle drain and about 40 for the stop and hand-over), and the measured interval from the bench.
+     - One derivation (16-cycle drain and about 41 for the stop and hand-over since release 1.11), and the measured interval from the bench.
      - ``ldpc_dec_tb`` test=max_iter prints decode_interval_cycles.
    * - 18
      - The interface said ``llr_ready`` falls for a few cycles while the decoder writes, but a layer of weight 7 writes 21 words back to back.
@@ -521,3 +523,23 @@ partition bench (``ldpc_dec_tb``) or the top bench (``bukoba_rx_tb``).
      - minor
      - Release 1.10: ``make checks`` now names the routed levels and their sign-off runs itself, and ``make signoff`` calls it; the list is ``make own-checks``. ``lef-compare-150`` and ``lef-case-150`` build the 137 MHz abstract first where it is missing.
      - ``make checks`` and ``make check-cases-150`` in the clean clones of release 1.10 (runs/make_signoff_clean_1_10.rst).
+   * - 93
+     - The decoder stopped with converged only after an iteration in which no write changed a hard decision and no row's parity over the posteriors read was 1, as the plan's stop rule then said. A zero syndrome reached after iteration k was seen only in iteration k+1, and one reached after the limit's iteration was reported unconverged, although the bits were right: FAIL_COUNT counted it, IRQ_STATUS bit 2 was set, and every converging codeword took one iteration more.
+     - major
+     - Release 1.11: ``stop_check`` keeps the 288 row parities of the decisions as each iteration leaves them, from the last write of each column in the iteration (``last_use`` of the schedule ROM, ``syndrome_map``), and stops after the first iteration with a zero syndrome, also at the limit. The reference model, the plan's stop rule and every case follow.
+     - ``bench:test=syndrome`` (``ldpc_dec_tb``) and ``bench:test=iter_change`` (``bukoba_rx_tb``), at the limit of 8 and at the iteration of the first zero syndrome; every case with the model's statuses.
+   * - 94
+     - A frame start that formed no symbol never reached the core domain, because the front end marked a frame start only on the LLR pair of its first symbol. A codeword cut by ``fe_start`` followed by silence, or by a re-enable after RX_EN was cleared in mid-frame, was not counted as truncated until a later frame formed a symbol.
+     - minor
+     - Release 1.11: every taken ``fe_start`` crosses as a marker entry of the LLR FIFO, and the deinterleaver counts the truncation on it (plan, section Codeword order and drops).
+     - ``bench:test=truncate`` (``bukoba_rx_tb``): a lone ``fe_start`` after 287 and after 1 symbol, and after a clear and set of RX_EN, each counted with IRQ_STATUS bit 1.
+   * - 95
+     - The write-back assertion allowed 10 edges from a layer's last read to its sampled first write, one more than the design has. A loop one register deeper, whose first word lands at edge 11 and over the requirement, passed every bench run bit exact.
+     - minor
+     - Release 1.11: the bound is 9, as the plan's loop table has it.
+     - ``make write-loop-case`` (in ``make ci`` and ``make check-cases``): the deeper copy decodes bit exact and fails on the assertion.
+   * - 96
+     - The grade's top side of five partition scan outputs took up to 4.434 ns in func mode against its budget of 4.3 ns (``u_dec1/scan_out[3]``), although every path met with at least 0.88 ns of slack. The top's repair bounds the other partition outputs to their budgets but skips the scan outputs, so that side follows the top's placement.
+     - minor
+     - Release 1.11: the grade's split becomes 4.6 ns top and 2.066 ns partition, from the 4.434 ns of the top and the 1.65 ns that the partition's side took at most. The repair still does not bound the scan outputs.
+     - Flat timing of the grade in both modes (``make checks-150``).

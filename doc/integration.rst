@@ -5,8 +5,8 @@ Bukoba-RX is delivered as one hardened top level, ``bukoba_rx``, that holds
 four copies of the hardened decoder partition ``ldpc_dec``. The chip sees only
 the top's ports, which the interface document (Bukoba-RX interface) gives in
 full. Two products are handed over. The 137 MHz product is the top laid out
-in release 1.7 on the partitions of release 1.5, which carry the offset
-min-sum change as a metal-only ECO. The 150 MHz grade of release 1.6 (levels
+in release 1.11 on the partitions of the same release, which carry the offset
+min-sum change as a metal-only ECO. The 150 MHz grade of release 1.11 (levels
 ``ldpc_dec_150`` and ``bukoba_rx_150``) is laid out from the offset min-sum
 RTL in the same outlines and pins. Both products therefore have the same
 function, and they differ in the core clock and in their layouts.
@@ -139,8 +139,8 @@ synchronous input of its own domain, and it holds every SRAM idle.
      - top
      - clk_apb
 
-The longest chain has 317 flops in a partition and 348 in the top (scan
-shift check in the clean run of ``make signoff`` at commit 01f69d4).
+The longest chain has 322 flops in a partition and 348 in the top (scan
+shift check in the clean run of ``make signoff`` at commit fb78f66).
 
 Each scan input and output is counted against the clock of its chain, in
 functional mode as in shift mode. ``scan_en`` and ``test_mode`` are counted
@@ -168,11 +168,11 @@ modes. The tester must change ``scan_en`` only at the falling edge of the
 shift clock, 20 ns from either rising edge, with every clock at 25 MHz, and
 ``test_mode`` likewise. ``make scan-enable-window`` times that change on the
 whole block, from the port through the top's distribution and each
-partition's network to every scan flop and scan clock gate (25,459 loads),
-and ``test_mode`` to its 663 loads. It reads the sign-off netlists and
-extraction of the clean run of ``make signoff`` at commit 01f69d4 for the
+partition's network to every scan flop and scan clock gate (25,116 loads),
+and ``test_mode`` to its 664 loads. It reads the sign-off netlists and
+extraction of the clean run of ``make signoff`` at commit fb78f66 for the
 137 MHz product, and those of the clean run of ``make signoff-150`` at
-commit 60a73af for the 150 MHz grade.
+commit c4e093f for the 150 MHz grade.
 
 .. list-table:: Arrival after the falling edge and slack against the window (ns)
    :header-rows: 1
@@ -184,35 +184,35 @@ commit 60a73af for the 150 MHz grade.
      - Least hold slack
      - 150 MHz grade, latest / least setup slack
    * - ``scan_en``, slow
-     - 9.25 (``u_dec3`` clock gate)
-     - 0.71
-     - 10.67
-     - 18.23
-     - 7.49 / 12.10
+     - 6.03 (``u_deint`` register)
+     - 0.31
+     - 13.70 (``u_dec3`` clock gate)
+     - 18.01
+     - 7.71 / 12.15
    * - ``scan_en``, fast
-     - 3.43
-     - 0.17
-     - 15.86
-     - 19.29
-     - 2.68 / 16.48
+     - 2.42
+     - 0.12
+     - 16.91
+     - 19.20
+     - 2.78 / 16.46
    * - ``test_mode``, slow
-     - 8.87
-     - 0.77
-     - 10.24
-     - 18.02
-     - 6.68 / 12.43
+     - 5.74
+     - 0.87
+     - 13.43
+     - 17.96
+     - 6.41 / 12.82
    * - ``test_mode``, fast
-     - 3.53
-     - 0.32
-     - 15.39
+     - 2.29
+     - 0.36
+     - 16.65
      - 19.19
-     - 2.45 / 16.47
+     - 2.44 / 16.52
 
-The partition pins of ``u_dec1`` and ``u_dec3`` are reached 7.2 and 7.4 ns
+The partition pins of ``u_dec1`` and ``u_dec3`` are reached 3.9 and 4.2 ns
 after the edge at the slow corner, and those of ``u_dec0`` and ``u_dec2``
-3.8 and 3.6 ns, because the top's distribution is the timing repair's
-buffers behind a ``sg13g2_buf_2`` port buffer. Each partition's network then
-takes up to 1.9 ns. The window holds by more than 10 ns at every load, so the
+3.3 and 2.2 ns, because the top's distribution is the timing repair's
+buffers behind a ``sg13g2_buf_1`` port buffer. Each partition's network then
+takes up to 1.9 ns. The window holds by more than 12 ns at every load, so the
 enable's change needs no timed mode of its own.
 
 Power and floorplan
@@ -252,24 +252,24 @@ outside them.
      - 150 MHz grade, VDD
      - 150 MHz grade, VSS
    * - Partition
-     - 0.058
-     - 0.055
-     - 0.066
-     - 0.050
+     - 0.069
+     - 0.049
+     - 0.065
+     - 0.056
    * - Top
-     - 0.208
-     - 0.142
+     - 0.202
+     - 0.149
      - 0.244
-     - 0.165
+     - 0.167
    * - Sum (``make ir-total``)
-     - 0.266 (ECO'd 0.265)
-     - 0.197 (ECO'd 0.196)
+     - 0.271 (ECO'd 0.270)
+     - 0.198 (ECO'd 0.196)
      - 0.310
-     - 0.215
+     - 0.223
 
 The 137 MHz figures come from the clean run of ``make signoff`` at commit
-01f69d4, and the grade's from the clean run of ``make signoff-150`` at
-commit 60a73af.
+fb78f66, and the grade's from the clean run of ``make signoff-150`` at
+commit c4e093f.
 
 Supply power
 ~~~~~~~~~~~~
@@ -281,11 +281,11 @@ typical corner in func mode. That analysis weighs each state of an SRAM's
 clock pin with the enables taken as independent signals. In the partition
 each port's memory enable is the same net as its read or write enable, and
 the deinterleaver SRAMs' read and write enables are their memory enable
-gated by the write select, behind a gated clock. In the clean run of release
-1.2 (commit 203eb91) the analysis therefore gives the three SRAMs of a
-partition 9.46 mW of internal power where their counted states give
-15.02 mW, and each deinterleaver SRAM 0.74 mW where its states give
-2.02 mW. No later release changes an SRAM access.
+gated by the write select, behind a gated clock. In the clean run of ``make
+signoff`` and ``make power-estimate`` at commit fb78f66 the analysis
+therefore gives the three SRAMs of a partition 9.31 mW of internal power
+where their counted states give 14.87 mW, and each deinterleaver SRAM
+0.74 mW where its states give 2.02 mW.
 
 The supply estimate (``make power-estimate``, method in the run record of
 the power breakdown) counts each SRAM's states at its own clock edges in a
@@ -302,55 +302,55 @@ judged like for like on the sign-off figure, on which they were set.
      - 150 MHz grade, sign-off figure (goal)
      - 150 MHz grade, supply estimate
    * - Partition
-     - 30.118 (31.0)
-     - 35.679
-     - 32.581 (33.9)
-     - 38.670
+     - 29.669 (31.0)
+     - 35.230
+     - 32.152 (33.9)
+     - 38.231
    * - Partition, ECO'd
-     - 29.828 (31.0)
-     - 35.389
+     - 29.287 (31.0)
+     - 34.838
      -
      -
    * - Top with four partitions
-     - 134.635 (138.0)
-     - 159.438
-     - 145.633 (151.0)
-     - 172.672
+     - 132.836 (138.0)
+     - 157.640
+     - 144.035 (151.0)
+     - 171.032
    * - Top, ECO'd
-     - 133.474 (138.0)
-     - 158.280
+     - 131.305 (138.0)
+     - 156.072
      -
      -
 
 The 137 MHz figures come from the clean run of ``make signoff`` and ``make
-power-estimate`` at commit 01f69d4, whose partition is that of release 1.5
-byte for byte. The grade's come from the clean run of ``make signoff-150``
-and ``make power-estimate-150`` at commit 60a73af. The grade takes the
-offset change in its netlist and has no ECO'd level.
+power-estimate`` at commit fb78f66. The grade's sign-off figures come from
+the clean run of ``make signoff-150`` at commit c4e093f, and its supply
+estimates from ``make power-estimate-150`` on that run's build. The grade takes
+the offset change in its netlist and has no ECO'd level.
 
 The hand-off of the 137 MHz product is the ECO'd design, so a supply budget
-takes 158.3 mW for the block on the workload, of which 35.4 mW is each
-partition. For the 150 MHz grade it takes 172.7 mW, of which 38.7 mW is each
-partition. These figures are typical-corner averages over the workload run
-and include no margin for a busier traffic pattern or the slow or fast
-corner's leakage.
+takes 156.1 mW for the block on the workload, of which 34.8 mW is each
+partition. For the 150 MHz grade it takes 171.0 mW, of which 38.2 mW is each
+partition. These figures are typical-corner
+averages over the workload run and include no margin for a busier traffic
+pattern or the slow or fast corner's leakage.
 
 Hand-off views
 --------------
 
 The 137 MHz product is handed over as its ECO'd design. That is the base
-top's own routed database of release 1.7 with four copies of the ECO'd
-partition of release 1.5, which carries the offset min-sum change (plan,
+top's own routed database of release 1.11 with four copies of the ECO'd
+partition of the same release, which carries the offset min-sum change (plan,
 section Offset min-sum change).
 ``make handoff`` collects its views into build/handoff, one folder a level,
 with a SHA256SUMS file. They are built by ``make signoff`` from a clean
 checkout and are not kept in the repository. In the clean run of commit
-01f69d4, ``make handoff`` wrote 27 files and verified their checksums.
+fb78f66, ``make handoff`` wrote 27 files and verified their checksums.
 
 No level of either product is signed off. Each partition's sign-off run
 passes every check but its mutant draw (24 of 30 caught against 26), and each
 top's run is open through its partition. Every level therefore ends in
-SIGNOFF OPEN in the clean runs of commits 01f69d4 and 60a73af.
+SIGNOFF OPEN in the clean runs of commits fb78f66 and c4e093f.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ hand-off folder holds the budgets.
    * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
      - functional
      - 5.0 / 2.299
-     - 4.3 / 2.366
+     - 4.6 / 2.066
    * - every port
      - shift
      - 20 / 20
@@ -488,26 +488,25 @@ delay from them.
      - 137 MHz
      - 150 MHz grade
    * - clk_core, partition pin to its registers
-     - 2.02 / 0.79 (1.24 at the typical corner)
-     - 2.01 / 0.78
+     - 2.08 / 0.81 (1.27 at the typical corner)
+     - 2.04 / 0.79
    * - clk_core, top port to the top's registers
-     - 3.12 / 1.24
-     - 3.09 / 1.22
+     - 3.20 / 1.27
+     - 3.21 / 1.26
    * - clk_core, top port to the partitions' registers
-     - 3.04 to 3.05 / 1.22
-     - 3.04 to 3.05 / 1.22
+     - 3.13 to 3.16 / 1.24 to 1.26
+     - 3.17 / 1.26
    * - clk_fe, top port to its registers
-     - 1.87 / 0.72
-     - 1.75 / 0.68
+     - 1.90 / 0.74
+     - 2.01 / 0.78
    * - clk_apb, top port to its registers
-     - 0.75 / 0.29
-     - 0.69 / 0.27
+     - 0.76 / 0.29
+     - 0.78 / 0.30
 
 The 137 MHz figures come from ``make clock-skew`` in the clean run of ``make
-signoff`` at commit 01f69d4. The partition's own row is that of its session
-alone in the clean run of release 1.5 (commit 948125b), whose partition the
-run of 01f69d4 rebuilt byte for byte. The grade's figures come from the clean
-run of ``make signoff-150`` at commit 60a73af.
+signoff`` at commit fb78f66. The partition's own row is that of its session
+alone in the same run. The grade's figures come from the clean run of ``make
+signoff-150`` at commit c4e093f.
 
 Resets enter each partition at ``rst_core_n``, which is registered at the pin
 and synchronized in the top. The scan ports of each partition are chains 16N
@@ -536,13 +535,13 @@ and sign-off runs, into build/grade_150/handoff with its own SHA256SUMS. Its
 partition files come from the grade's routed partition, which has no ECO.
 The partition's budget file of the grade is ``ldpc_dec_150.budgets.toml``, with
 the grade's budgets of section Assembly and timing. In the clean run of
-commit 60a73af, ``make handoff-150`` wrote 27 files and verified their
+commit c4e093f, ``make handoff-150`` wrote 27 files and verified their
 checksums.
 
 The grade's scan enable window, static drop, power and insertion delays
 stand beside those of the 137 MHz product in sections Test, Power and
 floorplan, Supply power and Assembly and timing. Inside each partition of
-the grade ``scan_en`` reaches its slowest load 2.12 ns after the pin at the
-slow corner and its fastest 0.37 ns after it at the fast corner (``make
-networks-check-150`` in the clean run of commit 60a73af), well inside the
+the grade ``scan_en`` reaches its slowest load 1.93 ns after the pin at the
+slow corner and its fastest 0.34 ns after it at the fast corner (``make
+networks-check-150`` in the clean run of commit c4e093f), well inside the
 20 ns half period.

@@ -375,9 +375,8 @@ Units
      - partition, clk_core
      - layered min-sum decoder
 
-The partition synthesizes to 18,924 cells and the top's own logic to 10,555
-(clean run of 948125b, runs/grade_150.rst, whose netlists the clean run of
-01f69d4 repeats byte for byte). The first estimates and counts, and why they
+The partition synthesizes to 20,988 cells and the top's own logic to 10,614
+(clean run of fb78f66, runs/make_signoff_clean_1_11.rst). The first estimates and counts, and why they
 differ, are given in runs/ldpc_dec_synth.rst and runs/bukoba_rx_synth.rst.
 
 .. list-table::
@@ -597,8 +596,9 @@ and margins. The outline and every pin offset are multiples of the routing
 pitches (0.48 um across, 0.42 um up), so mirrored copies stay on track. The
 outline stays at these 240 rows whatever the netlist's area. The spare
 clusters, the gates of the power recovery and the buffers and ties of
-placement take the built partition over the 56% that sized it, to 58.12%
-placed and 59.52% routed (section Area recovery).
+placement take the built partition over the 56% that sized it, and the
+syndrome logic of release 1.11 adds about 1.5 points, to 59.61% placed and
+61.05% routed (section Area recovery).
 
 ``u_post0`` and ``u_post1`` lie side by side on the north edge (R0, pins
 facing south) and ``u_check`` on the west half of the south edge (MX, pins
@@ -814,8 +814,8 @@ IR drop
 The static drop limit of 3% of 1.2 V (36 mV) is shared as 1.5% (18 mV) in the
 partition and 1.5% in the top, because the drops of the two levels add. The
 top is fed at stated points of its TopMetal2 grid. The sum of the two levels
-is 0.266% on VDD and 0.197% on VSS in the 137 MHz product (``make ir-total``,
-clean run of 01f69d4).
+is 0.271% on VDD and 0.198% on VSS in the 137 MHz product (``make ir-total``,
+clean run of fb78f66).
 
 Throughput
 ~~~~~~~~~~
@@ -825,8 +825,8 @@ that is every 632 clk_core cycles. Four decoders at about 2,750 cycles a
 codeword at 8 iterations take one codeword per about 690 cycles, so the
 deinterleaver drops a codeword that starts while both banks are full. The
 sustained workload measures the mean MAC interval, against the bound of 850
-cycles. It gives 680 cycles at 137 MHz (clean run of 01f69d4) and 692 at
-150 MHz (clean run of 60a73af). With 288 information bits a codeword, that
+cycles. It gives 680 cycles at 137 MHz (clean run of fb78f66) and 692 at
+150 MHz (clean run of c4e093f). With 288 information bits a codeword, that
 is 58.0 and 62.4 Mb/s of information bits, or 116.1 and 124.9 Mb/s of code
 bits.
 
@@ -957,8 +957,9 @@ times a cycle while each register's clock is open on 3 or 4% of cycles, so
 the banks' power lies in their data pins (runs/power.rst, section Release
 1.1). Four measures of release 1.2 act on these banks and on the clock
 network. None changes a register's value in any cycle, and ``make
-rtl-equivalence`` proves the RTL equal to that of release 1.1 at each level
-with the SRAMs modelled (formal/rtl_release).
+rtl-equivalence`` proved the RTL of releases 1.2 to 1.10 equal to that of
+release 1.1 at each level with the SRAMs modelled (formal/rtl_release, at
+commit d5c870a; release 1.11 changes the stop rule).
 
 ``operand_gate`` is an AND of a bus with an enable. It holds the Q buffer's
 write data low outside its group of three entries (seven instances of 9 bits
@@ -1041,26 +1042,29 @@ register and cross its whole tree, which left 1.274 ns of setup after the
 offset change in a trial of release 1.4, against 1.676 ns with the copy
 (runs/area_recovery.rst). The
 second measure is the spare cluster of 32 cells (section Spare cells).
-``make rtl-equivalence-1-3`` proves the RTL equal to that of release 1.3 at
-both levels with the SRAMs modelled.
+``make rtl-equivalence-1-3`` proved the RTL of releases 1.4 to 1.10 equal to
+that of release 1.3 at both levels with the SRAMs modelled (at commit
+d5c870a).
 
 The partition still does not reach the 56% that sized its outline (section
-Partition). It stands at 58.12% placed and 59.52% routed (clean run of
-948125b, runs/distribution_networks.rst, which the clean run of 01f69d4
-repeats byte for byte). The SRAMs, the 5,037 scan flops and the clock gates
-alone take 631,435 um2, 47.6% of the core, which leaves 112,080 um2 at 56%.
-The rest of the netlist takes 140,278 um2 placed: logic, gates in front of D,
-repair and scan port buffers, network inverters, spare cells and tie cells.
-The 56% was sized from the first synthesis and its scan swap, before the
-spare clusters, the gates of the power recovery and the buffers and ties of
-placement. Reaching it would take another 28,200 um2, a fifth of that logic,
-or fewer registers. Forty register bits follow from other state, but their
-removal would give at most 2,540 um2 and is not taken, because the project's
-proof of unchanged function pairs registers by correspondence
+Partition). It stands at 59.61% placed and 61.05% routed (clean run of
+fb78f66, area breakdown of its placed DEF). The SRAMs, the 5,118 scan flops
+and the clock gates alone take 631,437 um2, 47.6% of the core, which leaves
+112,078 um2 at 56%. The rest of the netlist takes 160,050 um2 placed: logic,
+gates in front of D, repair and scan port buffers, network inverters, spare
+cells and tie cells. The stop check of release 1.11 (section Stop rule)
+takes 40,071 um2 of the placed partition, 3.0 points, and the partition grew
+by 1.5 points with it, since it replaced the lanes' flag logic. The 56% was
+sized from the first synthesis and its scan swap, before the spare clusters,
+the gates of the power recovery, the buffers and ties of placement and the
+syndrome logic. Reaching it would take another 48,000 um2, about 30% of that
+logic, or fewer registers. Forty register bits follow from other state, but
+their removal would give at most 2,540 um2 and is not taken, because the
+project's proof of unchanged function pairs registers by correspondence
 (runs/distribution_networks.rst, section Registers). The floorplan check
 reports the placed and the routed figure against 56% as a miss, which
 flow/ldpc_dec/open and flow/ldpc_dec/open_routed list with their reasons and
-bounds of 58.4% and 59.9%. The routed figure adds the clock tree, the hold
+bounds of 59.7% and 61.1%. The routed figure adds the clock tree, the hold
 buffers and the cells of timing repair.
 
 Distribution networks
@@ -1223,7 +1227,10 @@ each side of the boundary, counted from the mean clock arrival at each
 level's registers. Of a scan port's functional budget the 137 MHz split gives
 the top 5.0 ns, of which its side (the die-edge wire and a buffer) uses at
 most 3.66 ns, while the partition's side would keep only +0.065 ns at
-6.666 ns. The grade gives the top 4.3 ns and the partition 2.366 ns. Shift
+6.666 ns. The grade gives the top 4.6 ns and the partition 2.066 ns, since
+the top's repair does not bound its side of the scan ports and that side took
+up to 4.43 ns in the grade's top of release 1.11, where the partition's took
+up to 1.65 ns. Shift
 mode keeps 20 ns on each side. The top's repair reads its bounds from the
 grade's budget file.
 
@@ -1253,7 +1260,7 @@ its four partitions, on the same bench runs as at 137 MHz. The partition's
 utilization is bounded by its own open lists at its figure rounded up by at
 most 0.3 points.
 
-.. list-table:: The grade against its goals (clean run of 60a73af)
+.. list-table:: The grade against its goals (clean run of c4e093f)
    :header-rows: 1
 
    * - Figure
@@ -1261,16 +1268,16 @@ most 0.3 points.
      - Grade
    * - Partition power, sign-off
      - 33.9 mW
-     - 32.581 mW
+     - 32.152 mW
    * - Top power with its partitions, sign-off
      - 151.0 mW
-     - 145.633 mW
+     - 144.035 mW
    * - Partition utilization, placed and routed
-     - 58.3% and 59.9% (flow/ldpc_dec/open_150, open_routed_150)
-     - 58.09% and 59.73%
+     - 59.6% and 61% (flow/ldpc_dec/open_150, open_routed_150)
+     - 59.59% and 60.88%
    * - IR sum, VDD and VSS
      - 3%
-     - 0.310% and 0.215%
+     - 0.310% and 0.223%
 
 ``make signoff-150`` builds both levels of the grade from a clean checkout to
 GDS and runs the whole sign-off of each with the project's own checks, and

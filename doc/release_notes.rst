@@ -1,6 +1,59 @@
 Bukoba-RX release notes
 =======================
 
+Release 1.11
+------------
+
+Release 1.11 is commit RELEASE. It mends three faults of the RTL of release
+1.10 and lays out and signs off both products again. The run record is
+runs/make_signoff_clean_1_11.rst.
+
+- The decoder stopped with converged only after an iteration in which no
+  write changed a hard decision and no row's parity over the posteriors read
+  was 1, so a zero syndrome reached after iteration k was reported after
+  iteration k+1, and one reached after the limit's iteration as unconverged.
+  ``stop_check`` now keeps the 288 row parities of the decisions as each
+  iteration leaves them and stops after the first iteration whose decisions
+  have a zero syndrome, also at the limit (plan, section Stop rule). The
+  reference model and every bench case follow, and most converging
+  codewords now take one iteration fewer. The stop is registered one cycle
+  later, so the decode interval at 8 iterations is 2,748 cycles.
+- A frame start that formed no symbol never reached the core domain, so a
+  codeword cut by it was counted as truncated only when a later frame formed
+  a symbol. Every taken ``fe_start`` now crosses the LLR FIFO as a marker, on
+  which the deinterleaver counts the truncation (plan, section Codeword order
+  and drops).
+- The write-back assertion allowed 10 edges to the sampled first write, one
+  more than the loop has. The bound is 9, and ``make write-loop-case`` shows
+  a loop one stage deeper failing on it.
+
+The partition bench has a new run, ``+test=syndrome``, and the top bench's
+``iter_change`` and ``truncate`` runs test the first two faults. The
+interface document closes eleven gaps in the words of the design, and its
+test-mode property allows a stop after one or two iterations.
+
+The syndrome logic adds about 1.5 points of the partition's core: 59.6%
+placed and 61.1% routed, which the open lists now bound. The partition's
+power falls to 29.67 mW, since codewords stop an iteration earlier. The
+grade's flat timing failed its scan port budget in the first clean run
+(``u_dec1/scan_out[3]``, top side 4.434 ns against 4.3), so the grade's
+split became 4.6 ns top and 2.066 ns partition (design review, row 96).
+
+The mutant draw leaves the same six partition survivors, renumbered 2, 12,
+13, 14, 29 and 30, and the proofs in formal/ follow the new RTL with their
+folder names unchanged. The proof of control mutant 91 and the equivalence
+with releases 1.1 and 1.3 no longer apply to this RTL; they stay in the tree
+and run at commit d5c870a.
+
+Integration of release 1.11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hand-off view changes with the new layouts, with the same pins,
+outlines and port budgets, except the grade's scan port split (4.6 ns top,
+2.066 ns partition). Software sees converged set one iteration earlier and
+FAIL_COUNT and IRQ_STATUS bit 2 only for codewords whose decisions fail the
+syndrome after the limit, and a truncation counted at every frame start.
+
 Release 1.10
 ------------
 

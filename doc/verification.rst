@@ -147,19 +147,14 @@ edit that no longer matches the design therefore fails the case too.
      - ``make check-cases``
    * - Proofs of equivalent mutants
      - ``mutant-proofs``, ``mutant-proofs-eco``
-     - ``mutant-proof-case-lanes``, ``mutant-proof-case-29``, ``mutant-proof-case-91``, ``mutant-proof-case-eco``; ``mutant-proof-case``, ``mutant-proof-case-11``, ``mutant-proof-case-13``, ``mutant-proof-case-28``
+     - ``mutant-proof-case-lanes``, ``mutant-proof-case-29``, ``mutant-proof-case-eco``; ``mutant-proof-case``, ``mutant-proof-case-11``, ``mutant-proof-case-13``, ``mutant-proof-case-28``
      - alone
      - ``make check-cases``; ``make check-cases-long``
-   * - Release 1.2 against release 1.1
-     - ``rtl-equivalence``
-     - ``rtl-equivalence-case``
-     - alone
-     - ``make check-cases-long``
-   * - Release 1.4 against release 1.3
-     - ``rtl-equivalence-1-3``
-     - ``rtl-equivalence-case-1-3``
-     - alone
-     - ``make check-cases-long``
+   * - Write-back bound of the decoder loop
+     - the assertion in ``layer_ctrl``
+     - ``write-loop-case``
+     - every bench run
+     - ``make ci``, ``make check-cases``
 
 Scan shift
 ~~~~~~~~~~
@@ -462,9 +457,11 @@ Its case (``power-estimate-case``) gives one bad input for each of these.
 Proofs of equivalent mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six mutants of the partition's sign-off draws change no output, and formal/
-proves each of them equal to the design: survivors 2, 11, 13, 28 and 29 of
-the ``all`` draw and mutant 91 of the ``control`` draw. Each proof applies
+Five mutants of the partition's sign-off draw change no output, and formal/
+proves each of them equal to the design: survivors 2, 12, 14, 29 and 30 of
+the ``all`` draw. The proofs' folders keep the numbers that these mutants had
+in the draws of releases 1.3 to 1.10 (2, 11, 13, 28 and 29), and so do the
+case targets. Each proof applies
 the survivor's change to a copy of its RTL file and compares the copy with
 the original in a miter, with the SRAMs and clock gates modelled as the notes
 beside each proof in formal/ describe. ``make mutant-proofs`` proves them on
@@ -497,29 +494,34 @@ word. It takes about 10 seconds. Its miter repeats the partition's wiring of
      - the lanes proof of mutant 2
    * - ``mutant-proof-case-11``
      - a dec_ctrl whose decoder clock stops when the decode ends
-     - the induction step of mutant 11
+     - the induction step of the proof of mutant 12 (formal/ldpc_dec_mutant_11)
    * - ``mutant-proof-case-13``
      - a mutant that also opens the loader's clock gate
-     - the induction step of mutant 13
+     - the induction step of the proof of mutant 14 (formal/ldpc_dec_mutant_13)
    * - ``mutant-proof-case-28``
      - a layer_ctrl copy that samples a layer's first read three edges early
-     - the proof of mutant 28
+     - the proof of mutant 29 (formal/ldpc_dec_mutant_28)
    * - ``mutant-proof-case-29``
-     - a mutant 29 that also loads ``memory_last_block`` with 1 on every read
-     - the proof of mutant 29, at the outputs (``snap_valid``) at step 8
-   * - ``mutant-proof-case-91``
-     - a mutant 91 whose start keeps ``failed`` set
-     - the proof of mutant 91, at step 2 on its stated relation of the two ``failed`` flags
+     - a mutant 30 that also loads ``memory_last_block`` with 1 on every read
+     - the proof of mutant 30 (formal/ldpc_dec_mutant_29), at the outputs (``snap_valid``) at step 8
    * - ``mutant-proof-case-eco``
      - patched RTL whose loader runs on the decoder clock
-     - the proof of mutant 13 through ``mutant-proofs-eco``
+     - the proof of mutant 14 through ``mutant-proofs-eco``
+
+The proof of control mutant 91 of the draws up to release 1.10
+(formal/ldpc_dec_mutant_91, the reset value of the former stop rule's
+``failed`` flag) and its case ``mutant-proof-case-91`` run at commit d5c870a
+(release 1.10). That flag is gone, so they are in no target list.
 
 Equivalence with earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make rtl-equivalence`` proves the current RTL equal to that of release 1.1
-(commit 7494372) at each level, and ``make rtl-equivalence-1-3`` to that of
-release 1.3 (commit b21901d). Registers are paired by name, the SRAMs are
+``make rtl-equivalence`` proves the RTL equal to that of release 1.1 (commit
+7494372) at each level, and ``make rtl-equivalence-1-3`` to that of release
+1.3 (commit b21901d). Both passed up to commit d5c870a (release 1.10), and
+run there. Release 1.11 changes what the ports show (plan, sections Stop
+rule and Codeword order and drops), so the targets and their cases are in no
+target list after it. Registers are paired by name, the SRAMs are
 modelled so that every access is compared, and the partitions are black boxes
 at the top (formal/rtl_release). A difference at a port or an SRAM access, a
 proof that is not decided and a release commit missing from the checkout fail
@@ -528,6 +530,21 @@ and the partition proof must find the counterexample.
 ``rtl-equivalence-case`` writes zeros to Q-buffer entries 0, 3, 6 and onward,
 and ``rtl-equivalence-case-1-3`` gives a reset that clears only the selected
 snapshot row group.
+
+Write-back bound
+~~~~~~~~~~~~~~~~
+
+The requirements bound a layer's first write-back to 10 cycles after its
+last posterior read, SRAM read and write included, and the loop meets it
+with no cycle to spare (plan, section Decoder schedule and loop). An
+assertion in ``layer_ctrl`` counts, on every layer of every bench run, the
+edges from the layer's last read to the edge that samples its first write
+at the SRAM pins, and fails above 9. Its case (``write-loop-case``) patches
+a copy of the partition RTL with one more register on the posterior write
+drive and on the column release (tests/cases/loop/deeper_write.patch), runs
+the partition bench's test converge on it in the simulator, and passes only
+when the copy decodes bit exact (BENCH PASS) and the run fails on that
+assertion.
 
 Checks in the flow
 ~~~~~~~~~~~~~~~~~~
@@ -581,7 +598,8 @@ Where the checks run
 checks and cases that need no routed file: the check-node proof, the checks
 of both placed designs and the equivalence of the placed partition (within
 the layout steps), the placed floorplan checks of both levels, the scan shift
-on the placed netlists and the four-state runs, each with its case. Beside
+on the placed netlists and the four-state runs, each with its case, and the
+case of the write-back bound. Beside
 them CI runs the reference model's tests and the sign-off command's lock,
 bench (both products), coverage and mutant groups and its early run.
 
@@ -598,7 +616,7 @@ equivalence with earlier releases run alone. ``make group-slack`` and ``make
 reset-leaves`` print figures for the run records and judge nothing.
 
 Every case of the table runs in one of the targets below. The times are those
-of the clean runs of release 1.10 (runs/make_signoff_clean_1_10.rst); the
+of the clean runs of release 1.11 (runs/make_signoff_clean_1_11.rst); the
 runs of each case are in runs/check_cases.rst.
 
 .. list-table::
@@ -609,21 +627,21 @@ runs of each case are in runs/check_cases.rst.
      - Needs
      - Time
    * - ``make ci``
-     - scale-zero, placed designs, placed equivalence, floorplans, scan shift and four-state cases
+     - scale-zero, write-back bound, placed designs, placed equivalence, floorplans, scan shift and four-state cases
      - nothing; CI lays out the placed levels
      - within CI
    * - ``make check-cases``
-     - every other case of the 137 MHz product that takes seconds, the proof cases of mutants 29 and 91, of the lanes and of the patched RTL among them
+     - every other case of the 137 MHz product that takes seconds, the write-back bound's case and the proof cases of mutant 30 (``mutant-proof-case-29``), of the lanes and of the patched RTL among them
      - the routed files and sign-off runs of ``make signoff``
-     - about 2.5 minutes
+     - about 3.5 minutes
    * - ``make check-cases-150``
      - the cases of the checks that read the grade's own inputs (below), and ``lef-case-150``
      - the grade's routed files and sign-off runs of ``make signoff-150``, and the 137 MHz abstract, which it builds where it is missing
      - about a minute with that abstract built
    * - ``make check-cases-long``
-     - the proof cases of mutants 2, 11, 13 and 28, ``rtl-equivalence-case`` and ``rtl-equivalence-case-1-3``
-     - the release commits 7494372 and b21901d in the checkout
-     - about 16 minutes
+     - the proof cases of mutants 2, 12, 14 and 29 (``mutant-proof-case``, ``-11``, ``-13``, ``-28``)
+     - nothing beyond the RTL
+     - about 12 minutes
    * - ``make checks``
      - ``clock-trunk-case``, after the trunk check
      - the routed files and sign-off runs of ``make signoff``
@@ -633,8 +651,10 @@ runs of each case are in runs/check_cases.rst.
      - the hand-off folder of ``make handoff``
      - seconds
 
-The cases of flat timing in ``make check-cases`` read the placed netlists
-with placement estimates, which are the check's defaults, and ``make
+The tight-period case of flat timing in ``make check-cases`` reads the placed
+netlists with placement estimates, which are the check's defaults, and the
+budget case (``flat-budget-case-routed``) the routed levels' sign-off
+netlists and extraction, on which the committed budgets hold. ``make
 check-cases-150`` reads the grade's sign-off netlists and extraction. The
 mutant proof cases of ``make check-cases-long`` share the proof folders of
 ``make mutant-proofs`` and must not run beside it.
@@ -700,14 +720,12 @@ distribution is checked only through the scan enable window. The strict
 antenna deck is run on the merged top, not on the partition alone.
 
 Every own check has a case, but some cases show less than a trace. The
-cases of the proofs of mutants 11, 13 and 28 are refused by the induction
+cases of the proofs of mutants 12, 14 and 29 are refused by the induction
 step, with the base case passing to its depth, so they show that the proof
 cannot be closed on the bad input rather than a difference reached from
-reset. In the cases of 11 and 13 the proof tool then stops with an error
+reset. In the cases of 12 and 14 the proof tool then stops with an error
 while it writes the trace as a witness file, and the targets do not look at
-the final status. The case of mutant 91 is refused by the proof's stated
-relation of the two ``failed`` flags, so its output comparison has not been
-seen to fail within the target (runs/check_cases.rst). The cases of the
+the final status. The cases of the
 scan shift, the four-state runs, the top floorplan, the IR drop and the
 antennas run on the 137 MHz files only, since these checks read no input of
 the grade's own.
@@ -724,18 +742,18 @@ layouts handed over were checked by these runs:
    * - Product
      - Run
      - Run record
-   * - 137 MHz (release 1.10)
-     - clean ``make signoff`` of commit 249ebe8, then ``make checks``, ``make check-cases``, ``make handoff`` and ``make power-estimate``
-     - runs/make_signoff_clean_1_10.rst
-   * - 150 MHz grade (release 1.10)
-     - clean ``make signoff-150`` of commit 249ebe8, then ``make checks-150``, ``make check-cases-150``, ``make handoff-150``, ``make lef-compare-150`` and ``make check-cases-long``
-     - runs/make_signoff_clean_1_10.rst
+   * - 137 MHz (release 1.11)
+     - clean ``make signoff`` of commit fb78f66 (which runs ``make checks``), ``make handoff`` and ``make power-estimate``, then ``make check-cases`` at 35e1378
+     - runs/make_signoff_clean_1_11.rst
+   * - 150 MHz grade (release 1.11)
+     - clean ``make signoff-150`` of commit c4e093f, then ``make checks-150``, ``make handoff-150`` and ``make lef-compare-150``, and ``make check-cases-150`` at 599bd30
+     - runs/make_signoff_clean_1_11.rst
+   * - Proof cases (release 1.11)
+     - ``make check-cases-long`` in a clean clone of 2a7cd6e
+     - runs/make_signoff_clean_1_11.rst
 
-The layouts of these runs equal those of the clean runs of 01f69d4 (137 MHz,
-runs/make_signoff_clean_1_7.rst) and 60a73af (grade,
-runs/make_signoff_clean_1_6.rst) byte for byte, apart from the dates in the
-GDS and extraction files. Earlier releases are recorded in
-runs/make_signoff_clean.rst (releases 1.0 and 1.1) and
-runs/make_signoff_clean_1_2.rst to runs/make_signoff_clean_1_7.rst. The first runs of flat timing and the clock
+Earlier releases are recorded in runs/make_signoff_clean.rst (releases 1.0
+and 1.1) and runs/make_signoff_clean_1_2.rst to
+runs/make_signoff_clean_1_10.rst. The first runs of flat timing and the clock
 skew check, with their causes and fixes, are in
 runs/bukoba_rx_flat_timing.rst and runs/clock_skew.rst.

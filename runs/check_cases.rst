@@ -249,3 +249,24 @@ solver's pipe breaks while the induction trace is written as a witness file
 after the trace has been written in the other formats, so the proof's own
 status is ERROR. The targets wait for the induction failure and do not look
 at the final status.
+
+Cases of release 1.11
+---------------------
+
+Release 1.11 adds ``write-loop-case`` (in ``make ci`` and ``make
+check-cases``). The partition RTL copied with one more register on the
+posterior write drive and on the column release decodes test converge bit
+exact (BENCH PASS) and fails on the write-back assertion in ``layer_ctrl``,
+first at 1,340 ns::
+
+   ERROR: .../build/checks/write_loop_case/rtl/layer_ctrl.sv:308: [ProcAssertFail] immediate assertion failed
+
+``flat-budget-case`` runs on the routed levels' extraction
+(``flat-budget-case-routed``), since its first step, the committed budgets
+on placement estimates, failed on the placed top of release 1.11
+(runs/make_signoff_clean_1_11.rst). On the routed files the committed budgets
+pass with +0.334 ns and the tightened llr budget fails with 200 pins over a
+side. The proof cases of the mutant proofs refuse their wrong changes on the
+new RTL (formal/, each README's Runs section); ``mutant-proof-case-91``,
+``rtl-equivalence-case`` and ``rtl-equivalence-case-1-3`` run at commit
+d5c870a and are in no target list.

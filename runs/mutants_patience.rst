@@ -141,3 +141,19 @@ The run quotes the changed row as the reason of the open item, and the draw,
 the verdicts and the six survivors are those of the table above, with 91, 104
 and 106 left by the control draw. The command files still give each proof
 20 s and each set-aside analysis 13 s.
+
+Run again in release 1.11
+-------------------------
+
+The RTL of release 1.11 changes the partition's stop rule, so the mutants
+group ran again in every partition run of the clean builds (signoff 1.6d,
+runs/make_signoff_clean_1_11.rst). The draw leaves the same six mutants as
+the table above, numbered 2, 12, 13, 14, 29 and 30 (there 2, 11, 12, 13, 28
+and 29), and catches 24 of 30 in ``ldpc_dec``, ``ldpc_dec_eco`` and
+``ldpc_dec_150``. The control draw catches 18 of 20 and leaves 106 and 108.
+The command files still give each proof 20 s and each set-aside analysis
+13 s. Proofs 2, 12 and 14 find a difference at an output of the command's
+own model (at frame 0, frame 4, and by the combinational check), 13, 29 and
+30 end at the limit of 8 frames, and the set-aside analyses stop undecided
+after 10 to 14 s at frames 6 to 26 (the 137 MHz base run). The item stays open, with the project's
+proofs standing in (formal/).

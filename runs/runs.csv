@@ -58,3 +58,11 @@ make_signoff_clean_1_10_ldpc_dec_eco,2026-12-25,ldpc_dec,signoff,249ebe8,0.678,0
 make_signoff_clean_1_10_bukoba_rx_eco,2026-12-25,bukoba_rx,signoff,249ebe8,0.476,0.000,0.083,0,0,244394,10555
 make_signoff_clean_1_10_ldpc_dec_150,2026-12-25,ldpc_dec,signoff,249ebe8,0.617,0.000,0.065,0,0,504207,18950
 make_signoff_clean_1_10_bukoba_rx_150,2026-12-25,bukoba_rx,signoff,249ebe8,0.641,0.000,0.079,0,0,245133,10655
+make_signoff_clean_1_11_ldpc_dec,2026-12-26,ldpc_dec,signoff,fb78f66,0.817,0.000,0.053,0,0,521740,20988
+make_signoff_clean_1_11_bukoba_rx,2026-12-26,bukoba_rx,signoff,fb78f66,0.849,0.000,0.075,0,0,242964,10614
+make_signoff_clean_1_11_ldpc_dec_eco,2026-12-26,ldpc_dec,signoff,fb78f66,0.816,0.000,0.053,0,0,521740,20910
+make_signoff_clean_1_11_bukoba_rx_eco,2026-12-26,bukoba_rx,signoff,fb78f66,0.849,0.000,0.075,0,0,242964,10614
+make_signoff_clean_1_11_ldpc_dec_150_first,2026-12-26,ldpc_dec,signoff,fb78f66,0.832,0.000,0.041,0,0,520952,20901
+make_signoff_clean_1_11_bukoba_rx_150_first,2026-12-26,bukoba_rx,signoff,fb78f66,0.434,0.000,0.067,0,0,246060,10667
+make_signoff_clean_1_11_ldpc_dec_150,2026-12-26,ldpc_dec,signoff,c4e093f,0.458,0.000,0.022,0,0,519454,20901
+make_signoff_clean_1_11_bukoba_rx_150,2026-12-26,bukoba_rx,signoff,c4e093f,0.127,0.000,0.090,0,0,245982,10620
