@@ -4,7 +4,7 @@ Bukoba-RX release notes
 Release 1.11
 ------------
 
-Release 1.11 is commit RELEASE. It mends three faults of the RTL of release
+Release 1.11 is commit 80090a8. It mends three faults of the RTL of release
 1.10 and lays out and signs off both products again. The run record is
 runs/make_signoff_clean_1_11.rst.
 
