@@ -140,7 +140,7 @@ top-floorplan-case:
 # by default); checks, signoff-eco and checks-150 name the routed ones
 own-checks: scale-zero floorplan-check floorplan-check-routed top-floorplan-check top-floorplan-check-routed networks-check ldpc_dec-scan bukoba_rx-scan ldpc_dec-known bukoba_rx-known flat-timing ir-total clock-skew top-antenna clock-trunk-check clock-trunk-case scan-enable-window
 
-check-cases: write-loop-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case-routed ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 scale-zero-case scan-enable-window-case
+check-cases: write-loop-case drop-write-case floorplan-case floorplan-case-routed networks-case top-floorplan-case scan-case known-case ldpc_dec-check-case bukoba_rx-check-case ldpc_dec-equivalence-case flat-case flat-budget-case-routed ir-case skew-case antenna-case eco-wire-case eco-pin-case eco-path-case eco-equivalence-case lef-case eco-frozen-case power-breakdown-case area-breakdown-case power-estimate-case mutant-proof-case-eco mutant-proof-case-lanes mutant-proof-case-29 scale-zero-case scan-enable-window-case
 
 # The budget case needs a layout on which the committed budgets hold, which
 # the routed levels' extraction is. On placement estimates with ideal clocks
@@ -345,7 +345,7 @@ power-estimate-case: $(SRAM_STATES_DIR)/ldpc_dec.log
 	! $(POWER_ESTIMATE_CASE_RUN) --sram-states $(POWER_ESTIMATE_CASE)/three_reads.log > $(POWER_ESTIMATE_CASE)/three_reads.txt
 	grep -q '^FAIL states: u_post0.u_mem.A_CLK counted .* with pins on one net as one signal' $(POWER_ESTIMATE_CASE)/three_reads.txt
 
-CI_STEPS = model-tests lock bench bench-150 write-loop-case coverage mutants scale-zero scale-zero-case partition-flow ldpc_dec-check-case ldpc_dec-equivalence-case top-flow bukoba_rx-check-case floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
+CI_STEPS = model-tests lock bench bench-150 slow-mac-bench write-loop-case drop-write-case coverage mutants scale-zero scale-zero-case partition-flow ldpc_dec-check-case ldpc_dec-equivalence-case top-flow bukoba_rx-check-case floorplan-check floorplan-case top-floorplan-check top-floorplan-case ldpc_dec-scan bukoba_rx-scan scan-case ldpc_dec-known bukoba_rx-known known-case early
 
 # each step in turn, stopping at the first that fails, with a closing count
 ci:
@@ -590,6 +590,46 @@ write-loop-case:
 	  --top ldpc_dec_tb --seed 1 +test=converge > $(WRITE_LOOP_CASE)/sim.log 2>&1
 	grep -q '^BENCH PASS' $(WRITE_LOOP_CASE)/sim.log
 	grep -m 1 -E 'layer_ctrl.sv:[0-9]+.*assert' $(WRITE_LOOP_CASE)/sim.log
+
+# A MAC slower than the stream, with drops between deliveries
+# (tb/bukoba_rx_slow_mac_tb.sv). The sign-off counts this bench for its
+# coverage and mutant draw but runs none of it in its bench item, so it runs
+# here: the base RTL on its cases, and the offset RTL on the offset cases at
+# 137 MHz and at the grade's period.
+SLOW_MAC_DIR = $(CHECKS_DIR)/slow_mac
+SLOW_MAC_PERIOD = 7.299
+
+# $(call slow_mac_run,RTL,CASES,PERIOD,LOG) passes only on a log whose one
+# verdict is BENCH PASS
+slow_mac_run = $(check_sim) $(BUKOBA_RX_SRAM_MODELS) $(1) tb/bukoba_rx_slow_mac_tb.sv --top bukoba_rx_slow_mac_tb \
+	  --seed 1 +cases=$(2) +period_ns=$(3) > $(4) 2>&1; \
+	status=$$?; \
+	grep -h -E '^(delivered|BENCH)' $(4); \
+	test $$status -eq 0 && test "$$(grep -c 'BENCH' $(4))" = 1 && grep -q '^BENCH PASS$$' $(4)
+
+.PHONY: slow-mac-bench drop-write-case
+slow-mac-bench:
+	$(MAKE) --no-print-directory grade-150-rtl
+	rm -rf $(SLOW_MAC_DIR) && mkdir -p $(SLOW_MAC_DIR)
+	$(call slow_mac_run,$(BUKOBA_RX_RTL),tests/cases/bukoba_rx,$(SLOW_MAC_PERIOD),$(SLOW_MAC_DIR)/base.log)
+	$(call slow_mac_run,$(GRADE_150_BUKOBA_RX_RTL),tests/cases/offset/bukoba_rx,$(SLOW_MAC_PERIOD),$(SLOW_MAC_DIR)/offset.log)
+	$(call slow_mac_run,$(GRADE_150_BUKOBA_RX_RTL),tests/cases/offset/bukoba_rx,$(GRADE_150_PERIOD),$(SLOW_MAC_DIR)/offset_150.log)
+
+# The slow-MAC bench must refuse a deinterleaver that writes a bank on the
+# start of a codeword that it drops: a copy of the top's RTL whose write
+# enable follows the open codeword instead of the accepted pair fails on a
+# delivered codeword's data. The bench ends with $finish either way, so the
+# verdict is read from its log.
+DROP_WRITE_CASE = $(CHECKS_DIR)/drop_write_case
+
+drop-write-case:
+	rm -rf $(DROP_WRITE_CASE) && mkdir -p $(DROP_WRITE_CASE)/rtl
+	cp $(BUKOBA_RX_RTL) $(DROP_WRITE_CASE)/rtl/
+	patch -d $(DROP_WRITE_CASE) -p1 < tests/cases/deint/drop_write.patch > $(DROP_WRITE_CASE)/patch.log
+	$(check_sim) $(BUKOBA_RX_SRAM_MODELS) $(addprefix $(DROP_WRITE_CASE)/rtl/,$(notdir $(BUKOBA_RX_RTL))) tb/bukoba_rx_slow_mac_tb.sv \
+	  --top bukoba_rx_slow_mac_tb --seed 1 +period_ns=$(SLOW_MAC_PERIOD) > $(DROP_WRITE_CASE)/sim.log 2>&1
+	! grep -q 'BENCH PASS' $(DROP_WRITE_CASE)/sim.log
+	grep -m 1 -E '^BENCH FAIL codeword [0-9]+ \(workload [0-9]+\) beat [0-9]: mac_data' $(DROP_WRITE_CASE)/sim.log
 
 # partition mutants that change no port, each proved on a copy of its RTL file
 # with the mutated line; a sed script that no longer matches fails the target.
