@@ -13,6 +13,13 @@ synth = "build/flow/bukoba_rx/synth/bukoba_rx.v"
 def = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
 gds = "build/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.gds"
 
+# A MAC slower than the stream, with drops between deliveries; it counts for
+# the coverage and the mutant draw beside the bench's twelve runs.
+[[extra_bench]]
+top = "bukoba_rx_slow_mac_tb"
+files = ["tb/bukoba_rx_slow_mac_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bukoba_rx.func.sdc"]

@@ -8,6 +8,13 @@ synth = "build/grade_150/flow/bukoba_rx/synth/bukoba_rx.v"
 def = "build/grade_150/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.def"
 gds = "build/grade_150/flow/bukoba_rx/results/ihp-sg13g2/bukoba_rx/base/6_final.gds"
 
+# A MAC slower than the stream, on the offset cases; it counts for the
+# coverage and the mutant draw beside the bench's twelve runs.
+[[extra_bench]]
+top = "bukoba_rx_slow_mac_tb"
+files = ["tb/bukoba_rx_slow_mac_tb.sv"]
+plusargs = ["+seed=1 +cases=tests/cases/offset/bukoba_rx"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bukoba_rx_150.func.sdc"]
