@@ -1,6 +1,20 @@
 Bukoba-RX release notes
 =======================
 
+After release 1.11
+------------------
+
+The RTL, layouts, views and sign-off figures are those of release 1.11.
+A third bench of the top, tb/bukoba_rx_slow_mac_tb.sv, runs the receiver
+with a MAC slower than the stream, so that about every other codeword is
+dropped right after one that is delivered, and compares every delivered
+codeword with its case (Testbenches, section Slow-MAC bench). ``make ci``
+runs it on the base RTL and on the offset RTL at both periods
+(``slow-mac-bench``), and on a copy of the deinterleaver that writes a bank
+on a dropped codeword's start, which it must refuse (``drop-write-case``).
+The three top sign-off configurations count it for their coverage and
+mutant draw. The top bench, its cases and the locked limits are unchanged.
+
 Release 1.11
 ------------
 

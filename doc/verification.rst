@@ -155,6 +155,11 @@ edit that no longer matches the design therefore fails the case too.
      - ``write-loop-case``
      - every bench run
      - ``make ci``, ``make check-cases``
+   * - A MAC slower than the stream
+     - ``slow-mac-bench``
+     - ``drop-write-case``
+     - ``make ci``
+     - ``make ci``, ``make check-cases``
 
 Scan shift
 ~~~~~~~~~~
@@ -545,6 +550,32 @@ drive and on the column release (tests/cases/loop/deeper_write.patch), runs
 the partition bench's test converge on it in the simulator, and passes only
 when the copy decodes bit exact (BENCH PASS) and the run fails on that
 assertion.
+
+Slow MAC
+~~~~~~~~
+
+The top bench's runs take the MAC's beats at once, at random or with long
+stalls, and no run meets a drop just after a codeword that was delivered
+while that codeword's bank is being read. A third bench of the top,
+tb/bukoba_rx_slow_mac_tb.sv (Testbenches, section Slow-MAC bench), sends the
+``workload`` case twice with a MAC that takes one codeword and then nothing
+for 1,000 to 1,400 cycles, so that about every other codeword is dropped, and
+compares every delivered codeword with the case. ``slow-mac-bench`` runs it
+in the simulator on the base RTL with its cases at 7.299 ns, and on the offset
+RTL with the offset cases at 7.299 ns and at the grade's 6.666 ns. Each run
+passes only on a log whose one verdict is BENCH PASS. The sign-off counts
+the bench for its coverage and mutant draw at the three top configurations,
+but its bench item runs only the twelve runs of the top bench.
+
+Its case (``drop-write-case``) patches a copy of the top's RTL so that the
+deinterleaver's write enable follows the open codeword instead of the
+accepted pair (tests/cases/deint/drop_write.patch). When a codeword is
+dropped right after one that was taken, that copy writes the dropped
+codeword's first LLR into the bank it found taken; if that bank's codeword
+is being read out to a decoder in the same cycle, the write takes the
+read's place. The copy passes all twelve runs of the top bench. The case
+runs the slow-MAC bench on it and passes only when the run fails on a
+delivered codeword's data.
 
 Checks in the flow
 ~~~~~~~~~~~~~~~~~~
